@@ -1,0 +1,421 @@
+=======================================
+Busia-ANC road-noise controller
+=======================================
+
+1 Overview
+==========
+
+Busia-ANC is a road-noise cancellation controller in IHP SG13G2. It sits
+beside a head unit's audio DSP. In every 24 kHz frame it takes four
+accelerometer references x[r] and four error microphones e[m] and returns four
+speaker anti-noise samples a[s]. A multichannel filtered-reference LMS
+controller with 128-tap control filters W[s][r] adapts every frame. A random
+probe on each speaker and a cross-updated pair of 64-tap path banks identify the
+speaker-to-microphone paths while the controller runs.
+
+The chip is one flat level, ``busia_anc``, with 77 pads around the core module
+``busia_core``. The core clock is 115 MHz. All memories are single-port SRAM
+macros of the PDK. The ports and registers are specified in the interface
+description (Busia-ANC interface, all sections). This document gives the
+processing, the clocking, the memories, the floorplan and the power plan.
+
+Indices used below are r (reference, 0 to 3), m (microphone, 0 to 3), s
+(speaker, 0 to 3), k (tap) and n (frame).
+
+2 Number formats
+================
+
+All values are two's complement. The formats below are used everywhere.
+
+=================== ====== ================ =================================
+Quantity            Bits   Fraction bits    Notes
+=================== ====== ================ =================================
+Samples x, e, v, a  16     15               inputs, probe and outputs
+Filtered reference  16     15               x' in the FX memories
+Coefficients        24     20               W, S and C, range -8 to +8
+Steps mu_W, mu_C    24     23               positive values are meaningful
+Step mu_X           16     15               positive values are meaningful
+Scaled errors g     24     23               gW[m] and gC[m], one per frame
+Products            40     35 or 38         24-bit operand times 16-bit one
+Accumulators        40     as the products  saturating
+=================== ====== ================ =================================
+
+The operators below are used in the equations.
+
+* ``sat_N(v)`` clamps v to the range of an N-bit signed number.
+* ``rnd_N(v)`` is ``(v + 2^(N-1)) >> N`` with an arithmetic shift, computed
+  without overflow (round half up).
+* ``acc <- sat_40(acc + p)`` is one accumulate step. Every sum below is
+  accumulated in exactly this way, in the order that its equation states.
+  Because saturation is not associative, the order is part of the function.
+
+3 Frame processing
+==================
+
+3.1 Frame acceptance
+--------------------
+
+A frame n is accepted when all eight of its input words (x[0..3] then e[0..3])
+have crossed the input FIFO. The core then runs one step, which ends by
+pushing a[0..3] into the output FIFO. The anti-noise of frame n is sent in the
+output slot that follows frame n+1's mark (interface section 3).
+
+The frame index n counts accepted frames from 0 after each core reset and after
+each BIST run. Histories are circular and are addressed with n modulo their
+depth. Every memory word is zero at frame 0.
+
+3.2 Probe
+---------
+
+Each speaker s has its own 31-bit Fibonacci LFSR with the feedback
+polynomial x^31 + x^28 + 1. At each accepted frame, before anything else, every
+LFSR advances 16 steps. One step is
+``state <- {state[29:0], state[30] ^ state[27]}``. The raw probe value
+``rnd[s]`` is the new ``state[15:0]`` read as a signed number. The reset seeds
+are given in the table below.
+
+========= ===========
+Speaker   Seed
+========= ===========
+0         31'h12345678
+1         31'h2468ACE1
+2         31'h3C3C3C3D
+3         31'h5A5A5A5B
+========= ===========
+
+The probe sample of frame n is ``v[s][n] = (rnd[s] * G[s]) >>> 15`` when
+PROBE_EN is set, and 0 otherwise, where G[s] is the 15-bit unsigned probe gain
+held at the start of the step (section 3.6). The LFSRs advance whether or not
+the probe is enabled.
+
+3.3 Scaled errors
+-----------------
+
+At the start of the step two sets of scaled errors are formed.
+
+* ``gW[m] = sat_24(rnd_15(mu_W * e[m][n]))``
+* ``gC[m] = sat_24(rnd_15(mu_C * fC[m][n-1]))``, where fC[m][n-1] is the
+  probe error of the previous step (section 3.4). It is 0 at frame 0.
+
+3.4 Path pass
+-------------
+
+The path pass walks the speakers s = 0 to 3 and, for each, the taps k = 0 to
+63. Tap k pairs with the sample of frame n-2-k, because no path can be shorter
+than two frames. For each block (s, k) and each microphone m it does the
+following, always with the coefficient values read from memory before this
+block writes them.
+
+* ``dC[m] <- sat_40(dC[m] + C[s][m][k] * v[s][n-2-k])``
+* ``dS[m] <- sat_40(dS[m] + S[s][m][k] * v[s][n-2-k])``
+* for r = 0 to 3: ``xf[r][s][m] <- sat_40(xf[r][s][m] + S[s][m][k] * x[r][n-2-k])``
+* when ADAPT_C is set:
+  ``C[s][m][k] <- sat_24(C + rnd_18(gC[m] * v[s][n-3-k]))``
+* when ADAPT_S is set:
+  ``S[s][m][k] <- sat_24(S + rnd_15(sat_24(C - S) * mu_X))``, with the old C
+
+The sums dC[m] and dS[m] start at 0 at the start of the pass and collect over
+s (outer) and k (inner). The sums xf[r][s][m] start at 0 for each speaker and
+collect over k. When speaker s is done, its 16 filtered references of frame n
+are written to the history:
+``x'[r][s][m][n] = sat_16(rnd_20(xf[r][s][m]))``.
+
+At the end of the pass the probe estimates and errors are formed.
+
+* ``fC[m][n] = sat_16(e[m][n] - sat_16(rnd_20(dC[m])))``
+* ``fS[m][n] = sat_16(e[m][n] - sat_16(rnd_20(dS[m])))``
+
+A history value from before frame 0 reads as zero, which follows from the
+cleared memories.
+
+3.5 Control pass
+----------------
+
+The control pass walks the references r = 0 to 3 and, for each, the taps
+k = 0 to 127. For each block (r, k) and each speaker s it does the following.
+
+* ``y[s] <- sat_40(y[s] + W[s][r][k] * x[r][n-k])``, with the old W
+* ``u <- 0``, then for m = 0 to 3: ``u <- sat_40(u + gW[m] * x'[r][s][m][n-k])``
+* when ADAPT_W is set: ``W[s][r][k] <- sat_24(W - rnd_18(u))``
+
+The sums y[s] start at 0 at the start of the pass and collect over r (outer)
+and k (inner). The minus sign of the update is the one that converges, because
+the anti-noise adds to the primary noise at the microphones.
+
+The anti-noise of frame n is ``a[s][n] = sat_16(rnd_20(y[s]) + v[s][n])``.
+
+3.6 Statistics and probe gain
+-----------------------------
+
+After the control pass the smoothed powers and the probe gains are updated for
+the next frame. Each power is a 16-bit unsigned value.
+
+* ``qe = (e[m][n] * e[m][n]) >> 15`` and ``qf = (fS[m][n] * fS[m][n]) >> 15``
+* ``Pe[m] <- Pe[m] + ((qe - Pe[m]) >>> LAMBDA)``, and Pf[m] alike with qf
+
+The difference is a signed 17-bit value and the shift is arithmetic. Speaker s
+uses the statistics of microphone m = s. Its gain moves by one step a frame.
+
+* if ``2 * Pf[s] >= Pe[s]``: ``G[s] <- min(max(G[s] + G_STEP, G_MIN), G_MAX)``
+* otherwise: ``G[s] <- min(max(G[s] - G_STEP, G_MIN), G_MAX)``
+
+The sums are formed without overflow, G[s] - G_STEP may go below zero before
+the limits are applied, and G[s], Pe[m] and Pf[m] are 0 after reset. A probe
+that is poorly modelled leaves the residual fS close to e, which raises the
+gain, while a good model lowers it toward G_MIN.
+
+3.7 Step timing
+---------------
+
+A step must end within 4,791 core cycles, which is one 24 kHz frame at
+115 MHz. The register STEP_MAX holds the longest step since reset, counted from
+the first read of the frame's words to the push of a[3]. At LANES = 8 a step
+takes about 2,700 cycles, and at LANES = 6 about 3,800.
+
+4 Lanes and schedule
+====================
+
+The core holds LANES multiply-accumulate lanes (parameter, 6 to 9, design value
+8). Each lane has a 24 x 16 signed multiplier in two pipeline stages, a 40-bit
+add-and-saturate that closes in one cycle, an accumulator file of four entries
+and a write-back path that rounds and saturates an updated coefficient.
+
+The sequencer may assign the operations of section 3 to lanes and cycles as it
+likes, within three rules.
+
+* Each sum of section 3 is accumulated in one accumulator entry, in the order
+  that section 3 gives, so the result does not depend on LANES.
+* A coefficient that a block reads is written back in the same pass with the
+  value that section 3 gives, before it is read again.
+* A step ends within 4,791 cycles at every allowed LANES.
+
+5 Memories
+==========
+
+All ten memories are single-port IHP macros behind one wrapper each. The
+wrapper registers the read data at the macro, holds the BIST collar, and ties
+A_DLY to 1. The table below gives the packing. In it {a, b} places a in the
+upper bits, as in Verilog, and bits 63 to 48 of a coefficient word are written
+as zero.
+
+====== ================================ ===================================== ==================
+Name   Macro                            Word                                  Address
+====== ================================ ===================================== ==================
+REF    RM_IHPSG13_1P_512x16_c2_bm_bist  x[r][j]                               r*128 + j%128
+CF0    RM_IHPSG13_1P_512x64_c2_bm_bist  {0, W[0][r][k], W[1][r][k]}            r*128 + k
+CF1    RM_IHPSG13_1P_512x64_c2_bm_bist  {0, W[2][r][k], W[3][r][k]}            r*128 + k
+FXs    RM_IHPSG13_1P_512x64_c2_bm_bist  {x'[r][s][3][j], ..., x'[r][s][0][j]}  r*128 + j%128
+PM     RM_IHPSG13_1P_512x64_c2_bm_bist  {0, S[s][2p][k], S[s][2p+1][k]}        s*128 + 2k + p
+XU     RM_IHPSG13_1P_512x64_c2_bm_bist  {0, C[s][2p][k], C[s][2p+1][k]}        s*128 + 2k + p
+PH     RM_IHPSG13_1P_256x16_c2_bm_bist  v[s][j]                               s*64 + j%64
+====== ================================ ===================================== ==================
+
+The three newest probe samples v[s][n], v[s][n-1] and v[s][n-2] are held in
+registers. PH holds v[s][n-3] to v[s][n-66]. After the path pass, v[s][n-2]
+is written to PH over v[s][n-66]. The new references x[r][n] are written to
+REF at the start of the step, and the path pass writes the FX words of frame n
+before the control pass reads them.
+
+After a core reset, and at the end of every BIST run, the sequencer clears
+every word of every memory in one sweep of 512 cycles (PH in its first 256).
+No frame is accepted before the sweep ends.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The block has three clocks, each from its own pad. They are asynchronous to
+each other.
+
+=========== ======== ================================ =====================================
+Clock       Pad edge Period                           Domain
+=========== ======== ================================ =====================================
+clk         east     8.695 ns, 40 ns in scan shift    everything but the two below
+smp_clk     west     40.69 ns                         sample receiver and transmitter
+ring_clk    east     100 ns                           ring shift register and handshake
+=========== ======== ================================ =====================================
+
+Every crossing uses one scheme of the table below.
+
+=========== =========== =======================================================
+From        To          Scheme
+=========== =========== =======================================================
+smp_clk     clk         input FIFO with Gray pointers, three-stage synchronizers
+clk         smp_clk     output FIFO with Gray pointers, three-stage synchronizers
+clk         smp_clk     core-ready level, two-stage synchronizer
+smp_clk     clk         event toggles (underrun, frame error), two-stage synchronizer
+ring_clk    clk         request toggle, command held stable until acknowledged
+clk         ring_clk    acknowledge toggle with the answer held stable, and the
+                        interrupt level
+any         any         the other domain's reset, two-stage synchronizer
+=========== =========== =======================================================
+
+Clock gates are sg13g2_slgcp_1 cells behind the wrapper ``anc_clock_gate``,
+with scan_en on their test enable. Synchronizers are behind ``anc_sync``,
+reset synchronizers behind ``anc_reset_sync`` and the test clock muxes behind
+``anc_clock_mux``.
+
+6.2 Resets
+----------
+
+Each clock domain has its own active-low reset pin (rst_n, smp_rst_n,
+ring_rst_n), asserted asynchronously and released through a two-stage
+synchronizer in its own domain. A reset must be held for at least 500 ns. That
+covers five ring clock periods, which every synchronizer and handshake that it
+must clear needs, with margin.
+
+A reset of one domain alone leaves the other domains running. Each crossing
+(both FIFOs and the ring handshake) is reset as a whole by the reset of either
+of its domains. The side in the running domain sees the other domain's reset
+through a two-stage synchronizer, on assertion as well as release, and clears
+itself synchronously, so no running flop is cleared asynchronously by a foreign
+reset. Pointers and toggles that cross get one stage more than that reset
+synchronizer, so the clear always masks their change. A side accepts no
+transfer while its own reset, or the other side's reset as it sees it, is
+active. The command and answer holding registers of the ring handshake are
+not reset, so a reset can never leave a half-cleared command that looks valid.
+
+The effect of each reset is given in the table below.
+
+=============== ================================================================
+Reset           Effect
+=============== ================================================================
+rst_n           The core, its registers and both crossings are cleared. After
+                release the memories are cleared (512 cycles). Until then the
+                sample port drops every input word and sends zero anti-noise,
+                and the ring answers NOT_READY.
+smp_rst_n       The sample receiver, transmitter and both FIFOs are cleared. A
+                step that is running completes, but its output is discarded.
+                The receiver waits for the next frame mark.
+ring_rst_n      The ring shift register and handshake return to idle. A frame
+                being shifted is dropped. A command already passed to the core
+                completes, and its answer is discarded.
+=============== ================================================================
+
+6.3 Modes
+---------
+
+Three timing modes are signed off. The names are used in the constraints and
+the sign-off configuration.
+
+====== ========= ======= ==============================================================
+Mode   test_mode scan_en Clocks
+====== ========= ======= ==============================================================
+func   0         0       clk 8.695 ns, smp_clk 40.69 ns, ring_clk 100 ns
+shift  1         free    clk 40 ns drives every register through the test clock muxes
+bist   0         0       as func, with the macros' BIST ports selected
+====== ========= ======= ==============================================================
+
+In shift, scan_en is left free in the timing, so that the 40 ns clk times the
+capture paths between all domains as well as the shift paths. In test mode the
+test clock muxes drive the sample and ring domains from clk and the reset
+synchronizers are bypassed.
+
+7 Test
+======
+
+Every register is in one of four scan chains of about equal length, stitched by
+placement after the first global placement. Lock-up latches join chain
+segments of different domains. No chain ends on the first stage of a
+synchronizer. Scan shift runs at 25 MHz. The scan ports stand in the RTL, with
+outputs tied low until the chains are stitched.
+
+The memory BIST runs March C- on all ten macros at once at 115 MHz through each
+macro's own BIST port. It is started through the register ring and reports
+pass or fail for each macro. A start first drops core-ready and waits until the
+sequencer is idle, and frames already in the input FIFO are discarded. A_MEN
+and A_BIST_MEN are held low for one cycle on each side of every change of
+A_BIST_EN. BIST ends with the clear sweep, so the first frame after it starts
+from cleared memories and from the reset state of the probe and statistics.
+
+March C- uses the elements below, with an all-zero and an all-one word as the
+backgrounds. Every bit of every word is tested, bits 63 to 48 included.
+
+======= ========= =================
+Element Order     Operations
+======= ========= =================
+M0      any       write 0
+M1      up        read 0, write 1
+M2      up        read 1, write 0
+M3      down      read 0, write 1
+M4      down      read 1, write 0
+M5      any       read 0
+======= ========= =================
+
+8 Hierarchy
+===========
+
+The module and instance names below are fixed, because the floorplan, the
+constraints and the sign-off configuration find objects by them.
+
+======================= =============================== ======================================
+Instance                Module                          Contents
+======================= =============================== ======================================
+(top)                   busia_anc                       pads, u_core
+u_core                  busia_core                      all logic and macros
+u_core/u_clk_rst        anc_clock_reset                 test clock muxes, reset synchronizers
+u_core/u_smp            anc_sample_port                 receiver, transmitter, both FIFOs
+u_core/u_seq            anc_sequencer                   passes, addresses, clear sweep
+u_core/u_lanes          anc_lanes                       LANES lanes and the operand crossbar
+u_core/u_mem_NAME       anc_sram_512x64 and others      one per memory, with u_macro inside
+u_core/u_probe          anc_probe                       LFSRs, gains and statistics
+u_core/u_ring           anc_ring_port                   ring shift register, ring_clk domain
+u_core/u_regs           anc_registers                   register bank and memory window
+u_core/u_bist           anc_bist                        March C- engine
+======================= =============================== ======================================
+
+NAME is one of ref, cf0, cf1, fx0, fx1, fx2, fx3, pm, xu and ph.
+
+9 Floorplan
+===========
+
+The die is square. The core is sized at RTL freeze so that standard cells
+(placed, with scan flops, before the clock tree) and macros fill 52% of it. The
+macros take 1,274,252 um2, so with about 0.6 mm2 of cells the core is about
+1,900 um on a side and the die about 2,320 um.
+
+The eight 512x64 macros stand in four rows of two, flush against the west and
+east core edges, which leaves a corridor of about 300 um down the middle of
+every row. Macros are never rotated. From north to south the layout is as
+follows.
+
+=============== ============================================================= ==============
+Region          Contents                                                      Orientation
+=============== ============================================================= ==============
+North band      sample port in the northwest, FX0 and FX1 read registers
+Row 1           FX0 (west), FX1 (east)                                        MX, pins up
+Row 2           CF0 (west), PM (east)                                         R0, pins down
+Central band    lanes at the centre, sequencer, REF and PH facing the lanes,
+                probe, BIST, register ring at the east end
+Row 3           CF1 (west), XU (east)                                         MX, pins up
+Row 4           FX2 (west), FX3 (east)                                        R0, pins down
+South band      FX2 and FX3 read registers, scan-side logic
+=============== ============================================================= ==============
+
+The pads follow the edge assignment of the interface description. Macros get
+a 20 um halo, and the corridors keep placement blockages over their routing
+channels. Signals use Metal1 to Metal5.
+
+10 Power grid and IR drop
+=========================
+
+The static drop limit is 2% of the 1.2 V supply (24 mV) per rail at 1.25 times
+the power-virus power. Static drop scales with current, so the limit at the
+virus power itself is 1.6%. The block is one level, so the whole budget
+belongs to it.
+
+Core VDD and VSS each enter through six pads, three on the east edge and three
+on the south. A core ring on TopMetal1 and TopMetal2 joins them. TopMetal1
+straps (vertical) and TopMetal2 straps (horizontal) cover the core, over the
+macros too, at a starting pitch of about 100 um. Metal5 straps cross each
+SRAM's Metal4 supply pins. Standard-cell rails on Metal1 reach TopMetal1
+through via stacks. Metal5 straps outside the macros are added only where a
+hot spot needs them, and in the north band they take at most half of its
+Metal5 tracks.
+
+The power virus is the heavier of two testbench runs: the functional workload
+(all channels on, full-scale uncorrelated noise, maximum probe level, adapting
+every frame) and the BIST march on all ten macros at once. Every grid change is
+recorded with the hot spot that it cleared.
