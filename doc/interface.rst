@@ -183,7 +183,7 @@ Address Name         Access  Contents
 0x0B    LAMBDA       RW      [2:0] smoothing shift, reset value 4
 0x0C    BIST         R/W     write [0] = 1 starts BIST. Read: [9:0] failed macros in the
                              order REF, CF0, CF1, FX0, FX1, FX2, FX3, PM, XU, PH
-0x0D    FRAMES       R       accepted frames since reset, modulo 2^24
+0x0D    FRAMES       R       accepted frames since core reset (BIST runs included), modulo 2^24
 0x0E    STEP_MAX     R/W     longest step in core cycles since reset; any write clears it
 0x10+m  PE           R       Pe[m], m = 0 to 3
 0x14+m  PF           R       Pf[m]

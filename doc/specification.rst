@@ -62,7 +62,9 @@ output slot that follows frame n+1's mark (interface section 3).
 
 The frame index n counts accepted frames from 0 after each core reset and after
 each BIST run. Histories are circular and are addressed with n modulo their
-depth. Every memory word is zero at frame 0.
+depth. The clear sweep that precedes frame 0 leaves every memory word zero.
+Coefficients written through the memory window after the sweep and before
+frame 0 are kept, so a path model can be loaded before the controller starts.
 
 3.2 Probe
 ---------
@@ -245,10 +247,12 @@ From        To          Scheme
 smp_clk     clk         input FIFO with Gray pointers, three-stage synchronizers
 clk         smp_clk     output FIFO with Gray pointers, three-stage synchronizers
 clk         smp_clk     core-ready level, two-stage synchronizer
-smp_clk     clk         event toggles (underrun, frame error), two-stage synchronizer
-ring_clk    clk         request toggle, command held stable until acknowledged
-clk         ring_clk    acknowledge toggle with the answer held stable, and the
-                        interrupt level
+smp_clk     clk         event toggles (underrun, overrun, frame error), three-stage
+                        synchronizer
+ring_clk    clk         request toggle through a three-stage synchronizer, command held
+                        stable until acknowledged
+clk         ring_clk    acknowledge toggle through a three-stage synchronizer with the
+                        answer held stable, and the interrupt level
 any         any         the other domain's reset, two-stage synchronizer
 =========== =========== =======================================================
 

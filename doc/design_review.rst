@@ -1,0 +1,164 @@
+=======================================
+Busia-ANC design review
+=======================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work. Each
+finding below is a failing case worked through the plan. The table gives its
+severity, the fix that the specification now carries, and the test or run that
+covers it. No requirement was eased. Test runs are named as the testbench
+selects them (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One path of +1 at tap 2 and primary noise 0.5 x(n-2). With
+       W += mu e x', the tap grows toward +1 and the error rises to about
+       1.5 x.
+     - serious
+     - W -= (mu_W e) x' with positive steps (specification 3.5).
+     - Model check of the planted path, which also shows the wrong sign
+       diverging. Testbench run ``planted`` compares the closed-loop outputs
+       word for word.
+   * - DR-2
+     - e(n) is sampled before frame n's mark and a(n-1) leaves after it, so
+       taps 0 and 1 of both banks could only learn zero.
+     - minor
+     - Tap k pairs with frame n-2-k in both banks and in the filtered
+       reference. v(n) to v(n-2) stay in registers and PH holds v(n-3) to
+       v(n-66) (specification 3.4 and 5).
+     - Model check of a planted path with known taps. Testbench run
+       ``identify``.
+   * - DR-3
+     - C = 0x7FFFFF and S = 0x800000 give C - S = -1 in 24 bits, and e - d
+       needs 17 bits on a 16-bit operand.
+     - minor
+     - Both differences saturate before the lane (specification 3.4).
+     - Model unit check at the extremes. Testbench run ``saturate`` at full
+       scale with a sign-flipped path.
+   * - DR-4
+     - With the slot at the next mark, a step of 4,760 cycles meets the
+       4,791-cycle limit and still misses its slot.
+     - minor
+     - The slot opens 32 sample clocks after the mark (interface 3).
+     - Every run checks each slot word. The ``workload`` run prints the
+       longest step.
+   * - DR-5
+     - rst_n alone clears only the core side of the input FIFO, so the core
+       later sees stale and mixed frames.
+     - serious
+     - Each FIFO and the ring handshake is reset as a whole by either reset,
+       and no side accepts a transfer while either reset is active
+       (specification 6.2).
+     - Testbench runs ``reset_core``, ``reset_sample`` and ``reset_min``.
+   * - DR-6
+     - After an odd number of ring commands, rst_n alone releases a held
+       command again, or a ring reset writes a half-cleared command.
+     - serious
+     - Handshake reset as a whole, holding registers not reset, requests
+       ignored while the foreign reset is seen (specification 6.2).
+     - Testbench runs ``reset_core`` and ``reset_ring``, each command run
+       once or not at all.
+   * - DR-7
+     - A sample reset during the four pushes rotates the speaker channels for
+       good, and an early mark leaves every later frame one slot late.
+     - serious
+     - First-word mark and frame tag on every output word, pointer published
+       after a[3], slots send only the frame due (interface 3).
+     - Testbench runs ``marks`` and ``reset_sample``.
+   * - DR-8
+     - A BIST start during the path pass breaks the macros' switching rule,
+       and the march outlasts a frame, so anti-noise from BIST data leaves.
+     - serious
+     - A start drops core-ready and waits for the sequencer to go idle, A_MEN
+       and A_BIST_MEN are low for a cycle around every A_BIST_EN change, and
+       BIST ends with the clear sweep (specification 7).
+     - Testbench run ``bist`` under traffic, with zero anti-noise during BIST
+       and correct frames after it.
+   * - DR-9
+     - No output pad is rated for the 10 pF board load (2.1 pF at the slow
+       corner), so every output fails capacitance as Liberty states it.
+     - serious
+     - IOPadOut16mA is kept and each output pad's outside pin is listed with
+       its reason in the sign-off configuration. The pad delay into 10 pF is
+       an estimate from its tables.
+     - Sign-off checks electrical and slack of the first full pass.
+   * - DR-10
+     - All ten macros marching draw about 73 mW, above the plan's floor, and
+       BIST is the likely power virus.
+     - minor
+     - Estimate of 85 to 130 mW, BIST named as the expected virus, Metal5
+       straps over each 512x64 sized for about 9 mA.
+     - Power and IR runs of both workloads in the first full pass.
+   * - DR-11
+     - Hold into the macros at the fast corner (about 0.4 ns) was not
+       budgeted against 0.15 ns of register clock-to-output.
+     - minor
+     - The clock tree clocks each macro about 0.3 ns before its interface
+       registers.
+     - Fast-corner hold at sign-off, with the count of hold buffers.
+   * - DR-12
+     - Metal5 is horizontal, so the real conflict is in the north band where
+       the FX0 and FX1 buses run east-west, not in the corridors.
+     - minor
+     - Northwest Metal5 straps take at most half of the north band's Metal5
+       tracks (specification 10).
+     - Congestion map at global route of the first full pass.
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each held for the plan as
+it stood, and the specification now carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A sample reset and a restarted framing leave the FIFO's head one frame
+       old, and every later slot sends the previous frame with no underrun.
+     - serious
+     - Frames carry a 4-bit tag from their mark through both FIFOs. A slot
+       discards every frame but the one due, and the output of a step that
+       ran across a sample reset is discarded (interface 3).
+     - Testbench run ``reset_sample`` with a restarted framing.
+   * - SR-2
+     - A ring reset clears the core's two request flops asynchronously about
+       100 ps apart, which forms a false new-command strobe in the running
+       core.
+     - serious
+     - The running side sees a foreign reset through a two-stage
+       synchronizer on assertion and release and clears synchronously.
+       Crossing pointers and toggles have three stages (specification 6.2).
+     - Sign-off crossings check, and testbench runs ``reset_ring`` and
+       ``reset_sample`` over several phases.
+   * - SR-3
+     - Scan capture (test_mode 1, scan_en 0) is in no signed-off mode, so hold
+       between the sample and core flops on the shared test clock is
+       unchecked.
+     - serious
+     - scan_en is left free in the shift mode's timing, so the 40 ns clk
+       times capture paths between all domains (specification 6.3).
+     - Sign-off slack in mode shift at the fast corner.
+   * - SR-4
+     - A ring frame sent while a memory-window read waits for the path pass
+       shifts out stale data as valid and drops the next command.
+     - serious
+     - A frame that starts while a command is pending shifts out BUSY and
+       its own command is ignored (interface 4.2).
+     - Testbench run ``ring``.
