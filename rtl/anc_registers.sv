@@ -1,0 +1,329 @@
+// -----------------------------------------------------------------------------
+// anc_registers.sv   Register bank, ring commands and memory window
+// -----------------------------------------------------------------------------
+
+module anc_registers (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        req_toggle,
+  input  logic [31:0] command,
+  output logic        ack_toggle,
+  output logic [26:0] answer,
+  output logic        ready_level,
+  output logic        adapt_w,
+  output logic        adapt_c,
+  output logic        adapt_s,
+  output logic        probe_en,
+  output logic [23:0] mu_w,
+  output logic [23:0] mu_c,
+  output logic [15:0] mu_x,
+  output logic [14:0] g_min,
+  output logic [14:0] g_max,
+  output logic [14:0] g_step,
+  output logic [2:0]  lambda,
+  input  logic        core_ready,
+  input  logic        clearing,
+  input  logic        bist_running,
+  input  logic        step_running,
+  input  logic        step_end,
+  input  logic [12:0] step_cycles,
+  input  logic [15:0] pe [4],
+  input  logic [15:0] pf [4],
+  input  logic [14:0] gain [4],
+  input  logic        ev_underrun,
+  input  logic        ev_overrun,
+  input  logic        ev_frame_err,
+  output logic        bist_start,
+  input  logic        bist_done,
+  input  logic [9:0]  bist_fail,
+  output logic        win_req,
+  output logic        win_write,
+  output logic [1:0]  win_mem,
+  output logic [8:0]  win_addr,
+  output logic        win_half,
+  output logic [23:0] win_wdata,
+  input  logic        win_ack,
+  input  logic [23:0] win_rdata,
+  output logic        irq
+);
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [6:0]  AddrId      = 7'h00;
+  localparam logic [6:0]  AddrCtrl    = 7'h01;
+  localparam logic [6:0]  AddrStatus  = 7'h02;
+  localparam logic [6:0]  AddrFlags   = 7'h03;
+  localparam logic [6:0]  AddrIrqEn   = 7'h04;
+  localparam logic [6:0]  AddrMuW     = 7'h05;
+  localparam logic [6:0]  AddrMuC     = 7'h06;
+  localparam logic [6:0]  AddrMuX     = 7'h07;
+  localparam logic [6:0]  AddrGMin    = 7'h08;
+  localparam logic [6:0]  AddrGMax    = 7'h09;
+  localparam logic [6:0]  AddrGStep   = 7'h0A;
+  localparam logic [6:0]  AddrLambda  = 7'h0B;
+  localparam logic [6:0]  AddrBist    = 7'h0C;
+  localparam logic [6:0]  AddrFrames  = 7'h0D;
+  localparam logic [6:0]  AddrStepMax = 7'h0E;
+  localparam logic [6:0]  AddrWinAddr = 7'h20;
+  localparam logic [6:0]  AddrWinData = 7'h21;
+  localparam logic [23:0] IdValue     = 24'hA4C001;
+
+  // ---------------------------------------------------------------------------
+  // Request from the ring clock
+  // ---------------------------------------------------------------------------
+
+  logic ring_running;
+  logic ring_clear;
+  logic req_seen;
+  logic req_last;
+  logic request;
+  logic discard;
+
+  anc_sync #(
+    .STAGES (2),
+    .WIDTH  (1)
+  ) u_ring_rst_seen (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (ring_rst_n),
+    .q     (ring_running)
+  );
+
+  anc_sync #(
+    .STAGES (3),
+    .WIDTH  (1)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (req_toggle),
+    .q     (req_seen)
+  );
+
+  assign ring_clear = !ring_running;
+  assign request    = req_seen != req_last && !ring_clear && !win_req;
+
+  // ---------------------------------------------------------------------------
+  // Command decode
+  // ---------------------------------------------------------------------------
+
+  logic        cmd_write;
+  logic [6:0]  cmd_addr;
+  logic [23:0] cmd_data;
+  logic        addr_known;
+  logic        addr_writable;
+  logic        window_access;
+  logic        window_refused;
+  logic        window_start;
+  logic        reg_write;
+  logic [23:0] read_value;
+
+  logic [3:0]  ctrl;
+  logic [3:0]  flags;
+  logic [3:0]  irq_en;
+  logic [23:0] frames;
+  logic [12:0] step_max;
+  logic [11:0] window;
+
+  assign cmd_write = command[31];
+  assign cmd_addr  = command[30:24];
+  assign cmd_data  = command[23:0];
+
+  always_comb begin
+    addr_known = 1'b1;
+    read_value = '0;
+    case (cmd_addr)
+      AddrId:      read_value = IdValue;
+      AddrCtrl:    read_value = 24'(ctrl);
+      AddrStatus:  read_value = 24'({step_running, bist_running, clearing, core_ready});
+      AddrFlags:   read_value = 24'(flags);
+      AddrIrqEn:   read_value = 24'(irq_en);
+      AddrMuW:     read_value = mu_w;
+      AddrMuC:     read_value = mu_c;
+      AddrMuX:     read_value = 24'(mu_x);
+      AddrGMin:    read_value = 24'(g_min);
+      AddrGMax:    read_value = 24'(g_max);
+      AddrGStep:   read_value = 24'(g_step);
+      AddrLambda:  read_value = 24'(lambda);
+      AddrBist:    read_value = 24'(bist_fail);
+      AddrFrames:  read_value = frames;
+      AddrStepMax: read_value = 24'(step_max);
+      AddrWinAddr: read_value = 24'(window);
+      AddrWinData: read_value = '0;
+      default: begin
+        if (cmd_addr[6:4] == 3'b001) begin
+          case (cmd_addr[3:2])
+            2'd0:    read_value = 24'(pe[cmd_addr[1:0]]);
+            2'd1:    read_value = 24'(pf[cmd_addr[1:0]]);
+            2'd2:    read_value = 24'(gain[cmd_addr[1:0]]);
+            default: addr_known = 1'b0;
+          endcase
+        end else begin
+          addr_known = 1'b0;
+        end
+      end
+    endcase
+  end
+
+  assign addr_writable = cmd_addr inside {AddrCtrl, AddrFlags, AddrIrqEn, AddrMuW, AddrMuC, AddrMuX,
+                                          AddrGMin, AddrGMax, AddrGStep, AddrLambda, AddrBist,
+                                          AddrStepMax, AddrWinAddr, AddrWinData};
+
+  assign window_access  = cmd_addr == AddrWinData;
+  assign window_refused = cmd_write && (window[11] ? (adapt_c || adapt_s) : adapt_w);
+  assign reg_write      = request && core_ready && cmd_write && addr_writable && !window_access;
+
+  // ---------------------------------------------------------------------------
+  // Execution and answer
+  // ---------------------------------------------------------------------------
+
+  // The answer is held without reset, like the command on the ring side, so
+  // that a reset of either side never leaves a half-cleared answer that looks
+  // valid.
+  always_ff @(posedge clk) begin
+    if (request) begin
+      if (!core_ready) begin
+        answer <= {1'b0, 1'b1, 1'b0, 24'd0};
+      end else if (!addr_known || (cmd_write && !addr_writable)) begin
+        answer <= {1'b1, 1'b0, 1'b1, 24'd0};
+      end else if (window_access && window_refused) begin
+        answer <= {1'b1, 1'b0, 1'b1, 24'd0};
+      end else if (cmd_write) begin
+        answer <= {1'b1, 1'b0, 1'b0, cmd_data};
+      end else begin
+        answer <= {1'b1, 1'b0, 1'b0, read_value};
+      end
+    end else if (win_req && win_ack) begin
+      answer <= {1'b1, 1'b0, 1'b0, win_write ? win_wdata : win_rdata};
+    end
+  end
+
+  // A window access that a ring reset overtakes still runs to its end, but
+  // its acknowledge is suppressed because the ring side no longer waits.
+  assign window_start = request && core_ready && addr_known && window_access && !window_refused;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      req_last   <= 1'b0;
+      ack_toggle <= 1'b0;
+      discard    <= 1'b0;
+      win_req    <= 1'b0;
+      win_write  <= 1'b0;
+      win_wdata  <= '0;
+    end else begin
+      if (ring_clear || request) begin
+        req_last <= req_seen;
+      end
+
+      if (window_start) begin
+        win_req   <= 1'b1;
+        win_write <= cmd_write;
+        win_wdata <= cmd_data;
+      end else if (win_req && win_ack) begin
+        win_req <= 1'b0;
+      end
+
+      if (win_req && win_ack) begin
+        discard <= 1'b0;
+      end else if (ring_clear && win_req) begin
+        discard <= 1'b1;
+      end
+
+      if (ring_clear) begin
+        ack_toggle <= 1'b0;
+      end else if ((request && !window_start) || (win_req && win_ack && !discard)) begin
+        ack_toggle <= !ack_toggle;
+      end
+    end
+  end
+
+  assign win_mem  = window[11:10];
+  assign win_half = window[9];
+  assign win_addr = window[8:0];
+
+  // ---------------------------------------------------------------------------
+  // Control and configuration registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ctrl   <= '0;
+      irq_en <= '0;
+      mu_w   <= '0;
+      mu_c   <= '0;
+      mu_x   <= '0;
+      g_min  <= '0;
+      g_max  <= '0;
+      g_step <= '0;
+      lambda <= 3'd4;
+      window <= '0;
+    end else if (reg_write) begin
+      case (cmd_addr)
+        AddrCtrl:    ctrl   <= cmd_data[3:0];
+        AddrIrqEn:   irq_en <= cmd_data[3:0];
+        AddrMuW:     mu_w   <= cmd_data;
+        AddrMuC:     mu_c   <= cmd_data;
+        AddrMuX:     mu_x   <= cmd_data[15:0];
+        AddrGMin:    g_min  <= cmd_data[14:0];
+        AddrGMax:    g_max  <= cmd_data[14:0];
+        AddrGStep:   g_step <= cmd_data[14:0];
+        AddrLambda:  lambda <= cmd_data[2:0];
+        AddrWinAddr: window <= cmd_data[11:0];
+        default:     ;
+      endcase
+    end
+  end
+
+  assign adapt_w  = ctrl[0];
+  assign adapt_c  = ctrl[1];
+  assign adapt_s  = ctrl[2];
+  assign probe_en = ctrl[3];
+
+  // ---------------------------------------------------------------------------
+  // Flags, interrupt and BIST start
+  // ---------------------------------------------------------------------------
+
+  logic [3:0] flag_events;
+  logic [3:0] flag_clear;
+
+  assign flag_events = {bist_done, ev_frame_err, ev_overrun, ev_underrun};
+  assign flag_clear  = reg_write && cmd_addr == AddrFlags ? cmd_data[3:0] : 4'd0;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      flags       <= '0;
+      irq         <= 1'b0;
+      ready_level <= 1'b0;
+      bist_start  <= 1'b0;
+    end else begin
+      flags       <= (flags & ~flag_clear) | flag_events;
+      irq         <= |(flags & irq_en);
+      ready_level <= core_ready;
+      bist_start  <= reg_write && cmd_addr == AddrBist && cmd_data[0] && !bist_running;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame count and longest step
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frames   <= '0;
+      step_max <= '0;
+    end else begin
+      if (step_end) begin
+        frames <= frames + 24'd1;
+      end
+      if (reg_write && cmd_addr == AddrStepMax) begin
+        step_max <= step_end ? step_cycles : 13'd0;
+      end else if (step_end && step_cycles > step_max) begin
+        step_max <= step_cycles;
+      end
+    end
+  end
+
+endmodule
