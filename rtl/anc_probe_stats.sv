@@ -1,0 +1,325 @@
+// -----------------------------------------------------------------------------
+// anc_probe_stats.sv   Smoothed powers, probe gains and next probe samples
+// -----------------------------------------------------------------------------
+
+module anc_probe_stats (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_en,
+  input  logic               restart,
+  input  logic               stats_update,
+  input  logic signed [15:0] e [4],
+  input  logic signed [15:0] fs [4],
+  input  logic [14:0]        g_min,
+  input  logic [14:0]        g_max,
+  input  logic [14:0]        g_step,
+  input  logic [2:0]         lambda,
+  input  logic signed [15:0] rnd_next [4],
+  output logic signed [15:0] probe_next [4],
+  output logic [15:0]        pe [4],
+  output logic [15:0]        pf [4],
+  output logic [14:0]        gain [4],
+  output logic               busy
+);
+
+  // ---------------------------------------------------------------------------
+  // Update sequence
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [3:0] {
+    IDLE,
+    LOAD_E,
+    SQUARE_E,
+    POWER_E,
+    SQUARE_F,
+    POWER_F,
+    GAIN,
+    LOAD_P,
+    PRODUCT,
+    PROBE
+  } phase_t;
+
+  phase_t     phase_q;
+  phase_t     phase_next;
+  logic [1:0] channel_q;
+  logic [3:0] bit_q;
+  logic       start;
+  logic       bit_last;
+  logic       load_e_q;
+  logic       write_pe_q;
+  logic       write_pf_q;
+  logic       write_gain_q;
+  logic       load_p_q;
+  logic       write_probe_q;
+
+  assign start    = stats_update && !busy;
+  assign bit_last = (bit_q == 4'd15);
+
+  always_comb begin
+    phase_next = phase_q;
+    case (phase_q)
+      IDLE: begin
+        if (start) begin
+          phase_next = LOAD_E;
+        end
+      end
+      LOAD_E: begin
+        phase_next = SQUARE_E;
+      end
+      SQUARE_E: begin
+        if (bit_last) begin
+          phase_next = POWER_E;
+        end
+      end
+      POWER_E: begin
+        phase_next = SQUARE_F;
+      end
+      SQUARE_F: begin
+        if (bit_last) begin
+          phase_next = POWER_F;
+        end
+      end
+      POWER_F: begin
+        phase_next = GAIN;
+      end
+      GAIN: begin
+        phase_next = LOAD_P;
+      end
+      LOAD_P: begin
+        phase_next = PRODUCT;
+      end
+      PRODUCT: begin
+        if (bit_last) begin
+          phase_next = PROBE;
+        end
+      end
+      PROBE: begin
+        phase_next = (channel_q == 2'd3) ? IDLE : LOAD_E;
+      end
+      default: begin
+        phase_next = IDLE;
+      end
+    endcase
+  end
+
+  // The strobes are decoded one cycle early to keep the decode out of the
+  // arithmetic paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q       <= IDLE;
+      channel_q     <= '0;
+      bit_q         <= '0;
+      busy          <= 1'b0;
+      load_e_q      <= 1'b0;
+      write_pe_q    <= 1'b0;
+      write_pf_q    <= 1'b0;
+      write_gain_q  <= 1'b0;
+      load_p_q      <= 1'b0;
+      write_probe_q <= 1'b0;
+    end else if (restart) begin
+      phase_q       <= IDLE;
+      channel_q     <= '0;
+      bit_q         <= '0;
+      busy          <= 1'b0;
+      load_e_q      <= 1'b0;
+      write_pe_q    <= 1'b0;
+      write_pf_q    <= 1'b0;
+      write_gain_q  <= 1'b0;
+      load_p_q      <= 1'b0;
+      write_probe_q <= 1'b0;
+    end else begin
+      phase_q       <= phase_next;
+      busy          <= (phase_next != IDLE);
+      load_e_q      <= (phase_next == LOAD_E);
+      write_pe_q    <= (phase_next == POWER_E);
+      write_pf_q    <= (phase_next == POWER_F);
+      write_gain_q  <= (phase_next == GAIN);
+      load_p_q      <= (phase_next == LOAD_P);
+      write_probe_q <= (phase_next == PROBE);
+      if ((phase_q == SQUARE_E) || (phase_q == SQUARE_F) || (phase_q == PRODUCT)) begin
+        bit_q <= bit_q + 4'd1;
+      end
+      if ((phase_q == PROBE) || (phase_q == IDLE)) begin
+        channel_q <= (phase_q == PROBE) ? channel_q + 2'd1 : 2'd0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  logic capture_clk;
+  logic work_clk;
+
+  anc_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (start),
+    .test_en (test_en),
+    .gclk    (capture_clk)
+  );
+
+  anc_clock_gate u_work_gate (
+    .clk     (clk),
+    .enable  (busy || restart),
+    .test_en (test_en),
+    .gclk    (work_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Captured errors
+  // ---------------------------------------------------------------------------
+
+  logic signed [15:0] e_q [4];
+  logic signed [15:0] fs_q [4];
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        e_q[s]  <= '0;
+        fs_q[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        e_q[s]  <= e[s];
+        fs_q[s] <= fs[s];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Serial multiplier
+  // ---------------------------------------------------------------------------
+
+  logic signed [15:0] multiplicand_q;
+  logic [15:0]        high_q;
+  logic [15:0]        low_q;
+  logic [16:0]        addend;
+  logic [16:0]        partial_sum;
+  logic [15:0]        product_scaled;
+
+  // The last step takes the multiplier's sign bit, which weighs -2^15.
+  always_comb begin
+    addend = '0;
+    if (low_q[0]) begin
+      addend = bit_last ? -{multiplicand_q[15], multiplicand_q} : {multiplicand_q[15], multiplicand_q};
+    end
+  end
+
+  assign partial_sum    = {high_q[15], high_q} + addend;
+  assign product_scaled = {high_q[14:0], low_q[15]};
+
+  // The multiplier shifts in every cycle that loads nothing, so it needs no
+  // hold path. Its value between loads is never used.
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplicand_q <= '0;
+      high_q         <= '0;
+      low_q          <= '0;
+    end else if (load_e_q) begin
+      multiplicand_q <= e_q[channel_q];
+      high_q         <= '0;
+      low_q          <= e_q[channel_q];
+    end else if (write_pe_q) begin
+      multiplicand_q <= fs_q[channel_q];
+      high_q         <= '0;
+      low_q          <= fs_q[channel_q];
+    end else if (load_p_q) begin
+      multiplicand_q <= rnd_next[channel_q];
+      high_q         <= '0;
+      low_q          <= {1'b0, gain[channel_q]};
+    end else begin
+      high_q <= partial_sum[16:1];
+      low_q  <= {partial_sum[0], low_q[15:1]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Smoothed powers
+  // ---------------------------------------------------------------------------
+
+  logic [15:0]        power_old;
+  logic signed [16:0] power_diff;
+  logic [15:0]        power_move;
+  logic [15:0]        power_new;
+
+  assign power_old  = write_pe_q ? pe[channel_q] : pf[channel_q];
+  assign power_diff = $signed({1'b0, product_scaled}) - $signed({1'b0, power_old});
+  assign power_move = 16'(power_diff >>> lambda);
+
+  // The result lies between the old power and the new square, so 16 bits hold it.
+  assign power_new = power_old + power_move;
+
+  // ---------------------------------------------------------------------------
+  // Probe gain
+  // ---------------------------------------------------------------------------
+
+  logic [15:0]        pe_now;
+  logic [15:0]        pf_now;
+  logic [14:0]        gain_now;
+  logic               gain_raise;
+  logic signed [16:0] gain_moved;
+  logic signed [16:0] gain_floored;
+  logic [14:0]        gain_next;
+
+  assign pe_now     = pe[channel_q];
+  assign pf_now     = pf[channel_q];
+  assign gain_now   = gain[channel_q];
+  assign gain_raise = {pf_now, 1'b0} >= {1'b0, pe_now};
+
+  always_comb begin
+    if (gain_raise) begin
+      gain_moved = $signed({2'b00, gain_now}) + $signed({2'b00, g_step});
+    end else begin
+      gain_moved = $signed({2'b00, gain_now}) - $signed({2'b00, g_step});
+    end
+
+    if (gain_moved < $signed({2'b00, g_min})) begin
+      gain_floored = $signed({2'b00, g_min});
+    end else begin
+      gain_floored = gain_moved;
+    end
+
+    if (gain_floored > $signed({2'b00, g_max})) begin
+      gain_next = g_max;
+    end else begin
+      gain_next = gain_floored[14:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Statistics registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        pe[s]         <= '0;
+        pf[s]         <= '0;
+        gain[s]       <= '0;
+        probe_next[s] <= '0;
+      end
+    end else if (restart) begin
+      for (int s = 0; s < 4; s++) begin
+        pe[s]         <= '0;
+        pf[s]         <= '0;
+        gain[s]       <= '0;
+        probe_next[s] <= '0;
+      end
+    end else begin
+      if (write_pe_q) begin
+        pe[channel_q] <= power_new;
+      end
+      if (write_pf_q) begin
+        pf[channel_q] <= power_new;
+      end
+      if (write_gain_q) begin
+        gain[channel_q] <= gain_next;
+      end
+      if (write_probe_q) begin
+        probe_next[channel_q] <= product_scaled;
+      end
+    end
+  end
+
+endmodule
