@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------------------
+# tools.mk   Commands of synthesis, layout, simulation and equivalence
+# ------------------------------------------------------------------------------
+
+SYNTH      := gatesyn
+PNR        := laypnr
+SIM        := poppy
+EQUIV      := eqcheck
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_RUN  := $(SYNTH) tools/synth.tcl
+
+# The reference for equivalence is the RTL as one flat module of word cells.
+# It keeps every pad, as synthesis does by set_dont_touch.
+SYNTH_REF   = $(SYNTH) ref --top $(DESIGN) --all-boxes $(addprefix --lib ,$(SLOW_LIBS)) \
+              $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS))
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+PNR_RUN    := $(PNR) -no_splash -exit
+
+# Hook sourced by the layout stages after the constraints are read.
+export PNR_HOOK := $(CURDIR)/tools/pnr_hook.tcl
+
+# Warnings of the timer that name a constraint object that matches nothing,
+# or an exception left with an empty list. The stage fails on any of them.
+PNR_SDC_FAULTS := STA-036[0-9]|STA-047[0-9]
+
+# Picture of a stage, drawn by OpenROAD itself, since the router draws none.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIV_WALL_S := 1800
+
+EQUIV_RUN   = $(EQUIV) --config
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# Testbench build through the simulator's Verilator interface. Verilator
+# itself refuses the kit's pad models, whose pad pin is an inout on an input
+# port.
+BENCH_BUILD = $(SIM) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+              -DFUNCTIONAL -DUNIT_DELAY=
