@@ -1,0 +1,238 @@
+# ------------------------------------------------------------------------------
+# Makefile   Build and check targets of busia_anc
+# ------------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN      := busia_anc
+BUILD_DIR   := build/$(DESIGN)
+THREADS     := 8
+
+# design.json lists the RTL in compilation order, as sign-off reads it.
+json         = $(if $(wildcard design.json),$(shell python3 -c 'import json; value = json.load(open("design.json"))$1; print(" ".join(value) if isinstance(value, list) else value)'))
+RTL_SOURCES ?= $(call json,["files"])
+SDC_FILE    ?= constraints/$(DESIGN).sdc
+SDC_INPUTS   = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
+SIGNOFF     := signoff/$(DESIGN).toml
+
+.PHONY: all synth floorplan place report picture equiv early bench clean FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+                RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# The platform's copy of a view wins over the kit's, as in sign-off. The pads'
+# timing comes from the kit's own views, which sign-off reads too.
+kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$1 $(SRAM_DIR)/$1))
+
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                $(foreach sram,$(SRAMS),$(call kit_view,lef/$(sram).lef))
+IO_LIB_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                $(foreach sram,$(SRAMS),$(call kit_view,lib/$(sram)_slow_1p08V_125C.lib))
+# Pads would serve as buffers, and clock gates stay as the RTL instantiates them.
+DONT_USE_CELLS := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
+RCX_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+export DESIGN BUILD_DIR THREADS SDC_FILE PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS \
+       DONT_USE_CELLS RTL_SOURCES RCX_RULES
+
+include tools/tools.mk
+
+# Floorplan and reset checks that CI runs on the placed design.
+-include checks.mk
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+
+# A key holds the hash of a stage's inputs and changes only with their content,
+# so a fresh checkout reruns nothing that build/ already holds.
+KEYS := $(BUILD_DIR)/keys
+
+$(KEYS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(KEY_FILES_$*); echo '$(KEY_VALUES_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk tools/pnr_hook.tcl
+KIT_VALUES  := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(RCX_RULES) $(DONT_USE_CELLS) $(THREADS)
+
+KEY_FILES_1_synth         := $(RTL_SOURCES) $(SDC_INPUTS) tools/synth.tcl tools/tools.mk
+KEY_VALUES_1_synth        := $(KIT_VALUES) $(shell $(SYNTH) --version 2>&1)
+KEY_FILES_2_1_floorplan   := $(FLOW_COMMON) flow/floorplan.tcl
+KEY_FILES_2_2_macros      := $(FLOW_COMMON) flow/macros.tcl
+KEY_FILES_2_3_scan_swap   := $(FLOW_COMMON) flow/scan_swap.tcl
+KEY_FILES_2_4_grid        := $(FLOW_COMMON) flow/power_grid.tcl
+KEY_FILES_3_1_global      := $(FLOW_COMMON) flow/global_place.tcl $(SDC_INPUTS)
+KEY_FILES_3_2_scan        := $(FLOW_COMMON) flow/scan_stitch.tcl $(SDC_INPUTS)
+KEY_FILES_3_3_place       := $(FLOW_COMMON) flow/detail_place.tcl $(SDC_INPUTS)
+KEY_FILES_3_4_report      := $(FLOW_COMMON) flow/report_timing.tcl $(SDC_INPUTS)
+KEY_FILES_3_5_picture     := flow/picture.tcl
+PNR_VALUES                := $(KIT_VALUES) $(shell $(PNR) --version 2>&1)
+$(foreach stage,2_1_floorplan 2_2_macros 2_3_scan_swap 2_4_grid 3_1_global 3_2_scan 3_3_place 3_4_report, \
+    $(eval KEY_VALUES_$(stage) := $(PNR_VALUES)))
+
+# ------------------------------------------------------------------------------
+# Stage runner
+# ------------------------------------------------------------------------------
+
+# $(call run_stage,name,command): runs one stage into its log and records its
+# wall time. A bad exit, or a constraint that matches nothing, fails the stage
+# and removes its target, so that the next run starts there again.
+define run_stage
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "stage $1"
+	@start=$$(date +%s%N); \
+	$2 > $(BUILD_DIR)/logs/$1.log 2>&1; status=$$?; \
+	echo "$1 $$(( ($$(date +%s%N) - start) / 1000000 )) ms" > $(BUILD_DIR)/logs/$1.time; \
+	if grep -E '$(PNR_SDC_FAULTS)' $(BUILD_DIR)/logs/$1.log; then \
+	    echo "stage $1: a constraint matches nothing"; status=1; fi; \
+	if [ $$status -ne 0 ]; then rm -f $@; tail -20 $(BUILD_DIR)/logs/$1.log; \
+	    echo "stage $1 failed, log in $(BUILD_DIR)/logs/$1.log"; exit 1; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_NETLIST := $(BUILD_DIR)/synth.v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(KEYS)/1_synth.key
+	@rm -rf $(BUILD_DIR)/1_synth
+	@mkdir -p $(BUILD_DIR)/1_synth
+	$(call run_stage,1_synth,SYNTH_DIR=$(BUILD_DIR)/1_synth SYNTH_NETLIST=$@.tmp $(SYNTH_RUN))
+	@mv $@.tmp $@
+	@cat $(BUILD_DIR)/1_synth/cells.rpt
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+floorplan: $(BUILD_DIR)/2_4_grid.odb
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(KEYS)/2_1_floorplan.key $(SYNTH_NETLIST)
+	$(call run_stage,2_1_floorplan,NETLIST=$(SYNTH_NETLIST) $(PNR_RUN) flow/floorplan.tcl)
+
+$(BUILD_DIR)/2_2_macros.odb: $(KEYS)/2_2_macros.key $(BUILD_DIR)/2_1_floorplan.odb
+	$(call run_stage,2_2_macros,$(PNR_RUN) flow/macros.tcl)
+
+$(BUILD_DIR)/2_3_scan_swap.odb: $(KEYS)/2_3_scan_swap.key $(BUILD_DIR)/2_2_macros.odb
+	$(call run_stage,2_3_scan_swap,$(PNR_RUN) flow/scan_swap.tcl)
+
+$(BUILD_DIR)/2_4_grid.odb: $(KEYS)/2_4_grid.key $(BUILD_DIR)/2_3_scan_swap.odb
+	$(call run_stage,2_4_grid,$(PNR_RUN) flow/power_grid.tcl)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+PLACED_DEF := $(BUILD_DIR)/3_3_place.def
+
+place: report
+
+$(BUILD_DIR)/3_1_global.odb: $(KEYS)/3_1_global.key $(BUILD_DIR)/2_4_grid.odb
+	$(call run_stage,3_1_global,$(PNR_RUN) flow/global_place.tcl)
+
+$(BUILD_DIR)/3_2_scan.odb: $(KEYS)/3_2_scan.key $(BUILD_DIR)/3_1_global.odb
+	$(call run_stage,3_2_scan,$(PNR_RUN) flow/scan_stitch.tcl)
+
+$(BUILD_DIR)/3_3_place.odb: $(KEYS)/3_3_place.key $(BUILD_DIR)/3_2_scan.odb
+	$(call run_stage,3_3_place,$(PNR_RUN) flow/detail_place.tcl)
+
+$(BUILD_DIR)/reports/3_place_summary.rpt: $(KEYS)/3_4_report.key $(BUILD_DIR)/3_3_place.odb
+	$(call run_stage,3_4_report,$(PNR_RUN) flow/report_timing.tcl)
+
+report: $(BUILD_DIR)/reports/3_place_summary.rpt
+	@cat $<
+	@cat $(BUILD_DIR)/logs/*.time
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+PICTURE := $(BUILD_DIR)/3_place.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(KEYS)/3_5_picture.key $(BUILD_DIR)/3_3_place.odb
+	$(call run_stage,3_5_picture,PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl)
+	@test -s $@
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The placed netlist has the scan chains, so scan_en is held at 0 and the scan
+# outputs, which the RTL ties low, are left out of both designs.
+EQUIV_DIR           := $(BUILD_DIR)/equiv
+EQUIV_REMOVED_PORTS := scan_out
+
+equiv: $(BUILD_DIR)/3_3_place.odb
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	$(call run_stage,4_1_reference,$(SYNTH_REF) -o $(EQUIV_DIR)/in/reference.v $(RTL_SOURCES))
+	$(call run_stage,4_2_prepare,EQUIV_WALL_S=$(EQUIV_WALL_S) tclsh tools/equiv_prepare.tcl \
+	    $(BUILD_DIR)/3_place.v $(EQUIV_DIR) $(BUILD_DIR)/1_synth/stages "$(EQUIV_REMOVED_PORTS)")
+	$(call run_stage,4_3_equiv,(cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml))
+	@tail -5 $(BUILD_DIR)/logs/4_3_equiv.log
+
+# ------------------------------------------------------------------------------
+# Sign-off before routing
+# ------------------------------------------------------------------------------
+
+early: $(BUILD_DIR)/3_3_place.odb
+	@test -f $(SIGNOFF) || { echo "early: $(SIGNOFF) does not exist yet"; exit 1; }
+	signoff run $(SIGNOFF) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff_early
+
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+
+BENCH_DIR    := build/bench
+KIT_VERILOG  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
+
+bench:
+	@test -f design.json || { echo "bench: design.json does not exist yet"; exit 1; }
+	@rm -rf $(BENCH_DIR)
+	@mkdir -p $(BENCH_DIR)
+	$(call run_stage,bench_build,$(BENCH_BUILD) -j $(THREADS) --top-module $(call json,["bench"]["top"]) \
+	    -Mdir $(BENCH_DIR) -o bench $(addprefix -I,$(call json,["inc"]) $(call json,["bench"]["inc"])) \
+	    $(BENCH_MODELS) $(RTL_SOURCES) $(call json,["bench"]["files"]))
+	@python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r plusargs; do \
+	    log=$(BENCH_DIR)/$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	    timeout $(call json,["bench"]["seconds"]) $(BENCH_DIR)/bench $$plusargs \
+	        +period_ns=$(call json,["clocks"][0]["period_ns"]) > $$log 2>&1; \
+	    if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "bench $$plusargs: pass"; \
+	    else tail -5 $$log; echo "bench $$plusargs: fail, log in $$log"; exit 1; fi; \
+	done
+
+# ------------------------------------------------------------------------------
+# Cleaning
+# ------------------------------------------------------------------------------
+
+clean:
+	rm -rf $(BUILD_DIR) $(BENCH_DIR) $(BENCH_DIR).log build/signoff_early
+
+FORCE:

@@ -1,0 +1,137 @@
+# ------------------------------------------------------------------------------
+# settings.tcl   Layout settings of busia_anc by stage
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Standard cells (placed, with scan flops, before the clock tree) and macros
+# fill the core to the utilization target. The cell area was measured on the
+# placed design at LANES = 8, before RTL freeze, and is to be measured again
+# at the freeze. The floorplan stage checks the macro area against the netlist.
+set utilization       0.52
+set cell_area_um2     864000
+set macro_area_um2    1274252
+
+# The core side is the nearest whole number of 30.24 um steps, the least
+# common multiple of the site width (0.48) and the row height (3.78), so that
+# the core is exactly square and every row is full.
+set core_step_um      30.24
+set core_side_um      [expr {$core_step_um * round(sqrt(($macro_area_um2 + $cell_area_um2) / $utilization) / $core_step_um)}]
+
+# Die margin, from the die edge inward: seal ring, bond pad, pad cell and the
+# gap that holds the core ring, rounded up to a core step so that the rows
+# and tracks start on the die's grid.
+set seal_ring_um      70.0
+set bond_pad_um       70.0
+set pad_depth_um      180.0
+set ring_gap_um       40.0
+set die_margin_um     [expr {$core_step_um * ceil(($seal_ring_um + $bond_pad_um + $pad_depth_um + $ring_gap_um) / $core_step_um)}]
+set die_side_um       [expr {$core_side_um + 2 * $die_margin_um}]
+
+set site_name         CoreSite
+set io_site_name      sg13g2_ioSite
+set corner_master     sg13g2_Corner
+set bond_pad_master   bondpad_70x70
+set bond_pad_offset   {5.0 -70.0}
+set io_fillers        {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+                       sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set io_filler_min_um  1.0
+
+# Pads of each edge in order: west and east from north to south, north and
+# south from west to east. Supply pads are named by kind, edge and count.
+set pad_order(west)   {smp_clk IOVDD smp_in_frame smp_in_valid
+                       smp_in_data[0:7] IOVSS IOVDD smp_in_data[8:15] IOVSS}
+set pad_order(north)  {IOVDD smp_out_valid smp_out_data[0:4] IOVSS
+                       smp_out_data[5:9] IOVDD IOVSS smp_out_data[10:15]
+                       IOVDD IOVSS}
+set pad_order(east)   {VDD VSS ring_clk ring_rst_n ring_sel_n VDD clk VSS rst_n
+                       smp_rst_n VDD ring_din ring_dout ring_irq VSS}
+set pad_order(south)  {VDD VSS test_mode scan_en scan_in[0:3] VDD VSS
+                       scan_out[0:3] VDD VSS}
+
+# Routing tracks on Metal1 to Metal5 follow the cell grid, not the LEF pitch.
+set track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x     0.48
+set track_pitch_y     0.42
+set signal_layers     Metal2-Metal5
+set clock_layers      Metal2-Metal5
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Rows of 512x64 macros from north to south: west macro, east macro and
+# orientation. MX turns the pin edge up, R0 keeps it down.
+set macro_rows {
+    {fx0 fx1 MX}
+    {cf0 pm  R0}
+    {cf1 xu  MX}
+    {fx2 fx3 R0}
+}
+set macro_path        u_core/u_mem_%s/u_macro
+set macro_halo_um     20.0
+
+# The north and south bands hold the read registers of the outer rows. The
+# central band between rows 2 and 3 takes the rest of the core height.
+set north_band_um     150.0
+set south_band_um     150.0
+
+# REF and PH sit beside the lanes, on either side of the band's centre line
+# with their pins toward it. The lane block is about 800 um wide.
+set lane_block_um     800.0
+set centre_macros {
+    {ref west R0}
+    {ph  east MX}
+}
+
+# Width of the cell-free channel down the middle of each corridor.
+set corridor_channel_um 40.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set ring_width_um     10.0
+set ring_spacing_um   4.0
+set ring_offset_um    4.0
+
+set rail_width_um     0.44
+set strap_width_um    6.0
+set strap_pitch_um    100.0
+set strap_offset_um   50.0
+
+# Metal5 over each SRAM: one VDD and one VSS strap every 20 um reaches both
+# the lower VDD! segments and the VDDARRAY! pins in either orientation.
+set macro_strap_width_um   1.6
+set macro_strap_pitch_um   20.0
+set macro_strap_offset_um  10.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_chains       4
+set scan_enable_pad   u_pad_scan_en
+set scan_in_pad       u_pad_scan_in_%d
+set scan_out_pad      u_pad_scan_out_%d
+set scan_strip_um     60.0
+set lockup_master     sg13g2_dllrq_1
+set tie_high_master   sg13g2_tiehi
+
+# Registers of a synchronizer are named <instance>/stage_q[<stage>]... and are
+# stitched together in stage order, so that no chain ends on a first stage.
+set sync_pattern      {^(.*/stage_q)\[([0-9]+)\](.*)$}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density     0.60
