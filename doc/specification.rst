@@ -171,14 +171,17 @@ gain, while a good model lowers it toward G_MIN.
 
 A step must end within 4,791 core cycles, which is one 24 kHz frame at
 115 MHz. The register STEP_MAX holds the longest step since reset, counted from
-the first read of the frame's words to the push of a[3]. At LANES = 8 a step
-takes about 2,700 cycles, and at LANES = 6 about 3,800.
+the first read of the frame's words to the push of a[3]. A step takes 3,636
+cycles at LANES = 6, 3,378 at 7 and 2,602 at 8 and 9.
 
 4 Lanes and schedule
 ====================
 
 The core holds LANES multiply-accumulate lanes (parameter, 6 to 9, design value
-8). Each lane has a 24 x 16 signed multiplier in two pipeline stages, a 40-bit
+6). The first synthesis gave 35,239 core cells at LANES = 6 and 39,228 at 8, so
+6 comes nearest the planned 33,000 and still ends a step well inside a frame.
+A ninth lane adds no speed, because the reference memory bounds the path pass
+and the control pass works on pairs of taps. Each lane has a 24 x 16 signed multiplier in two pipeline stages, a 40-bit
 add-and-saturate that closes in one cycle, an accumulator file of four entries
 and a write-back path that rounds and saturates an updated coefficient.
 
