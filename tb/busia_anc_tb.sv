@@ -1,0 +1,1685 @@
+// ============================================================================
+// busia_anc_tb.sv   Self-checking top-level testbench of Busia-ANC
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module busia_anc_tb;
+
+  // ==========================================================================
+  // Timing and limits
+  // ==========================================================================
+
+  localparam real SMP_PERIOD   = 40.69;
+  localparam real RING_PERIOD  = 100.0;
+  localparam real SMP_DELAY    = 4.0;
+  localparam real RING_DELAY   = 10.0;
+  localparam real RESET_MIN_NS = 500.0;
+  localparam real STARTUP_NS   = 600.0;
+
+  localparam int  SPACING      = 832;
+  localparam int  FULL_SPACING = 1024;
+  localparam int  SLOT_FIRST   = 33;
+  localparam int  SLOT_LAST    = 36;
+  localparam int  STEP_LIMIT   = 4791;
+  localparam int  RING_GAP     = 8;
+  localparam int  READY_POLLS  = 6;
+  localparam int  WINDOW_POLLS = 12;
+  localparam int  BIST_POLLS   = 24;
+  localparam int  MAX_FRAMES   = 1024;
+
+  // ==========================================================================
+  // Register map and ring answers
+  // ==========================================================================
+
+  localparam logic [6:0] A_ID       = 7'h00;
+  localparam logic [6:0] A_CTRL     = 7'h01;
+  localparam logic [6:0] A_STATUS   = 7'h02;
+  localparam logic [6:0] A_FLAGS    = 7'h03;
+  localparam logic [6:0] A_IRQ_EN   = 7'h04;
+  localparam logic [6:0] A_MU_W     = 7'h05;
+  localparam logic [6:0] A_MU_C     = 7'h06;
+  localparam logic [6:0] A_MU_X     = 7'h07;
+  localparam logic [6:0] A_G_MIN    = 7'h08;
+  localparam logic [6:0] A_G_MAX    = 7'h09;
+  localparam logic [6:0] A_G_STEP   = 7'h0A;
+  localparam logic [6:0] A_LAMBDA   = 7'h0B;
+  localparam logic [6:0] A_BIST     = 7'h0C;
+  localparam logic [6:0] A_FRAMES   = 7'h0D;
+  localparam logic [6:0] A_STEP_MAX = 7'h0E;
+  localparam logic [6:0] A_PE       = 7'h10;
+  localparam logic [6:0] A_PF       = 7'h14;
+  localparam logic [6:0] A_GAIN     = 7'h18;
+  localparam logic [6:0] A_WIN_ADDR = 7'h20;
+  localparam logic [6:0] A_WIN_DATA = 7'h21;
+
+  localparam logic [23:0] CHIP_ID   = 24'hA4C001;
+
+  localparam logic [23:0] CTRL_ADAPT_W = 24'h1;
+  localparam logic [23:0] CTRL_ADAPT_C = 24'h2;
+  localparam logic [23:0] CTRL_ADAPT_S = 24'h4;
+
+  localparam logic [23:0] FLAG_UNDERRUN  = 24'h1;
+  localparam logic [23:0] FLAG_OVERRUN   = 24'h2;
+  localparam logic [23:0] FLAG_FRAME_ERR = 24'h4;
+  localparam logic [23:0] FLAG_BIST_DONE = 24'h8;
+
+  localparam logic [31:0] NOP         = 32'h0000_0000;
+  localparam logic [31:0] ANSWER_BUSY = 32'h4000_0000;
+
+  // window selectors {memory, half}
+  localparam logic [23:0] WIN_CF0 = 24'h000;
+  localparam logic [23:0] WIN_CF1 = 24'h400;
+  localparam logic [23:0] WIN_PM  = 24'h800;
+  localparam logic [23:0] WIN_XU  = 24'hC00;
+  localparam logic [23:0] WIN_HI  = 24'h200;
+
+  // ==========================================================================
+  // Slot expectations and frame outcomes
+  // ==========================================================================
+
+  localparam int SLOT_NONE   = 0;
+  localparam int SLOT_ZERO   = 1;
+  localparam int SLOT_WORDS  = 2;
+  localparam int SLOT_EITHER = 3;
+
+  localparam int TAKEN   = 0;
+  localparam int DROPPED = 1;
+  localparam int MAYBE   = 2;
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_SMP  = 1;
+  localparam int RESET_RING = 2;
+
+  // ==========================================================================
+  // Chip
+  // ==========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic        smp_clk;
+  logic        smp_rst_n;
+  logic        smp_in_frame;
+  logic        smp_in_valid;
+  logic [15:0] smp_in_data;
+  wire         smp_out_valid;
+  wire  [15:0] smp_out_data;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        ring_sel_n;
+  logic        ring_din;
+  wire         ring_dout;
+  wire         ring_irq;
+  logic        test_mode;
+  logic        scan_en;
+  logic [3:0]  scan_in;
+  wire  [3:0]  scan_out;
+
+  busia_anc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .smp_clk       (smp_clk),
+    .smp_rst_n     (smp_rst_n),
+    .smp_in_frame  (smp_in_frame),
+    .smp_in_valid  (smp_in_valid),
+    .smp_in_data   (smp_in_data),
+    .smp_out_valid (smp_out_valid),
+    .smp_out_data  (smp_out_data),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_sel_n    (ring_sel_n),
+    .ring_din      (ring_din),
+    .ring_dout     (ring_dout),
+    .ring_irq      (ring_irq),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string       test_name;
+  bit          trace;
+  real         clk_period;
+  real         watchdog_ns;
+  bit          monitor_on;
+
+  int          smp_edge;
+
+  int          slot_mark;
+  int          slot_kind;
+  logic [15:0] slot_word [4];
+  bit          slot_may_words;
+  bit          slot_may_zero;
+  int          slot_frame;
+  int          due_kind;
+  logic [15:0] due_word [4];
+  int          due_frame;
+
+  bit          drive_go;
+  int          drive_words;
+  bit          drive_mark;
+  bit          drive_seen;
+  int          drive_outcome;
+  int          drive_gap_after;
+  int          drive_gap_length;
+
+  bit          host_go;
+  int          host_bits;
+  logic [63:0] host_data;
+  bit          host_align;
+  int          host_gap;
+  logic [63:0] host_shifted;
+
+  logic [15:0] frame_word [16];
+  logic [15:0] frame_out  [4];
+  int          last_mark;
+  real         last_word_time;
+  int          frame_index;
+
+  int          reset_epoch;
+  bit          ring_traffic;
+  bit          smp_traffic;
+  bit          smp_traffic_done;
+
+  int          slots_checked;
+  int          slots_with_words;
+  int          ring_frames;
+
+  real         ring_last_shift_time;
+  int          step_cycles;
+
+  logic [23:0] pass_gain [4];
+  int          pe_model  [4];
+
+  bit          batch_go;
+  int          batch_count;
+  logic [31:0] batch_command [256];
+  logic [31:0] batch_reply   [256];
+
+  // model case
+  int          case_frames;
+  int          case_writes;
+  logic [31:0] case_config    [256];
+  logic [16:0] case_input     [8 * MAX_FRAMES];
+  logic [16:0] case_output    [4 * MAX_FRAMES];
+  logic [24:0] case_registers [13];
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk = 1'b0;
+    #(1.1);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    smp_clk = 1'b0;
+    #(3.3);
+    forever #(SMP_PERIOD / 2.0) smp_clk = ~smp_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(7.9);
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge smp_clk) smp_edge <= smp_edge + 1;
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #(2.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+  end
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  task automatic fail(input string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endtask
+
+  task automatic finish_pass();
+    $display("run %s: %0d slots checked (%0d with anti-noise), %0d ring frames",
+             test_name, slots_checked, slots_with_words, ring_frames);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Arithmetic of the specification
+  // ==========================================================================
+
+  function automatic logic [15:0] sat16(input longint value);
+    if (value > 32767)
+      return 16'h7FFF;
+    if (value < -32768)
+      return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  function automatic longint round_shift(input longint value, input int bits);
+    return (value + (longint'(1) <<< (bits - 1))) >>> bits;
+  endfunction
+
+  // a[s] when W[s][s][0] is the only coefficient and the probe is off
+  function automatic logic [15:0] pass_word(input int speaker, input logic [15:0] x);
+    longint product;
+    product = longint'($signed(pass_gain[speaker])) * longint'($signed(x));
+    return sat16(round_shift(product, 20));
+  endfunction
+
+  // Pe with LAMBDA at its reset value
+  task automatic pe_update();
+    int square;
+    int difference;
+    for (int m = 0; m < 4; m++) begin
+      square        = (int'($signed(frame_word[4 + m])) * int'($signed(frame_word[4 + m]))) >>> 15;
+      difference    = square - pe_model[m];
+      pe_model[m]   = pe_model[m] + (difference >>> 4);
+    end
+  endtask
+
+  function automatic string frame_name(input int frame);
+    return frame < 0 ? "pass-through frame" : $sformatf("model frame %0d", frame);
+  endfunction
+
+  // ==========================================================================
+  // Output slot monitor
+  // ==========================================================================
+
+  always @(posedge smp_clk) begin
+    if (monitor_on)
+      check_output(smp_edge + 1);
+  end
+
+  task automatic check_output(input int edge_now);
+    int offset;
+    int index;
+    offset = edge_now - slot_mark;
+    if (trace && smp_out_valid !== 1'b0)
+      $display("[%0.1f ns] edge %0d: out %b %h (mark %0d offset %0d kind %0d)",
+               $realtime, edge_now, smp_out_valid, smp_out_data, slot_mark, offset, slot_kind);
+    if (smp_rst_n !== 1'b1 || slot_kind == SLOT_NONE || offset < SLOT_FIRST || offset > SLOT_LAST) begin
+      if (smp_out_valid !== 1'b0 || smp_out_data !== 16'h0000)
+        fail($sformatf("output outside a slot: valid %b data %h at edge %0d (mark %0d, offset %0d, kind %0d)",
+                       smp_out_valid, smp_out_data, edge_now, slot_mark, offset, slot_kind));
+      return;
+    end
+    index = offset - SLOT_FIRST;
+    if (smp_out_valid !== 1'b1)
+      fail($sformatf("slot of mark %0d: smp_out_valid low for a[%0d] at edge %0d", slot_mark, index, edge_now));
+    case (slot_kind)
+      SLOT_ZERO:
+        if (smp_out_data !== 16'h0000)
+          fail($sformatf("slot of mark %0d: a[%0d] = %h, expected zero", slot_mark, index, smp_out_data));
+      SLOT_WORDS:
+        if (smp_out_data !== slot_word[index])
+          fail($sformatf("slot of mark %0d: a[%0d] = %h, expected %h (%s)", slot_mark, index,
+                         smp_out_data, slot_word[index], frame_name(slot_frame)));
+      default: begin
+        if (index == 0) begin
+          slot_may_words = 1'b1;
+          slot_may_zero  = 1'b1;
+        end
+        if (smp_out_data !== slot_word[index])
+          slot_may_words = 1'b0;
+        if (smp_out_data !== 16'h0000)
+          slot_may_zero = 1'b0;
+        if (!slot_may_words && !slot_may_zero)
+          fail($sformatf("slot of mark %0d: a[%0d] = %h, neither zero nor the frame due (%h)",
+                         slot_mark, index, smp_out_data, slot_word[index]));
+      end
+    endcase
+    if (index == 3) begin
+      slots_checked++;
+      if (slot_kind == SLOT_WORDS || (slot_kind == SLOT_EITHER && slot_may_words))
+        slots_with_words++;
+    end
+  endtask
+
+  task automatic open_slot(input int mark_edge);
+    slot_mark  = mark_edge;
+    slot_kind  = due_kind;
+    slot_frame = due_frame;
+    for (int s = 0; s < 4; s++)
+      slot_word[s] = due_word[s];
+    due_kind = SLOT_ZERO;
+  endtask
+
+  task automatic close_frame(input int outcome);
+    due_frame = frame_index;
+    for (int s = 0; s < 4; s++)
+      due_word[s] = frame_out[s];
+    case (outcome)
+      TAKEN:   due_kind = SLOT_WORDS;
+      MAYBE:   due_kind = SLOT_EITHER;
+      default: due_kind = SLOT_ZERO;
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Sample bus driver
+  // ==========================================================================
+
+  // Drives frame_word[0 .. words-1], the first one from now; returns
+  // SMP_DELAY after the edge that took the last word. The loop runs in the
+  // driver process below, which keeps the calls small.
+  task automatic drive_frame(input int words, input bit mark, input bit seen, input int outcome,
+                             input int gap_after, input int gap_length);
+    drive_words      = words;
+    drive_mark       = mark;
+    drive_seen       = seen;
+    drive_outcome    = outcome;
+    drive_gap_after  = gap_after;
+    drive_gap_length = gap_length;
+    drive_go         = 1'b1;
+    wait (drive_go === 1'b0);
+  endtask
+
+  initial begin : sample_driver
+    int epoch;
+    #(0.5);
+    forever begin
+      wait (drive_go === 1'b1);
+      epoch = reset_epoch;
+      for (int i = 0; i < drive_words; i++) begin
+        smp_in_valid = 1'b1;
+        smp_in_frame = drive_mark && i == 0;
+        smp_in_data  = frame_word[i];
+        if (drive_mark && i == 0) begin
+          last_mark = smp_edge + 1;
+          if (trace)
+            $display("[%0.1f ns] mark at edge %0d, %0d words, seen %b, outcome %0d",
+                     $realtime, last_mark, drive_words, drive_seen, drive_outcome);
+          if (drive_seen)
+            open_slot(last_mark);
+        end
+        @(posedge smp_clk);
+        last_word_time = $realtime;
+        #(SMP_DELAY);
+        // a reset since the mark has already decided the next slot
+        if (i == 7 && drive_mark && drive_seen && epoch == reset_epoch)
+          close_frame(drive_outcome);
+        if (i == drive_gap_after) begin
+          // smp_in_frame high with valid low must be ignored
+          smp_in_valid = 1'b0;
+          smp_in_frame = 1'b1;
+          smp_in_data  = 16'hFFFF;
+          repeat (drive_gap_length) begin
+            @(posedge smp_clk);
+            #(SMP_DELAY);
+          end
+        end
+      end
+      smp_in_valid = 1'b0;
+      smp_in_frame = 1'b0;
+      smp_in_data  = 16'h0000;
+      drive_go     = 1'b0;
+    end
+  end
+
+  // Returns just before the edge that will take a word driven now.
+  task automatic pace_to(input int mark_edge);
+    if (smp_edge >= mark_edge)
+      fail($sformatf("bench pacing: edge %0d already passed (now %0d)", mark_edge, smp_edge));
+    while (smp_edge < mark_edge - 1) begin
+      @(posedge smp_clk);
+      #(SMP_DELAY);
+    end
+  endtask
+
+  task automatic wait_smp_edges(input int count);
+    repeat (count) @(posedge smp_clk);
+    #(SMP_DELAY);
+  endtask
+
+  // Mark edge for a frame at least spacing edges after the last mark
+  function automatic int spaced(input int spacing);
+    return last_mark + spacing > smp_edge + 4 ? last_mark + spacing : smp_edge + 4;
+  endfunction
+
+  function automatic real smp_edge_time(input int number);
+    return 3.3 + SMP_PERIOD / 2.0 + (number - 1) * SMP_PERIOD;
+  endfunction
+
+  task automatic load_pass_frame(input bit coefficients);
+    for (int i = 0; i < 8; i++)
+      frame_word[i] = 16'($urandom);
+    for (int s = 0; s < 4; s++)
+      frame_out[s] = coefficients ? pass_word(s, frame_word[s]) : 16'h0000;
+    frame_index = -1;
+  endtask
+
+  task automatic load_model_frame(input int frame);
+    for (int i = 0; i < 8; i++)
+      frame_word[i] = case_input[8 * frame + i][15:0];
+    for (int s = 0; s < 4; s++)
+      frame_out[s] = case_output[4 * frame + s][15:0];
+    frame_index = frame;
+  endtask
+
+  task automatic send_pass(input int mark_edge, input bit coefficients, input int outcome);
+    pace_to(mark_edge);
+    load_pass_frame(coefficients);
+    drive_frame(8, 1'b1, 1'b1, outcome, -1, 0);
+  endtask
+
+  task automatic send_model(input int mark_edge, input int frame);
+    pace_to(mark_edge);
+    load_model_frame(frame);
+    drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+  endtask
+
+  // A mark with one word, so that the last frame's slot opens
+  task automatic send_closing_mark(input int mark_edge);
+    pace_to(mark_edge);
+    frame_word[0] = 16'h0000;
+    drive_frame(1, 1'b1, 1'b1, DROPPED, -1, 0);
+    wait_smp_edges(SLOT_LAST + 2);
+  endtask
+
+  // ==========================================================================
+  // Register ring host
+  // ==========================================================================
+
+  function automatic logic [31:0] cmd_read(input logic [6:0] address);
+    return {1'b0, address, 24'h000000};
+  endfunction
+
+  function automatic logic [31:0] cmd_write(input logic [6:0] address, input logic [23:0] data);
+    return {1'b1, address, data};
+  endfunction
+
+  function automatic string show(input logic [31:0] word);
+    return $sformatf("%h (DONE %b BUSY %b NRDY %b ERR %b data %h)",
+                     word, word[31], word[30], word[29], word[28], word[23:0]);
+  endfunction
+
+  // Shifts one frame MSB first. With align the frame starts after the next
+  // edge, else at once. The gap is counted in edges after the last shift.
+  task automatic ring_frame(input int bits, input logic [63:0] data, input bit align,
+                            input int gap, output logic [63:0] shifted);
+    host_bits  = bits;
+    host_data  = data;
+    host_align = align;
+    host_gap   = gap;
+    host_go    = 1'b1;
+    wait (host_go === 1'b0);
+    shifted = host_shifted;
+  endtask
+
+  initial begin : ring_host
+    #(0.5);
+    forever begin
+      wait (host_go === 1'b1);
+      host_shifted = '0;
+      if (host_align) begin
+        @(posedge ring_clk);
+        #(RING_DELAY);
+      end
+      ring_sel_n = 1'b0;
+      for (int i = host_bits - 1; i >= 0; i--) begin
+        ring_din = host_data[i];
+        @(posedge ring_clk);
+        host_shifted[i] = ring_dout;
+        ring_last_shift_time = $realtime;
+        #(RING_DELAY);
+      end
+      ring_sel_n = 1'b1;
+      ring_din   = 1'b0;
+      ring_frames++;
+      repeat (host_gap) @(posedge ring_clk);
+      host_go = 1'b0;
+    end
+  end
+
+  task automatic ring_xfer(input logic [31:0] command, output logic [31:0] answer);
+    logic [63:0] shifted;
+    ring_frame(32, {32'h0, command}, 1'b1, RING_GAP, shifted);
+    answer = shifted[31:0];
+  endtask
+
+  task automatic expect_done(input logic [31:0] answer, input string what);
+    if (answer[31:24] !== 8'h80)
+      fail($sformatf("%s: answer %s, expected DONE alone", what, show(answer)));
+  endtask
+
+  task automatic expect_err(input logic [31:0] answer, input string what);
+    if (answer[30:28] !== 3'b001 || answer[27:24] !== 4'h0)
+      fail($sformatf("%s: answer %s, expected ERR", what, show(answer)));
+  endtask
+
+  // Sends batch_command[0 .. batch_count-1] back to back and collects each
+  // answer. A register access must answer within RING_GAP cycles; a window
+  // access may answer BUSY, and the command of that frame is then resent.
+  task automatic run_batch();
+    batch_go = 1'b1;
+    wait (batch_go === 1'b0);
+  endtask
+
+  initial begin : batch_runner
+    logic [31:0] answer;
+    int          next;
+    int          pending;
+    int          polls;
+    #(0.5);
+    forever begin
+      wait (batch_go === 1'b1);
+      next    = 0;
+      pending = -1;
+      polls   = 0;
+      while (next < batch_count || pending >= 0) begin
+        ring_xfer(next < batch_count ? batch_command[next] : NOP, answer);
+        // BUSY means that this frame's command was ignored
+        if (answer === ANSWER_BUSY) begin
+          if (pending >= 0 && batch_command[pending][30:24] != A_WIN_DATA)
+            fail($sformatf("register command %h still busy %0d ring cycles after its frame",
+                           batch_command[pending], RING_GAP));
+          polls++;
+          if (polls > WINDOW_POLLS)
+            fail($sformatf("ring still BUSY after %0d frames", polls));
+          continue;
+        end
+        if (pending >= 0)
+          batch_reply[pending] = answer;
+        polls   = 0;
+        pending = next < batch_count ? next : -1;
+        if (next < batch_count)
+          next++;
+      end
+      batch_go = 1'b0;
+    end
+  end
+
+  task automatic batch_clear();
+    batch_count = 0;
+  endtask
+
+  task automatic batch_add(input logic [31:0] command);
+    batch_command[batch_count] = command;
+    batch_count++;
+  endtask
+
+  task automatic reg_read(input logic [6:0] address, output logic [23:0] data);
+    batch_clear();
+    batch_add(cmd_read(address));
+    run_batch();
+    expect_done(batch_reply[0], $sformatf("read of 0x%02h", address));
+    data = batch_reply[0][23:0];
+  endtask
+
+  task automatic reg_expect(input logic [6:0] address, input logic [23:0] value);
+    logic [23:0] data;
+    reg_read(address, data);
+    if (data !== value)
+      fail($sformatf("register 0x%02h reads %h, expected %h", address, data, value));
+  endtask
+
+  task automatic reg_write(input logic [6:0] address, input logic [23:0] data);
+    batch_clear();
+    batch_add(cmd_write(address, data));
+    run_batch();
+    expect_done(batch_reply[0], $sformatf("write of 0x%02h", address));
+    if (batch_reply[0][23:0] !== data)
+      fail($sformatf("write of %h to 0x%02h answered %s", data, address, show(batch_reply[0])));
+  endtask
+
+  task automatic reg_write_err(input logic [6:0] address, input logic [23:0] data);
+    batch_clear();
+    batch_add(cmd_write(address, data));
+    run_batch();
+    expect_err(batch_reply[0], $sformatf("write of %h to 0x%02h", data, address));
+  endtask
+
+  task automatic win_write(input logic [23:0] select, input logic [23:0] data);
+    reg_write(A_WIN_ADDR, select);
+    reg_write(A_WIN_DATA, data);
+  endtask
+
+  task automatic win_expect(input logic [23:0] select, input logic [23:0] value);
+    reg_write(A_WIN_ADDR, select);
+    reg_expect(A_WIN_DATA, value);
+  endtask
+
+  // Polls STATUS until the core is ready. The first answer belongs to the
+  // command before the poll and is returned for the caller to judge.
+  task automatic wait_ready(input int max_polls, output logic [31:0] first_answer, output int polls);
+    logic [31:0] answer;
+    ring_xfer(cmd_read(A_STATUS), first_answer);
+    polls = 0;
+    forever begin
+      ring_xfer(cmd_read(A_STATUS), answer);
+      polls++;
+      if (answer[31:24] === 8'h80 && answer[0] === 1'b1) begin
+        if (answer[2:1] !== 2'b00)
+          fail($sformatf("STATUS ready but clearing or BIST: %s", show(answer)));
+        break;
+      end
+      if (answer[31:28] !== 4'b0010)
+        fail($sformatf("answer while the core is not ready: %s, expected NRDY", show(answer)));
+      if (polls >= max_polls)
+        fail($sformatf("core not ready after %0d polls", polls));
+    end
+    // one more frame collects the last poll's answer
+    ring_xfer(NOP, answer);
+    expect_done(answer, "STATUS poll");
+  endtask
+
+  task automatic read_step_cycles();
+    logic [23:0] data;
+    reg_read(A_STEP_MAX, data);
+    if (data == 0 || int'(data) > STEP_LIMIT)
+      fail($sformatf("STEP_MAX reads %0d, outside 1 to %0d", data, STEP_LIMIT));
+    step_cycles = int'(data);
+  endtask
+
+  // Waits until a step that began at the last word has surely ended
+  task automatic wait_step_end();
+    real deadline;
+    deadline = last_word_time + clk_period * ((step_cycles > 0 ? step_cycles : STEP_LIMIT) + 60);
+    if (deadline > $realtime)
+      #(deadline - $realtime);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic assert_reset(input int which);
+    case (which)
+      RESET_CORE: begin
+        rst_n = 1'b0;
+        reset_epoch++;
+        // the output FIFO is cleared, so no earlier frame reaches a slot
+        if (slot_kind != SLOT_NONE && smp_edge + 2 < slot_mark + SLOT_FIRST)
+          slot_kind = SLOT_ZERO;
+        due_kind = SLOT_ZERO;
+      end
+      RESET_SMP: begin
+        smp_rst_n = 1'b0;
+        reset_epoch++;
+        slot_kind = SLOT_NONE;
+        due_kind = SLOT_ZERO;
+      end
+      default:
+        ring_rst_n = 1'b0;
+    endcase
+  endtask
+
+  task automatic release_reset(input int which);
+    case (which)
+      RESET_CORE: rst_n      = 1'b1;
+      RESET_SMP:  smp_rst_n  = 1'b1;
+      default:    ring_rst_n = 1'b1;
+    endcase
+  endtask
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  task automatic startup();
+    logic [31:0] first_answer;
+    int          polls;
+    #(5.0);
+    rst_n      = 1'b0;
+    smp_rst_n  = 1'b0;
+    ring_rst_n = 1'b0;
+    #(STARTUP_NS);
+    rst_n = 1'b1;
+    #(13.7);
+    smp_rst_n = 1'b1;
+    #(29.1);
+    ring_rst_n = 1'b1;
+    monitor_on = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    wait_ready(READY_POLLS, first_answer, polls);
+    wait_smp_edges(8);
+  endtask
+
+  // ==========================================================================
+  // Model cases
+  // ==========================================================================
+
+  task automatic load_case(input string name);
+    string base;
+    base = {"tests/cases/", name};
+    for (int i = 0; i < 256; i++)
+      case_config[i] = 32'hDEAD_BEEF;
+    for (int i = 0; i < 8 * MAX_FRAMES; i++)
+      case_input[i] = 17'h10000;
+    for (int i = 0; i < 4 * MAX_FRAMES; i++)
+      case_output[i] = 17'h10000;
+    for (int i = 0; i < 13; i++)
+      case_registers[i] = 25'h1000000;
+    $readmemh({base, ".cfg.hex"}, case_config);
+    $readmemh({base, ".in.hex"}, case_input);
+    $readmemh({base, ".out.hex"}, case_output);
+    $readmemh({base, ".regs.hex"}, case_registers);
+    if (case_config[0] === 32'hDEAD_BEEF)
+      fail($sformatf("case %s: %s.cfg.hex missing or empty", name, base));
+    case_frames = int'(case_config[0]);
+    if (case_frames < 1 || case_frames > MAX_FRAMES)
+      fail($sformatf("case %s: %0d frames", name, case_frames));
+    case_writes = -1;
+    for (int i = 1; i < 256; i++) begin
+      if (case_config[i] === 32'hFFFF_FFFF) begin
+        case_writes = i - 1;
+        break;
+      end
+    end
+    if (case_writes < 0)
+      fail($sformatf("case %s: register writes not closed by FFFFFFFF", name));
+    if (case_input[8 * case_frames - 1][16] !== 1'b0 || case_output[4 * case_frames - 1][16] !== 1'b0)
+      fail($sformatf("case %s: input or output file shorter than %0d frames", name, case_frames));
+    if (case_registers[12][24] !== 1'b0)
+      fail($sformatf("case %s: register file shorter than 13 lines", name));
+    $display("case %s: %0d frames, %0d register writes", name, case_frames, case_writes);
+  endtask
+
+  task automatic apply_config();
+    batch_clear();
+    for (int i = 1; i <= case_writes; i++)
+      batch_add({1'b1, case_config[i][30:0]});
+    run_batch();
+    for (int i = 0; i < case_writes; i++)
+      expect_done(batch_reply[i], $sformatf("case register write %h", batch_command[i]));
+  endtask
+
+  task automatic check_case_registers();
+    batch_clear();
+    for (int m = 0; m < 4; m++)
+      batch_add(cmd_read(A_PE + 7'(m)));
+    for (int m = 0; m < 4; m++)
+      batch_add(cmd_read(A_PF + 7'(m)));
+    for (int s = 0; s < 4; s++)
+      batch_add(cmd_read(A_GAIN + 7'(s)));
+    batch_add(cmd_read(A_FRAMES));
+    run_batch();
+    for (int i = 0; i < 13; i++) begin
+      expect_done(batch_reply[i], $sformatf("read of 0x%02h", batch_command[i][30:24]));
+      if (batch_reply[i][23:0] !== case_registers[i][23:0])
+        fail($sformatf("register 0x%02h reads %h after the case, model %h",
+                       batch_command[i][30:24], batch_reply[i][23:0], case_registers[i][23:0]));
+    end
+  endtask
+
+  task automatic check_flags(input logic [23:0] value);
+    reg_expect(A_FLAGS, value);
+  endtask
+
+  // ==========================================================================
+  // Pass-through coefficients
+  // ==========================================================================
+
+  // W[s][s][0] set through the window, so that a[s] = sat16(rnd20(W * x[s]))
+  task automatic set_passthrough();
+    batch_clear();
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF0 | WIN_HI | 24'd0));
+    batch_add(cmd_write(A_WIN_DATA, pass_gain[0]));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF0 | 24'd128));
+    batch_add(cmd_write(A_WIN_DATA, pass_gain[1]));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF1 | WIN_HI | 24'd256));
+    batch_add(cmd_write(A_WIN_DATA, pass_gain[2]));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF1 | 24'd384));
+    batch_add(cmd_write(A_WIN_DATA, pass_gain[3]));
+    run_batch();
+    for (int i = 0; i < 8; i++) begin
+      expect_done(batch_reply[i], $sformatf("pass-through write %h", batch_command[i]));
+      if (batch_reply[i][23:0] !== batch_command[i][23:0])
+        fail($sformatf("pass-through write %h answered %s", batch_command[i], show(batch_reply[i])));
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs on model cases
+  // ==========================================================================
+
+  task automatic run_case(input string name, input int spacing, input bit workload);
+    logic [23:0] data;
+    int          base;
+    int          window_frame;
+    real         window_start;
+    load_case(name);
+    watchdog_ns = 2.0e5 + case_writes * 1.0e4 + (case_frames + 4) * spacing * SMP_PERIOD;
+    startup();
+    apply_config();
+    wait_smp_edges(4);
+    base         = smp_edge + 4;
+    window_frame = case_frames - 1;
+    if (workload && case_frames < 3)
+      fail("workload case needs at least 3 frames");
+    for (int n = 0; n < case_frames; n++) begin
+      send_model(base + n * spacing, n);
+      if (workload && n == window_frame) begin
+        window_start = last_word_time;
+        $display("FIGURE window_start_ns %0d", $rtoi(window_start));
+        fork
+          begin
+            #(clk_period * (step_cycles + 8));
+            $display("FIGURE window_end_ns %0d", $rtoi($realtime) + 1);
+          end
+        join_none
+      end
+      // the slot of this mark shows that the step before it has ended
+      if (workload && n == window_frame - 1) begin
+        wait_smp_edges(SLOT_LAST - 6);
+        read_step_cycles();
+      end
+    end
+    send_closing_mark(base + case_frames * spacing);
+    check_case_registers();
+    check_flags(24'h0);
+    if (workload) begin
+      reg_read(A_STEP_MAX, data);
+      if (data == 0 || int'(data) > STEP_LIMIT)
+        fail($sformatf("STEP_MAX %0d outside 1 to %0d", data, STEP_LIMIT));
+      $display("FIGURE frame_cycles %0d", data);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: register ring
+  // ==========================================================================
+
+  task automatic run_ring();
+    logic [63:0] shifted;
+    logic [31:0] answer;
+    logic [23:0] data;
+    logic [6:0]  address  [10];
+    logic [23:0] mask     [10];
+    logic [6:0]  undefined[8];
+    int          base;
+    real         sent;
+    watchdog_ns = 3.0e6;
+    startup();
+
+    // reset values
+    batch_clear();
+    for (int a = 0; a <= 14; a++)
+      batch_add(cmd_read(7'(a)));
+    for (int a = 16; a <= 27; a++)
+      batch_add(cmd_read(7'(a)));
+    batch_add(cmd_read(A_WIN_ADDR));
+    batch_add(cmd_read(A_WIN_DATA));
+    run_batch();
+    for (int i = 0; i < batch_count; i++) begin
+      logic [23:0] expected;
+      case (batch_command[i][30:24])
+        A_ID:     expected = CHIP_ID;
+        A_STATUS: expected = 24'h1;
+        A_LAMBDA: expected = 24'h4;
+        default:  expected = 24'h0;
+      endcase
+      expect_done(batch_reply[i], $sformatf("reset value of 0x%02h", batch_command[i][30:24]));
+      if (batch_reply[i][23:0] !== expected)
+        fail($sformatf("register 0x%02h resets to %h, expected %h",
+                       batch_command[i][30:24], batch_reply[i][23:0], expected));
+    end
+
+    // read-write registers and their unused bits
+    address = '{A_CTRL, A_IRQ_EN, A_MU_W, A_MU_C, A_MU_X, A_G_MIN, A_G_MAX, A_G_STEP, A_LAMBDA, A_WIN_ADDR};
+    mask    = '{24'hF, 24'hF, 24'hFFFFFF, 24'hFFFFFF, 24'hFFFF, 24'h7FFF, 24'h7FFF, 24'h7FFF, 24'h7, 24'hFFF};
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      logic [23:0] value;
+      value = pattern == 0 ? 24'hFFFFFF : pattern == 1 ? 24'hA5C35A : 24'h5A3CA5;
+      batch_clear();
+      for (int i = 0; i < 10; i++)
+        batch_add(cmd_write(address[i], pattern == 0 ? value : value & mask[i]));
+      for (int i = 0; i < 10; i++)
+        batch_add(cmd_read(address[i]));
+      run_batch();
+      for (int i = 0; i < 10; i++) begin
+        expect_done(batch_reply[i], $sformatf("write of 0x%02h", address[i]));
+        if (pattern != 0 && batch_reply[i][23:0] !== (value & mask[i]))
+          fail($sformatf("write of 0x%02h answered %s", address[i], show(batch_reply[i])));
+        expect_done(batch_reply[10 + i], $sformatf("read of 0x%02h", address[i]));
+        if (batch_reply[10 + i][23:0] !== (value & mask[i]))
+          fail($sformatf("0x%02h reads %h after writing %h, expected %h", address[i],
+                         batch_reply[10 + i][23:0], value, value & mask[i]));
+      end
+    end
+    batch_clear();
+    for (int i = 0; i < 10; i++)
+      batch_add(cmd_write(address[i], address[i] == A_LAMBDA ? 24'h4 : 24'h0));
+    run_batch();
+
+    // read-only registers refuse writes
+    batch_clear();
+    batch_add(cmd_write(A_ID, 24'h123456));
+    batch_add(cmd_write(A_STATUS, 24'hFFFFFF));
+    batch_add(cmd_write(A_FRAMES, 24'h000010));
+    batch_add(cmd_write(A_PE + 7'd0, 24'h001234));
+    batch_add(cmd_write(A_PF + 7'd3, 24'h001234));
+    batch_add(cmd_write(A_GAIN + 7'd2, 24'h001234));
+    batch_add(cmd_read(A_ID));
+    batch_add(cmd_read(A_STATUS));
+    batch_add(cmd_read(A_FRAMES));
+    batch_add(cmd_read(A_PE + 7'd0));
+    batch_add(cmd_read(A_PF + 7'd3));
+    batch_add(cmd_read(A_GAIN + 7'd2));
+    run_batch();
+    for (int i = 0; i < 6; i++) begin
+      expect_err(batch_reply[i], $sformatf("write to read-only 0x%02h", batch_command[i][30:24]));
+      expect_done(batch_reply[6 + i], "read after a refused write");
+      if (batch_reply[6 + i][23:0] !== (i == 0 ? CHIP_ID : i == 1 ? 24'h1 : 24'h0))
+        fail($sformatf("read-only 0x%02h changed to %h by a write", batch_command[i][30:24],
+                       batch_reply[6 + i][23:0]));
+    end
+
+    // undefined addresses, and no aliasing onto defined ones
+    undefined = '{7'h0F, 7'h1C, 7'h1F, 7'h22, 7'h30, 7'h41, 7'h60, 7'h7F};
+    batch_clear();
+    for (int i = 0; i < 8; i++)
+      batch_add(cmd_read(undefined[i]));
+    for (int i = 0; i < 8; i++)
+      batch_add(cmd_write(undefined[i], 24'h00000F));
+    batch_add(cmd_read(A_CTRL));
+    batch_add(cmd_read(A_WIN_ADDR));
+    batch_add(cmd_read(A_ID));
+    run_batch();
+    for (int i = 0; i < 16; i++)
+      expect_err(batch_reply[i], $sformatf("%s of undefined 0x%02h", i < 8 ? "read" : "write",
+                                           batch_command[i][30:24]));
+    for (int i = 16; i < 19; i++)
+      expect_done(batch_reply[i], "read after undefined writes");
+    if (batch_reply[16][23:0] !== 24'h0 || batch_reply[17][23:0] !== 24'h0 || batch_reply[18][23:0] !== CHIP_ID)
+      fail("a write to an undefined address changed CTRL, WIN_ADDR or ID");
+
+    // chained frame: the first 32 bits belong to a part further down
+    reg_write(A_MU_W, 24'h13579B);
+    ring_frame(64, {cmd_write(A_CTRL, 24'hF), cmd_read(A_MU_W)}, 1'b1, RING_GAP, shifted);
+    if (shifted[31:0] !== cmd_write(A_CTRL, 24'hF))
+      fail($sformatf("chained frame: bits 33 to 64 out were %h, expected the first 32 in (%h)",
+                     shifted[31:0], cmd_write(A_CTRL, 24'hF)));
+    ring_xfer(NOP, answer);
+    expect_done(answer, "chained read of MU_W");
+    if (answer[23:0] !== 24'h13579B)
+      fail($sformatf("chained read of MU_W answered %s", show(answer)));
+    reg_expect(A_CTRL, 24'h0);
+
+    // a frame while a command is pending
+    reg_write(A_IRQ_EN, 24'h0);
+    ring_frame(32, {32'h0, cmd_write(A_IRQ_EN, 24'h5)}, 1'b1, 0, shifted);
+    ring_frame(32, {32'h0, cmd_write(A_IRQ_EN, 24'hA)}, 1'b1, RING_GAP, shifted);
+    if (shifted[31:0] !== ANSWER_BUSY)
+      fail($sformatf("frame during a pending command shifted out %s, expected BUSY alone", show(shifted[31:0])));
+    ring_xfer(cmd_read(A_IRQ_EN), answer);
+    expect_done(answer, "answer after BUSY");
+    if (answer[23:0] !== 24'h5)
+      fail($sformatf("answer after BUSY is %s, expected the first write's", show(answer)));
+    ring_xfer(NOP, answer);
+    expect_done(answer, "read of IRQ_EN");
+    if (answer[23:0] !== 24'h5)
+      fail($sformatf("IRQ_EN reads %h: the command of the BUSY frame ran", answer[23:0]));
+    reg_write(A_IRQ_EN, 24'h0);
+
+    // window on PM and XU with adaptation frozen
+    win_write(WIN_PM | WIN_HI | 24'h0A5, 24'h123456);
+    win_write(WIN_PM | 24'h0A5, 24'hABCDEF);
+    win_write(WIN_XU | 24'h1FF, 24'h7FFFFF);
+    win_write(WIN_XU | WIN_HI | 24'h000, 24'h800001);
+    win_expect(WIN_PM | WIN_HI | 24'h0A5, 24'h123456);
+    win_expect(WIN_PM | 24'h0A5, 24'hABCDEF);
+    win_expect(WIN_PM | WIN_HI | 24'h0A4, 24'h000000);
+    win_expect(WIN_XU | 24'h1FF, 24'h7FFFFF);
+    win_expect(WIN_XU | WIN_HI | 24'h000, 24'h800001);
+    win_expect(WIN_PM | 24'h1FF, 24'h000000);
+
+    // refused window writes
+    reg_write(A_CTRL, CTRL_ADAPT_S);
+    reg_write(A_WIN_ADDR, WIN_PM | WIN_HI | 24'h0A5);
+    reg_write_err(A_WIN_DATA, 24'h654321);
+    reg_expect(A_WIN_DATA, 24'h123456);
+    reg_write(A_CTRL, CTRL_ADAPT_C);
+    reg_write_err(A_WIN_DATA, 24'h654321);
+    reg_write(A_WIN_ADDR, WIN_XU | 24'h1FF);
+    reg_write_err(A_WIN_DATA, 24'h000001);
+    reg_expect(A_WIN_DATA, 24'h7FFFFF);
+    reg_write(A_CTRL, CTRL_ADAPT_W);
+    reg_write(A_WIN_ADDR, WIN_CF1 | 24'h010);
+    reg_write_err(A_WIN_DATA, 24'h000001);
+    reg_write(A_WIN_ADDR, WIN_CF0 | WIN_HI | 24'h010);
+    reg_write_err(A_WIN_DATA, 24'h000001);
+    reg_expect(A_WIN_DATA, 24'h000000);
+    win_write(WIN_XU | 24'h1FF, 24'h000002);
+    win_expect(WIN_XU | 24'h1FF, 24'h000002);
+    reg_write(A_CTRL, 24'h0);
+
+    // control coefficients through the window reach the anti-noise
+    set_passthrough();
+    win_expect(WIN_CF0 | WIN_HI | 24'd0, pass_gain[0]);
+    win_expect(WIN_CF1 | 24'd384, pass_gain[3]);
+    base = smp_edge + 4;
+    send_pass(base, 1'b1, TAKEN);
+    send_pass(base + SPACING, 1'b1, TAKEN);
+    reg_write(A_WIN_ADDR, WIN_CF0 | WIN_HI | 24'd0);
+    send_pass(base + 2 * SPACING, 1'b1, TAKEN);
+
+    // STATUS and a window access during a step, with a frame while it waits
+    sent = last_word_time;
+    wait_until(sent + 1000.0);
+    ring_xfer(cmd_read(A_STATUS), answer);
+    ring_xfer(cmd_read(A_WIN_DATA), answer);
+    expect_done(answer, "STATUS during a step");
+    if (answer[3:0] !== 4'h9)
+      fail($sformatf("STATUS during a step reads %h, expected ready and step running", answer[23:0]));
+    ring_frame(32, {32'h0, cmd_write(A_MU_W, 24'h111111)}, 1'b0, RING_GAP, shifted);
+    if (shifted[31:0] !== ANSWER_BUSY)
+      fail($sformatf("frame during a window access shifted out %s, expected BUSY alone", show(shifted[31:0])));
+    // one step of 4,791 cycles spans about ten ring frames
+    answer = ANSWER_BUSY;
+    for (int polls = 0; answer === ANSWER_BUSY; polls++) begin
+      if (polls > WINDOW_POLLS)
+        fail("window read during a step not answered within a step");
+      ring_xfer(NOP, answer);
+    end
+    expect_done(answer, "window read during a step");
+    if (answer[23:0] !== pass_gain[0])
+      fail($sformatf("window read during a step answered %s", show(answer)));
+    reg_expect(A_MU_W, 24'h13579B);
+    send_closing_mark(spaced(SPACING));
+
+    // frame count, longest step and its clearing write
+    reg_expect(A_FRAMES, 24'd3);
+    read_step_cycles();
+    reg_write(A_STEP_MAX, 24'h0);
+    reg_expect(A_STEP_MAX, 24'h0);
+    check_flags(24'h0);
+    if (ring_irq !== 1'b0)
+      fail("ring_irq high with IRQ_EN clear");
+  endtask
+
+  // ==========================================================================
+  // Run: core reset alone
+  // ==========================================================================
+
+  // rst_n over each core cycle of a frame's crossing, then over a ring
+  // command (a BIST start) at each point of its handshake
+  task automatic run_reset_core();
+    logic [63:0] shifted;
+    logic [31:0] first_answer;
+    int          polls;
+    int          mark;
+    watchdog_ns = 6.0e6;
+    startup();
+    set_passthrough();
+    send_pass(spaced(4), 1'b1, TAKEN);
+
+    for (int phase = 0; phase < 8; phase++) begin
+      send_pass(spaced(SPACING), 1'b1, TAKEN);
+      mark = spaced(SPACING);
+      fork
+        begin
+          wait_until(smp_edge_time(mark + 7) + phase * clk_period + 0.37);
+          assert_reset(RESET_CORE);
+        end
+        send_pass(mark, 1'b1, MAYBE);
+      join
+      wait_until(smp_edge_time(mark + 7) + phase * clk_period + 0.37 + RESET_MIN_NS);
+
+      // first cycle after the release: a frame mark and a ring command
+      load_pass_frame(1'b0);
+      fork
+        release_reset(RESET_CORE);
+        drive_frame(8, 1'b1, 1'b1, DROPPED, -1, 0);
+        ring_frame(32, {32'h0, cmd_write(A_MU_W, 24'h5A5A5A)}, 1'b0, RING_GAP, shifted);
+      join
+      wait_ready(READY_POLLS, first_answer, polls);
+      if (first_answer[31] !== 1'b0 || first_answer[29] !== 1'b1)
+        fail($sformatf("ring command in the first cycle after rst_n answered %s, expected NRDY",
+                       show(first_answer)));
+
+      // memories are cleared, so the anti-noise is zero and Pe restarts
+      for (int m = 0; m < 4; m++)
+        pe_model[m] = 0;
+      send_pass(spaced(SPACING), 1'b0, TAKEN);
+      pe_update();
+      wait_step_end();
+      batch_clear();
+      batch_add(cmd_read(A_FRAMES));
+      batch_add(cmd_read(A_FLAGS));
+      batch_add(cmd_read(A_MU_W));
+      for (int m = 0; m < 4; m++)
+        batch_add(cmd_read(A_PE + 7'(m)));
+      run_batch();
+      for (int i = 0; i < 7; i++)
+        expect_done(batch_reply[i], "read after rst_n");
+      if (batch_reply[0][23:0] !== 24'd1 || batch_reply[1][23:0] !== 24'd0 || batch_reply[2][23:0] !== 24'd0)
+        fail($sformatf("after rst_n at phase %0d: FRAMES %0d (expected 1), FLAGS %h, MU_W %h",
+                       phase, batch_reply[0][23:0], batch_reply[1][23:0], batch_reply[2][23:0]));
+      for (int m = 0; m < 4; m++)
+        if (batch_reply[3 + m][23:0] !== 24'(pe_model[m]))
+          fail($sformatf("after rst_n at phase %0d: PE[%0d] %h, expected %h from the frame sent",
+                         phase, m, batch_reply[3 + m][23:0], pe_model[m]));
+      set_passthrough();
+    end
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    send_closing_mark(spaced(SPACING));
+
+    // a BIST start cut by rst_n may run before the reset, never after it
+    for (int phase = 0; phase < 12; phase++) begin
+      ring_frame(32, {32'h0, cmd_write(A_BIST, 24'h1)}, 1'b1, 0, shifted);
+      wait_until(ring_last_shift_time + RING_PERIOD + phase * 2 * clk_period + 0.29);
+      assert_reset(RESET_CORE);
+      #(RESET_MIN_NS);
+      release_reset(RESET_CORE);
+      wait_ready(READY_POLLS, first_answer, polls);
+      reg_expect(A_FLAGS, 24'h0);
+      reg_expect(A_STATUS, 24'h1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: sample reset alone
+  // ==========================================================================
+
+  task automatic run_reset_sample();
+    int  late_gap;
+    int  mark;
+    real cut;
+    watchdog_ns = 6.0e6;
+    startup();
+    set_passthrough();
+    send_pass(spaced(4), 1'b1, TAKEN);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    wait_smp_edges(SLOT_LAST);
+    read_step_cycles();
+
+    // ring traffic goes on throughout
+    ring_traffic = 1'b1;
+    fork
+      begin
+        logic [31:0] answer;
+        while (ring_traffic) begin
+          ring_xfer(cmd_read(A_ID), answer);
+          if (answer[31:24] !== 8'h80 || answer[23:0] !== CHIP_ID)
+            fail($sformatf("ring answer during sample resets: %s", show(answer)));
+        end
+      end
+    join_none
+
+    // over each core cycle around the crossing of the eighth word
+    for (int phase = -2; phase < 7; phase++) begin
+      mark = spaced(SPACING);
+      cut  = smp_edge_time(mark + 7) + phase * clk_period + 0.41;
+      fork
+        begin
+          wait_until(cut);
+          assert_reset(RESET_SMP);
+        end
+        send_pass(mark, 1'b1, MAYBE);
+      join
+      wait_until(cut + RESET_MIN_NS);
+
+      // a mark in the first cycle after the release is not seen
+      load_pass_frame(1'b1);
+      fork
+        release_reset(RESET_SMP);
+        drive_frame(8, 1'b1, 1'b0, DROPPED, -1, 0);
+      join
+      send_pass(spaced(SPACING), 1'b1, TAKEN);
+      send_pass(spaced(SPACING), 1'b1, TAKEN);
+    end
+
+    // over the four output pushes
+    for (int phase = -6; phase <= 8; phase += 2) begin
+      send_pass(spaced(SPACING), 1'b1, TAKEN);
+      wait_until(last_word_time + (step_cycles + phase) * clk_period + 0.43);
+      assert_reset(RESET_SMP);
+      #(RESET_MIN_NS);
+      release_reset(RESET_SMP);
+      send_pass(spaced(SPACING), 1'b1, TAKEN);
+    end
+
+    // Framing restarted during a step. The step's frame has tag 0, as has
+    // the first frame after the restart, so a late push of the old output
+    // would be sent in place of the new one.
+    late_gap = 2 * $rtoi((step_cycles + 100) * clk_period / SMP_PERIOD) + 200;
+    wait_smp_edges(SLOT_LAST);
+    assert_reset(RESET_SMP);
+    #(RESET_MIN_NS);
+    release_reset(RESET_SMP);
+    send_pass(spaced(8), 1'b1, TAKEN);
+    wait_until(last_word_time + 50 * SMP_PERIOD + 0.47);
+    assert_reset(RESET_SMP);
+    #(RESET_MIN_NS);
+    release_reset(RESET_SMP);
+    send_pass(spaced(8), 1'b1, TAKEN);
+    send_pass(spaced(late_gap), 1'b1, TAKEN);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    send_closing_mark(spaced(SPACING));
+
+    ring_traffic = 1'b0;
+    #(RING_PERIOD * 90);
+    check_flags(24'h0);
+  endtask
+
+  // ==========================================================================
+  // Run: ring reset alone
+  // ==========================================================================
+
+  task automatic run_reset_ring();
+    logic [63:0] shifted;
+    logic [31:0] answer;
+    logic [23:0] standing;
+    logic [23:0] sent;
+    int          cut;
+    real         cut_time;
+    watchdog_ns = 5.0e6;
+    startup();
+    set_passthrough();
+
+    // sample traffic goes on throughout
+    smp_traffic      = 1'b1;
+    smp_traffic_done = 1'b0;
+    fork
+      begin
+        send_pass(spaced(4), 1'b1, TAKEN);
+        while (smp_traffic)
+          send_pass(spaced(SPACING), 1'b1, TAKEN);
+        send_closing_mark(spaced(SPACING));
+        smp_traffic_done = 1'b1;
+      end
+    join_none
+
+    standing = 24'h000111;
+    reg_write(A_MU_W, standing);
+    // cut after 3, 16, 31 and 32 shifts, then at each cycle of the handshake
+    for (int phase = 0; phase < 13; phase++) begin
+      cut  = phase == 0 ? 3 : phase == 1 ? 16 : phase == 2 ? 31 : phase == 3 ? 32 : 29 + phase;
+      sent = 24'h100000 + 24'(phase);
+      fork
+        ring_frame(32, {32'h0, cmd_write(A_MU_W, sent)}, 1'b1, 0, shifted);
+        begin
+          @(negedge ring_sel_n);
+          cut_time = $realtime - RING_DELAY + cut * RING_PERIOD + 3.0 + (phase * 17) % 60;
+          wait_until(cut_time);
+          assert_reset(RESET_RING);
+        end
+      join
+      wait_until(cut_time + RESET_MIN_NS);
+
+      // a frame from the first cycle after the release is not taken
+      fork
+        release_reset(RESET_RING);
+        ring_frame(32, {32'h0, cmd_write(A_MU_W, 24'h0BAD00 + 24'(phase))}, 1'b0, RING_GAP, shifted);
+      join
+      ring_xfer(cmd_read(A_MU_W), answer);
+      if (answer[31] !== 1'b0)
+        fail($sformatf("ring reset cut %0d: frame from the first cycle after it was answered %s",
+                       cut, show(answer)));
+      ring_xfer(NOP, answer);
+      expect_done(answer, "read of MU_W after a ring reset");
+      if (cut <= 32 && answer[23:0] !== standing)
+        fail($sformatf("ring reset after %0d shifts: MU_W %h, the dropped frame's command ran (MU_W was %h)",
+                       cut, answer[23:0], standing));
+      if (answer[23:0] !== standing && answer[23:0] !== sent)
+        fail($sformatf("ring reset cut %0d: MU_W %h, expected %h or %h", cut, answer[23:0], standing, sent));
+
+      // a later write stands, so the cut command never runs again
+      standing = 24'h200000 + 24'(phase);
+      reg_write(A_MU_W, standing);
+      #(RING_PERIOD * 20);
+      reg_expect(A_MU_W, standing);
+    end
+    smp_traffic = 1'b0;
+    wait (smp_traffic_done);
+    check_flags(24'h0);
+  endtask
+
+  // ==========================================================================
+  // Run: irregular frame marks
+  // ==========================================================================
+
+  task automatic run_marks();
+    int gap;
+    watchdog_ns = 4.0e6;
+    startup();
+    set_passthrough();
+    reg_write(A_IRQ_EN, FLAG_FRAME_ERR | FLAG_OVERRUN);
+    send_pass(spaced(4), 1'b1, TAKEN);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    wait_smp_edges(SLOT_LAST);
+    read_step_cycles();
+
+    // words with gaps, and the frame bit high while valid is low
+    pace_to(spaced(SPACING));
+    load_pass_frame(1'b1);
+    drive_frame(8, 1'b1, 1'b1, TAKEN, 3, 3);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    check_flags(24'h0);
+
+    // early mark: the partial frame is dropped, the new one is taken
+    pace_to(spaced(SPACING));
+    load_pass_frame(1'b1);
+    drive_frame(4, 1'b1, 1'b1, TAKEN, -1, 0);
+    load_pass_frame(1'b1);
+    drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    check_flags(FLAG_FRAME_ERR);
+    if (ring_irq !== 1'b1)
+      fail("ring_irq low with FRAME_ERR set and enabled");
+    reg_write(A_FLAGS, FLAG_FRAME_ERR);
+    #(RING_PERIOD * 4);
+    if (ring_irq !== 1'b0)
+      fail("ring_irq still high after FRAME_ERR was cleared");
+
+    // short frame followed by a mark on time
+    pace_to(spaced(SPACING));
+    load_pass_frame(1'b1);
+    drive_frame(6, 1'b1, 1'b1, TAKEN, -1, 0);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    check_flags(FLAG_FRAME_ERR);
+    reg_write(A_FLAGS, FLAG_FRAME_ERR);
+
+    // late mark: words after the eighth are ignored
+    pace_to(spaced(SPACING));
+    load_pass_frame(1'b1);
+    frame_word[8] = 16'h7FFF;
+    frame_word[9] = 16'h8000;
+    drive_frame(10, 1'b1, 1'b1, TAKEN, -1, 0);
+    wait_smp_edges(40);
+    drive_frame(2, 1'b0, 1'b0, DROPPED, -1, 0);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    check_flags(FLAG_FRAME_ERR);
+    reg_write(A_FLAGS, FLAG_FRAME_ERR);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    check_flags(24'h0);
+
+    // missing mark: the eight words are ignored, and the next mark's slot
+    // carries the frame before them
+    pace_to(spaced(SPACING));
+    load_pass_frame(1'b1);
+    drive_frame(8, 1'b0, 1'b0, DROPPED, -1, 0);
+    send_pass(spaced(2 * SPACING), 1'b1, TAKEN);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    check_flags(FLAG_FRAME_ERR);
+    reg_write(A_FLAGS, FLAG_FRAME_ERR);
+
+    // words with no mark since a sample reset are ignored without a flag
+    wait_step_end();
+    assert_reset(RESET_SMP);
+    #(RESET_MIN_NS);
+    release_reset(RESET_SMP);
+    wait_smp_edges(4);
+    load_pass_frame(1'b1);
+    drive_frame(8, 1'b0, 1'b0, DROPPED, -1, 0);
+    send_pass(spaced(20), 1'b1, TAKEN);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    check_flags(24'h0);
+
+    // Overrun: two frames wait behind a step and the third finds no room.
+    // The slot of that third mark comes before any of the steps end.
+    pace_to(spaced(SPACING));
+    for (int i = 0; i < 4; i++) begin
+      load_pass_frame(1'b1);
+      drive_frame(8, 1'b1, 1'b1, i < 2 ? TAKEN : DROPPED, -1, 0);
+    end
+    gap = $rtoi(4 * (step_cycles + 100) * clk_period / SMP_PERIOD) + 100;
+    send_pass(spaced(gap), 1'b1, TAKEN);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    check_flags(FLAG_OVERRUN | FLAG_UNDERRUN);
+    if (ring_irq !== 1'b1)
+      fail("ring_irq low with OVERRUN set and enabled");
+    reg_write(A_FLAGS, 24'hF);
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
+    send_closing_mark(spaced(SPACING));
+    check_flags(24'h0);
+    if (ring_irq !== 1'b0)
+      fail("ring_irq high with FLAGS clear");
+  endtask
+
+  // ==========================================================================
+  // Run: memory BIST
+  // ==========================================================================
+
+  // The command reaches the core a few microseconds into the path pass.
+  task automatic start_bist_mid_step();
+    logic [63:0] shifted;
+    wait_until(last_word_time + 1500.0);
+    ring_frame(32, {32'h0, cmd_write(A_BIST, 24'h1)}, 1'b1, RING_GAP, shifted);
+  endtask
+
+  task automatic finish_bist(input logic [23:0] flags);
+    logic [31:0] first_answer;
+    int          polls;
+    wait_ready(BIST_POLLS, first_answer, polls);
+    if (first_answer[31:24] !== 8'h80 || first_answer[23:0] !== 24'h1)
+      fail($sformatf("BIST start answered %s", show(first_answer)));
+    reg_expect(A_BIST, 24'h0);
+    check_flags(flags);
+    reg_write(A_FLAGS, 24'hF);
+    check_flags(24'h0);
+  endtask
+
+  task automatic run_bist();
+    logic [63:0] shifted;
+    real         command_end;
+    int          base;
+    load_case("normal");
+    watchdog_ns = 4.0e6;
+    startup();
+    apply_config();
+
+    // all ten macros at once with the core idle, which gives the power window
+    ring_frame(32, {32'h0, cmd_write(A_BIST, 24'h1)}, 1'b1, RING_GAP, shifted);
+    command_end = ring_last_shift_time + RING_PERIOD;
+    fork
+      begin
+        wait_until(command_end + 1000.0);
+        $display("FIGURE bist_window_start_ns %0d", $rtoi($realtime));
+        #(4000 * clk_period);
+        $display("FIGURE bist_window_end_ns %0d", $rtoi($realtime));
+      end
+    join_none
+    finish_bist(FLAG_BIST_DONE);
+
+    // Started mid-pass under traffic: the step completes and is sent, and
+    // the frames after it are dropped, so their slots are zero.
+    base = smp_edge + 4;
+    for (int n = 0; n < 3; n++)
+      send_model(base + n * SPACING, n);
+    fork
+      start_bist_mid_step();
+    join_none
+    pace_to(spaced(SPACING));
+    load_pass_frame(1'b0);
+    drive_frame(8, 1'b1, 1'b1, DROPPED, -1, 0);
+    send_pass(spaced(400), 1'b0, DROPPED);
+    wait_smp_edges(SLOT_LAST + 2);
+    finish_bist(FLAG_BIST_DONE);
+
+    // A frame waiting in the input FIFO at the start is discarded, so the
+    // model restarts cleanly after the BIST. Its mark's slot comes before
+    // the running step ends.
+    base = smp_edge + 4;
+    for (int n = 0; n < 3; n++)
+      send_model(base + n * SPACING, n);
+    due_kind = SLOT_ZERO;
+    pace_to(spaced(50));
+    load_pass_frame(1'b0);
+    drive_frame(8, 1'b1, 1'b1, DROPPED, -1, 0);
+    start_bist_mid_step();
+    wait_smp_edges(SLOT_LAST + 2);
+    finish_bist(FLAG_BIST_DONE | FLAG_UNDERRUN);
+
+    // The discarded frame had been received whole and passed to the core,
+    // so the zero in the next slot sets UNDERRUN again.
+    base = smp_edge + 4;
+    for (int n = 0; n < 6; n++)
+      send_model(base + n * SPACING, n);
+    send_closing_mark(base + 6 * SPACING);
+    check_flags(FLAG_UNDERRUN);
+  endtask
+
+  // ==========================================================================
+  // Run: all resets together
+  // ==========================================================================
+
+  task automatic run_reset_min();
+    logic [63:0] shifted;
+    logic [31:0] first_answer;
+    int          polls;
+    int          base;
+    real         cut;
+    load_case("normal");
+    watchdog_ns = 4.0e6;
+    startup();
+    apply_config();
+    base = smp_edge + 4;
+    for (int n = 0; n < 3; n++)
+      send_model(base + n * SPACING, n);
+
+    for (int round = 0; round < 2; round++) begin
+      // mid-step, with a ring command in its handshake
+      ring_frame(32, {32'h0, cmd_write(A_MU_C, 24'h0F0F0F)}, 1'b1, 0, shifted);
+      cut = ring_last_shift_time + RING_PERIOD + 130.0 + round * 7.3;
+      wait_until(cut);
+      assert_reset(RESET_CORE);
+      assert_reset(RESET_SMP);
+      assert_reset(RESET_RING);
+      wait_until(cut + RESET_MIN_NS);
+
+      // first cycle after the release: a frame mark and a ring frame
+      load_pass_frame(1'b0);
+      fork
+        begin
+          release_reset(RESET_CORE);
+          release_reset(RESET_SMP);
+          release_reset(RESET_RING);
+        end
+        drive_frame(8, 1'b1, 1'b0, DROPPED, -1, 0);
+        ring_frame(32, {32'h0, cmd_write(A_MU_X, 24'h00BEEF)}, 1'b0, RING_GAP, shifted);
+      join
+      wait_ready(READY_POLLS, first_answer, polls);
+      if (first_answer[31] !== 1'b0)
+        fail($sformatf("ring frame in the first cycle after all resets answered %s", show(first_answer)));
+      batch_clear();
+      batch_add(cmd_read(A_MU_X));
+      batch_add(cmd_read(A_MU_C));
+      batch_add(cmd_read(A_FLAGS));
+      batch_add(cmd_read(A_FRAMES));
+      run_batch();
+      for (int i = 0; i < 4; i++) begin
+        expect_done(batch_reply[i], "read after all resets");
+        if (batch_reply[i][23:0] !== 24'h0)
+          fail($sformatf("register 0x%02h reads %h after all resets, expected zero",
+                         batch_command[i][30:24], batch_reply[i][23:0]));
+      end
+
+      // the model restarts from frame 0
+      apply_config();
+      base = smp_edge + 4;
+      for (int n = 0; n < 4; n++)
+        send_model(base + n * SPACING, n);
+    end
+    send_closing_mark(spaced(SPACING));
+    check_flags(24'h0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  // Set in a block of its own, because Verilator folded values set here
+  // into the main block's later reads across its waits.
+  initial begin : bench_init
+    clk_period     = 8.695;
+    watchdog_ns    = 1.0e6;
+    monitor_on     = 1'b0;
+    drive_go       = 1'b0;
+    host_go        = 1'b0;
+    batch_go       = 1'b0;
+    rst_n          = 1'b1;
+    smp_rst_n      = 1'b1;
+    ring_rst_n     = 1'b1;
+    smp_in_frame   = 1'b0;
+    smp_in_valid   = 1'b0;
+    smp_in_data    = 16'h0000;
+    ring_sel_n     = 1'b1;
+    ring_din       = 1'b0;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = 4'h0;
+    smp_edge       = 0;
+    slot_mark      = -100;
+    slot_kind      = SLOT_NONE;
+    slot_may_words = 1'b0;
+    slot_may_zero  = 1'b0;
+    due_kind      = SLOT_ZERO;
+    last_mark      = 0;
+    last_word_time = 0.0;
+    frame_index    = -1;
+    slot_frame     = -1;
+    due_frame     = -1;
+    slots_checked  = 0;
+    slots_with_words = 0;
+    ring_frames    = 0;
+    ring_last_shift_time = 0.0;
+    step_cycles    = 0;
+    reset_epoch    = 0;
+    ring_traffic   = 1'b0;
+    smp_traffic    = 1'b0;
+    smp_traffic_done = 1'b0;
+    batch_count    = 0;
+    case_frames    = 0;
+    case_writes    = 0;
+    for (int s = 0; s < 4; s++) begin
+      slot_word[s] = 16'h0000;
+      due_word[s] = 16'h0000;
+      frame_out[s] = 16'h0000;
+      pe_model[s]  = 0;
+    end
+    pass_gain[0] = 24'h100000;
+    pass_gain[1] = 24'hF00000;
+    pass_gain[2] = 24'h080000;
+    pass_gain[3] = 24'h1C0000;
+  end
+
+  initial begin : main
+    #(0.1);
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "normal";
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 8.695;
+    if (clk_period < 1.0 || clk_period > 100.0)
+      fail($sformatf("+period_ns=%f out of range", clk_period));
+
+    case (test_name)
+      "normal":       run_case("normal", SPACING, 1'b0);
+      "workload":     run_case("workload", FULL_SPACING, 1'b1);
+      "planted":      run_case("planted", SPACING, 1'b0);
+      "saturate":     run_case("saturate", SPACING, 1'b0);
+      "identify":     run_case("identify", SPACING, 1'b0);
+      "ring":         run_ring();
+      "bist":         run_bist();
+      "reset_core":   run_reset_core();
+      "reset_sample": run_reset_sample();
+      "reset_ring":   run_reset_ring();
+      "marks":        run_marks();
+      "reset_min":    run_reset_min();
+      default:        fail($sformatf("unknown run +test=%s", test_name));
+    endcase
+    finish_pass();
+  end
+
+endmodule
