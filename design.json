@@ -75,7 +75,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=normal"
+      "+test=normal",
+      "+test=workload",
+      "+test=planted",
+      "+test=saturate",
+      "+test=identify",
+      "+test=ring",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_sample",
+      "+test=reset_ring",
+      "+test=marks",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/specification.rst",

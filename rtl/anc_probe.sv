@@ -38,9 +38,11 @@ module anc_probe (
 
   logic frame_clk;
 
+  // The gate is open during reset, so the seeds load even when the reset
+  // never falls, as in a simulation that starts with every node at zero.
   anc_clock_gate u_frame_gate (
     .clk     (clk),
-    .enable  (frame_start || restart),
+    .enable  (frame_start || restart || !rst_n),
     .test_en (test_en),
     .gclk    (frame_clk)
   );

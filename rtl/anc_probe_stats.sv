@@ -152,16 +152,17 @@ module anc_probe_stats (
   logic capture_clk;
   logic work_clk;
 
+  // Both gates are open during reset, for the reason given in anc_probe.
   anc_clock_gate u_capture_gate (
     .clk     (clk),
-    .enable  (start),
+    .enable  (start || !rst_n),
     .test_en (test_en),
     .gclk    (capture_clk)
   );
 
   anc_clock_gate u_work_gate (
     .clk     (clk),
-    .enable  (busy || restart),
+    .enable  (busy || restart || !rst_n),
     .test_en (test_en),
     .gclk    (work_clk)
   );
