@@ -23,6 +23,13 @@ module anc_reset_sync (
   );
 
   // In test mode the pin drives the reset directly, so scan can control it.
-  assign rst_n_out = test_mode ? rst_n_in : release_q;
+  // The mux is a kit cell, because synthesis would otherwise add a consensus
+  // gate that leaves a path from the raw pin to the registers in every mode.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (release_q),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
