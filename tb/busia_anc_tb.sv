@@ -16,6 +16,8 @@ module busia_anc_tb;
   localparam real RING_DELAY   = 10.0;
   localparam real RESET_MIN_NS = 500.0;
   localparam real STARTUP_NS   = 600.0;
+  localparam real TEST_DELAY   = 2.0;
+  localparam real RING_EDGE_0  = 7.9 + RING_PERIOD / 2.0;
 
   localparam int  SPACING      = 832;
   localparam int  FULL_SPACING = 1024;
@@ -23,10 +25,16 @@ module busia_anc_tb;
   localparam int  SLOT_LAST    = 36;
   localparam int  STEP_LIMIT   = 4791;
   localparam int  RING_GAP     = 8;
+  localparam int  TEST_GAP     = 24;
   localparam int  READY_POLLS  = 6;
   localparam int  WINDOW_POLLS = 12;
   localparam int  BIST_POLLS   = 24;
   localparam int  MAX_FRAMES   = 1024;
+  localparam int  MARCH_CYCLES = 5120;
+  localparam int  CLEAR_CYCLES = 512;
+  localparam int  BIST_SLACK   = 200;
+  localparam int  MARK_CHOICES = 32;
+  localparam int  SWEEP_ROUNDS = 14;
 
   // ==========================================================================
   // Register map and ring answers
@@ -66,6 +74,10 @@ module busia_anc_tb;
 
   localparam logic [31:0] NOP         = 32'h0000_0000;
   localparam logic [31:0] ANSWER_BUSY = 32'h4000_0000;
+
+  // rounding case: mu_W = 2^-7 and S[2][1][0] = 1.0
+  localparam logic [23:0] ROUND_MU_W = 24'h010000;
+  localparam logic [23:0] ROUND_PATH = 24'h100000;
 
   // window selectors {memory, half}
   localparam logic [23:0] WIN_CF0 = 24'h000;
@@ -192,6 +204,11 @@ module busia_anc_tb;
   real         ring_last_shift_time;
   int          step_cycles;
 
+  bit          ring_phase;
+  bit          ring_stopped;
+  bit          host_on_clk;
+  int          ring_gap;
+
   logic [23:0] pass_gain [4];
   int          pe_model  [4];
 
@@ -224,10 +241,16 @@ module busia_anc_tb;
     forever #(SMP_PERIOD / 2.0) smp_clk = ~smp_clk;
   end
 
+  // ring_clk keeps its phase while it is stopped
   initial begin
-    ring_clk = 1'b0;
+    ring_clk   = 1'b0;
+    ring_phase = 1'b0;
     #(7.9);
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_phase = ~ring_phase;
+      ring_clk   = ring_stopped ? 1'b0 : ring_phase;
+    end
   end
 
   always @(posedge smp_clk) smp_edge <= smp_edge + 1;
@@ -274,6 +297,14 @@ module busia_anc_tb;
 
   function automatic longint round_shift(input longint value, input int bits);
     return (value + (longint'(1) <<< (bits - 1))) >>> bits;
+  endfunction
+
+  function automatic longint sat24(input longint value);
+    if (value > 24'sh7FFFFF)
+      return 64'sh7FFFFF;
+    if (value < -(64'sh800000))
+      return -(64'sh800000);
+    return value;
   endfunction
 
   // a[s] when W[s][s][0] is the only coefficient and the probe is off
@@ -465,6 +496,18 @@ module busia_anc_tb;
     frame_index = -1;
   endtask
 
+  // No anti-noise word is zero, so a zero slot cannot pass for the frame
+  task automatic load_nonzero_frame();
+    bit zero;
+    do begin
+      load_pass_frame(1'b1);
+      zero = 1'b0;
+      for (int s = 0; s < 4; s++)
+        if (frame_out[s] == 16'h0000)
+          zero = 1'b1;
+    end while (zero);
+  endtask
+
   task automatic load_model_frame(input int frame);
     for (int i = 0; i < 8; i++)
       frame_word[i] = case_input[8 * frame + i][15:0];
@@ -510,6 +553,18 @@ module busia_anc_tb;
                      word, word[31], word[30], word[29], word[28], word[23:0]);
   endfunction
 
+  // In test mode the ring domain runs on clk, so the host shifts on clk too
+  task automatic host_edge();
+    if (host_on_clk)
+      @(posedge clk);
+    else
+      @(posedge ring_clk);
+  endtask
+
+  function automatic real host_delay();
+    return host_on_clk ? TEST_DELAY : RING_DELAY;
+  endfunction
+
   // Shifts one frame MSB first. With align the frame starts after the next
   // edge, else at once. The gap is counted in edges after the last shift.
   task automatic ring_frame(input int bits, input logic [63:0] data, input bit align,
@@ -529,28 +584,47 @@ module busia_anc_tb;
       wait (host_go === 1'b1);
       host_shifted = '0;
       if (host_align) begin
-        @(posedge ring_clk);
-        #(RING_DELAY);
+        host_edge();
+        #(host_delay());
       end
       ring_sel_n = 1'b0;
       for (int i = host_bits - 1; i >= 0; i--) begin
         ring_din = host_data[i];
-        @(posedge ring_clk);
+        host_edge();
         host_shifted[i] = ring_dout;
         ring_last_shift_time = $realtime;
-        #(RING_DELAY);
+        #(host_delay());
       end
       ring_sel_n = 1'b1;
       ring_din   = 1'b0;
       ring_frames++;
-      repeat (host_gap) @(posedge ring_clk);
+      repeat (host_gap)
+        host_edge();
       host_go = 1'b0;
     end
   end
 
+  // First rising edge of ring_clk at or after a time
+  function automatic real ring_edge_after(input real time_ns);
+    return RING_EDGE_0 + $ceil((time_ns - RING_EDGE_0) / RING_PERIOD - 1.0e-6) * RING_PERIOD;
+  endfunction
+
+  // Shifts a frame whose end, the first edge with ring_sel_n high, is the
+  // ring edge at or after end_ns
+  task automatic ring_frame_ending(input real end_ns, input logic [31:0] command,
+                                   output logic [31:0] answer, output real end_edge);
+    logic [63:0] shifted;
+    end_edge = ring_edge_after(end_ns);
+    if (end_edge - 33 * RING_PERIOD < $realtime)
+      fail($sformatf("bench timing: a frame ending at %0.1f ns should have started already", end_edge));
+    wait_until(end_edge - 33 * RING_PERIOD + RING_DELAY);
+    ring_frame(32, {32'h0, command}, 1'b0, RING_GAP, shifted);
+    answer = shifted[31:0];
+  endtask
+
   task automatic ring_xfer(input logic [31:0] command, output logic [31:0] answer);
     logic [63:0] shifted;
-    ring_frame(32, {32'h0, command}, 1'b1, RING_GAP, shifted);
+    ring_frame(32, {32'h0, command}, 1'b1, ring_gap, shifted);
     answer = shifted[31:0];
   endtask
 
@@ -589,7 +663,7 @@ module busia_anc_tb;
         if (answer === ANSWER_BUSY) begin
           if (pending >= 0 && batch_command[pending][30:24] != A_WIN_DATA)
             fail($sformatf("register command %h still busy %0d ring cycles after its frame",
-                           batch_command[pending], RING_GAP));
+                           batch_command[pending], ring_gap));
           polls++;
           if (polls > WINDOW_POLLS)
             fail($sformatf("ring still BUSY after %0d frames", polls));
@@ -895,6 +969,83 @@ module busia_anc_tb;
   endtask
 
   // ==========================================================================
+  // Coefficient update at the rounding point
+  // ==========================================================================
+
+  // After a core reset the only path coefficient is S[2][1][0] = 1.0, so the
+  // filtered reference x'[r][2][1][2] equals x[r][0]. The control pass of
+  // frame n then lowers W[2][r][n-2] by rnd18(gW[1] x[r][0]). The products
+  // lie within a few units of the rounding point, so a sum that is off in one
+  // of its low bits shows in the coefficient.
+  task automatic run_rounding();
+    logic [31:0] first_answer;
+    logic [15:0] reference_word [4];
+    logic [15:0] error_word     [10];
+    longint      gain;
+    longint      filtered;
+    longint      expected;
+    int          polls;
+    int          base;
+    int          index;
+    reference_word = '{16'sd3, 16'sd4, -16'sd3, -16'sd4};
+    error_word     = '{16'sd0, 16'sd0, 16'sd0, 16'sd21845, 16'sd0, 16'sd16384, 16'sd0, -16'sd21846, 16'sd0,
+                       16'sd16383};
+    assert_reset(RESET_CORE);
+    #(RESET_MIN_NS);
+    release_reset(RESET_CORE);
+    wait_ready(READY_POLLS, first_answer, polls);
+    batch_clear();
+    batch_add(cmd_write(A_MU_W, ROUND_MU_W));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_PM | 24'd256));
+    batch_add(cmd_write(A_WIN_DATA, ROUND_PATH));
+    batch_add(cmd_write(A_CTRL, CTRL_ADAPT_W));
+    run_batch();
+    for (int i = 0; i < batch_count; i++)
+      expect_done(batch_reply[i], $sformatf("rounding set-up write %h", batch_command[i]));
+
+    base = smp_edge + 4;
+    for (int n = 0; n < 10; n++) begin
+      pace_to(base + n * SPACING);
+      for (int i = 0; i < 8; i++)
+        frame_word[i] = 16'h0000;
+      for (int r = 0; r < 4; r++)
+        frame_word[r] = n == 0 ? reference_word[r] : 16'h0000;
+      frame_word[5] = error_word[n];
+      for (int s = 0; s < 4; s++)
+        frame_out[s] = 16'h0000;
+      frame_index = -1;
+      drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+    end
+    send_closing_mark(base + 10 * SPACING);
+
+    batch_clear();
+    for (int n = 3; n < 10; n += 2) begin
+      for (int r = 0; r < 4; r++) begin
+        batch_add(cmd_write(A_WIN_ADDR, WIN_CF1 | WIN_HI | 24'(r * 128 + n - 2)));
+        batch_add(cmd_read(A_WIN_DATA));
+      end
+    end
+    run_batch();
+    index = 0;
+    for (int n = 3; n < 10; n += 2) begin
+      for (int r = 0; r < 4; r++) begin
+        gain     = sat24(round_shift(longint'(ROUND_MU_W) * longint'($signed(error_word[n])), 15));
+        filtered = round_shift(longint'(ROUND_PATH) * longint'($signed(reference_word[r])), 20);
+        filtered = longint'($signed(sat16(filtered)));
+        expected = sat24(-round_shift(gain * filtered, 18));
+        expect_done(batch_reply[index], "write of WIN_ADDR");
+        expect_done(batch_reply[index + 1], "read of W[2][r][k]");
+        if (batch_reply[index + 1][23:0] !== 24'(expected))
+          fail($sformatf("W[2][%0d][%0d] reads %h after its update, expected %h",
+                         r, n - 2, batch_reply[index + 1][23:0], 24'(expected)));
+        index += 2;
+      end
+    end
+    reg_write(A_CTRL, 24'h0);
+    check_flags(24'h0);
+  endtask
+
+  // ==========================================================================
   // Run: register ring
   // ==========================================================================
 
@@ -1094,7 +1245,6 @@ module busia_anc_tb;
     if (answer[23:0] !== pass_gain[0])
       fail($sformatf("window read during a step answered %s", show(answer)));
     reg_expect(A_MU_W, 24'h13579B);
-    send_closing_mark(spaced(SPACING));
 
     // frame count, longest step and its clearing write
     reg_expect(A_FRAMES, 24'd3);
@@ -1104,6 +1254,129 @@ module busia_anc_tb;
     check_flags(24'h0);
     if (ring_irq !== 1'b0)
       fail("ring_irq high with IRQ_EN clear");
+
+    measure_step_running();
+    run_window_ring_reset();
+    send_closing_mark(spaced(SPACING));
+    check_flags(24'h0);
+  endtask
+
+  // STATUS bit 3 is read near the start and near the end of a step. A
+  // bisection over the time from the frame's last word to the end of the
+  // read's ring frame finds where the bit rises and where it falls, and the
+  // two must lie STEP_MAX cycles apart. Each round picks the mark whose ring
+  // phase best fits the wider of the two intervals.
+  task automatic measure_step_running();
+    logic [31:0] answer;
+    logic [31:0] rise_answer;
+    logic [31:0] fall_answer;
+    real         rise_low;
+    real         rise_high;
+    real         fall_low;
+    real         fall_high;
+    real         step_ns;
+    real         target;
+    real         offset;
+    real         best_error;
+    real         word_time;
+    real         rise_end;
+    real         fall_end;
+    real         end_edge;
+    real         shortest;
+    real         longest;
+    int          first;
+    int          mark;
+    bit          aim_fall;
+    step_ns   = step_cycles * clk_period;
+    rise_low  = -400.0;
+    rise_high = 400.0;
+    fall_low  = step_ns - 400.0;
+    fall_high = step_ns + 400.0;
+    for (int round = 0; rise_high - rise_low > 12.0 || fall_high - fall_low > 12.0; round++) begin
+      if (round == SWEEP_ROUNDS)
+        fail("STATUS sweep: the bisection did not narrow down");
+      aim_fall   = fall_high - fall_low > rise_high - rise_low;
+      target     = aim_fall ? (fall_low + fall_high) / 2.0 : (rise_low + rise_high) / 2.0;
+      first      = spaced(SPACING + 200);
+      if (first < smp_edge + 120)
+        first = smp_edge + 120;
+      mark       = first;
+      best_error = 1.0e9;
+      for (int candidate = first; candidate < first + MARK_CHOICES; candidate++) begin
+        word_time = smp_edge_time(candidate + 7);
+        end_edge  = ring_edge_after(word_time + target - RING_PERIOD / 2.0);
+        offset    = end_edge - word_time - target;
+        if (offset * offset < best_error) begin
+          best_error = offset * offset;
+          mark       = candidate;
+        end
+      end
+      word_time = smp_edge_time(mark + 7);
+      rise_end  = ring_edge_after(word_time + (rise_low + rise_high) / 2.0 - RING_PERIOD / 2.0);
+      fall_end  = ring_edge_after(word_time + (fall_low + fall_high) / 2.0 - RING_PERIOD / 2.0);
+      fork
+        send_pass(mark, 1'b1, TAKEN);
+        begin
+          ring_frame_ending(rise_end, cmd_read(A_STATUS), answer, end_edge);
+          ring_frame_ending(fall_end, cmd_read(A_STATUS), rise_answer, end_edge);
+          ring_xfer(NOP, fall_answer);
+        end
+      join
+      expect_done(rise_answer, "STATUS read at a step start");
+      expect_done(fall_answer, "STATUS read at a step end");
+      if (rise_end - word_time > rise_low && rise_end - word_time < rise_high) begin
+        if (rise_answer[3])
+          rise_high = rise_end - word_time;
+        else
+          rise_low = rise_end - word_time;
+      end
+      if (fall_end - word_time > fall_low && fall_end - word_time < fall_high) begin
+        if (fall_answer[3])
+          fall_low = fall_end - word_time;
+        else
+          fall_high = fall_end - word_time;
+      end
+    end
+
+    // Each edge may move by a core cycle with the phase of its crossing, and
+    // one cycle more is allowed for the sampling of the read.
+    shortest = fall_low - rise_high - 3.0 * clk_period;
+    longest  = fall_high - rise_low + 3.0 * clk_period;
+    $display("STATUS step running: rises %0.1f to %0.1f ns and falls %0.1f to %0.1f ns after the last word",
+             rise_low, rise_high, fall_low, fall_high);
+    if (step_ns < shortest || step_ns > longest)
+      fail($sformatf("STATUS step running lasts %0.0f to %0.0f ns, STEP_MAX %0d cycles is %0.0f ns",
+                     shortest, longest, step_cycles, step_ns));
+  endtask
+
+  // A ring reset while a window read waits for a step. The read still runs
+  // when the step ends, but its answer is dropped. A register write sent
+  // after the reset waits behind it and must get its own answer.
+  task automatic run_window_ring_reset();
+    logic [63:0] shifted;
+    logic [31:0] answer;
+    logic [23:0] value;
+    for (int round = 0; round < 3; round++) begin
+      value = 24'h300000 + 24'(round);
+      send_pass(spaced(SPACING + 7 * round), 1'b1, TAKEN);
+      wait_until(last_word_time + 1000.0);
+      ring_frame(32, {32'h0, cmd_read(A_WIN_DATA)}, 1'b1, RING_GAP, shifted);
+      assert_reset(RESET_RING);
+      #(RESET_MIN_NS);
+      release_reset(RESET_RING);
+      repeat (4) @(posedge ring_clk);
+      ring_frame(32, {32'h0, cmd_write(A_MU_W, value)}, 1'b1, RING_GAP, shifted);
+      answer = ANSWER_BUSY;
+      for (int polls = 0; answer === ANSWER_BUSY; polls++) begin
+        if (polls > WINDOW_POLLS)
+          fail("write after a ring reset not answered within a step");
+        ring_xfer(NOP, answer);
+      end
+      expect_done(answer, "write after a ring reset that dropped a window read");
+      if (answer[23:0] !== value)
+        fail($sformatf("write of %h after a ring reset answered %s", value, show(answer)));
+      reg_expect(A_MU_W, value);
+    end
   endtask
 
   // ==========================================================================
@@ -1441,10 +1714,52 @@ module busia_anc_tb;
       fail("ring_irq low with OVERRUN set and enabled");
     reg_write(A_FLAGS, 24'hF);
     send_pass(spaced(SPACING), 1'b1, TAKEN);
+    run_late_push();
+    send_pass(spaced(SPACING), 1'b1, TAKEN);
     send_closing_mark(spaced(SPACING));
     check_flags(24'h0);
     if (ring_irq !== 1'b0)
       fail("ring_irq high with FLAGS clear");
+  endtask
+
+  // A step that ends during the slot of the next mark. The slot is decided
+  // at its start, so it sends the whole frame or zero, and the frame that
+  // missed it is discarded at the following slot. Each round brings the next
+  // mark one edge closer to the step, until two pushes have landed after the
+  // decision.
+  task automatic run_late_push();
+    int gap;
+    int zero_slots;
+    bit words_seen;
+    gap        = $rtoi(step_cycles * clk_period / SMP_PERIOD) + 7 - SLOT_FIRST + 8;
+    zero_slots = 0;
+    words_seen = 1'b0;
+    for (int round = 0; zero_slots < 2; round++) begin
+      if (round == SWEEP_ROUNDS)
+        fail("late push: no push landed after the slot decision");
+      pace_to(spaced(SPACING + 150));
+      load_nonzero_frame();
+      drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+      pace_to(last_mark + gap);
+      load_nonzero_frame();
+      due_kind = SLOT_EITHER;
+      drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+      wait_smp_edges(SLOT_LAST - 6);
+      if (trace)
+        $display("late push: gap %0d, slot %s", gap, slot_may_zero ? "zero" : "whole");
+      if (!slot_may_zero) begin
+        if (zero_slots > 0)
+          fail($sformatf("late push: the slot at gap %0d sent the frame after a later push missed it", gap));
+        words_seen = 1'b1;
+      end else if (words_seen) begin
+        zero_slots++;
+      end else begin
+        gap += 4;
+      end
+      gap--;
+    end
+    check_flags(FLAG_UNDERRUN);
+    reg_write(A_FLAGS, FLAG_UNDERRUN);
   endtask
 
   // ==========================================================================
@@ -1462,8 +1777,12 @@ module busia_anc_tb;
     logic [31:0] first_answer;
     int          polls;
     wait_ready(BIST_POLLS, first_answer, polls);
-    if (first_answer[31:24] !== 8'h80 || first_answer[23:0] !== 24'h1)
-      fail($sformatf("BIST start answered %s", show(first_answer)));
+    check_bist_end(first_answer, flags);
+  endtask
+
+  task automatic check_bist_end(input logic [31:0] start_answer, input logic [23:0] flags);
+    if (start_answer[31:24] !== 8'h80 || start_answer[23:0] !== 24'h1)
+      fail($sformatf("BIST start answered %s", show(start_answer)));
     reg_expect(A_BIST, 24'h0);
     check_flags(flags);
     reg_write(A_FLAGS, 24'hF);
@@ -1472,7 +1791,10 @@ module busia_anc_tb;
 
   task automatic run_bist();
     logic [63:0] shifted;
+    logic [31:0] start_answer;
+    logic [31:0] answer;
     real         command_end;
+    real         end_edge;
     int          base;
     load_case("normal");
     watchdog_ns = 4.0e6;
@@ -1490,7 +1812,28 @@ module busia_anc_tb;
         $display("FIGURE bist_window_end_ns %0d", $rtoi($realtime));
       end
     join_none
-    finish_bist(FLAG_BIST_DONE);
+
+    // One access a cycle: NRDY through the march, ready soon after the sweep
+    ring_xfer(cmd_read(A_STATUS), start_answer);
+    while ($realtime + 75 * RING_PERIOD < command_end + MARCH_CYCLES * clk_period) begin
+      ring_xfer(cmd_read(A_STATUS), answer);
+      if (answer[31:28] !== 4'b0010)
+        fail($sformatf("answer during BIST: %s, expected NRDY", show(answer)));
+    end
+    ring_frame_ending(command_end + MARCH_CYCLES * clk_period, cmd_read(A_STATUS), answer, end_edge);
+    if (answer[31:28] !== 4'b0010)
+      fail($sformatf("answer during BIST: %s, expected NRDY", show(answer)));
+    ring_frame_ending(command_end + (MARCH_CYCLES + CLEAR_CYCLES + BIST_SLACK) * clk_period,
+                      cmd_read(A_STATUS), answer, end_edge);
+    if (answer[31:28] !== 4'b0010)
+      fail($sformatf("STATUS read %0d cycles after the BIST start answered %s, expected NRDY",
+                     MARCH_CYCLES, show(answer)));
+    ring_xfer(NOP, answer);
+    expect_done(answer, "STATUS read after BIST");
+    if (answer[3:0] !== 4'h1)
+      fail($sformatf("STATUS %0d cycles after the BIST start reads %h, expected ready alone",
+                     MARCH_CYCLES + CLEAR_CYCLES + BIST_SLACK, answer[23:0]));
+    check_bist_end(start_answer, FLAG_BIST_DONE);
 
     // Started mid-pass under traffic: the step completes and is sent, and
     // the frames after it are dropped, so their slots are zero.
@@ -1593,6 +1936,95 @@ module busia_anc_tb;
     end
     send_closing_mark(spaced(SPACING));
     check_flags(24'h0);
+    run_test_mode();
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  task automatic enter_test_mode(input bit on);
+    assert_reset(RESET_CORE);
+    assert_reset(RESET_SMP);
+    assert_reset(RESET_RING);
+    monitor_on   = !on;
+    test_mode    = on;
+    ring_stopped = on;
+    host_on_clk  = on;
+    ring_gap     = on ? TEST_GAP : RING_GAP;
+    #(RESET_MIN_NS);
+    release_reset(RESET_CORE);
+    release_reset(RESET_SMP);
+    release_reset(RESET_RING);
+  endtask
+
+  // With ring_clk stopped, the ring answers on clk alone, and ring_rst_n
+  // reaches the ring side without its synchronizer. The sample port also
+  // runs on clk, so a frame driven on clk is taken and its mark opens a slot
+  // 32 clk edges later. The slot monitor works on smp_clk and is off here.
+  task automatic run_test_mode();
+    logic [127:0] stream;
+    logic [31:0]  first_answer;
+    logic         in_slot;
+    int           polls;
+    enter_test_mode(1'b1);
+    repeat (4)
+      host_edge();
+    wait_ready(40, first_answer, polls);
+    reg_write(A_MU_W, 24'h00A5A5);
+    reg_expect(A_MU_W, 24'h00A5A5);
+
+    // A ring reset during a long chained frame, whose last part writes MU_W.
+    // The frame goes on after the release and must still be dropped.
+    stream = {96'h0, cmd_write(A_MU_W, 24'h5A5A5A)};
+    @(posedge clk);
+    #(TEST_DELAY);
+    ring_sel_n = 1'b0;
+    for (int i = 127; i >= 0; i--) begin
+      ring_din = stream[i];
+      if (i == 120)
+        assert_reset(RESET_RING);
+      if (i == 50)
+        release_reset(RESET_RING);
+      @(posedge clk);
+      #(TEST_DELAY);
+    end
+    ring_sel_n = 1'b1;
+    ring_din   = 1'b0;
+    repeat (TEST_GAP)
+      @(posedge clk);
+    reg_expect(A_MU_W, 24'h00A5A5);
+    check_flags(24'h0);
+
+    // one frame on clk, then its slot, which is zero after the reset
+    @(posedge clk);
+    #(TEST_DELAY);
+    for (int i = 0; i < 8; i++) begin
+      smp_in_valid = 1'b1;
+      smp_in_frame = i == 0;
+      smp_in_data  = 16'h1111 * 16'(i + 1);
+      @(posedge clk);
+      #(TEST_DELAY);
+    end
+    smp_in_valid = 1'b0;
+    smp_in_frame = 1'b0;
+    smp_in_data  = 16'h0000;
+    for (int edge_number = 8; edge_number <= 40; edge_number++) begin
+      @(posedge clk);
+      in_slot = edge_number >= SLOT_FIRST && edge_number <= SLOT_LAST;
+      if (smp_out_valid !== in_slot || smp_out_data !== 16'h0000)
+        fail($sformatf("test mode: valid %b data %h at clk edge %0d after the mark",
+                       smp_out_valid, smp_out_data, edge_number));
+    end
+    #(STEP_LIMIT * clk_period);
+    reg_expect(A_FRAMES, 24'd1);
+    check_flags(24'h0);
+
+    enter_test_mode(1'b0);
+    repeat (4) @(posedge ring_clk);
+    wait_ready(READY_POLLS, first_answer, polls);
+    reg_expect(A_MU_W, 24'h000000);
+    check_flags(24'h0);
   endtask
 
   // ==========================================================================
@@ -1635,6 +2067,9 @@ module busia_anc_tb;
     ring_frames    = 0;
     ring_last_shift_time = 0.0;
     step_cycles    = 0;
+    ring_stopped   = 1'b0;
+    host_on_clk    = 1'b0;
+    ring_gap       = RING_GAP;
     reset_epoch    = 0;
     ring_traffic   = 1'b0;
     smp_traffic    = 1'b0;
@@ -1668,7 +2103,10 @@ module busia_anc_tb;
       "normal":       run_case("normal", SPACING, 1'b0);
       "workload":     run_case("workload", FULL_SPACING, 1'b1);
       "planted":      run_case("planted", SPACING, 1'b0);
-      "saturate":     run_case("saturate", SPACING, 1'b0);
+      "saturate": begin
+        run_case("saturate", SPACING, 1'b0);
+        run_rounding();
+      end
       "identify":     run_case("identify", SPACING, 1'b0);
       "ring":         run_ring();
       "bist":         run_bist();
