@@ -41,3 +41,20 @@ check-floorplan-fault: $(PLACED_DB)
 	    grep "^FAIL *$$item:" $(CHECK_DIR)/faults.log || { echo "missed: $$item"; exit 1; }; done
 
 include tools/reset_check.mk
+
+# ------------------------------------------------------------------------------
+# IR drop maps
+# ------------------------------------------------------------------------------
+
+# Maps and worst instances of each rail, from a sign-off run's drop analysis.
+IR_RUN   ?= build/signoff
+IR_MAPS  ?= build/ir_maps
+IR_DIE   ?= $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' build/busia_anc/6_final.def)
+
+.PHONY: ir-maps
+ir-maps:
+	mkdir -p $(IR_MAPS)
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv --rail VDD --die-um $(IR_DIE) \
+	    --png $(IR_MAPS)/VDD.png | tee $(IR_MAPS)/VDD.txt
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv --rail VSS --ground --die-um $(IR_DIE) \
+	    --png $(IR_MAPS)/VSS.png | tee $(IR_MAPS)/VSS.txt

@@ -380,8 +380,13 @@ NAME is one of ref, cf0, cf1, fx0, fx1, fx2, fx3, pm, xu and ph.
 
 The die is square. The core is sized at RTL freeze so that standard cells
 (placed, with scan flops, before the clock tree) and macros fill 52% of it. The
-macros take 1,274,252 um2, so with about 0.6 mm2 of cells the core is about
-1,900 um on a side and the die about 2,320 um.
+RTL was frozen at commit b2b7c68. The placed cells of that RTL take
+778,877 um2 and the macros 1,274,252 um2, so the core is 1,995.84 um on a side
+(66 steps of 30.24 um, the least common multiple of the site width and the row
+height). The die adds 362.88 um on each side for the seal ring (70 um), the
+bond pads (70 um), the pad cells (180 um) and the gap that holds the core ring,
+rounded up to whole steps, and is 2,721.6 um on a side (7.41 mm2). The pad
+ring of 23 pads on a side does not bound it.
 
 The eight 512x64 macros stand in four rows of two, flush against the west and
 east core edges, which leaves a corridor of about 300 um down the middle of

@@ -135,4 +135,28 @@ connect_by_abutment
 place_bondpad -bond $bond_pad_master -offset $bond_pad_offset $pads
 remove_io_rows
 
+# Signal ports on the bond pads' Metal5
+# The bond pad is a stack from Metal2 to TopMetal2, and signals are held to
+# Metal5 and below, so each signal port is declared on the pad's Metal5 shape.
+# Supply ports stay on TopMetal2, where the grid's ring meets them.
+set port_layer [[$block getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes [$bpin getBoxes]
+        set rects {}
+        foreach box $boxes {
+            lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach box $boxes {
+            odb::dbBox_destroy $box
+        }
+        foreach rect $rects {
+            odb::dbBox_create $bpin $port_layer {*}$rect
+        }
+    }
+}
+
 save_stage 2_1_floorplan

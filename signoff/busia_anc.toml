@@ -146,13 +146,14 @@ reason = "lock-up latches join chain segments of different clock domains"
 # ------------------------------------------------------------------------------
 
 # The power virus is the heavier of the functional workload and the BIST
-# march. Each run prints the FIGURE lines that bound its window. The default
-# is the workload's steady-state step, and the march is measured with
-# -D power_run=bist -D power_mode=bist -D power_window=bist_window.
+# march. Each run prints the FIGURE lines that bound its window. The march
+# drew 78.8 mW against 36.2 mW for one step of the workload (run 2), so it is
+# the default. The workload is measured with
+# -D power_run=workload -D power_mode=func -D power_window=window.
 [vars]
-power_run    = "workload"
-power_mode   = "func"
-power_window = "window"
+power_run    = "bist"
+power_mode   = "bist"
+power_window = "bist_window"
 
 [power]
 mode     = "$power_mode"

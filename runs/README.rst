@@ -1,0 +1,31 @@
+=======================================
+Busia-ANC runs
+=======================================
+
+1 Run table
+===========
+
+Each run below was made with the commit named, at 8 threads. WNS, TNS and
+hold are at the last stage reached, at the slow corner for setup and the fast
+corner for hold, with 5% OCV. Overflow is that of global routing, and DRC is
+the count of markers of the kit's deck at sign-off. Area is the standard-cell
+area placed.
+
+===== ========= ============== ========= ======== ========= ========== ====== ============
+Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Area (um2)
+===== ========= ============== ========= ======== ========= ========== ====== ============
+1     e60dfed   placement      +1.080    0        n/a       n/a        n/a    870,538
+2     95b8340   sign-off       +1.037    0        +0.061    0          18     811,521
+===== ========= ============== ========= ======== ========= ========== ====== ============
+
+Run 1 had LANES = 8 and ideal clocks. Run 2 has LANES = 6, and its layout
+was built from the working tree of that commit with the clock-tree, routing
+and finishing stages that the next commit adds.
+
+2 Records
+=========
+
+* ``r01_first_synthesis.rst``: the first synthesis and placement, and the
+  choice of LANES.
+* ``r02_first_full_pass.rst``: the first routed GDS and the first whole
+  sign-off run.
