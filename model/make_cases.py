@@ -187,6 +187,24 @@ def case_workload():
     return case
 
 
+def case_steady():
+    # The workload past the 128 frames that fill every history and filter,
+    # for the power of a steady-state step; the bench's own runs stay short.
+    case = Case("steady", setting_writes(
+        ("MU_W",   0x7FFFFF),
+        ("MU_C",   0x7FFFFF),
+        ("MU_X",   0x7FFF),
+        ("G_MIN",  0x7FFF),
+        ("G_MAX",  0x7FFF),
+        ("G_STEP", 0x0100),
+        ("CTRL",   ADAPT_W | ADAPT_C | ADAPT_S | PROBE_EN),
+    ))
+    generator = random.Random(7)
+    for _ in range(140):
+        case.step(noise_frame(generator), noise_frame(generator))
+    return case
+
+
 def case_planted():
     # The bank model is loaded with the true path, so only W has to learn.
     writes = []
@@ -275,6 +293,7 @@ def case_identify():
 CASES = {
     "normal":   case_normal,
     "workload": case_workload,
+    "steady":   case_steady,
     "planted":  case_planted,
     "saturate": case_saturate,
     "identify": case_identify,

@@ -154,6 +154,7 @@ module busia_anc_tb;
   // ==========================================================================
 
   string       test_name;
+  string       workload_case;
   bit          trace;
   real         clk_period;
   real         watchdog_ns;
@@ -2094,6 +2095,9 @@ module busia_anc_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "normal";
+    // The power check can replay a longer case through the workload run
+    if (!$value$plusargs("case=%s", workload_case))
+      workload_case = "workload";
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 8.695;
     if (clk_period < 1.0 || clk_period > 100.0)
@@ -2101,7 +2105,7 @@ module busia_anc_tb;
 
     case (test_name)
       "normal":       run_case("normal", SPACING, 1'b0);
-      "workload":     run_case("workload", FULL_SPACING, 1'b1);
+      "workload":     run_case(workload_case, FULL_SPACING, 1'b1);
       "planted":      run_case("planted", SPACING, 1'b0);
       "saturate": begin
         run_case("saturate", SPACING, 1'b0);
