@@ -16,7 +16,7 @@ SDC_FILE    ?= constraints/$(DESIGN).sdc
 SDC_INPUTS   = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 SIGNOFF     := signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place report picture equiv early bench clean FORCE
+.PHONY: all synth floorplan place report cts route finish gds signoff picture equiv early bench clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -43,17 +43,22 @@ IO_LIB_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                 $(foreach sram,$(SRAMS),$(call kit_view,lib/$(sram)_slow_1p08V_125C.lib))
+# Hold is repaired at the fast corner from the clock tree on.
+FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                $(foreach sram,$(SRAMS),$(call kit_view,lib/$(sram)_fast_1p32V_m55C.lib))
 # Pads would serve as buffers, and clock gates stay as the RTL instantiates them.
 DONT_USE_CELLS := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
 RCX_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 export DESIGN BUILD_DIR THREADS SDC_FILE PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS \
-       DONT_USE_CELLS RTL_SOURCES RCX_RULES
+       FAST_LIBS DONT_USE_CELLS RTL_SOURCES RCX_RULES
 
 include tools/tools.mk
 
 # Floorplan and reset checks that CI runs on the placed design.
--include checks.mk
+include checks.mk
+include tools/scan_shift.mk
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -82,9 +87,17 @@ KEY_FILES_3_2_scan        := $(FLOW_COMMON) flow/scan_stitch.tcl $(SDC_INPUTS)
 KEY_FILES_3_3_place       := $(FLOW_COMMON) flow/detail_place.tcl $(SDC_INPUTS)
 KEY_FILES_3_4_report      := $(FLOW_COMMON) flow/report_timing.tcl $(SDC_INPUTS)
 KEY_FILES_3_5_picture     := flow/picture.tcl
+KEY_FILES_4_1_cts         := $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl tools/cts_hook.tcl $(SDC_INPUTS)
+KEY_FILES_5_1_grt         := $(FLOW_COMMON) flow/corners.tcl flow/global_route.tcl $(SDC_INPUTS)
+KEY_FILES_5_2_route       := $(FLOW_COMMON) flow/corners.tcl flow/route.tcl $(SDC_INPUTS)
+KEY_FILES_6_1_finish      := $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl $(SDC_INPUTS)
+KEY_FILES_6_2_gds         := flow/stream_gds.py
+KEY_FILES_6_3_picture     := flow/picture.tcl
 PNR_VALUES                := $(KIT_VALUES) $(shell $(PNR) --version 2>&1)
 $(foreach stage,2_1_floorplan 2_2_macros 2_3_scan_swap 2_4_grid 3_1_global 3_2_scan 3_3_place 3_4_report, \
     $(eval KEY_VALUES_$(stage) := $(PNR_VALUES)))
+$(foreach stage,4_1_cts 5_1_grt 5_2_route 6_1_finish, \
+    $(eval KEY_VALUES_$(stage) := $(PNR_VALUES) $(FAST_LIBS)))
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -163,6 +176,82 @@ report: $(BUILD_DIR)/reports/3_place_summary.rpt
 	@cat $(BUILD_DIR)/logs/*.time
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+cts: $(BUILD_DIR)/4_1_cts.odb
+
+$(BUILD_DIR)/4_1_cts.odb: $(KEYS)/4_1_cts.key $(BUILD_DIR)/3_3_place.odb
+	$(call run_stage,4_1_cts,$(PNR_RUN) flow/cts.tcl)
+	@cat $(BUILD_DIR)/reports/4_cts_summary.rpt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+route: $(BUILD_DIR)/5_2_route.odb
+
+$(BUILD_DIR)/5_1_grt.odb: $(KEYS)/5_1_grt.key $(BUILD_DIR)/4_1_cts.odb
+	$(call run_stage,5_1_grt,$(PNR_RUN) flow/global_route.tcl)
+	@cat $(BUILD_DIR)/reports/5_grt_summary.rpt
+
+$(BUILD_DIR)/5_2_route.odb: $(KEYS)/5_2_route.key $(BUILD_DIR)/5_1_grt.odb
+	$(call run_stage,5_2_route,$(PNR_RUN) flow/route.tcl)
+	@cat $(BUILD_DIR)/reports/5_route_summary.rpt
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+FINAL_DEF := $(BUILD_DIR)/6_final.def
+FINAL_GDS := $(BUILD_DIR)/6_final.gds
+
+finish: $(BUILD_DIR)/6_final.odb
+
+$(BUILD_DIR)/6_final.odb: $(KEYS)/6_1_finish.key $(BUILD_DIR)/5_2_route.odb
+	$(call run_stage,6_1_finish,$(PNR_RUN) flow/finish.tcl)
+	@cat $(BUILD_DIR)/reports/6_final_summary.rpt
+
+# The GDS holds the kit's cells, pads, bond pads and SRAMs as they are, with
+# the seal ring and the metal fill added in the top cell.
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+             $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+             $(foreach sram,$(SRAMS),$(call kit_view,gds/$(sram).gds))
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_RUN  := KLAYOUT_PATH=$(KLAYOUT_TECH) PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+SEAL_RING    := $(BUILD_DIR)/6_seal_ring.gds
+KEY_VALUES_6_2_gds := $(GDS_CELLS) $(PLATFORM_DIR)/sg13g2.map $(shell klayout -v 2>&1)
+
+gds: $(FINAL_GDS)
+
+# The seal ring is the kit's own, drawn for the die of the final DEF.
+$(FINAL_GDS): $(KEYS)/6_2_gds.key $(BUILD_DIR)/6_final.odb
+	$(call run_stage,6_2_gds,\
+	    die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(FINAL_DEF)) && \
+	    $(KLAYOUT_RUN) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	        -rd width=$$die -rd height=$$die -rd output=$(SEAL_RING) && \
+	    $(KLAYOUT_RUN) -r flow/stream_gds.py -rd def_file=$(FINAL_DEF) -rd out=$@.tmp \
+	        -rd tech_lef=$(TECH_LEF) -rd lefs="$(CELL_LEFS)" -rd cells="$(GDS_CELLS)" \
+	        -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_ring=$(SEAL_RING) \
+	        -rd reports=$(BUILD_DIR)/reports -rd threads=$(THREADS))
+	@mv $@.tmp $@
+	@cat $(BUILD_DIR)/reports/6_gds_density.rpt
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole sign-off reads the final DEF and GDS named in its configuration.
+# The project's own checks run whatever its verdict, and the target fails if
+# either fails.
+OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
+              check-floorplan check-floorplan-fault ir-maps
+
+signoff: $(FINAL_GDS)
+	status=0; signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff || status=$$?; \
+	$(MAKE) $(OWN_CHECKS) IR_RUN=build/signoff || status=1; exit $$status
+
+# ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
 
@@ -172,6 +261,14 @@ picture: $(PICTURE)
 
 $(PICTURE): $(KEYS)/3_5_picture.key $(BUILD_DIR)/3_3_place.odb
 	$(call run_stage,3_5_picture,PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl)
+	@test -s $@
+
+ROUTED_PICTURE := $(BUILD_DIR)/6_final.png
+
+picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(KEYS)/6_3_picture.key $(BUILD_DIR)/6_final.odb
+	$(call run_stage,6_3_picture,PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl)
 	@test -s $@
 
 # ------------------------------------------------------------------------------
@@ -224,7 +321,8 @@ bench:
 	    log=$(BENCH_DIR)/$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
 	    timeout $(call json,["bench"]["seconds"]) $(BENCH_DIR)/bench $$plusargs \
 	        +period_ns=$(call json,["clocks"][0]["period_ns"]) > $$log 2>&1; \
-	    if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "bench $$plusargs: pass"; \
+	    if grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | grep -qx 'BENCH PASS' && \
+	        ! grep -q 'BENCH FAIL' $$log; then echo "bench $$plusargs: pass"; \
 	    else tail -5 $$log; echo "bench $$plusargs: fail, log in $$log"; exit 1; fi; \
 	done
 

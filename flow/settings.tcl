@@ -8,10 +8,10 @@
 
 # Standard cells (placed, with scan flops, before the clock tree) and macros
 # fill the core to the utilization target. The cell area was measured on the
-# placed design at LANES = 8, before RTL freeze, and is to be measured again
-# at the freeze. The floorplan stage checks the macro area against the netlist.
+# placed design at LANES = 6 (run 2). The floorplan stage checks the macro
+# area against the netlist.
 set utilization       0.52
-set cell_area_um2     864000
+set cell_area_um2     778877
 set macro_area_um2    1274252
 
 # The core side is the nearest whole number of 30.24 um steps, the least
@@ -135,3 +135,48 @@ set sync_pattern      {^(.*/stage_q)\[([0-9]+)\](.*)$}
 # ------------------------------------------------------------------------------
 
 set place_density     0.60
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the clock tree too, so leaf clusters hold
+# eight sinks at most.
+set max_fanout            8
+set clock_cluster_size    8
+set clock_max_skew_ns     0.25
+set clock_muxes           {u_core/u_clk_rst/u_smp_clk_mux/u_cell
+                           u_core/u_clk_rst/u_ring_clk_mux/u_cell}
+
+# Each SRAM is clocked this far ahead of the mean of the registers that
+# launch into it, at the fast corner, where its hold binds. The buffer's own
+# delay is allowed for when its tree net is chosen.
+set sram_clock_lead_ns    0.3
+set sram_clock_buffer     sg13g2_buf_4
+set sram_buffer_delay_ns  0.1
+
+# Hold into the SRAMs needs a margin beyond the constraints' uncertainty.
+set hold_margin_ns        0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Global routing capacity kept back on each layer. Crowding Metal2 slows the
+# detailed router most at this size, so it keeps the largest share free.
+set route_adjustments {
+    Metal2 0.60
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+
+set antenna_cell          sg13g2_antennanp
+set antenna_margin_pct    10
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+set filler_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------------------
+# route.tcl   Detailed routing and antenna repair
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corners 5_1_grt
+set ::clock_tree_built 1
+read_constraints
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+proc count_markers {report} {
+    if {![file exists $report]} {
+        fail "the router wrote no report $report"
+    }
+    set file [open $report]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+    return $count
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set drc_report [file join $reports 5_route_drc.rpt]
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Diodes are added only where the router's own repair left a violation, and
+# the touched nets are routed again.
+set antenna_report [file join $reports 5_route_antennas.rpt]
+set antennas [check_antennas -report_file $antenna_report]
+if {$antennas > 0} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin_pct
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+    set antennas [check_antennas -report_file $antenna_report]
+}
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# Hold met its margin on the estimates before routing but can fall short of
+# it on extracted wires, so it is repaired again here on extracted parasitics
+# and the touched nets are routed again.
+extract_for_timing 5_2_route
+report_corners 5_route_before_repair
+
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin_ns
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+set antennas [check_antennas -report_file $antenna_report]
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+set markers [count_markers $drc_report]
+check_placement -verbose
+check_fanout $max_fanout
+global_connect
+check_supply_pins
+
+# The database is saved before the last extraction, which drops the router's
+# patches.
+save_stage 5_2_route
+
+extract_for_timing 5_2_route
+report_corners 5_route
+set summary [open [file join $reports 5_route_summary.rpt] a]
+puts $summary [format "%-24s %d" "router DRC markers" $markers]
+puts $summary [format "%-24s %d" "antenna violations" $antennas]
+close $summary
+puts "router DRC markers $markers, antenna violations $antennas"
