@@ -88,6 +88,11 @@ VDD    7.07 mV   0.59%    u_core/u_mem_fx0/u_macro      755, 2185
 VSS    5.75 mV   0.48%    u_core/u_mem_cf0/u_macro      755, 1902
 ====== ========= ======== ============================= ==================
 
+A steady-state step of the functional workload was measured the same way,
+with the 140-frame case (``-D "power_run=workload +case=steady"``). It drew
+47.5 mW (macros 14.7 mW) and dropped 0.42% (5.07 mV) at worst, so the march
+stays the heavier run by 1.7 times.
+
 The worst drop lies at FX0 and CF0 in the northwest, the macros farthest from
 the east and south supply pads, as the design review expected (DR-10). Both
 rails are within the 1.6% limit with a margin of 2.7 times, so no grid change
@@ -96,9 +101,8 @@ was made.
 4 Not checked
 =============
 
-The functional workload starts from cleared memories and runs 12 frames, so
-most history and coefficient words are still zero in its power window. Its
-36.2 mW is therefore low against a steady-state frame, which would need about
-130 frames. The bench's ring run fails in the four-state simulator at a
+The bench's workload run starts from cleared memories and runs 12 frames, so
+its 36.2 mW is low against the 47.5 mW of a steady-state step. The bench's
+ring run fails in the four-state simulator at a
 BUSY check, while it passes in Verilator, which sign-off uses. This was not
 investigated.
