@@ -16,7 +16,11 @@ Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Ar
 ===== ========= ============== ========= ======== ========= ========== ====== ============
 1     e60dfed   placement      +1.080    0        n/a       n/a        n/a    870,538
 2     95b8340   sign-off       +1.037    0        +0.061    0          18     811,521
+3     9f22203   sign-off       +0.266    0        +0.081    0          0 (a)  814,878
 ===== ========= ============== ========= ======== ========= ========== ====== ============
+
+(a) Main and density rules. The kit's extra rules find fill shapes below the
+minimum width (run 3, section 2).
 
 Run 1 had LANES = 8 and ideal clocks. Run 2 has LANES = 6, and its layout
 was built from the working tree of that commit with the clock-tree, routing
@@ -28,4 +32,7 @@ and finishing stages that the next commit adds.
 * ``r01_first_synthesis.rst``: the first synthesis and placement, and the
   choice of LANES.
 * ``r02_first_full_pass.rst``: the first routed GDS and the first whole
-  sign-off run.
+  sign-off run, and the choice of the power virus.
+* ``r03_signoff.rst``: the layout for sign-off, its IR maps and the grid.
+* ``signoff.csv``: the figures of the last whole run, written by the sign-off
+  command's --record option.
