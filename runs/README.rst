@@ -29,10 +29,10 @@ and finishing stages that the next commit adds.
 2 Records
 =========
 
-* ``r01_first_synthesis.rst``: the first synthesis and placement, and the
-  choice of LANES.
-* ``r02_first_full_pass.rst``: the first routed GDS and the first whole
-  sign-off run, and the choice of the power virus.
-* ``r03_signoff.rst``: the layout for sign-off, its IR maps and the grid.
-* ``signoff.csv``: the figures of the last whole run, written by the sign-off
-  command's --record option.
+* Run 1: first synthesis and placement. The choice of LANES.
+* Run 2: first full pass and sign-off. The first routed GDS, the first whole
+  sign-off run and the choice of the power virus.
+* Run 3: layout for sign-off. Its IR maps and the grid.
+
+The figures of the last whole run are in ``signoff.csv``, written by the
+sign-off command's --record option.
