@@ -3,13 +3,18 @@ Run 3: layout for sign-off
 =======================================
 
 Run 3 rebuilt the layout of the frozen RTL with the signal ports on the bond
-pads' Metal5 and a denser metal fill (commit 9f22203),
-and was judged by three sign-off runs on the same DEF and GDS.
+pads' Metal5 and a denser metal fill (commit 9f22203), and was judged by three
+sign-off runs on the same DEF and GDS. The last of them was the whole run with
+the kit's extra DRC rules and ``--record``, which wrote ``signoff.csv``. It
+ended in SIGNOFF FAIL with 28 checks passed and only drc failed, on the fill
+width rules of section 2. That run read the pending list before the row for
+those rules was added, so its verdict with the row was not seen.
 
 1 Sign-off with the main rules
 ==============================
 
-``make signoff`` with the kit's extra DRC rules left out passed every check
+``make signoff`` with the kit's extra DRC rules left out (on the existing
+build folder, whose stages were unchanged by content) passed every check
 except ``record``, which wants a committed row of figures. Both faults of run 2
 were cleared: routing passed top_layer (0 nets above Metal5), and the density
 rules passed after the denser fill. The main figures are given below.
@@ -44,11 +49,14 @@ not investigated further.
 2 Extra DRC rules
 =================
 
-The kit's extra rules, run on the same GDS (``--only drc``), fail the minimum
+The kit's extra rules, run on the same GDS (``--only drc``, and again in the
+whole run, 2,914 s for drc), fail the minimum
 width of fill shapes on Metal1 to Metal5 (rules M1Fil.a1 to M5Fil.a1, over a
 million markers, starting at x = 1,361 um). The tiled fill leaves slivers
-narrower than 1 um where it is clipped against wires and tile edges. The fill
-script must drop shapes below the minimum width. This is open.
+narrower than 1 um where it is clipped against wires and tile edges, and its
+strips along the routing direction are drawn 0.5 to 0.8 um wide, below the
+1 um minimum. The fill script must draw no shape below the minimum width. This
+is open.
 
 .. code-block:: text
 
