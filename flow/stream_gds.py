@@ -175,6 +175,10 @@ def fill(name, shapes, free, gap, origin):
     count = sum(1 for instance in top.each_inst() if instance.cell_index == cell.cell_index())
     note(f"{name}: {count} fill cells")
 
+    # An unused fill cell would stand as a second top cell.
+    if count == 0:
+        layout.delete_cell(cell.cell_index())
+
 
 def filled(number):
     return pya.Region(top.begin_shapes_rec(layer(number, FILL_DATATYPE)))
@@ -202,14 +206,14 @@ fill("GatPoly", [(5, (0.0, 0.0, 2.0, 4.0))], front_end_free, 1.2, die.p1)
 # the layer's no-fill marks. The first grid fills open areas. Where the
 # router has left only short gaps between wires, in the central band above
 # all, it leaves the 800 um windows under the kit's 25 % (MFil.h), because the
-# kit's SRAMs count as empty in sign-off. Two more grids therefore take what
+# kit's SRAMs count as empty in sign-off. Further grids therefore take what
 # the first one leaves: the same tiles shifted by half a step, then narrow
-# strips along the layer's routing direction, long and then short, that keep
-# a little more than the kit's 0.42 um (MFil.c) to drawn shapes.
+# strips, long and then short, that keep a little more than the kit's
+# 0.42 um (MFil.c) to drawn shapes.
 METALS = [
     # name       layer  width height gap  space
-    ("Metal1",       8,   5.0,  2.0, 0.6,  0.5),
-    ("Metal2",      10,   2.0,  5.0, 0.6,  0.5),
+    ("Metal1",       8,   5.0,  2.0, 0.45, 0.5),
+    ("Metal2",      10,   2.0,  5.0, 0.45, 0.5),
     ("Metal3",      30,   5.0,  2.0, 1.2,  1.0),
     ("Metal4",      50,   2.0,  5.0, 1.2,  1.0),
     ("Metal5",      67,   5.0,  2.0, 1.2,  1.0),
@@ -217,11 +221,14 @@ METALS = [
     ("TopMetal2",  134,  10.0,  5.0, 3.0,  3.0),
 ]
 ROUTING_METALS = {8, 10, 30, 50, 67}
-# Strips along the routing direction: length and width in um, long ones
-# first, then short ones between the pin stubs.
-STRIPS = [(3.0, 0.8), (1.6, 0.6), (1.0, 0.5)]
-STRIP_GAP_UM = 0.5
-STRIP_SPACE_UM = 0.45
+
+# Strips: length and width in um, long ones first, then short ones between
+# the pin stubs, each laid along the layer's routing direction and then
+# across it. None is narrower than the kit's least fill width of 1 um
+# (MnFil.a1).
+STRIPS = [(3.0, 1.0), (1.6, 1.0), (1.0, 1.0)]
+STRIP_GAP_UM = 0.45
+STRIP_SPACE_UM = 0.43
 
 
 def metal_keep_out(number, space):
@@ -243,13 +250,16 @@ for name, number, width, height, gap, space in METALS:
         fill(f"{name}_shifted", [(number, (0.0, 0.0, width, height))], free, gap, die.p1 + shift)
 
         strip_free = inner - metal_keep_out(number, STRIP_SPACE_UM)
+        along = width > height
         for index, (length, strip_width) in enumerate(STRIPS):
-            if width > height:
-                strip = (0.0, 0.0, length, strip_width)
-            else:
-                strip = (0.0, 0.0, strip_width, length)
-            free = strip_free - filled(number).sized(um(STRIP_GAP_UM))
-            fill(f"{name}_strip_{index}", [(number, strip)], free, STRIP_GAP_UM, die.p1)
+            turns = (along,) if length == strip_width else (along, not along)
+            for turn in turns:
+                if turn:
+                    strip = (0.0, 0.0, length, strip_width)
+                else:
+                    strip = (0.0, 0.0, strip_width, length)
+                free = strip_free - filled(number).sized(um(STRIP_GAP_UM))
+                fill(f"{name}_strip_{index}_{int(turn)}", [(number, strip)], free, STRIP_GAP_UM, die.p1)
     note(f"{name}: {filled(number).count()} fill tiles")
 
 FILLS = [("Activ", 1), ("GatPoly", 5)] + [(entry[0], entry[1]) for entry in METALS]
@@ -273,7 +283,8 @@ for name, number in FILLS:
 
 # Least density over the 800 um windows of the kit's local rules, stepped by
 # 400 um and also set flush with the die's far edges. The SRAMs and pads are
-# counted as empty, as sign-off reads them.
+# counted as empty, which reads the windows at the die's edge lower than
+# sign-off does.
 window = um(800.0)
 step = um(400.0)
 starts_x = sorted(set(list(range(die.left, die.right - window + 1, step)) + [die.right - window]))
@@ -298,6 +309,9 @@ with open(os.path.join(REPORT_DIR, "6_gds_density.rpt"), "w") as density_file:
     for name, value in rows:
         ratio, x, y = local[name]
         density_file.write(f"{name:<12} {value:>12.1f} {ratio:>17.1f}  {x:.0f} {y:.0f}\n")
+
+if len(layout.top_cells()) != 1:
+    fail(f"the layout has {len(layout.top_cells())} top cells")
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False

@@ -55,8 +55,10 @@ width of fill shapes on Metal1 to Metal5 (rules M1Fil.a1 to M5Fil.a1, over a
 million markers, starting at x = 1,361 um). The tiled fill leaves slivers
 narrower than 1 um where it is clipped against wires and tile edges, and its
 strips along the routing direction are drawn 0.5 to 0.8 um wide, below the
-1 um minimum. The fill script must draw no shape below the minimum width. This
-is open.
+1 um minimum. The fill script now draws no strip below 1 um. With that fill
+the kit's DRC (``--only drc``, all 863 rules with the extra ones) found no
+marker on the new GDS of the same DEF. LVS and the other checks were not run
+again on that GDS, which differs from the judged one only in fill.
 
 .. code-block:: text
 
