@@ -112,3 +112,13 @@ against   = "pin"
 [[goal]]
 figure = "bench_max_frame_cycles"
 max    = 4791
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The outline at RTL freeze: a 1,995.84 um core at 52% utilization inside
+# 362.88 um of pad ring, bond pads and seal ring on each side, 2,721.6 um square
+[[goal]]
+figure = "die_area_um2"
+max    = 7407107
