@@ -243,12 +243,13 @@ $(FINAL_GDS): $(KEYS)/6_2_gds.key $(BUILD_DIR)/6_final.odb
 
 # The whole sign-off reads the final DEF and GDS named in its configuration.
 # The project's own checks run whatever its verdict, and the target fails if
-# either fails.
+# either fails. SIGNOFF_ARGS adds options such as --record.
+SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               check-floorplan check-floorplan-fault ir-maps
 
 signoff: $(FINAL_GDS)
-	status=0; signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff || status=$$?; \
+	status=0; signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff || status=$$?; \
 	$(MAKE) $(OWN_CHECKS) IR_RUN=build/signoff || status=1; exit $$status
 
 # ------------------------------------------------------------------------------
