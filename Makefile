@@ -60,6 +60,9 @@ include tools/tools.mk
 include checks.mk
 include tools/scan_shift.mk
 
+# Comparison and timing of the two memory mutants that the bench cannot see.
+include tools/memory_mutants.mk
+
 # ------------------------------------------------------------------------------
 # Stage keys
 # ------------------------------------------------------------------------------
