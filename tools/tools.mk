@@ -54,3 +54,14 @@ EQUIV_RUN   = $(EQUIV) --config
 # port.
 BENCH_BUILD = $(SIM) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
               -DFUNCTIONAL -DUNIT_DELAY=
+
+# Four-state runs of the same testbench, with the kit's models as libraries.
+# FUNCTIONAL selects the SRAMs' untimed models, and specify blocks stay off.
+# The simulator compiles and runs in one call, which takes a few seconds.
+BENCH_SIM_THREADS := 2
+BENCH_SIM_SEED    := 1
+
+# $(call BENCH_SIM_RUN,models,include folders,sources,top,plusargs)
+BENCH_SIM_RUN = $(SIM) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps \
+                --threads $(BENCH_SIM_THREADS) --build-threads $(BENCH_SIM_THREADS) \
+                --seed $(BENCH_SIM_SEED) $(addprefix -v ,$1) $(addprefix -I,$2) $3 --top $4 $5
