@@ -16,7 +16,7 @@ SDC_FILE    ?= constraints/$(DESIGN).sdc
 SDC_INPUTS   = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 SIGNOFF     := signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place report cts route finish gds signoff picture equiv early bench clean FORCE
+.PHONY: all synth floorplan place report cts route finish gds signoff picture equiv early bench bench-four-state clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -331,10 +331,44 @@ bench:
 	done
 
 # ------------------------------------------------------------------------------
+# Testbench in four states
+# ------------------------------------------------------------------------------
+
+# The same runs in the four-state simulator. A register that is read before
+# any reset or write is X there, where a two-state build sees a known value.
+# Every run is made and printed, and the target fails if any of them fails.
+FOUR_STATE_DIR := build/bench_four_state
+
+bench-four-state:
+	@test -f design.json || { echo "bench-four-state: design.json does not exist yet"; exit 1; }
+	@rm -rf $(FOUR_STATE_DIR)
+	@mkdir -p $(FOUR_STATE_DIR)
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	    log=$(FOUR_STATE_DIR)/$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	    start=$$(date +%s%N); \
+	    timeout $(call json,["bench"]["seconds"]) \
+	        $(call BENCH_SIM_RUN,$(BENCH_MODELS),$(call json,["inc"]) $(call json,["bench"]["inc"]),\
+	            $(RTL_SOURCES) $(call json,["bench"]["files"]),$(call json,["bench"]["top"]),\
+	            $$plusargs +period_ns=$(call json,["clocks"][0]["period_ns"])) > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    seconds=$$(printf '%d.%03d' $$((seconds / 1000)) $$((seconds % 1000))); \
+	    if [ $$status -eq 0 ] && grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | grep -qx 'BENCH PASS' && \
+	        ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "bench-four-state $$plusargs: pass, $$seconds s"; passed=$$((passed + 1)); \
+	    else \
+	        tail -5 $$log; echo "bench-four-state $$plusargs: fail, exit $$status, log in $$log"; \
+	        failed=$$((failed + 1)); fi; \
+	done < <(python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]'); \
+	echo "bench-four-state: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# ------------------------------------------------------------------------------
 # Cleaning
 # ------------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD_DIR) $(BENCH_DIR) $(BENCH_DIR).log build/signoff_early
+	rm -rf $(BUILD_DIR) $(BENCH_DIR) $(BENCH_DIR).log $(FOUR_STATE_DIR) build/signoff_early
 
 FORCE:
