@@ -37,6 +37,13 @@ PNR_SDC_FAULTS := STA-036[0-9]|STA-047[0-9]
 # Picture of a stage, drawn by OpenROAD itself, since the router draws none.
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# Parasitics of the hand-off views are extracted by OpenROAD from the final
+# DEF. The router's own extraction of the same layout gave +0.292 ns of setup
+# slack in func at the slow corner, where sign-off's gave +0.266 ns, and
+# OpenROAD's gave +0.266 ns.
+EXTRACT     := openroad
+EXTRACT_RUN  = $(EXTRACT) -no_init -no_splash -exit
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
