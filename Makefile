@@ -16,7 +16,7 @@ SDC_FILE    ?= constraints/$(DESIGN).sdc
 SDC_INPUTS   = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 SIGNOFF     := signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place report cts route finish gds signoff picture equiv early bench bench-four-state clean FORCE
+.PHONY: all synth floorplan place report cts route finish gds views check-views signoff picture equiv early bench bench-four-state clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -47,6 +47,10 @@ SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                 $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                 $(foreach sram,$(SRAMS),$(call kit_view,lib/$(sram)_fast_1p32V_m55C.lib))
+# The typical corner serves only the hand-off timing model.
+TYP_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                $(foreach sram,$(SRAMS),$(call kit_view,lib/$(sram)_typ_1p20V_25C.lib))
 # Pads would serve as buffers, and clock gates stay as the RTL instantiates them.
 DONT_USE_CELLS := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
 RCX_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -96,11 +100,14 @@ KEY_FILES_5_2_route       := $(FLOW_COMMON) flow/corners.tcl flow/route.tcl $(SD
 KEY_FILES_6_1_finish      := $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl $(SDC_INPUTS)
 KEY_FILES_6_2_gds         := flow/stream_gds.py
 KEY_FILES_6_3_picture     := flow/picture.tcl
+KEY_FILES_7_views         := $(FLOW_COMMON) flow/views.tcl flow/parasitics.tcl flow/timing_model.tcl \
+                             $(SDC_INPUTS) $(SIGNOFF)
 PNR_VALUES                := $(KIT_VALUES) $(shell $(PNR) --version 2>&1)
 $(foreach stage,2_1_floorplan 2_2_macros 2_3_scan_swap 2_4_grid 3_1_global 3_2_scan 3_3_place 3_4_report, \
     $(eval KEY_VALUES_$(stage) := $(PNR_VALUES)))
 $(foreach stage,4_1_cts 5_1_grt 5_2_route 6_1_finish, \
     $(eval KEY_VALUES_$(stage) := $(PNR_VALUES) $(FAST_LIBS)))
+KEY_VALUES_7_views        := $(PNR_VALUES) $(FAST_LIBS) $(TYP_LIBS) $(CELL_LEFS) $(shell $(EXTRACT) -version 2>&1)
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -241,6 +248,60 @@ $(FINAL_GDS): $(KEYS)/6_2_gds.key $(BUILD_DIR)/6_final.odb
 	@cat $(BUILD_DIR)/reports/6_gds_density.rpt
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR     := $(BUILD_DIR)/views
+VIEWS_LIST    := $(VIEWS_DIR)/files.txt
+MODEL_SDC_DIR := $(BUILD_DIR)/model_constraints
+
+# Each mode of the sign-off configuration as name:file,file.
+VIEW_MODES = $(shell python3 -c 'import tomllib; \
+    [print(mode["name"] + ":" + ",".join(mode["sdc"])) for mode in tomllib.load(open("$(SIGNOFF)", "rb"))["mode"]]')
+
+views: $(VIEWS_LIST)
+
+# The timing models are written from the functional constraints without
+# set_driving_cell, because the timer counts an input's driving cell into
+# every arc of the model, and the level above sets its own drive.
+$(VIEWS_LIST): $(KEYS)/7_views.key $(BUILD_DIR)/6_final.odb $(FINAL_GDS)
+	@rm -rf $(VIEWS_DIR) $(MODEL_SDC_DIR)
+	@mkdir -p $(VIEWS_DIR) $(MODEL_SDC_DIR)
+	$(call run_stage,7_1_gds,cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds)
+	$(call run_stage,7_2_views,VIEW_MODES="$(VIEW_MODES)" $(PNR_RUN) flow/views.tcl)
+	$(call run_stage,7_3_parasitics,$(EXTRACT_RUN) flow/parasitics.tcl)
+	@for file in $(SDC_INPUTS); do grep -v '^ *set_driving_cell' $$file > $(MODEL_SDC_DIR)/$$(basename $$file); done
+	$(call run_stage,7_4_model_slow,MODEL_CORNER=slow_1p08V_125C MODEL_LIBS="$(SLOW_LIBS)" \
+	    MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc $(PNR_RUN) flow/timing_model.tcl)
+	$(call run_stage,7_5_model_typ,MODEL_CORNER=typ_1p20V_25C MODEL_LIBS="$(TYP_LIBS)" \
+	    MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc $(PNR_RUN) flow/timing_model.tcl)
+	$(call run_stage,7_6_model_fast,MODEL_CORNER=fast_1p32V_m40C MODEL_LIBS="$(FAST_LIBS)" \
+	    MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc $(PNR_RUN) flow/timing_model.tcl)
+	@grep -h '^timing model:' $(BUILD_DIR)/logs/7_[456]_model_*.log
+	@cd $(VIEWS_DIR) && stat -c '%12s  %n' $(DESIGN)* > files.txt && cat files.txt
+
+# The views are read back as the level above reads them. SIGNOFF_WNS is
+# sign-off's setup WNS of func at the slow corner in ns, as its report rounds
+# it, and the timer must match it to that rounding.
+SIGNOFF_WNS ?=
+CHECK_LEF   ?= $(VIEWS_DIR)/$(DESIGN).lef
+
+check-views: $(VIEWS_LIST)
+	@test -n "$(SIGNOFF_WNS)" || { echo "check-views: give sign-off's setup WNS as SIGNOFF_WNS=<ns>"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs
+	@status=0; \
+	VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_WNS=$(SIGNOFF_WNS) sta -no_splash -exit flow/check_views.tcl \
+	    > $(BUILD_DIR)/logs/check_views.log 2>&1 || status=1; \
+	grep -E '^(views:|CHECK VIEWS|Error)' $(BUILD_DIR)/logs/check_views.log; \
+	CHECK_LEF=$(CHECK_LEF) openroad -no_init -no_splash -exit flow/check_abstract.tcl \
+	    > $(BUILD_DIR)/logs/check_abstract.log 2>&1 || status=1; \
+	grep -E '^(abstract:|    |CHECK VIEWS|Error)' $(BUILD_DIR)/logs/check_abstract.log; \
+	grep -q '^CHECK VIEWS PASS: timing' $(BUILD_DIR)/logs/check_views.log || status=1; \
+	grep -q '^CHECK VIEWS PASS: abstract' $(BUILD_DIR)/logs/check_abstract.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "check-views failed, logs in $(BUILD_DIR)/logs/check_views.log and check_abstract.log"; fi; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -251,7 +312,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               check-floorplan check-floorplan-fault ir-maps
 
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(VIEWS_LIST)
 	status=0; signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff || status=$$?; \
 	$(MAKE) $(OWN_CHECKS) IR_RUN=build/signoff || status=1; exit $$status
 
