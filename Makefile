@@ -307,14 +307,15 @@ check-views: $(VIEWS_LIST)
 
 # The whole sign-off reads the final DEF and GDS named in its configuration.
 # The project's own checks run whatever its verdict, and the target fails if
-# either fails. SIGNOFF_ARGS adds options such as --record.
+# either fails. SIGNOFF_ARGS adds options such as --record. The IR maps are
+# drawn for the virus alone, as ir-steady explains.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
-              check-floorplan check-floorplan-fault ir-maps
+              check-floorplan check-floorplan-fault ir-maps ir-maps-fault
 
 signoff: $(FINAL_GDS) $(VIEWS_LIST)
 	status=0; signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff || status=$$?; \
-	$(MAKE) $(OWN_CHECKS) IR_RUN=build/signoff || status=1; exit $$status
+	$(MAKE) $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN= || status=1; exit $$status
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -46,15 +46,50 @@ include tools/reset_check.mk
 # IR drop maps
 # ------------------------------------------------------------------------------
 
-# Maps and worst instances of each rail, from a sign-off run's drop analysis.
-IR_RUN   ?= build/signoff
-IR_MAPS  ?= build/ir_maps
-IR_DIE   ?= $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' build/busia_anc/6_final.def)
+# Maps, worst instances, power and pad currents of both workloads, each from a
+# sign-off run of the power and drop checks on the final DEF. IR_RUN holds the
+# power virus (the configuration's own workload, the BIST march) and
+# IR_STEADY_RUN one steady-state step of the functional workload.
+IR_RUN         ?= build/signoff
+IR_STEADY_RUN  ?= build/ir_steady
+IR_MAPS        ?= build/ir_maps
+IR_DEF         ?= build/busia_anc/6_final.def
+IR_STEADY_VARS := -D "power_run=workload +case=steady" -D power_mode=func -D power_window=window
+IR_MAP          = python3 scripts/ir_map.py --def $(IR_DEF) --lef $(CELL_LEFS) --spec doc/specification.rst
 
-.PHONY: ir-maps
+.PHONY: ir-maps ir-maps-fault ir-steady
+
+# The steady-state case simulates 140 frames on the final netlist, and the run
+# takes about 17 minutes on two cores, so make signoff draws the virus alone.
+ir-steady:
+	signoff run $(SIGNOFF) -j $(THREADS) --only power,ir $(IR_STEADY_VARS) --out $(IR_STEADY_RUN)
+
+# The maps are drawn with matplotlib, which a new machine's Python lacks.
 ir-maps:
-	mkdir -p $(IR_MAPS)
-	python3 scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv --rail VDD --die-um $(IR_DIE) \
-	    --png $(IR_MAPS)/VDD.png | tee $(IR_MAPS)/VDD.txt
-	python3 scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv --rail VSS --ground --die-um $(IR_DIE) \
-	    --png $(IR_MAPS)/VSS.png | tee $(IR_MAPS)/VSS.txt
+	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install --quiet matplotlib
+	$(IR_MAP) $(IR_RUN) --label "Power virus (BIST march)" --out $(IR_MAPS)/virus
+ifeq ($(strip $(IR_STEADY_RUN)),)
+	@echo "ir-maps: the steady-state step is not drawn, since IR_STEADY_RUN is empty"
+else
+	$(IR_MAP) $(IR_STEADY_RUN) --label "Steady-state step" --virus-run $(IR_RUN) --out $(IR_MAPS)/steady
+endif
+
+# Copies of the virus run without the VSS voltages, and without the drop
+# check in its report, must both fail.
+IR_FAULTS := $(IR_MAPS)/faults
+
+ir-maps-fault:
+	rm -rf $(IR_FAULTS)
+	mkdir -p $(IR_FAULTS)/no_voltages/ir $(IR_FAULTS)/no_ir_check
+	ln -s $(abspath $(IR_RUN))/report.json $(IR_FAULTS)/no_voltages/report.json
+	ln -s $(abspath $(IR_RUN))/ir/VDD.voltage.csv $(abspath $(IR_RUN))/ir/VDD.current.csv \
+	    $(abspath $(IR_RUN))/ir/VSS.current.csv $(IR_FAULTS)/no_voltages/ir/
+	ln -s $(abspath $(IR_RUN))/ir $(IR_FAULTS)/no_ir_check/ir
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; \
+	    json.dump(report, open(sys.argv[2], "w"))' $(IR_RUN)/report.json $(IR_FAULTS)/no_ir_check/report.json
+	if $(IR_MAP) $(IR_FAULTS)/no_voltages --label fault --out $(IR_FAULTS)/no_voltages/maps \
+	    > $(IR_FAULTS)/no_voltages.log 2>&1; then echo "a run without VSS voltages was drawn"; exit 1; fi
+	grep 'IR FAIL: .*VSS.voltage.csv is missing' $(IR_FAULTS)/no_voltages.log
+	if $(IR_MAP) $(IR_FAULTS)/no_ir_check --label fault --out $(IR_FAULTS)/no_ir_check/maps \
+	    > $(IR_FAULTS)/no_ir_check.log 2>&1; then echo "a run without the drop check was drawn"; exit 1; fi
+	grep 'IR FAIL: .*has no ir check' $(IR_FAULTS)/no_ir_check.log
