@@ -1232,7 +1232,9 @@ module busia_anc_tb;
     expect_done(answer, "STATUS during a step");
     if (answer[3:0] !== 4'h9)
       fail($sformatf("STATUS during a step reads %h, expected ready and step running", answer[23:0]));
-    ring_frame(32, {32'h0, cmd_write(A_MU_W, 24'h111111)}, 1'b0, RING_GAP, shifted);
+    // Aligned, because the last frame's gap ends on a ring_clk edge, and
+    // ring_sel_n falling on that edge would race the edge that samples it.
+    ring_frame(32, {32'h0, cmd_write(A_MU_W, 24'h111111)}, 1'b1, RING_GAP, shifted);
     if (shifted[31:0] !== ANSWER_BUSY)
       fail($sformatf("frame during a window access shifted out %s, expected BUSY alone", show(shifted[31:0])));
     // one step of 4,791 cycles spans about ten ring frames
@@ -1362,6 +1364,9 @@ module busia_anc_tb;
       send_pass(spaced(SPACING + 7 * round), 1'b1, TAKEN);
       wait_until(last_word_time + 1000.0);
       ring_frame(32, {32'h0, cmd_read(A_WIN_DATA)}, 1'b1, RING_GAP, shifted);
+      // The frame returns on a ring_clk edge. The reset is moved off it, so
+      // that its release does not fall on an edge 500 ns later.
+      #(RING_DELAY);
       assert_reset(RESET_RING);
       #(RESET_MIN_NS);
       release_reset(RESET_RING);
