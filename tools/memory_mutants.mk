@@ -9,11 +9,11 @@ MUTANT_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # Mutated copies
 # ------------------------------------------------------------------------------
 
-# The XU memory's read enable stands during writes, and the REF memory's BIST
-# clock is inverted. A copy that the edit misses fails, so that a change of
-# the wrappers cannot pass unnoticed.
-MUTANT_XU       := $(MUTANT_DIR)/sim/anc_sram_512x64_mutant.sv
-MUTANT_REF      := $(MUTANT_DIR)/sim/anc_sram_512x16_mutant.sv
+# The XU memory's read enable is held high, also during writes, and the REF
+# memory's BIST clock is inverted. A copy that the edit misses fails, so that
+# a change of the wrappers cannot pass unnoticed.
+MUTANT_XU        := $(MUTANT_DIR)/sim/anc_sram_512x64_mutant.sv
+MUTANT_REF       := $(MUTANT_DIR)/sim/anc_sram_512x16_mutant.sv
 MUTANT_REF_SYNTH := $(MUTANT_DIR)/rtl/anc_sram_512x16.sv
 
 $(MUTANT_XU): rtl/anc_sram_512x64.sv
