@@ -15,13 +15,20 @@ proc load_corners {name} {
     read_db [file join $::build_dir $name.odb]
 }
 
-# Extracted parasitics reach the timer through a SPEF file, which is also the
-# stage's hand-off view.
+# Extracted parasitics reach the timer through SPEF files. The nominal one is
+# the stage's hand-off view, and each corner is timed on a copy with its
+# capacitance scaled as sign-off scales it.
+set flow_dir [file dirname [info script]]
+
 proc extract_for_timing {name} {
     set spef [file join $::build_dir $name.spef]
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
-    read_spef $spef
+    foreach {corner factor} $::rc_corner_factors {
+        set scaled [file join $::build_dir ${name}_$corner.spef]
+        exec python3 [file join $::flow_dir scale_spef.py] $spef $scaled $factor
+        read_spef -corner $corner $scaled
+    }
 }
 
 # Setup and hold of each corner, written to the stage's summary and printed.

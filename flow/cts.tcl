@@ -109,6 +109,10 @@ proc tree_ancestors {net} {
         }
         set input [$inst findITerm A]
         set net [$input getNet]
+        set upper [$net getFirstOutput]
+        if {$upper eq "NULL" || ![tree_cell [$upper getInst]]} {
+            break
+        }
         set arrival [get_property [get_pins [plain_name $inst]/A] arrival_min_rise]
         lappend ancestors [list $net $arrival $inverted]
     }
@@ -130,16 +134,28 @@ foreach macro [macro_instances] {
     set launch [launch_arrival $macro]
     set target [expr {$launch - $sram_clock_lead_ns - $sram_buffer_delay_ns}]
 
+    # The net at the clock pad stays out of the choice, because a macro far
+    # from the pad would load the whole tree's root with its wire. Where no
+    # tree net arrives early enough, the earliest one serves and the lead
+    # falls short, which the report shows and hold repair makes up.
     set chosen ""
+    set earliest ""
     foreach entry [tree_ancestors [[lindex $clock_iterms 0] getNet]] {
         lassign $entry net arrival inverted
-        if {!$inverted && $arrival <= $target && [load_count $net] < $max_fanout} {
+        if {$inverted || [load_count $net] >= $max_fanout} {
+            continue
+        }
+        if {$arrival <= $target} {
             set chosen $net
             break
         }
+        set earliest $net
     }
     if {$chosen eq ""} {
-        fail "no tree net arrives early enough for $name"
+        set chosen $earliest
+    }
+    if {$chosen eq ""} {
+        fail "no tree net can take the clock of $name"
     }
 
     set leaf [[lindex $clock_iterms 0] getNet]
@@ -182,7 +198,7 @@ puts [exec cat [file join $build_dir reports 4_cts_sram_lead.rpt]]
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement

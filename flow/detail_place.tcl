@@ -10,7 +10,7 @@ read_constraints
 # The stitch leaves scan_en on every scan flop, so repair builds its buffer
 # tree together with the other fan-out and slew repairs.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct
 detailed_placement
 
 # Setup repair works on legal places, and its new cells are legalized after.

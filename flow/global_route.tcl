@@ -94,7 +94,7 @@ estimate_parasitics -global_routing
 report_corners 5_grt_before_repair
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement

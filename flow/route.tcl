@@ -58,7 +58,7 @@ extract_for_timing 5_2_route
 report_corners 5_route_before_repair
 
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 global_route -end_incremental

@@ -136,6 +136,12 @@ set sync_pattern      {^(.*/stage_q)\[([0-9]+)\](.*)$}
 
 set place_density     0.60
 
+# Data nets are repaired to about 0.8 ns of slew, a third of the library's
+# 2.5 ns limit. Single-drive gates on long nets otherwise keep edges of 1 to
+# 1.7 ns, which cost the worst setup paths most of their margin at sign-off.
+# The margin is left off the clock trees, which keep their own slew aim.
+set slew_margin_pct   68
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -155,6 +161,10 @@ set sram_clock_lead_ns    0.3
 set sram_clock_buffer     sg13g2_buf_4
 set sram_buffer_delay_ns  0.1
 
+# Setup slack kept in hand by the repair on extracted wires, for what the
+# flow's extraction and sign-off's still differ by.
+set setup_margin_ns       0.5
+
 # Hold into the SRAMs needs a margin beyond the constraints' uncertainty.
 set hold_margin_ns        0.1
 
@@ -170,6 +180,11 @@ set route_adjustments {
     Metal4 0.15
     Metal5 0.15
 }
+
+# The kit's extraction rules are nominal only. Sign-off times the slow corner
+# with their capacitance times 1.12 and the fast one times 0.88, and the flow
+# repairs on the same figures.
+set rc_corner_factors {slow 1.12 fast 0.88}
 
 set antenna_cell          sg13g2_antennanp
 set antenna_margin_pct    10
