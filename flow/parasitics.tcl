@@ -2,6 +2,8 @@
 # parasitics.tcl   Extracted parasitics of the final layout by corner
 # ------------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] settings.tcl]
+
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
@@ -22,14 +24,12 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # Corners
 # ------------------------------------------------------------------------------
 
-# The kit's rules hold one model. Sign-off scales its capacitance 12% up for
-# the slow corner and 12% down for the fast one, so the views do the same and
-# time as sign-off does.
-set corners {
-    slow_1p08V_125C  1.12
-    typ_1p20V_25C    1.00
-    fast_1p32V_m40C  0.88
-}
+# The nominal extraction is scaled by the flow's corner factors, which are
+# sign-off's, so that the views time as sign-off does.
+set corners [list \
+    slow_1p08V_125C  [dict get $rc_corner_factors slow] \
+    typ_1p20V_25C    1.0 \
+    fast_1p32V_m40C  [dict get $rc_corner_factors fast]]
 
 set views [file join $::env(BUILD_DIR) views]
 file mkdir $views
