@@ -34,6 +34,11 @@ export PNR_CTS_HOOK := $(CURDIR)/tools/cts_hook.tcl
 # or an exception left with an empty list. The stage fails on any of them.
 PNR_SDC_FAULTS := STA-036[0-9]|STA-047[0-9]
 
+# Global routing overflow beyond the physical tracks, read from the router's
+# log. The stage fails on any such gcell edge.
+ROUTE_OVERFLOW       := tools/route_overflow.sh
+ROUTE_OVERFLOW_FAULT := tools/route_overflow_fault.sh
+
 # Picture of a stage, drawn by OpenROAD itself, since the router draws none.
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
