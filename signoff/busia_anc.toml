@@ -65,6 +65,17 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Fault bench
+# ------------------------------------------------------------------------------
+
+# Plants faults in the memory models under the top-level testbench, which may
+# not reach inside the design itself, and checks the BIST result of each.
+[[extra_bench]]
+top      = "bist_fault_tb"
+files    = ["tb/busia_anc_tb.sv", "tb/bist_fault_tb.sv"]
+plusargs = ["+test=bist_fault"]
+
+# ------------------------------------------------------------------------------
 # Output pads
 # ------------------------------------------------------------------------------
 

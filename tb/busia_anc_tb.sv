@@ -218,6 +218,13 @@ module busia_anc_tb;
   logic [31:0] batch_command [256];
   logic [31:0] batch_reply   [256];
 
+  // BIST rounds with planted faults, planned and counted by the fault bench
+  int          fault_rounds;
+  int          fault_round;
+  logic [9:0]  fault_expected [4];
+  int          fault_planned  [4];
+  int          fault_planted  [4];
+
   // model case
   int          case_frames;
   int          case_writes;
@@ -1880,6 +1887,46 @@ module busia_anc_tb;
   endtask
 
   // ==========================================================================
+  // Run: BIST on faulty memories
+  // ==========================================================================
+
+  // The faults are planted in the kit's memory models by a bench of its own,
+  // which wraps this one. Run alone, this run has nothing to test and fails.
+  task automatic run_bist_fault();
+    logic [63:0] shifted;
+    logic [31:0] start_answer;
+    logic [23:0] failed;
+    int          polls;
+    watchdog_ns = 2.0e5 + fault_rounds * 1.5e5;
+    if (fault_rounds < 1 || fault_rounds > 4)
+      fail($sformatf("run bist_fault has %0d rounds of planted faults, needs 1 to 4", fault_rounds));
+    startup();
+
+    for (int round = 0; round < fault_rounds; round++) begin
+      fault_round = round;
+      ring_frame(32, {32'h0, cmd_write(A_BIST, 24'h1)}, 1'b1, RING_GAP, shifted);
+      wait_ready(BIST_POLLS, start_answer, polls);
+      fault_round = -1;
+      if (start_answer[31:24] !== 8'h80 || start_answer[23:0] !== 24'h1)
+        fail($sformatf("BIST start of round %0d answered %s", round + 1, show(start_answer)));
+      if (fault_planted[round] != fault_planned[round])
+        fail($sformatf("round %0d: %0d of %0d faults were planted", round + 1,
+                       fault_planted[round], fault_planned[round]));
+
+      // bit order REF, CF0, CF1, FX0, FX1, FX2, FX3, PM, XU, PH from bit 0
+      reg_read(A_BIST, failed);
+      $display("BIST round %0d: %0d faults planted, failed macros %b, expected %b",
+               round + 1, fault_planted[round], failed[9:0], fault_expected[round]);
+      if (failed !== {14'h0, fault_expected[round]})
+        fail($sformatf("round %0d: BIST reads %h, expected %h", round + 1, failed,
+                       {14'h0, fault_expected[round]}));
+      check_flags(FLAG_BIST_DONE);
+      reg_write(A_FLAGS, 24'hF);
+      check_flags(24'h0);
+    end
+  endtask
+
+  // ==========================================================================
   // Run: all resets together
   // ==========================================================================
 
@@ -2083,11 +2130,16 @@ module busia_anc_tb;
     batch_count    = 0;
     case_frames    = 0;
     case_writes    = 0;
+    fault_rounds   = 0;
+    fault_round    = -1;
     for (int s = 0; s < 4; s++) begin
       slot_word[s] = 16'h0000;
       due_word[s] = 16'h0000;
       frame_out[s] = 16'h0000;
       pe_model[s]  = 0;
+      fault_expected[s] = '0;
+      fault_planned[s]  = 0;
+      fault_planted[s]  = 0;
     end
     pass_gain[0] = 24'h100000;
     pass_gain[1] = 24'hF00000;
@@ -2124,6 +2176,7 @@ module busia_anc_tb;
       "reset_ring":   run_reset_ring();
       "marks":        run_marks();
       "reset_min":    run_reset_min();
+      "bist_fault":   run_bist_fault();
       default:        fail($sformatf("unknown run +test=%s", test_name));
     endcase
     finish_pass();
