@@ -16,7 +16,7 @@ SDC_FILE    ?= constraints/$(DESIGN).sdc
 SDC_INPUTS   = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 SIGNOFF     := signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place report cts route finish gds views check-views signoff picture equiv early bench bench-four-state clean FORCE
+.PHONY: all synth floorplan place report cts route finish gds views check-views signoff picture equiv early bench bench-four-state test clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -81,6 +81,7 @@ $(KEYS)/%.key: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk tools/pnr_hook.tcl
+CORNER_FILES := flow/corners.tcl flow/scale_spef.py
 KIT_VALUES  := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(RCX_RULES) $(DONT_USE_CELLS) $(THREADS)
 
 KEY_FILES_1_synth         := $(RTL_SOURCES) $(SDC_INPUTS) tools/synth.tcl tools/tools.mk
@@ -94,10 +95,10 @@ KEY_FILES_3_2_scan        := $(FLOW_COMMON) flow/scan_stitch.tcl $(SDC_INPUTS)
 KEY_FILES_3_3_place       := $(FLOW_COMMON) flow/detail_place.tcl $(SDC_INPUTS)
 KEY_FILES_3_4_report      := $(FLOW_COMMON) flow/report_timing.tcl $(SDC_INPUTS)
 KEY_FILES_3_5_picture     := flow/picture.tcl
-KEY_FILES_4_1_cts         := $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl tools/cts_hook.tcl $(SDC_INPUTS)
-KEY_FILES_5_1_grt         := $(FLOW_COMMON) flow/corners.tcl flow/global_route.tcl $(SDC_INPUTS)
-KEY_FILES_5_2_route       := $(FLOW_COMMON) flow/corners.tcl flow/route.tcl $(SDC_INPUTS)
-KEY_FILES_6_1_finish      := $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl $(SDC_INPUTS)
+KEY_FILES_4_1_cts         := $(FLOW_COMMON) $(CORNER_FILES) flow/cts.tcl tools/cts_hook.tcl $(SDC_INPUTS)
+KEY_FILES_5_1_grt         := $(FLOW_COMMON) $(CORNER_FILES) flow/global_route.tcl $(ROUTE_OVERFLOW) $(SDC_INPUTS)
+KEY_FILES_5_2_route       := $(FLOW_COMMON) $(CORNER_FILES) flow/route.tcl $(SDC_INPUTS)
+KEY_FILES_6_1_finish      := $(FLOW_COMMON) $(CORNER_FILES) flow/finish.tcl $(SDC_INPUTS)
 KEY_FILES_6_2_gds         := flow/stream_gds.py
 KEY_FILES_6_3_picture     := flow/picture.tcl
 KEY_FILES_7_views         := $(FLOW_COMMON) flow/views.tcl flow/parasitics.tcl flow/timing_model.tcl \
@@ -203,6 +204,7 @@ route: $(BUILD_DIR)/5_2_route.odb
 
 $(BUILD_DIR)/5_1_grt.odb: $(KEYS)/5_1_grt.key $(BUILD_DIR)/4_1_cts.odb
 	$(call run_stage,5_1_grt,$(PNR_RUN) flow/global_route.tcl)
+	@$(ROUTE_OVERFLOW) $(BUILD_DIR)/logs/5_1_grt.log $(BUILD_DIR)/reports/5_grt_summary.rpt || { rm -f $@; exit 1; }
 	@cat $(BUILD_DIR)/reports/5_grt_summary.rpt
 
 $(BUILD_DIR)/5_2_route.odb: $(KEYS)/5_2_route.key $(BUILD_DIR)/5_1_grt.odb
@@ -306,16 +308,22 @@ check-views: $(VIEWS_LIST)
 # ------------------------------------------------------------------------------
 
 # The whole sign-off reads the final DEF and GDS named in its configuration.
-# The project's own checks run whatever its verdict, and the target fails if
-# either fails. SIGNOFF_ARGS adds options such as --record. The IR maps are
-# drawn for the virus alone, as ir-steady explains.
+# The steady-state step of the functional workload then gets its own power
+# and drop run, and the project's own checks run whatever the verdicts. The
+# views are read back against sign-off's setup figure. The target fails if
+# any of them fails. SIGNOFF_ARGS adds options such as --record.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
-              check-floorplan check-floorplan-fault ir-maps ir-maps-fault
+              check-floorplan check-floorplan-fault route-overflow-fault \
+              ir-maps ir-maps-fault check-views clock-report
+SIGNOFF_FIGURE := python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])'
 
 signoff: $(FINAL_GDS) $(VIEWS_LIST)
 	status=0; signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff || status=$$?; \
-	$(MAKE) $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN= || status=1; exit $$status
+	$(MAKE) ir-steady IR_STEADY_RUN=build/ir_steady || status=1; \
+	$(MAKE) $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN=build/ir_steady \
+	    SIGNOFF_WNS="$$($(SIGNOFF_FIGURE) build/signoff/report.json setup_slack_ns 2>/dev/null)" || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -425,6 +433,17 @@ bench-four-state:
 	done < <(python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]'); \
 	echo "bench-four-state: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# ------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------
+
+# The test command of the README and of continuous integration: the sign-off
+# checks that need no layout, the bench in both simulators, the memory
+# mutants, placement with its equivalence and floorplan checks, the reset
+# check, and every project check on a planted bad input. Each step is counted.
+test:
+	scripts/test_steps.sh
 
 # ------------------------------------------------------------------------------
 # Cleaning

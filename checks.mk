@@ -17,7 +17,11 @@ FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 2 scripts/check_fl
 # Faults planted in a copy of the placed design and of the settings.
 FLOORPLAN_FAULTS = macros/rows macros/halo pads/edges scan/chains settings/halo
 
-.PHONY: check-floorplan check-floorplan-fault tools-check
+.PHONY: check-floorplan check-floorplan-fault tools-check route-overflow-fault clock-report
+
+# The overflow check of global routing, on planted bad logs.
+route-overflow-fault:
+	$(ROUTE_OVERFLOW_FAULT)
 
 # Every command that CI runs must be on the path.
 tools-check:
@@ -93,3 +97,27 @@ ir-maps-fault:
 	if $(IR_MAP) $(IR_FAULTS)/no_ir_check --label fault --out $(IR_FAULTS)/no_ir_check/maps \
 	    > $(IR_FAULTS)/no_ir_check.log 2>&1; then echo "a run without the drop check was drawn"; exit 1; fi
 	grep 'IR FAIL: .*has no ir check' $(IR_FAULTS)/no_ir_check.log
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+# Insertion delay and skew of each clock, SRAM clock arrivals, the sample
+# clock at the output registers, port slack and the share of gated registers,
+# one corner to a session, on the final database with the hand-off parasitics.
+CLOCK_REPORT_DIR ?= build/clock_report
+
+define clock_report_corner
+	@REPORT_DB=$(BUILD_DIR)/6_final.odb REPORT_SPEF=$(VIEWS_DIR)/$(DESIGN)_$1.spef \
+	REPORT_LIBS="$2" REPORT_CORNER=$1 REPORT_OUT=$(CLOCK_REPORT_DIR)/$1.txt \
+	$(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$1.log 2>&1 || \
+	    { tail -5 $(CLOCK_REPORT_DIR)/$1.log; echo "clock-report: $1 failed"; exit 1; }
+	@cat $(CLOCK_REPORT_DIR)/$1.txt
+endef
+
+clock-report: $(VIEWS_LIST)
+	@rm -rf $(CLOCK_REPORT_DIR)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	$(call clock_report_corner,slow_1p08V_125C,$(SLOW_LIBS))
+	$(call clock_report_corner,typ_1p20V_25C,$(TYP_LIBS))
+	$(call clock_report_corner,fast_1p32V_m40C,$(FAST_LIBS))

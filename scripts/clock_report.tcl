@@ -1,0 +1,169 @@
+# ------------------------------------------------------------------------------
+# clock_report.tcl   Clock insertion, skew and port slack of one corner
+# ------------------------------------------------------------------------------
+
+# Reads the final database with the extracted parasitics of one corner and the
+# functional constraints, and writes the clock figures of that corner. Each
+# corner runs in a session of its own.
+foreach name {REPORT_DB REPORT_SPEF REPORT_LIBS REPORT_CORNER REPORT_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "CLOCK REPORT FAIL: $name is not set"
+        exit 1
+    }
+}
+foreach file [list $::env(REPORT_DB) $::env(REPORT_SPEF) {*}$::env(REPORT_LIBS)] {
+    if {![file readable $file]} {
+        puts "CLOCK REPORT FAIL: cannot read $file"
+        exit 1
+    }
+}
+
+foreach lib $::env(REPORT_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(REPORT_DB)
+read_spef $::env(REPORT_SPEF)
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set corner $::env(REPORT_CORNER)
+set out [open $::env(REPORT_OUT) w]
+
+# ------------------------------------------------------------------------------
+# Sinks by kind
+# ------------------------------------------------------------------------------
+
+proc is_gate {master} {
+    return [string match *lgcp* $master]
+}
+
+proc is_register {master} {
+    return [regexp {^sg13g2_s?dfrbp} $master]
+}
+
+# A register is gated when its clock passes a clock gate on the way up the
+# tree. Tree buffers and inverters are looked through.
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[is_gate $master]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+proc stats {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    set sum 0.0
+    foreach value $sorted {
+        set sum [expr {$sum + $value}]
+    }
+    set low [lindex $sorted [expr {$count / 20}]]
+    set high [lindex $sorted [expr {$count - 1 - $count / 20}]]
+    return [list $count [lindex $sorted 0] [expr {$sum / $count}] [lindex $sorted end] $low $high]
+}
+
+set registers 0
+set gated 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![is_register $master]} {
+        continue
+    }
+    incr registers
+    if {[behind_gate $inst]} {
+        incr gated
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Insertion delay and skew
+# ------------------------------------------------------------------------------
+
+puts $out "corner $corner"
+puts $out [format "%-10s %6s %9s %9s %9s %9s %12s" clock sinks "min (ns)" "mean" "max" "skew" "p5 to p95"]
+foreach clock {clk smp_clk ring_clk} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![is_register [[$inst getMaster] getName]]} {
+            continue
+        }
+        set names [lmap item [get_property $pin clocks] {get_full_name $item}]
+        if {$clock ni $names} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} {
+        puts "CLOCK REPORT FAIL: no register is clocked by $clock"
+        exit 1
+    }
+    lassign [stats $arrivals] count low mean high p5 p95
+    puts $out [format "%-10s %6d %9.3f %9.3f %9.3f %9.3f %12.3f" $clock $count $low $mean $high \
+        [expr {$high - $low}] [expr {$p95 - $p5}]]
+}
+
+puts $out ""
+puts $out [format "%-28s %9s" "SRAM clock pin" "arrival"]
+foreach pin [get_pins -hierarchical */u_macro/A_CLK] {
+    puts $out [format "%-28s %9.3f" [file dirname [file dirname [get_full_name $pin]]] \
+        [get_property $pin arrival_max_rise]]
+}
+
+# ------------------------------------------------------------------------------
+# Sample bus
+# ------------------------------------------------------------------------------
+
+# The registers that launch the sample outputs, and their clock arrival: the
+# sample bus leaves 14.3 ns for clock pad, tree, launch and output pad.
+set launch {}
+foreach start [get_fanin -to [get_ports {smp_out_*}] -startpoints_only -only_cells] {
+    set pin [get_pins -quiet [get_full_name $start]/CLK]
+    if {[llength $pin] == 1} {
+        lappend launch [get_property $pin arrival_max_rise]
+    }
+}
+if {[llength $launch] == 0} {
+    puts "CLOCK REPORT FAIL: no register launches smp_out_*"
+    exit 1
+}
+lassign [stats $launch] count low mean high
+puts $out ""
+puts $out [format "smp_clk insertion at the %d output registers: %.3f to %.3f ns, against 14.3 ns" \
+    $count $low $high]
+
+puts $out [format "%-12s %10s %10s" ports "setup (ns)" "hold (ns)"]
+foreach group {smp_out_* smp_in_* ring_*} {
+    set ports [get_ports $group]
+    set max_path [find_timing_paths -path_delay max -through $ports -group_path_count 1]
+    set min_path [find_timing_paths -path_delay min -through $ports -group_path_count 1]
+    if {[llength $max_path] == 0 || [llength $min_path] == 0} {
+        puts "CLOCK REPORT FAIL: no timed path through $group"
+        exit 1
+    }
+    puts $out [format "%-12s %10.3f %10.3f" $group [get_property [lindex $max_path 0] slack] \
+        [get_property [lindex $min_path 0] slack]]
+}
+
+# ------------------------------------------------------------------------------
+# Clock gating
+# ------------------------------------------------------------------------------
+
+puts $out ""
+puts $out [format "registers behind a clock gate: %d of %d (%.1f%%)" $gated $registers \
+    [expr {100.0 * $gated / $registers}]]
+close $out
+puts [exec cat $::env(REPORT_OUT)]
