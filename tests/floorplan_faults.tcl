@@ -53,16 +53,24 @@ $clk_pad setLocation {*}[$scan_pad getLocation]
 $scan_pad setOrient $clk_orient
 $scan_pad setLocation {*}$clk_place
 
-# Chain 1 is cut after its scan input.
+# Chain 1 is cut after its scan input, behind any buffers that repair put
+# on the input's net.
 set cut 0
-foreach iterm [[[[find u_pad_scan_in_1] findITerm p2c] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-        $iterm disconnect
-        set cut 1
+set nets [list [[[find u_pad_scan_in_1] findITerm p2c] getNet]]
+while {!$cut && [llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            $iterm disconnect
+            set cut 1
+        } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+            lappend nets [[[$iterm getInst] findITerm X] getNet]
+        }
     }
 }
 if {!$cut} {
-    puts "chain 1 has no register right after its scan input"
+    puts "chain 1 has no register after its scan input"
     exit 1
 }
 
