@@ -104,15 +104,19 @@ ir-maps-fault:
 
 # Insertion delay and skew of each clock, SRAM clock arrivals, the sample
 # clock at the output registers, port slack and the share of gated registers,
-# one corner to a session, on the final database with the hand-off parasitics.
+# one corner and mode to a session, on the final database with the hand-off
+# parasitics.
 CLOCK_REPORT_DIR ?= build/clock_report
 
 define clock_report_corner
-	@REPORT_DB=$(BUILD_DIR)/6_final.odb REPORT_SPEF=$(VIEWS_DIR)/$(DESIGN)_$1.spef \
-	REPORT_LIBS="$2" REPORT_CORNER=$1 REPORT_OUT=$(CLOCK_REPORT_DIR)/$1.txt \
-	$(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$1.log 2>&1 || \
-	    { tail -5 $(CLOCK_REPORT_DIR)/$1.log; echo "clock-report: $1 failed"; exit 1; }
-	@cat $(CLOCK_REPORT_DIR)/$1.txt
+	@for mode in func shift bist; do \
+	    REPORT_DB=$(BUILD_DIR)/6_final.odb REPORT_SPEF=$(VIEWS_DIR)/$(DESIGN)_$1.spef \
+	    REPORT_LIBS="$2" REPORT_CORNER=$1 REPORT_MODE=$$mode \
+	    REPORT_OUT=$(CLOCK_REPORT_DIR)/$${mode}_$1.txt \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$${mode}_$1.log 2>&1 || \
+	        { tail -5 $(CLOCK_REPORT_DIR)/$${mode}_$1.log; echo "clock-report: $$mode $1 failed"; exit 1; }; \
+	    cat $(CLOCK_REPORT_DIR)/$${mode}_$1.txt; \
+	done
 endef
 
 clock-report: $(VIEWS_LIST)

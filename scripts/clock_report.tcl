@@ -3,9 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # Reads the final database with the extracted parasitics of one corner and the
-# functional constraints, and writes the clock figures of that corner. Each
-# corner runs in a session of its own.
-foreach name {REPORT_DB REPORT_SPEF REPORT_LIBS REPORT_CORNER REPORT_OUT} {
+# constraints of one mode, and writes the clock figures of that corner and
+# mode. Each runs in a session of its own.
+foreach name {REPORT_DB REPORT_SPEF REPORT_LIBS REPORT_CORNER REPORT_MODE REPORT_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "CLOCK REPORT FAIL: $name is not set"
         exit 1
@@ -23,11 +23,12 @@ foreach lib $::env(REPORT_LIBS) {
 }
 read_db $::env(REPORT_DB)
 read_spef $::env(REPORT_SPEF)
-read_sdc constraints/func.sdc
+read_sdc constraints/$::env(REPORT_MODE).sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set corner $::env(REPORT_CORNER)
+set mode $::env(REPORT_MODE)
 set out [open $::env(REPORT_OUT) w]
 
 # ------------------------------------------------------------------------------
@@ -92,7 +93,7 @@ foreach inst [$block getInsts] {
 # Insertion delay and skew
 # ------------------------------------------------------------------------------
 
-puts $out "corner $corner"
+puts $out "mode $mode, corner $corner"
 puts $out [format "%-10s %6s %9s %9s %9s %9s %12s" clock sinks "min (ns)" "mean" "max" "skew" "p5 to p95"]
 foreach clock {clk smp_clk ring_clk} {
     set arrivals {}
@@ -107,9 +108,14 @@ foreach clock {clk smp_clk ring_clk} {
         }
         lappend arrivals [get_property $pin arrival_max_rise]
     }
+    # In shift every register runs on clk through the test clock muxes.
     if {[llength $arrivals] == 0} {
-        puts "CLOCK REPORT FAIL: no register is clocked by $clock"
-        exit 1
+        if {$clock eq "clk" || $mode ne "shift"} {
+            puts "CLOCK REPORT FAIL: no register is clocked by $clock in $mode"
+            exit 1
+        }
+        puts $out [format "%-10s %6d %s" $clock 0 "(no register in this mode)"]
+        continue
     }
     lassign [stats $arrivals] count low mean high p5 p95
     puts $out [format "%-10s %6d %9.3f %9.3f %9.3f %9.3f %12.3f" $clock $count $low $mean $high \
@@ -146,13 +152,21 @@ puts $out [format "smp_clk insertion at the %d output registers: %.3f to %.3f ns
     $count $low $high]
 
 puts $out [format "%-12s %10s %10s" ports "setup (ns)" "hold (ns)"]
-foreach group {smp_out_* smp_in_* ring_*} {
+set groups {smp_out_* smp_in_* ring_*}
+if {$mode eq "shift"} {
+    lappend groups scan_in* scan_out*
+}
+foreach group $groups {
     set ports [get_ports $group]
     set max_path [find_timing_paths -path_delay max -through $ports -group_path_count 1]
     set min_path [find_timing_paths -path_delay min -through $ports -group_path_count 1]
     if {[llength $max_path] == 0 || [llength $min_path] == 0} {
-        puts "CLOCK REPORT FAIL: no timed path through $group"
-        exit 1
+        if {$mode eq "func"} {
+            puts "CLOCK REPORT FAIL: no timed path through $group in func"
+            exit 1
+        }
+        puts $out [format "%-12s %s" $group "no timed path in this mode"]
+        continue
     }
     puts $out [format "%-12s %10.3f %10.3f" $group [get_property [lindex $max_path 0] slack] \
         [get_property [lindex $min_path 0] slack]]
