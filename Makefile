@@ -16,7 +16,7 @@ SDC_FILE    ?= constraints/$(DESIGN).sdc
 SDC_INPUTS   = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 SIGNOFF     := signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place report cts route finish gds views check-views signoff picture equiv early bench bench-four-state test clean FORCE
+.PHONY: all synth floorplan place report cts route finish gds views check-views signoff picture equiv early bench bench-four-state bench-fault test clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -433,6 +433,23 @@ bench-four-state:
 	done < <(python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]'); \
 	echo "bench-four-state: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The fault bench of BIST, an extra bench of the sign-off configuration, in
+# the four-state simulator.
+FAULT_BENCH = $(shell python3 -c 'import tomllib; value = tomllib.load(open("$(SIGNOFF)", "rb"))["extra_bench"][0]["$1"]; \
+    print(value if isinstance(value, str) else " ".join(value))')
+FAULT_LOG   := $(FOUR_STATE_DIR)/bist_fault.log
+
+bench-fault:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@status=0; timeout $(call json,["bench"]["seconds"]) \
+	    $(call BENCH_SIM_RUN,$(BENCH_MODELS),$(call json,["inc"]) $(call json,["bench"]["inc"]),\
+	        $(RTL_SOURCES) $(call FAULT_BENCH,files),$(call FAULT_BENCH,top),\
+	        $(call FAULT_BENCH,plusargs) +period_ns=$(call json,["clocks"][0]["period_ns"])) \
+	    > $(FAULT_LOG) 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] && grep -E '^BENCH (PASS|FAIL)' $(FAULT_LOG) | tail -1 | grep -qx 'BENCH PASS' && \
+	    ! grep -q 'BENCH FAIL' $(FAULT_LOG); then echo "bench-fault: pass"; \
+	else tail -5 $(FAULT_LOG); echo "bench-fault: fail, exit $$status, log in $(FAULT_LOG)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Tests

@@ -36,6 +36,7 @@ unrun() {
 step tools make tools-check
 step signoff signoff run signoff/busia_anc.toml --only lock,design,bench,coverage,mutants --out build/signoff_test
 step bench-four-state make bench-four-state
+step bench-fault make bench-fault
 step memory-mutants make memory-mutants
 step memory-mutants-fault make memory-mutants-fault
 step route-overflow-fault make route-overflow-fault
