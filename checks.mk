@@ -125,3 +125,37 @@ clock-report: $(VIEWS_LIST)
 	$(call clock_report_corner,slow_1p08V_125C,$(SLOW_LIBS))
 	$(call clock_report_corner,typ_1p20V_25C,$(TYP_LIBS))
 	$(call clock_report_corner,fast_1p32V_m40C,$(FAST_LIBS))
+
+# ------------------------------------------------------------------------------
+# Scan shift power
+# ------------------------------------------------------------------------------
+
+include tools/shift_power.mk
+
+# Power of shift mode at the typical corner, averaged over the whole scan shift
+# run on the routed netlist with the hand-off parasitics. Sign-off measures
+# power on the bench only, which has no shift run. The dump takes about 2 GB
+# and is removed once read.
+SHIFT_POWER_DIR ?= build/shift_power
+
+.PHONY: shift-power
+
+shift-power: scan-shift
+	@mkdir -p $(SHIFT_POWER_DIR)
+	@for view in $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(VIEWS_DIR)/$(DESIGN)_typ_1p20V_25C.spef; do \
+	    test -s $$view || { echo "shift-power: $$view is missing, make views first"; exit 1; }; done
+	@lengths=$$($(SCAN_SHIFT_LENGTHS)) || { echo "shift-power: $(SCAN_SHIFT_CHAINS) does not list four chains"; exit 1; }; \
+	$(call SHIFT_POWER_SIM,$(SHIFT_POWER_DIR)/shift.vcd) $$lengths > $(SHIFT_POWER_DIR)/simulation.log 2>&1; \
+	grep -qx 'SCAN SHIFT PASS' $(SHIFT_POWER_DIR)/simulation.log || \
+	    { tail -5 $(SHIFT_POWER_DIR)/simulation.log; echo "shift-power: the simulation failed"; exit 1; }
+	@$(call SHIFT_POWER_VCD_FIX,$(SHIFT_POWER_DIR)/shift.vcd)
+	@status=0; \
+	POWER_LEFS="$(TECH_LEF) $(CELL_LEFS)" POWER_LIBS="$(TYP_LIBS)" POWER_NETLIST=$(SCAN_SHIFT_NETLIST) \
+	POWER_SDC=$(VIEWS_DIR)/$(DESIGN)_shift.sdc POWER_SPEF=$(VIEWS_DIR)/$(DESIGN)_typ_1p20V_25C.spef \
+	POWER_VCD=$(SHIFT_POWER_DIR)/shift.vcd \
+	openroad -no_init -no_splash -threads 2 -exit scripts/shift_power.tcl > $(SHIFT_POWER_DIR)/power.log 2>&1 || status=1; \
+	rm -f $(SHIFT_POWER_DIR)/shift.vcd; \
+	sed -n '/^vcd /,$$p' $(SHIFT_POWER_DIR)/power.log; \
+	grep -q '^shift power:' $(SHIFT_POWER_DIR)/power.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "shift-power failed, log in $(SHIFT_POWER_DIR)/power.log"; fi; \
+	exit $$status
