@@ -321,7 +321,7 @@ SIGNOFF_FIGURE := python3 -c 'import json, sys; print(json.load(open(sys.argv[1]
 signoff: $(FINAL_GDS) $(VIEWS_LIST)
 	status=0; signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff || status=$$?; \
 	$(MAKE) ir-steady IR_STEADY_RUN=build/ir_steady || status=1; \
-	$(MAKE) $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN=build/ir_steady \
+	$(MAKE) -k $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN=build/ir_steady \
 	    SIGNOFF_WNS="$$($(SIGNOFF_FIGURE) build/signoff/report.json setup_slack_ns 2>/dev/null)" || status=1; \
 	exit $$status
 
