@@ -91,28 +91,31 @@ selects them (``+test=NAME``).
      - IOPadOut16mA is kept and each output pad's outside pin is listed with
        its reason in the sign-off configuration. The pad delay into 10 pF is
        an estimate from its tables.
-     - Sign-off checks electrical and slack of the first full pass.
+     - Sign-off checks electrical and slack of run 4. The slow-corner delay
+       and edge into 10 pF are given in the integration notes.
    * - DR-10
      - All ten macros marching draw about 73 mW, above the plan's floor, and
        BIST is the likely power virus.
      - minor
      - Estimate of 85 to 130 mW, BIST named as the expected virus, Metal5
        straps over each 512x64 sized for about 9 mA.
-     - Power and IR runs of both workloads in the first full pass.
+     - Power and IR runs of both workloads in run 4 (78.8 mW measured in
+       run 3 for the march).
    * - DR-11
      - Hold into the macros at the fast corner (about 0.4 ns) was not
        budgeted against 0.15 ns of register clock-to-output.
      - minor
      - The clock tree clocks each macro about 0.3 ns before its interface
        registers.
-     - Fast-corner hold at sign-off, with the count of hold buffers.
+     - Fast-corner hold at sign-off and the SRAM clock arrivals of the clock
+       report, run 4.
    * - DR-12
      - Metal5 is horizontal, so the real conflict is in the north band where
        the FX0 and FX1 buses run east-west, not in the corridors.
      - minor
      - Northwest Metal5 straps take at most half of the north band's Metal5
        tracks (specification 10).
-     - Congestion map at global route of the first full pass.
+     - Congestion report at global route of run 4.
 
 2 Second review
 ===============
@@ -162,3 +165,66 @@ it stood, and the specification now carries the fix.
      - A frame that starts while a command is pending shifts out BUSY and
        its own command is ignored (interface 4.2).
      - Testbench run ``ring``.
+
+3 Closure findings
+==================
+
+The cases below were found while the layout was closed for sign-off. Each was
+a fault of the layout, the flow or the testbench, not of the specification,
+and each is fixed where it arose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-1
+     - The flow timed the slow corner on nominal capacitance, where sign-off
+       takes 1.12 times it, and read 0.59 ns more setup slack than sign-off.
+       Repair then left single-drive gates on 300 to 400 um wires with 1 to 1.7 ns
+       edges on the worst paths.
+     - minor
+     - Each corner is timed on a SPEF copy scaled as sign-off scales it,
+       repair keeps 0.5 ns of setup in hand on extracted wires, and data
+       nets are repaired to 0.8 ns of slew.
+     - Sign-off slack of run 4 against run 3.
+   * - CL-2
+     - The SRAM clock lead could move a macro's buffer onto the clock pad's
+       net, whose wire to far macros then loaded the pad with 0.44 pF and
+       delayed the whole core tree by 0.5 ns.
+     - minor
+     - The pad's net is never a candidate. Where no tree net is early
+       enough, the earliest one serves and the lead report shows the
+       shortfall.
+     - SRAM lead report of the clock-tree stage and the clock report of
+       run 4.
+   * - CL-3
+     - The ring's core supply connection reached only the east pads, so the
+       south core supply pads fed the core around the corner, the middle
+       ones with under 0.1 mA at the virus power.
+     - minor
+     - Each south core supply pad has a stub of its own up to its ring.
+     - Per-pad currents of the IR maps, and sign-off grid, drc and lvs of
+       run 4.
+   * - CL-4
+     - The testbench changed ring_sel_n and ring_din on the ring_clk edge
+       that samples them, so one simulator build took the new value and the
+       ring run read every bit one place early.
+     - minor
+     - The bench drives ring inputs 10 ns after the edge, also around the
+       ring reset.
+     - Testbench run ``ring`` in both simulators (make bench-four-state and
+       the sign-off bench check).
+   * - CL-5
+     - BIST with the REF macro's BIST clock inverted passed every fault-free
+       macro, so the bench could not see a march that compares one word
+       late.
+     - minor
+     - A fault bench plants retention and stuck bits in three macros during
+       BIST, and the BIST register must name exactly the faulty ones.
+     - Testbench run ``bist_fault`` (sign-off extra bench) and the mutants
+       check.

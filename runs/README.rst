@@ -6,17 +6,21 @@ Busia-ANC runs
 ===========
 
 Each run below was made with the commit named, at 8 threads. WNS, TNS and
-hold are at the last stage reached, at the slow corner for setup and the fast
-corner for hold, with 5% OCV. Overflow is that of global routing, and DRC is
-the count of markers of the kit's deck at sign-off. Area is the standard-cell
-area placed.
+hold are sign-off's where the run reached sign-off, else the flow's at the
+last stage, at the slow corner for setup and the fast corner for hold, with
+5% OCV. Overflow gives the gcells of global routing over the adjusted
+capacity and the gcell edges over the physical tracks, which the global-route
+stage fails on from run 4. DRC is the count of markers of the kit's deck at
+sign-off. Area is the standard-cell area placed.
 
 ===== ========= ============== ========= ======== ========= ========== ====== ============
 Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Area (um2)
 ===== ========= ============== ========= ======== ========= ========== ====== ============
 1     e60dfed   placement      +1.080    0        n/a       n/a        n/a    870,538
-2     95b8340   sign-off       +1.037    0        +0.061    0          18     811,521
-3     9f22203   sign-off       +0.266    0        +0.081    0          0 (a)  814,878
+2     95b8340   sign-off       +1.037    0        +0.061    4 / 0      18     811,521
+3     9f22203   sign-off       +0.266    0        +0.081    9 / 0      0 (a)  814,878
+4a    434988e   sign-off       +0.266    0        +0.081    9 / 0      0      814,880
+4     eaf0dc8   sign-off       +1.336    0        +0.081    4 / 0      0      833,258
 ===== ========= ============== ========= ======== ========= ========== ====== ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the
@@ -24,7 +28,10 @@ minimum width (run 3, section 2).
 
 Run 1 had LANES = 8 and ideal clocks. Run 2 has LANES = 6, and its layout
 was built from the working tree of that commit with the clock-tree, routing
-and finishing stages that the next commit adds.
+and finishing stages that the next commit adds. Runs 4a and 4 were made by
+``make signoff`` from a fresh clone with an empty build folder. Run 4a has the
+layout of run 3 with the corrected fill. Six trial layouts between them were
+judged by sign-off's slack check alone (run 4, section 2).
 
 2 Records
 =========
@@ -33,6 +40,9 @@ and finishing stages that the next commit adds.
 * Run 2: first full pass and sign-off. The first routed GDS, the first whole
   sign-off run and the choice of the power virus.
 * Run 3: layout for sign-off. Its IR maps and the grid.
+* Run 4: closure from an empty build. Run 4a, the setup margin and its
+  trials, the clock trees, the south supply pads, routing and IR figures,
+  and the whole sign-off.
 
 The figures of the last whole run are in ``signoff.csv``, written by the
 sign-off command's --record option.
