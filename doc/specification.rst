@@ -419,7 +419,10 @@ virus power itself is 1.6%. The block is one level, so the whole budget
 belongs to it.
 
 Core VDD and VSS each enter through six pads, three on the east edge and three
-on the south. A core ring on TopMetal1 and TopMetal2 joins them. TopMetal1
+on the south. A core ring on TopMetal1 and TopMetal2 joins them. The ring
+reaches the pad ring of the east edge by stubs every 135 um, and each south
+core supply pad by a stub of its own (VDD on TopMetal2 from the pad's port,
+VSS on TopMetal1 from the pad ring's rail with a via onto its ring). TopMetal1
 straps (vertical) and TopMetal2 straps (horizontal) cover the core, over the
 macros too, at a starting pitch of about 100 um. Metal5 straps cross each
 SRAM's Metal4 supply pins. Standard-cell rails on Metal1 reach TopMetal1
