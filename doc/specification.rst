@@ -264,6 +264,24 @@ with scan_en on their test enable. Synchronizers are behind ``anc_sync``,
 reset synchronizers behind ``anc_reset_sync`` and the test clock muxes behind
 ``anc_clock_mux``.
 
+Each clock has a tree of its own. The sample and ring trees are built first,
+behind their test clock muxes, so that smp_clk is not balanced against the
+core tree and its output registers keep a short insertion delay. Each SRAM
+is clocked about 0.3 ns (fast corner) ahead of the registers that launch into
+it, by a buffer of its own on an earlier net of the core tree, never on the
+clock pad's net. Of the 7,326 registers, 6,379 (87.1%) are clocked behind a
+clock gate. The table below gives each tree's insertion delay at its
+registers in run 4, in func.
+
+=========== ====================== ====================== ======================
+Clock       Slow corner (ns)       Typical corner (ns)    Fast corner (ns)
+=========== ====================== ====================== ======================
+clk         2.19 to 2.65           1.41 to 1.77           0.95 to 1.25
+smp_clk     1.96 to 2.15           1.21 to 1.34           0.78 to 0.87
+ring_clk    1.56 to 1.66           0.99 to 1.05           0.65 to 0.69
+=========== ====================== ====================== ======================
+
+
 6.2 Resets
 ----------
 
