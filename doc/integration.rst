@@ -2,60 +2,481 @@
 Busia-ANC integration notes
 =======================================
 
-1 Board connection
+Busia-ANC is a whole chip with its own pad ring, so integration means the
+board, the package and the head unit's DSP. The die is 2,721.6 um square and
+carries 77 pads, 55 for signals and 22 for the two supplies. The sample bus is
+system-synchronous to smp_clk, which the DSP supplies, and the register ring
+is a serial port on its own clock. The ports and registers are specified in
+the interface description (Busia-ANC interface, all sections), and this note
+gives what the board, package and test teams need besides.
+
+Figures marked run 4 come from the layout and sign-off of run 4 (Busia-ANC
+runs, run 4), which was built from an empty build folder at commit eaf0dc8.
+Its sign-off run ended in ``SIGNOFF PASS busia_anc: 29 passed``.
+
+1 Pads
+======
+
+1.1 Pad ring
+------------
+
+Every signal pad is a sg13g2_IOPadIn or sg13g2_IOPadOut16mA cell, and every
+supply pad a sg13g2_IOPadVdd, IOPadVss, IOPadIOVdd or IOPadIOVss cell. Each
+pad cell has a bond pad of its own (bondpad_70x70, 70 um square) placed
+outside it, whose instance is named IO_BOND followed by the pad instance.
+Coordinates are given in um from the lower left corner of the die, which
+includes the seal ring. The pads of each edge are numbered in the order of the
+interface description, which runs from north to south on the west and east
+edges and from west to east on the north and south edges.
+
+1.2 Pad list
+------------
+
+The table below gives every pad with the centre of its bond pad. It was
+printed by ``scripts/pad_table.tcl`` from the final DEF of run 4. The script
+finds each bond pad by its cell, the pad cell by the bond pad's name and the
+port by the net that the bond pad joins. The final DEF of the layout before
+run 4 gives the same table.
+
+===== === ===================== ================ =========== ====== ======
+Edge  No. Instance              Port             Kind        x (um) y (um)
+===== === ===================== ================ =========== ====== ======
+West  1   u_pad_smp_clk         smp_clk          input       105.0  2351.0
+West  2   u_pad_iovdd_west_0    IOVDD            I/O supply  105.0  2261.0
+West  3   u_pad_smp_in_frame    smp_in_frame     input       105.0  2171.0
+West  4   u_pad_smp_in_valid    smp_in_valid     input       105.0  2081.0
+West  5   u_pad_smp_in_data_0   smp_in_data[0]   input       105.0  1991.0
+West  6   u_pad_smp_in_data_1   smp_in_data[1]   input       105.0  1901.0
+West  7   u_pad_smp_in_data_2   smp_in_data[2]   input       105.0  1811.0
+West  8   u_pad_smp_in_data_3   smp_in_data[3]   input       105.0  1721.0
+West  9   u_pad_smp_in_data_4   smp_in_data[4]   input       105.0  1631.0
+West  10  u_pad_smp_in_data_5   smp_in_data[5]   input       105.0  1540.0
+West  11  u_pad_smp_in_data_6   smp_in_data[6]   input       105.0  1450.0
+West  12  u_pad_smp_in_data_7   smp_in_data[7]   input       105.0  1360.0
+West  13  u_pad_iovss_west_0    IOVSS            I/O supply  105.0  1270.0
+West  14  u_pad_iovdd_west_1    IOVDD            I/O supply  105.0  1180.0
+West  15  u_pad_smp_in_data_8   smp_in_data[8]   input       105.0  1090.0
+West  16  u_pad_smp_in_data_9   smp_in_data[9]   input       105.0  1000.0
+West  17  u_pad_smp_in_data_10  smp_in_data[10]  input       105.0  910.0
+West  18  u_pad_smp_in_data_11  smp_in_data[11]  input       105.0  820.0
+West  19  u_pad_smp_in_data_12  smp_in_data[12]  input       105.0  730.0
+West  20  u_pad_smp_in_data_13  smp_in_data[13]  input       105.0  640.0
+West  21  u_pad_smp_in_data_14  smp_in_data[14]  input       105.0  550.0
+West  22  u_pad_smp_in_data_15  smp_in_data[15]  input       105.0  460.0
+West  23  u_pad_iovss_west_1    IOVSS            I/O supply  105.0  370.0
+North 1   u_pad_iovdd_north_0   IOVDD            I/O supply  370.0  2616.0
+North 2   u_pad_smp_out_valid   smp_out_valid    output      460.0  2616.0
+North 3   u_pad_smp_out_data_0  smp_out_data[0]  output      550.0  2616.0
+North 4   u_pad_smp_out_data_1  smp_out_data[1]  output      640.0  2616.0
+North 5   u_pad_smp_out_data_2  smp_out_data[2]  output      730.0  2616.0
+North 6   u_pad_smp_out_data_3  smp_out_data[3]  output      820.0  2616.0
+North 7   u_pad_smp_out_data_4  smp_out_data[4]  output      910.0  2616.0
+North 8   u_pad_iovss_north_0   IOVSS            I/O supply  1000.0 2616.0
+North 9   u_pad_smp_out_data_5  smp_out_data[5]  output      1090.0 2616.0
+North 10  u_pad_smp_out_data_6  smp_out_data[6]  output      1180.0 2616.0
+North 11  u_pad_smp_out_data_7  smp_out_data[7]  output      1270.0 2616.0
+North 12  u_pad_smp_out_data_8  smp_out_data[8]  output      1360.0 2616.0
+North 13  u_pad_smp_out_data_9  smp_out_data[9]  output      1450.0 2616.0
+North 14  u_pad_iovdd_north_1   IOVDD            I/O supply  1540.0 2616.0
+North 15  u_pad_iovss_north_1   IOVSS            I/O supply  1631.0 2616.0
+North 16  u_pad_smp_out_data_10 smp_out_data[10] output      1721.0 2616.0
+North 17  u_pad_smp_out_data_11 smp_out_data[11] output      1811.0 2616.0
+North 18  u_pad_smp_out_data_12 smp_out_data[12] output      1901.0 2616.0
+North 19  u_pad_smp_out_data_13 smp_out_data[13] output      1991.0 2616.0
+North 20  u_pad_smp_out_data_14 smp_out_data[14] output      2081.0 2616.0
+North 21  u_pad_smp_out_data_15 smp_out_data[15] output      2171.0 2616.0
+North 22  u_pad_iovdd_north_2   IOVDD            I/O supply  2261.0 2616.0
+North 23  u_pad_iovss_north_2   IOVSS            I/O supply  2351.0 2616.0
+East  1   u_pad_vdd_east_0      VDD              core supply 2616.0 2306.0
+East  2   u_pad_vss_east_0      VSS              core supply 2616.0 2171.0
+East  3   u_pad_ring_clk        ring_clk         input       2616.0 2036.0
+East  4   u_pad_ring_rst_n      ring_rst_n       input       2616.0 1901.0
+East  5   u_pad_ring_sel_n      ring_sel_n       input       2616.0 1766.0
+East  6   u_pad_vdd_east_1      VDD              core supply 2616.0 1631.0
+East  7   u_pad_clk             clk              input       2616.0 1495.0
+East  8   u_pad_vss_east_1      VSS              core supply 2616.0 1360.0
+East  9   u_pad_rst_n           rst_n            input       2616.0 1225.0
+East  10  u_pad_smp_rst_n       smp_rst_n        input       2616.0 1090.0
+East  11  u_pad_vdd_east_2      VDD              core supply 2616.0 955.0
+East  12  u_pad_ring_din        ring_din         input       2616.0 820.0
+East  13  u_pad_ring_dout       ring_dout        output      2616.0 685.0
+East  14  u_pad_ring_irq        ring_irq         output      2616.0 550.0
+East  15  u_pad_vss_east_2      VSS              core supply 2616.0 415.0
+South 1   u_pad_vdd_south_0     VDD              core supply 407.0  105.0
+South 2   u_pad_vss_south_0     VSS              core supply 534.0  105.0
+South 3   u_pad_test_mode       test_mode        input       661.0  105.0
+South 4   u_pad_scan_en         scan_en          input       788.0  105.0
+South 5   u_pad_scan_in_0       scan_in[0]       input       915.0  105.0
+South 6   u_pad_scan_in_1       scan_in[1]       input       1042.0 105.0
+South 7   u_pad_scan_in_2       scan_in[2]       input       1170.0 105.0
+South 8   u_pad_scan_in_3       scan_in[3]       input       1297.0 105.0
+South 9   u_pad_vdd_south_1     VDD              core supply 1424.0 105.0
+South 10  u_pad_vss_south_1     VSS              core supply 1551.0 105.0
+South 11  u_pad_scan_out_0      scan_out[0]      output      1678.0 105.0
+South 12  u_pad_scan_out_1      scan_out[1]      output      1805.0 105.0
+South 13  u_pad_scan_out_2      scan_out[2]      output      1932.0 105.0
+South 14  u_pad_scan_out_3      scan_out[3]      output      2060.0 105.0
+South 15  u_pad_vdd_south_2     VDD              core supply 2187.0 105.0
+South 16  u_pad_vss_south_2     VSS              core supply 2314.0 105.0
+===== === ===================== ================ =========== ====== ======
+
+The table is made again from any final DEF with the command below, run from
+the project's root, where LEFS stands for the technology, cell, pad, bond-pad
+and SRAM LEFs that the flow reads (TECH_LEF and CELL_LEFS of the Makefile).
+
+.. code-block:: sh
+
+   PAD_DEF=build/busia_anc/6_final.def PAD_LEFS="LEFS" \
+       openroad -exit -no_init -no_splash -threads 2 scripts/pad_table.tcl
+
+2 Board connection
 ==================
 
-Busia-ANC is a whole chip with its own pad ring, so integration means the
-board and the head unit's DSP. The sample bus is system-synchronous to
-smp_clk, which the DSP supplies. The DSP must launch smp_in_* at most 26.4 ns
-after a rising edge and hold it at least 2 ns after the next, and it must
-sample smp_out_* on the rising edge, allowing 26.4 ns from the previous one.
-Every output drives a board load of up to 10 pF.
+2.1 Clocks
+----------
 
-The three clocks are independent. clk must run at 115 MHz or less, and it is
-the only clock in scan test. smp_clk is 24.576 MHz, and ring_clk is 10 MHz or
-less.
+The three clocks are independent, and the board may derive them from
+unrelated sources. clk must run at 115 MHz or less, and it is the only clock
+in scan test. smp_clk runs at 24.576 MHz, 1,024 clocks to a 24 kHz frame, and
+ring_clk at 10 MHz or less. Every input is sampled, and every output launched,
+on the rising edge of its clock.
 
-2 Supplies
-==========
+2.2 Pin timing
+--------------
 
-Core VDD and VSS each enter through six pads, three on the east edge and three
-on the south. The west and north edges carry only the I/O supply. The core
-supply is 1.2 V typical (1.08 V to 1.32 V), and the I/O supply is 3.3 V.
+The budgets at the pins are those of the specification, and the table below
+states them as the board sees them. An input must be valid at the latest at
+the given time after the rising edge of its clock and stay unchanged until the
+hold time after the next rising edge. An output is valid at the latest at the
+given time after the rising edge that launches it and stays unchanged until
+after the next rising edge, at which the board samples it. The sample bus
+comprises smp_in_frame, smp_in_valid, smp_in_data, smp_out_valid and
+smp_out_data, and the ring ring_sel_n, ring_din, ring_dout and ring_irq. In
+the shift mode every port is timed against clk.
 
-3 Start-up
-==========
+================= =========== ========== =========== =========== ============
+Interface         Clock       Period     Input valid Input hold  Output valid
+================= =========== ========== =========== =========== ============
+Sample bus        smp_clk     40.69 ns   26.4 ns     2.0 ns      14.29 ns
+Register ring     ring_clk    100 ns     40 ns       0 ns        60 ns
+Scan shift        clk         40 ns      16 ns       0 ns        24 ns
+================= =========== ========== =========== =========== ============
 
-The start-up order below gives a controller that adapts from its first frame.
+Run 4 meets the budgets with the margins below, at the slow corner for setup
+and at the fast corner for hold, with the 10 pF load of section 3 on every
+output.
+
+=================================== ============ ======================================
+Path                                Slack        Run 4 report
+=================================== ============ ======================================
+Sample outputs, latest              +6.794 ns    func, slow, smp_out_valid valid 7.236 ns
+                                                 after smp_clk
+Sample outputs, earliest change     +2.283 ns    func, fast, smp_out_data[10]
+Ring outputs, latest                +51.983 ns   func, slow, ring_irq
+Scan outputs, latest                +12.708 ns   shift, slow, scan_out[3]
+=================================== ============ ======================================
+
+The resets are asynchronous to every clock, and test_mode is static. test_mode
+and scan_en must be held low in the application. The scan outputs follow the last
+register of each chain in the application too, so they toggle and are best
+left unconnected on the board.
+
+3 Output pads and the board load
+================================
+
+Every output uses sg13g2_IOPadOut16mA, and every output drives a board load of
+up to 10 pF. The kit's slow-corner IO Liberty (1.08 V core, 3.0 V I/O, 125 C)
+rates the pad's outside pin for 2.095 pF and, by the library's default, for a
+1.2 ns edge. The typical and fast corners rate it for 4.213 pF and 6.496 pF,
+so no corner covers 10 pF. The pad's delay and edge tables reach 15 pF, and
+the slow corner gives the figures below into 10 pF, interpolated between the
+tables' 9 pF and 12 pF points. Edges are measured from 10% to 90%.
+
+=========================== =========== =========== =========== ===========
+Edge at the pad's core pin  Rise delay  Fall delay  Rising edge Falling edge
+=========================== =========== =========== =========== ===========
+0.1 ns                      4.27 ns     4.05 ns     3.75 ns     3.55 ns
+0.64 ns                     4.52 ns     4.09 ns     3.75 ns     3.55 ns
+=========================== =========== =========== =========== ===========
+
+Sign-off of run 4 found the same at every one of the 23 outputs. Each pad's
+outside pin carries 10.0 pF against its 2.095 pF limit and a rising edge of
+3.749 ns against 1.2 ns. On the worst output paths that its report lists, the
+pad delays lie between 4.56 ns and 4.75 ns with the 5% late derate. The lines
+below are taken from its reports of the func mode at the slow corner.
+
+.. code-block:: text
+
+   Pin                                        Limit         Cap       Slack
+   u_pad_ring_dout/pad                  2095.279785 10000.000000 -7904.720215 (VIOLATED)
+
+   Pin                                        Limit        Slew       Slack
+   u_pad_scan_out_3/pad                    1.200000    3.748693   -2.548693 (VIOLATED)
+
+   Fanout       Cap      Slew     Delay      Time   Description
+        2 10000.0000    3.7486    4.6359    7.2359 ^ u_pad_smp_out_valid/pad (sg13g2_IOPadOut16mA)
+
+These violations are the listed exception of DR-9 (Busia-ANC design review,
+section 1). The sign-off configuration lists the outside pin of every output
+pad under ``[[timing.macro_pin]]`` with that reason. Sign-off then holds the
+load at those pins to the range of the pad's tables instead of the kit's
+limit and, as its report of run 4 notes, does not judge their edge
+(``23 listed pad pins face the board: their load is held to their delay
+tables' range, and their slew is not judged``). The board section of
+``constraints/environment.sdc`` sets the load and the limits of the output
+ports, which sign-off does judge, as given below.
+
+=========================================== ====================================
+Constraint                                  Reason
+=========================================== ====================================
+``set_load 10.0 [all_outputs]``             the specification's board load
+``set_max_capacitance 15.0 [all_outputs]``  the range of the pad's delay tables
+``set_max_transition 4.0 [all_outputs]``    covers the 3.75 ns edge into 10 pF
+=========================================== ====================================
+
+The board must therefore keep each output's load at or below 10 pF and accept
+an edge of about 3.8 ns. The pad is not rated for that load, so its
+reliability there rests on the kit's tables alone (section 9).
+
+4 Supplies and power
+====================
+
+4.1 Supplies
+------------
+
+The core supply feeds the standard cells, the SRAMs and the core side of
+every pad, and the I/O supply feeds the pad drivers and receivers. The pads
+and voltages are given below. The ranges are those of the kit's slow and fast
+corners.
+
+======= ============ ====================== ======== ==================
+Supply  Net          Pads                   Typical  Range
+======= ============ ====================== ======== ==================
+Core    VDD          6 (east 3, south 3)    1.20 V   1.08 V to 1.32 V
+Core    VSS          6 (east 3, south 3)    0 V
+I/O     IOVDD        5 (west 2, north 3)    3.3 V    3.0 V to 3.6 V
+I/O     IOVSS        5 (west 2, north 3)    0 V
+======= ============ ====================== ======== ==================
+
+The core ring joins all six VDD and all six VSS pads, so the pads of one net
+share its current. The west and north edges carry no core supply pad.
+
+4.2 Power
+---------
+
+Sign-off measures the power at the typical corner (1.20 V, 25 C) from the
+activity of a testbench run on the routed netlist, over a window that each run
+prints. The table below gives each mode and workload.
+
+====== ============================================ ============================ ========= ========= =====
+Mode   Workload                                     Window                       Power     Macros    Run
+====== ============================================ ============================ ========= ========= =====
+bist   BIST march on all ten macros, the power      4,000 core cycles inside     79.38 mW  67.86 mW  4
+       virus                                        the march
+func   steady-state step of the 140-frame case,     one step after 140 frames,   47.79 mW  14.72 mW  4
+       full-scale noise, adapting every frame       31.69 us
+func   testbench workload run from cleared          its last step                36.2 mW             2
+       memories, 12 frames
+shift  scan shift                                   not measured
+====== ============================================ ============================ ========= ========= =====
+
+Leakage is 0.014 mW of the virus figure, and the pads' core side 0.05 mW. The
+static drop of run 4 at the virus power is 5.98 mV (0.498%) on VDD and
+5.05 mV (0.421%) on VSS, both at FX0 in the northwest, against the
+specification's 1.6% at that power. The steady-state step drops 3.99 mV
+(0.332%) and 3.14 mV (0.262%), in the central band.
+
+4.3 Current per core supply pad
+-------------------------------
+
+Each core supply net carries the whole core current, 79.38 mW at 1.20 V or
+66.1 mA at the virus power, which is 11.03 mA for each of its six pads on
+average. The pads do not share it equally. The table below gives each pad's
+current at the typical corner, from the static drop analysis of run 4 with
+ideal supplies at the pads, as ``make ir-maps`` summarised it for both
+workloads.
+
+=================== ============ ==================
+Pad                 Virus        Steady-state step
+=================== ============ ==================
+u_pad_vdd_east_0    13.30 mA     7.04 mA
+u_pad_vdd_east_1    11.85 mA     7.11 mA
+u_pad_vdd_east_2    7.82 mA      5.08 mA
+u_pad_vdd_south_0   15.73 mA     9.39 mA
+u_pad_vdd_south_1   9.29 mA      5.95 mA
+u_pad_vdd_south_2   8.12 mA      4.75 mA
+u_pad_vss_east_0    17.58 mA     9.40 mA
+u_pad_vss_east_1    15.81 mA     10.18 mA
+u_pad_vss_east_2    8.31 mA      5.00 mA
+u_pad_vss_south_0   14.71 mA     8.77 mA
+u_pad_vss_south_1   6.41 mA      4.04 mA
+u_pad_vss_south_2   3.29 mA      1.92 mA
+=================== ============ ==================
+
+The VDD pads add up to 66.11 mA and the VSS pads to 66.12 mA at the virus
+power, which matches the cell power of the run (66.11 mA). The most loaded
+pads are u_pad_vss_east_0 (17.58 mA) and u_pad_vdd_south_0 (15.73 mA).
+
+5 Clocks, resets and start-up
+=============================
+
+5.1 Resets
+----------
+
+Each clock domain has its own active-low reset pin (rst_n, smp_rst_n and
+ring_rst_n), which is asserted asynchronously and released through a
+synchronizer in its own domain. A reset must be held low for at least 500 ns,
+alone or together with the others, with all three clocks running, because
+every crossing is cleared through the synchronizers of both of its domains
+(Busia-ANC road-noise controller, section 6.2). A reset of one domain alone
+leaves the other domains running.
+
+5.2 Start-up
+------------
+
+The order below gives a controller that adapts from its first frame.
 
 1. Hold rst_n, smp_rst_n and ring_rst_n low for at least 500 ns with all three
    clocks running, then release them in any order.
-2. Poll STATUS through the ring until core ready reads 1. The clear sweep
-   takes 512 core cycles after rst_n is released.
-3. Write MU_W, MU_C, MU_X, G_MIN, G_MAX, G_STEP and LAMBDA. Optionally load a
-   path model into PM and XU through WIN_ADDR and WIN_DATA while CTRL is zero.
-4. Write CTRL to enable adaptation and the probe. The next accepted frame is
-   frame 0.
-5. Start sending frames. The first slot sends zero, and each later slot
-   carries the anti-noise of the previous frame.
+2. Poll STATUS through the ring until an answer without NRDY shows core ready
+   (bit 0) set. The clear sweep takes 512 core cycles (4.5 us at 115 MHz)
+   after rst_n is released, and until it ends the ring answers NRDY to every
+   command.
+3. Write MU_W, MU_C, MU_X, G_MIN, G_MAX, G_STEP and LAMBDA. A path model may
+   be loaded into PM and XU through WIN_ADDR and WIN_DATA while CTRL is zero.
+4. Write CTRL to enable adaptation and the probe.
+5. Start sending frames. The first accepted frame after a core reset is frame
+   0. The slot of its mark sends zero, and each later slot carries the
+   anti-noise of the previous frame.
 
-4 Register ring use
+6 Register ring use
 ===================
 
-Leave at least 8 ring clock cycles between the end of one ring frame and the
-start of the next, so that a register access has completed. A memory-window
-access can wait for up to one step (about 24 us). A frame that arrives before
-its predecessor's command has completed returns BUSY, and its command must be
-sent again. While BIST runs the ring answers NRDY to every command, so BIST
-completion is seen as the first answer without NRDY, followed by a read of the
-BIST register.
+The answer to a command is shifted out during the next ring frame. Leave at
+least 8 ring clock cycles between the end of one ring frame and the start of
+the next, so that a register access has completed. A memory-window access can
+wait for up to one step (about 24 us). A frame that starts before its
+predecessor's command has completed returns BUSY, and its own command is
+ignored and must be sent again. While the core is in reset, clearing its
+memories or running BIST, the ring answers NRDY to every command and passes
+none of them on.
 
 In a chain of parts, ring_dout of one part feeds ring_din of the next, and the
-host shifts 32 bits for each part while ring_sel_n is low.
+host shifts 32 bits for each part while ring_sel_n is low. ring_irq is high
+while any FLAGS bit whose IRQ_EN bit is set is set.
 
-5 Test
+7 Test
 ======
 
-Scan test uses test_mode = 1 and clk at up to 25 MHz. There are four chains,
-scan_in[i] to scan_out[i], and scan_en selects shift. test_mode must be held
-low in the application.
+7.1 Scan
+--------
+
+Every register is in one of four scan chains, which run from scan_in[i] to
+scan_out[i]. test_mode = 1 selects the test configuration. In it the test
+clock muxes drive the sample and ring domains from clk, and the reset pins
+clear their domains directly, bypassing the reset synchronizers. scan_en = 1
+selects shift and also enables every clock gate. Chains are shifted on the
+rising edge of clk at the shift mode's 40 ns period (25 MHz), and capture runs
+with scan_en low on the same clock. The chain lengths of run 4 are given
+below, as the floorplan check of the placed design printed them
+(``scan/balance: chain lengths 1832 1831 1832 1831``).
+
+====== ============ ============= =========== =================================
+Chain  Input pad    Output pad    Registers   Lock-up latches
+====== ============ ============= =========== =================================
+0      scan_in[0]   scan_out[0]   1,832       none
+1      scan_in[1]   scan_out[1]   1,831       none
+2      scan_in[2]   scan_out[2]   1,832       3 (clk to ring_clk, ring_clk to
+                                              clk, clk to smp_clk)
+3      scan_in[3]   scan_out[3]   1,831       1 (smp_clk to clk)
+====== ============ ============= =========== =================================
+
+A lock-up latch joins a segment of one domain's registers to the next and is
+open while the clock of the segment before it is low. It passes the bit half
+a cycle later and adds no shift cycle, so 1,832 shift cycles load every chain.
+The chain order of a layout is written by the flow to
+``build/busia_anc/scan_chains.txt``, one register or latch a line, and the
+shift through all four chains of the routed netlist is simulated by
+``make scan-shift``. In run 4 it loaded, captured and unloaded every chain in
+9,353 cycles of 40 ns without a wrong bit (``SCAN SHIFT PASS``).
+
+7.2 Memory BIST
+---------------
+
+The memory BIST runs March C- on all ten macros at once at 115 MHz. It is
+started by writing 1 to bit 0 of the BIST register (0x0C) through the ring,
+and the start takes effect as described below (Busia-ANC interface, section
+5).
+
+* Core-ready drops at once. A step that is running completes and its output
+  is pushed. Frames in the input FIFO, and frames that arrive during the run,
+  are discarded, and their slots send zero.
+* The march takes 5,120 core cycles and is followed by the clear sweep of 512
+  cycles, about 49 us in all at 115 MHz. The testbench reads NRDY 5,120
+  cycles after the start frame and core ready 5,832 cycles after it.
+* The ring answers NRDY to every command until the sweep ends.
+* The sweep clears every memory, so a path model must be loaded again, and the
+  next accepted frame is frame 0 with the probe and statistics in their reset
+  state.
+
+The end of a run is seen as the first ring answer without NRDY, or as ring_irq
+when bit 3 of IRQ_EN is set. FLAGS bit 3 (BIST_DONE) is then set, and bits 9
+to 0 of the BIST register name the failed macros, with REF at bit 0 followed
+by CF0, CF1, FX0, FX1, FX2, FX3, PM, XU and PH at bit 9 (Busia-ANC interface,
+section 4.3). A register that reads zero means that every macro passed.
+
+The testbench's bist run prints the window that sign-off takes as the power
+virus, which lies inside the march. In run 4 it ran from 58,957 ns to
+93,737 ns of the run, or 4,000 core cycles.
+
+8 Hand-off views
+================
+
+``make views`` writes the views below from the final layout into
+``build/busia_anc/views/``, and ``make check-views SIGNOFF_WNS=<ns>`` reads
+them back. The timing models are of the func mode, made with the constraints'
+10 pF output load and without a driving cell on the inputs, so that the level
+above sets its own drive.
+
+=================================== ====================================== =====================
+File                                Content                                Corner or mode
+=================================== ====================================== =====================
+``busia_anc.gds``                   layout with seal ring and metal fill
+``busia_anc.lef``                   abstract with the die outline, the 77
+                                    bond-pad pins and obstructions
+``busia_anc_slow_1p08V_125C.lib``   timing model                           slow, 1.08 V, 125 C
+``busia_anc_typ_1p20V_25C.lib``     timing model                           typical, 1.20 V, 25 C
+``busia_anc_fast_1p32V_m40C.lib``   timing model                           fast, 1.32 V, -40 C
+``busia_anc.v``                     netlist for simulation, without
+                                    supply pins and physical cells
+``busia_anc_lvs.v``                 netlist with supply pins and physical
+                                    cells, for LVS
+``busia_anc_slow_1p08V_125C.spef``  parasitics, capacitance times 1.12     slow
+``busia_anc_typ_1p20V_25C.spef``    parasitics, nominal                    typical
+``busia_anc_fast_1p32V_m40C.spef``  parasitics, capacitance times 0.88     fast
+``busia_anc_func.sdc``              constraints                            func
+``busia_anc_shift.sdc``             constraints                            shift
+``busia_anc_bist.sdc``              constraints                            bist
+``files.txt``                       size of every view
+=================================== ====================================== =====================
+
+Run 4 wrote every view of the table. Its GDS takes 118.8 MB and each SPEF
+about 55 MB.
+
+9 Open items
+============
+
+The items below are open for integration.
+
+* The output pads drive 10 pF beyond their 2.095 pF rating at the slow corner
+  (section 3). Their delay and edge into that load come from the kit's tables
+  and were not confirmed by a circuit simulation of the pad, and the pad's
+  reliability at that load is not stated by the kit.
+* The I/O supply is not analysed. Sign-off leaves the pads' own current out
+  of the power and drop figures, so the current of IOVDD, which charges the
+  board loads, is not measured.
+* The power of the shift mode is not measured.
+* The own checks of run 4's ``make signoff`` stopped at the planted faults of
+  the floorplan check, so the read-back of the hand-off views and the clock
+  report did not run in it, and the pad currents of section 4.3 were
+  summarised by a separate ``make ir-maps`` on the run's results.
