@@ -404,7 +404,9 @@ RTL was frozen at commit b2b7c68. The placed cells of that RTL take
 height). The die adds 362.88 um on each side for the seal ring (70 um), the
 bond pads (70 um), the pad cells (180 um) and the gap that holds the core ring,
 rounded up to whole steps, and is 2,721.6 um on a side (7.41 mm2). The pad
-ring of 23 pads on a side does not bound it.
+ring of 23 pads on a side does not bound it. In run 4 the placed cells take
+788,798 um2, so that cells and macros fill 51.8% of the core, and the final
+standard-cell area with the tree and repair buffers is 833,258 um2.
 
 The eight 512x64 macros stand in four rows of two, flush against the west and
 east core edges, which leaves a corridor of about 300 um down the middle of
