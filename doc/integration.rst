@@ -477,6 +477,8 @@ The items below are open for integration.
   board loads, is not measured.
 * The power of the shift mode is not measured.
 * The own checks of run 4's ``make signoff`` stopped at the planted faults of
-  the floorplan check, so the read-back of the hand-off views and the clock
-  report did not run in it, and the pad currents of section 4.3 were
-  summarised by a separate ``make ir-maps`` on the run's results.
+  the floorplan check, whose planter was then mended. The checks it left out
+  passed afterwards on run 4's build (Busia-ANC runs, run 4, section 8). The
+  views' read-back found func setup at the slow corner +1.3358 ns against
+  sign-off's +1.33578 ns, and the abstract read with the kit's technology
+  LEF.
