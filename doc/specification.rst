@@ -453,4 +453,268 @@ Metal5 tracks.
 The power virus is the heavier of two testbench runs: the functional workload
 (all channels on, full-scale uncorrelated noise, maximum probe level, adapting
 every frame) and the BIST march on all ten macros at once. Every grid change is
-recorded with the hot spot that it cleared.
+recorded in section 11.5 with the hot spot or fault that it cleared.
+
+11 Power integrity
+==================
+
+The figures of this section come from run 4 (Busia-ANC runs, Run 4: closure
+from an empty build), in which ``make signoff`` built the block from an empty
+build folder at commit eaf0dc8. Power is that of the sign-off power check at
+the typical corner (1.2 V, 25 C). Its activity comes from a simulation without
+cell delays, so glitch power is left out. The static drop of each rail is
+solved with ideal sources at the pin shapes of the rail's six core supply pads,
+and the pads' own current is left out. The limits are those of section 10.
+
+11.1 Power
+----------
+
+The power virus is the BIST march on all ten macros, measured over 4,000 core
+cycles inside the march. The functional workload (full-scale noise on every
+input, maximum probe level, the largest steps, adapting every frame) is
+measured over one steady-state step. That is the last step of the 140-frame
+case, which runs past the 128 frames that fill every history and filter. The
+power of each mode and workload at the typical corner is given below, split as
+the power check splits it.
+
+===== ========================================== ============ ========== ====== ===== =====
+Mode  Workload                                   Run          Total (mW) Macros Logic  Pads
+===== ========================================== ============ ========== ====== ===== =====
+bist  BIST march on all ten macros (power virus) run 4              79.4   67.9  11.5   0.1
+func  steady-state step of the 140-frame case    run 4              47.8   14.7  32.5   0.6
+func  bench workload run from reset, last step   run 2              36.2    n/a   n/a   n/a
+shift scan shift run, 9,353 cycles of 40 ns      run 4 layout       52.0   11.9  23.3  16.8
+===== ========================================== ============ ========== ====== ===== =====
+
+The march draws 1.66 times the steady-state step, and its macros take 85% of
+it. The bench's own workload run starts from cleared memories and runs 12
+frames, so its last step draws less than a steady-state one. Run 4 did not
+measure it, and its figure is that of run 2 (Busia-ANC runs, Run 2: first full
+pass and sign-off, section 2).
+
+The sign-off power check reads the bench, which has no shift run, so shift is
+measured by ``make shift-power``. It simulates the scan shift run on run 4's
+routed netlist, reads the activity of every pin over the whole run into
+OpenROAD, and reports power at the typical corner with the hand-off parasitics.
+The pads' share is mostly the outputs switching the 10 pF board load. Without
+the pads, shift draws 35.2 mW, well below the virus, so no drop was solved for
+shift. The macros' share follows their clock and enable activity in that run,
+as the kit's typical model charges it.
+
+11.2 Supply pad currents
+------------------------
+
+The pads are named u_pad_vdd_EDGE_N and u_pad_vss_EDGE_N. They are numbered
+from north to south on the east edge and from west to east on the south edge.
+The current of each core supply pad at the virus power, as the drop analysis
+shares it out, is given below.
+
+======= ======== ========
+Pad     VDD (mA) VSS (mA)
+======= ======== ========
+east_0     13.30    17.58
+east_1     11.85    15.81
+east_2      7.82     8.31
+south_0    15.73    14.71
+south_1     9.29     6.41
+south_2     8.12     3.29
+all six    66.11    66.12
+average    11.02    11.02
+======= ======== ========
+
+Each rail's currents add up to the cells' power (79.3 mW without the pads) over
+1.2 V, which is 66.1 mA. The largest pad current is 17.6 mA (u_pad_vss_east_0),
+1.6 times the average. The south pads carry 50% of the VDD current and 37% of
+the VSS current.
+
+11.3 Drop maps
+--------------
+
+Each map shows the worst static drop of any supply pin in each 10 um bin of the
+die, at the workload's own power. Both rails of one workload share one
+millivolt scale. Core VDD pads are drawn red and core VSS pads blue, and I/O
+supply pads in paler tones. The pads of the rail shown are outlined more
+heavily. Macros are outlined, grey bins hold no supply pin, and a green cross
+marks the worst pin. The maps are drawn by ``make ir-maps`` from run 4's sign-
+off output.
+
+.. figure:: ../runs/ir_virus_VDD.png
+   :width: 480
+
+   VDD drop of the power virus (BIST march, 79.4 mW), run 4.
+
+.. figure:: ../runs/ir_virus_VSS.png
+   :width: 480
+
+   VSS drop of the power virus (BIST march, 79.4 mW), run 4.
+
+.. figure:: ../runs/ir_steady_VDD.png
+   :width: 480
+
+   VDD drop of the steady-state step (47.8 mW), run 4.
+
+.. figure:: ../runs/ir_steady_VSS.png
+   :width: 480
+
+   VSS drop of the steady-state step (47.8 mW), run 4.
+
+11.4 Worst instances
+--------------------
+
+The tables below list the worst instances of run 4 by their worst supply pin,
+with its place, its drop at the measured power and at 1.25 times it, and its
+floorplan region (section 9). A macro is listed at its worst supply pin. The
+twenty worst instances on VDD at the virus power are given below.
+
+=========================================== ====== ======= ==== ===== ========== ========= ================
+Instance                                    x (um)  y (um)   mV     % mV at 1.25 % at 1.25 Region
+=========================================== ====== ======= ==== ===== ========== ========= ================
+``u_core/u_mem_fx0/u_macro``                 755.1 2,184.8 5.98 0.498       7.47     0.623 Row 1, FX0
+``u_core/u_mem_cf0/u_macro``                 755.1 1,829.9 5.91 0.492       7.38     0.615 Row 2, CF0
+``clkbuf_leaf_43__00613_``                   808.6 2,242.0 5.85 0.488       7.31     0.610 North band, west
+``u_core/u_mem_fx0/u_read/q[33]$_DFF_PN0_``  810.3 2,241.0 5.85 0.488       7.31     0.610 North band, west
+``u_core/u_seq/mem_addr[59]$_DFF_PN0_``      794.3 2,242.0 5.85 0.487       7.31     0.609 North band, west
+``fanout9934``                               788.2 2,241.4 5.85 0.487       7.31     0.609 North band, west
+``load_slew8248``                            798.8 2,241.3 5.85 0.487       7.31     0.609 North band, west
+``load_slew10849``                           801.1 2,241.4 5.85 0.487       7.31     0.609 North band, west
+``_52813_``                                  786.0 2,241.2 5.84 0.487       7.30     0.609 North band, west
+``load_slew8108``                            783.3 2,241.4 5.83 0.486       7.29     0.607 North band, west
+``rebuffer12700``                            823.3 2,241.2 5.83 0.486       7.28     0.607 North band, west
+``rebuffer12704``                            825.0 2,241.2 5.83 0.486       7.28     0.607 North band, west
+``load_slew10859``                           781.0 2,241.7 5.82 0.485       7.28     0.607 North band, west
+``clkbuf_4_12__f__00613_``                   779.5 2,241.1 5.82 0.485       7.28     0.607 North band, west
+``_52812_``                                  775.4 2,241.2 5.82 0.485       7.28     0.607 North band, west
+``u_core/u_mem_fx0/u_read/u_gate/u_cell``    774.9 2,241.9 5.82 0.485       7.28     0.607 North band, west
+``clkbuf_0__00738_``                         773.3 2,241.1 5.82 0.485       7.28     0.607 North band, west
+``load_slew8250``                            827.0 2,241.3 5.82 0.485       7.28     0.606 North band, west
+``clkbuf_leaf_26__00613_``                   771.3 2,241.4 5.82 0.485       7.27     0.606 North band, west
+``_52810_``                                  770.6 2,241.9 5.82 0.485       7.27     0.606 North band, west
+=========================================== ====== ======= ==== ===== ========== ========= ================
+
+The twenty worst instances on VSS at the virus power are given below.
+
+============================================ ====== ======= ==== ===== ========== ========= ==================
+Instance                                     x (um)  y (um)   mV     % mV at 1.25 % at 1.25 Region
+============================================ ====== ======= ==== ===== ========== ========= ==================
+``u_core/u_mem_fx0/u_macro``                  755.1 2,113.1 5.05 0.421       6.31     0.526 Row 1, FX0
+``u_core/u_mem_cf0/u_macro``                  755.1 1,901.7 5.03 0.419       6.29     0.524 Row 2, CF0
+``u_core/u_mem_fx0/u_read/u_gate/u_cell``     775.2 2,245.0 4.98 0.415       6.23     0.519 North band, west
+``rebuffer13858``                             768.0 2,245.0 4.98 0.415       6.23     0.519 North band, west
+``load_slew10859``                            781.0 2,245.1 4.98 0.415       6.23     0.519 North band, west
+``u_core/u_seq/mem_addr[58]$_DFF_PN0_``       773.2 2,245.7 4.98 0.415       6.23     0.519 North band, west
+``_52810_``                                   770.3 2,245.0 4.98 0.415       6.23     0.519 North band, west
+``rebuffer11552``                             765.1 2,245.1 4.98 0.415       6.22     0.519 North band, west
+``u_core/u_seq/mem_addr[59]$_DFF_PN0_``       794.5 2,245.0 4.98 0.415       6.22     0.518 North band, west
+``hold16277``                                 755.2 2,245.5 4.98 0.415       6.22     0.518 North band, west
+``hold15638``                                 800.1 2,245.5 4.98 0.415       6.22     0.518 North band, west
+``u_core/u_seq/mem_addr[56]$_DFF_PN0_``       754.9 2,245.0 4.98 0.415       6.22     0.518 North band, west
+``_29600_``                                   752.2 2,245.7 4.98 0.415       6.22     0.518 North band, west
+``rebuffer14057``                             760.3 2,245.7 4.98 0.415       6.22     0.518 North band, west
+``clkbuf_leaf_43__00613_``                    808.6 2,244.9 4.97 0.414       6.22     0.518 North band, west
+``rebuffer1414``                              757.9 1,761.8 4.97 0.414       6.21     0.518 Central band, west
+``_56227_``                                   762.6 1,761.7 4.97 0.414       6.21     0.518 Central band, west
+``_29994_``                                   760.9 1,761.7 4.97 0.414       6.21     0.518 Central band, west
+``u_core/u_smp/u_rx/collecting$_DFFE_PN0P_``  761.8 1,761.2 4.97 0.414       6.21     0.518 Central band, west
+``rebuffer1235``                              755.5 1,761.8 4.97 0.414       6.21     0.518 Central band, west
+============================================ ====== ======= ==== ===== ========== ========= ==================
+
+The five worst instances of each rail in the steady-state step are given below,
+first VDD, then VSS.
+
+============================================================ ======= ====== ==== ===== ========== ========= ====================
+Instance                                                      x (um) y (um)   mV     % mV at 1.25 % at 1.25 Region
+============================================================ ======= ====== ==== ===== ========== ========= ====================
+``u_core/u_lanes/g_lane[2].u_lane/u_partial/q[5]$_DFF_PN0_`` 1,175.9  934.2 3.99 0.332       4.98     0.415 Central band, centre
+``_33841_``                                                  1,180.9  933.3 3.99 0.332       4.98     0.415 Central band, centre
+``_33836_``                                                  1,183.4  933.3 3.99 0.332       4.98     0.415 Central band, centre
+``rebuffer11625``                                            1,177.8  933.3 3.99 0.332       4.98     0.415 Central band, centre
+``rebuffer11626``                                            1,179.2  933.3 3.99 0.332       4.98     0.415 Central band, centre
+============================================================ ======= ====== ==== ===== ========== ========= ====================
+
+=========== ====== ======= ==== ===== ========== ========= ==================
+Instance    x (um)  y (um)   mV     % mV at 1.25 % at 1.25 Region
+=========== ====== ======= ==== ===== ========== ========= ==================
+``_39922_``  851.9 1,187.2 3.14 0.262       3.92     0.327 Central band, west
+``_39917_``  849.6 1,186.6 3.14 0.262       3.92     0.327 Central band, west
+``_39913_``  847.3 1,186.6 3.14 0.262       3.92     0.327 Central band, west
+``_39923_``  851.6 1,186.6 3.14 0.262       3.92     0.327 Central band, west
+``_39919_``  849.2 1,187.3 3.14 0.262       3.92     0.327 Central band, west
+=========== ====== ======= ==== ===== ========== ========= ==================
+
+The worst drop of each rail is given below against the limits of section 10,
+1.6% at the measured power and 2% (24 mV) at 1.25 times it. The margin is the
+24 mV limit over the drop at 1.25 times the power.
+
+================= ==== ==== ===== ========= ========== ========= ========= ======
+Workload          Rail   mV     % Limit (%) mV at 1.25 % at 1.25 Limit (%) Margin
+================= ==== ==== ===== ========= ========== ========= ========= ======
+virus             VDD  5.98 0.498       1.6       7.47     0.623       2.0    3.2
+virus             VSS  5.05 0.421       1.6       6.31     0.526       2.0    3.8
+steady-state step VDD  3.99 0.332       1.6       4.98     0.415       2.0    4.8
+steady-state step VSS  3.14 0.262       1.6       3.92     0.327       2.0    6.1
+================= ==== ==== ===== ========= ========== ========= ========= ======
+
+11.5 Grid changes
+-----------------
+
+A grid change is any departure from the grid plan of section 10. The changes
+made are listed below, each with the fault that it cleared and the run that
+showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 26 16
+
+   * - Change
+     - Fault cleared
+     - Before and after (virus power)
+     - Shown by
+   * - Each south core supply pad is joined to the core ring by a stub of
+       its own, VDD on TopMetal2 from the pad's port and VSS on TopMetal1
+       from the pad ring's rail, with a via onto its ring.
+     - The core ring's own pad connection reached the pad ring of the east
+       edge only, so the south pads fed the core through the pad ring, and
+       the middle ones carried almost nothing.
+     - u_pad_vdd_south_1 0.07 mA before, 9.29 mA after.
+       u_pad_vss_south_1 0.04 mA before, 6.41 mA after.
+       Worst drop 7.07 to 5.98 mV (VDD) and 5.75 to 5.05 mV (VSS).
+     - Pad currents of run 3, cleared in run 4 (Busia-ANC design review,
+       CL-3).
+
+The current of each core supply pad at the virus power before and after the
+change is given below, in mA.
+
+======= ========= ========= ========= =========
+Pad     VDD run 3 VDD run 4 VSS run 3 VSS run 4
+======= ========= ========= ========= =========
+east_0      15.87     13.30     19.81     17.58
+east_1      14.94     11.85     19.62     15.81
+east_2      12.82      7.82     13.80      8.31
+south_0     16.97     15.73     12.07     14.71
+south_1      0.07      9.29      0.04      6.41
+south_2      4.97      8.12      0.31      3.29
+======= ========= ========= ========= =========
+
+The worst drop of each rail at the virus power before and after the change is
+given below.
+
+===== ==== ========== ==== ===== ========== ============== ==========
+Run   Rail Virus (mW)   mV     % mV at 1.25 Worst instance Region
+===== ==== ========== ==== ===== ========== ============== ==========
+run 3 VDD        78.8 7.07 0.590       8.84 FX0            Row 1, FX0
+run 3 VSS        78.8 5.75 0.479       7.18 CF0            Row 2, CF0
+run 4 VDD        79.4 5.98 0.498       7.47 FX0            Row 1, FX0
+run 4 VSS        79.4 5.05 0.421       6.31 FX0            Row 1, FX0
+===== ==== ========== ==== ===== ========== ============== ==========
+
+The virus drew 0.6 mW more in run 4 than in run 3, from the logic, whose layout
+changed with the timing fixes of that run, and the drop still fell by 15% on
+VDD and 12% on VSS.
+
+The plan's grid otherwise held. The straps keep their pitch of 100 um, and no
+Metal5 strap was added outside the macros. The hot spot of the virus stays in
+the northwest, over FX0 and CF0 and in the north band above FX0, which is the
+part of the core farthest from the supply pads. There run 4 drops
+5.98 mV on VDD at FX0 and 5.91 mV at CF0, and 5.05 mV and 5.03 mV on
+VSS. At 1.25 times the virus power the worst drop is 7.47 mV
+(0.623%), 3.2 times below the 24 mV limit.

@@ -69,15 +69,10 @@ again on that GDS, which differs from the judged one only in fill.
 ======================
 
 The power virus is the BIST march on all ten macros (78.8 mW at the typical
-corner, of which the macros draw 67.9 mW). The maps below show the worst drop
-in each 6.8 um bin, from blue (0 mV) to red (the rail's worst drop). Black
-bins hold no supply pin.
-
-.. image:: ir_bist_VDD.png
-   :width: 300
-
-.. image:: ir_bist_VSS.png
-   :width: 300
+corner, of which the macros draw 67.9 mW). The drop maps of this run were
+replaced by those of run 4 (``ir_virus_VDD.png`` and ``ir_virus_VSS.png``),
+which the specification shows with the grid change that followed it
+(Busia-ANC road-noise controller, section 11).
 
 The worst instances of each rail are listed below (``make ir-maps``).
 
