@@ -159,3 +159,14 @@ shift-power: scan-shift
 	grep -q '^shift power:' $(SHIFT_POWER_DIR)/power.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "shift-power failed, log in $(SHIFT_POWER_DIR)/power.log"; fi; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Pad table
+# ------------------------------------------------------------------------------
+
+# The pad list of the integration notes, with bond-pad centres, from the final
+# DEF.
+.PHONY: pad-table
+pad-table: $(FINAL_DEF)
+	@PAD_DEF=$(FINAL_DEF) PAD_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	openroad -exit -no_init -no_splash -threads 2 scripts/pad_table.tcl

@@ -120,14 +120,7 @@ South 15  u_pad_vdd_south_2     VDD              core supply 2187.0 105.0
 South 16  u_pad_vss_south_2     VSS              core supply 2314.0 105.0
 ===== === ===================== ================ =========== ====== ======
 
-The table is made again from any final DEF with the command below, run from
-the project's root, where LEFS stands for the technology, cell, pad, bond-pad
-and SRAM LEFs that the flow reads (TECH_LEF and CELL_LEFS of the Makefile).
-
-.. code-block:: sh
-
-   PAD_DEF=build/busia_anc/6_final.def PAD_LEFS="LEFS" \
-       openroad -exit -no_init -no_splash -threads 2 scripts/pad_table.tcl
+The table is made again from the final DEF by ``make pad-table``.
 
 2 Board connection
 ==================
