@@ -714,7 +714,7 @@ VDD and 12% on VSS.
 The plan's grid otherwise held. The straps keep their pitch of 100 um, and no
 Metal5 strap was added outside the macros. The hot spot of the virus stays in
 the northwest, over FX0 and CF0 and in the north band above FX0, which is the
-part of the core farthest from the supply pads. There run 4 drops
-5.98 mV on VDD at FX0 and 5.91 mV at CF0, and 5.05 mV and 5.03 mV on
-VSS. At 1.25 times the virus power the worst drop is 7.47 mV
-(0.623%), 3.2 times below the 24 mV limit.
+part of the core farthest from the supply pads. There run 4 drops 5.98 mV on
+VDD at FX0 and 5.91 mV at CF0, and 5.05 mV and 5.03 mV on VSS. At 1.25 times
+the virus power the worst drop is 7.47 mV (0.623%), 3.2 times below the 24 mV
+limit.
