@@ -315,7 +315,7 @@ check-views: $(VIEWS_LIST)
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               check-floorplan check-floorplan-fault route-overflow-fault \
-              ir-maps ir-maps-fault check-views clock-report
+              ir-maps ir-maps-fault check-views clock-report shift-power
 SIGNOFF_FIGURE := python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])'
 
 signoff: $(FINAL_GDS) $(VIEWS_LIST)
