@@ -55,9 +55,9 @@ between them.
           _46197_ nand3_1  59.8 fF  1.00 ns edge  1.32 ns
 
 The difference between the runs is the repair's buffering of the select net:
-run 3 strung four single-drive buffers over 270 um, which cost 0.51 ns, and
-the 1.0 ns edge at the register took another 0.2 ns of setup time. The repair
-left both because the flow saw +0.852 ns on this path where sign-off saw
+run 3 strung an inverter and four single-drive buffers over about 500 um of
+wire, which cost 0.51 ns more than run 2's buffering of the same net. The
+repair left it and the weak gates because the flow saw +0.852 ns on this path where sign-off saw
 +0.266 ns. The kit's extraction rules are nominal only, and sign-off takes
 the slow corner's capacitance times 1.12 and the fast one's times 0.88, while
 the flow timed both on the nominal figure. On these wire-dominated nets that
