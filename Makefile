@@ -316,13 +316,17 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               check-floorplan check-floorplan-fault route-overflow-fault \
               ir-maps ir-maps-fault check-views clock-report shift-power
-SIGNOFF_FIGURE := python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])'
+# Sign-off's figure of one slack item as its report rounds it, which is what
+# check-views matches to. The report's figures list holds the unrounded one.
+SIGNOFF_ITEM := python3 -c 'import json, sys; \
+    items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]; \
+    print([item["text"].split()[0] for item in items if item["name"] == sys.argv[2]][0])'
 
 signoff: $(FINAL_GDS) $(VIEWS_LIST)
 	status=0; signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff || status=$$?; \
 	$(MAKE) ir-steady IR_STEADY_RUN=build/ir_steady || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN=build/ir_steady \
-	    SIGNOFF_WNS="$$($(SIGNOFF_FIGURE) build/signoff/report.json setup_slack_ns 2>/dev/null)" || status=1; \
+	    SIGNOFF_WNS="$$($(SIGNOFF_ITEM) build/signoff/report.json setup/func/slow_1p08V_125C 2>/dev/null)" || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
