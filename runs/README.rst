@@ -21,6 +21,7 @@ Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Ar
 3     9f22203   sign-off       +0.266    0        +0.081    9 / 0      0 (a)  814,878
 4a    434988e   sign-off       +0.266    0        +0.081    9 / 0      0      814,880
 4     eaf0dc8   sign-off       +1.336    0        +0.081    4 / 0      0      833,258
+5     55e4d4c   sign-off       +1.336    0        +0.081    4 / 0      0      833,258
 ===== ========= ============== ========= ======== ========= ========== ====== ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the
@@ -28,7 +29,7 @@ minimum width (run 3, section 2).
 
 Run 1 had LANES = 8 and ideal clocks. Run 2 has LANES = 6, and its layout
 was built from the working tree of that commit with the clock-tree, routing
-and finishing stages that the next commit adds. Runs 4a and 4 were made by
+and finishing stages that the next commit adds. Runs 4a, 4 and 5 were made by
 ``make signoff`` from a fresh clone with an empty build folder. Run 4a has the
 layout of run 3 with the corrected fill. Six trial layouts between them were
 judged by sign-off's slack check alone (run 4, section 2).
@@ -43,6 +44,8 @@ judged by sign-off's slack check alone (run 4, section 2).
 * Run 4: closure from an empty build. Run 4a, the setup margin and its
   trials, the clock trees, the south supply pads, routing and IR figures,
   and the whole sign-off.
+* Run 5: release 1.0. The release run, its verdict and figures, the views'
+  read-back, and what is closed and open.
 
 The figures of the last whole run are in ``signoff.csv``, written by the
 sign-off command's --record option.
