@@ -91,11 +91,12 @@ KEY_FILES_2_2_macros      := $(FLOW_COMMON) flow/macros.tcl
 KEY_FILES_2_3_scan_swap   := $(FLOW_COMMON) flow/scan_swap.tcl
 KEY_FILES_2_4_grid        := $(FLOW_COMMON) flow/power_grid.tcl
 KEY_FILES_3_1_global      := $(FLOW_COMMON) flow/global_place.tcl $(SDC_INPUTS)
-KEY_FILES_3_2_scan        := $(FLOW_COMMON) flow/scan_stitch.tcl $(SDC_INPUTS)
-KEY_FILES_3_3_place       := $(FLOW_COMMON) flow/detail_place.tcl $(SDC_INPUTS)
-KEY_FILES_3_4_report      := $(FLOW_COMMON) flow/report_timing.tcl $(SDC_INPUTS)
-KEY_FILES_3_5_picture     := flow/picture.tcl
-KEY_FILES_4_1_cts         := $(FLOW_COMMON) $(CORNER_FILES) flow/cts.tcl tools/cts_hook.tcl $(SDC_INPUTS)
+KEY_FILES_3_2_spares      := $(FLOW_COMMON) flow/spares.tcl
+KEY_FILES_3_3_scan        := $(FLOW_COMMON) flow/scan_stitch.tcl $(SDC_INPUTS)
+KEY_FILES_3_4_place       := $(FLOW_COMMON) flow/detail_place.tcl $(SDC_INPUTS)
+KEY_FILES_3_5_report      := $(FLOW_COMMON) flow/report_timing.tcl $(SDC_INPUTS)
+KEY_FILES_3_6_picture     := flow/picture.tcl
+KEY_FILES_4_1_cts         := $(FLOW_COMMON) $(CORNER_FILES) flow/cts.tcl flow/scan_reorder.tcl tools/cts_hook.tcl $(SDC_INPUTS)
 KEY_FILES_5_1_grt         := $(FLOW_COMMON) $(CORNER_FILES) flow/global_route.tcl $(ROUTE_OVERFLOW) $(SDC_INPUTS)
 KEY_FILES_5_2_route       := $(FLOW_COMMON) $(CORNER_FILES) flow/route.tcl $(SDC_INPUTS)
 KEY_FILES_6_1_finish      := $(FLOW_COMMON) $(CORNER_FILES) flow/finish.tcl $(SDC_INPUTS)
@@ -104,7 +105,7 @@ KEY_FILES_6_3_picture     := flow/picture.tcl
 KEY_FILES_7_views         := $(FLOW_COMMON) flow/views.tcl flow/parasitics.tcl flow/timing_model.tcl \
                              $(SDC_INPUTS) $(SIGNOFF)
 PNR_VALUES                := $(KIT_VALUES) $(shell $(PNR) --version 2>&1)
-$(foreach stage,2_1_floorplan 2_2_macros 2_3_scan_swap 2_4_grid 3_1_global 3_2_scan 3_3_place 3_4_report, \
+$(foreach stage,2_1_floorplan 2_2_macros 2_3_scan_swap 2_4_grid 3_1_global 3_2_spares 3_3_scan 3_4_place 3_5_report, \
     $(eval KEY_VALUES_$(stage) := $(PNR_VALUES)))
 $(foreach stage,4_1_cts 5_1_grt 5_2_route 6_1_finish, \
     $(eval KEY_VALUES_$(stage) := $(PNR_VALUES) $(FAST_LIBS)))
@@ -166,21 +167,24 @@ $(BUILD_DIR)/2_4_grid.odb: $(KEYS)/2_4_grid.key $(BUILD_DIR)/2_3_scan_swap.odb
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACED_DEF := $(BUILD_DIR)/3_3_place.def
+PLACED_DEF := $(BUILD_DIR)/3_4_place.def
 
 place: report
 
 $(BUILD_DIR)/3_1_global.odb: $(KEYS)/3_1_global.key $(BUILD_DIR)/2_4_grid.odb
 	$(call run_stage,3_1_global,$(PNR_RUN) flow/global_place.tcl)
 
-$(BUILD_DIR)/3_2_scan.odb: $(KEYS)/3_2_scan.key $(BUILD_DIR)/3_1_global.odb
-	$(call run_stage,3_2_scan,$(PNR_RUN) flow/scan_stitch.tcl)
+$(BUILD_DIR)/3_2_spares.odb: $(KEYS)/3_2_spares.key $(BUILD_DIR)/3_1_global.odb
+	$(call run_stage,3_2_spares,$(PNR_RUN) flow/spares.tcl)
 
-$(BUILD_DIR)/3_3_place.odb: $(KEYS)/3_3_place.key $(BUILD_DIR)/3_2_scan.odb
-	$(call run_stage,3_3_place,$(PNR_RUN) flow/detail_place.tcl)
+$(BUILD_DIR)/3_3_scan.odb: $(KEYS)/3_3_scan.key $(BUILD_DIR)/3_2_spares.odb
+	$(call run_stage,3_3_scan,$(PNR_RUN) flow/scan_stitch.tcl)
 
-$(BUILD_DIR)/reports/3_place_summary.rpt: $(KEYS)/3_4_report.key $(BUILD_DIR)/3_3_place.odb
-	$(call run_stage,3_4_report,$(PNR_RUN) flow/report_timing.tcl)
+$(BUILD_DIR)/3_4_place.odb: $(KEYS)/3_4_place.key $(BUILD_DIR)/3_3_scan.odb
+	$(call run_stage,3_4_place,$(PNR_RUN) flow/detail_place.tcl)
+
+$(BUILD_DIR)/reports/3_place_summary.rpt: $(KEYS)/3_5_report.key $(BUILD_DIR)/3_4_place.odb
+	$(call run_stage,3_5_report,$(PNR_RUN) flow/report_timing.tcl)
 
 report: $(BUILD_DIR)/reports/3_place_summary.rpt
 	@cat $<
@@ -192,7 +196,7 @@ report: $(BUILD_DIR)/reports/3_place_summary.rpt
 
 cts: $(BUILD_DIR)/4_1_cts.odb
 
-$(BUILD_DIR)/4_1_cts.odb: $(KEYS)/4_1_cts.key $(BUILD_DIR)/3_3_place.odb
+$(BUILD_DIR)/4_1_cts.odb: $(KEYS)/4_1_cts.key $(BUILD_DIR)/3_4_place.odb
 	$(call run_stage,4_1_cts,$(PNR_RUN) flow/cts.tcl)
 	@cat $(BUILD_DIR)/reports/4_cts_summary.rpt
 
@@ -337,8 +341,8 @@ PICTURE := $(BUILD_DIR)/3_place.png
 
 picture: $(PICTURE)
 
-$(PICTURE): $(KEYS)/3_5_picture.key $(BUILD_DIR)/3_3_place.odb
-	$(call run_stage,3_5_picture,PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl)
+$(PICTURE): $(KEYS)/3_6_picture.key $(BUILD_DIR)/3_4_place.odb
+	$(call run_stage,3_6_picture,PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl)
 	@test -s $@
 
 ROUTED_PICTURE := $(BUILD_DIR)/6_final.png
@@ -358,7 +362,7 @@ $(ROUTED_PICTURE): $(KEYS)/6_3_picture.key $(BUILD_DIR)/6_final.odb
 EQUIV_DIR           := $(BUILD_DIR)/equiv
 EQUIV_REMOVED_PORTS := scan_out
 
-equiv: $(BUILD_DIR)/3_3_place.odb
+equiv: $(BUILD_DIR)/3_4_place.odb
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	$(call run_stage,4_1_reference,$(SYNTH_REF) -o $(EQUIV_DIR)/in/reference.v $(RTL_SOURCES))
@@ -371,7 +375,7 @@ equiv: $(BUILD_DIR)/3_3_place.odb
 # Sign-off before routing
 # ------------------------------------------------------------------------------
 
-early: $(BUILD_DIR)/3_3_place.odb
+early: $(BUILD_DIR)/3_4_place.odb
 	@test -f $(SIGNOFF) || { echo "early: $(SIGNOFF) does not exist yet"; exit 1; }
 	signoff run $(SIGNOFF) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff_early
 

@@ -2,7 +2,7 @@
 # checks.mk   Floorplan and reset checks
 # ------------------------------------------------------------------------------
 
-PLACED_DEF  ?= build/busia_anc/3_3_place.def
+PLACED_DEF  ?= build/busia_anc/3_4_place.def
 PLACED_DB   ?= $(PLACED_DEF:.def=.odb)
 CHECK_DIR   ?= build/checks
 

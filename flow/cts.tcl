@@ -4,11 +4,99 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
-load_corners 3_3_place
+load_corners 3_4_place
 read_constraints
 set block [ord::get_db_block]
 file mkdir [file join $build_dir reports]
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# A gate whose registers spread far gets a deep subtree of its own, which the
+# tree builder balances only coarsely against the rest. Such a gate is split
+# into copies, each for the registers of one region, and every gate then
+# stands at the centre of its registers.
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc sink_span {sinks} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Halves along the wider side until each region is within the span limit.
+proc split_sinks {sinks} {
+    lassign [sink_span $sinks] dx dy
+    if {max($dx, $dy) <= [dbu $::clock_gate_span_um] || [llength $sinks] < 2 * $::clock_cluster_size} {
+        return [list $sinks]
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set keyed [lmap iterm $sinks {list [lindex [$iterm getAvgXY] $axis] $iterm}]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend gates $inst
+    }
+}
+set copies 0
+foreach gate $gates {
+    set regions [split_sinks [gate_sinks $gate]]
+    set index 0
+    foreach region [lrange $regions 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+        foreach pin {GATE SCE CLK} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_copy$index]
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $region {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend gates $copy
+        incr copies
+    }
+}
+
+foreach gate $gates {
+    set x 0
+    set y 0
+    set sinks [gate_sinks $gate]
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found sx sy
+        incr x $sx
+        incr y $sy
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x / [llength $sinks] - [$master getWidth] / 2}] \
+        [expr {$y / [llength $sinks] - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
+puts "clock gates: [llength $gates] placed at their registers, $copies of them copies"
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -39,6 +127,12 @@ report_cts -out_file [file join $build_dir reports 4_cts_tree.rpt]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Scan order within leaves
+# ------------------------------------------------------------------------------
+
+scan_reorder
 
 # ------------------------------------------------------------------------------
 # SRAM clock lead
@@ -119,7 +213,155 @@ proc tree_ancestors {net} {
     return $ancestors
 }
 
+# ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
+
+# The builder balances each gated branch, and each leaf of free registers,
+# only coarsely against the rest. A branch whose registers arrive early gets
+# buffers in front, until it is within the tolerance of the aim, a late
+# quantile of all registers. Arrivals are the late ones at the slow corner.
+proc late_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc is_register_clock {iterm} {
+    return [regexp {^sg13g2_(s?dfrbp|dllrq)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc below_gate {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        if {![tree_cell $inst]} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Register clock pins below a net, through the tree's own cells
+proc subtree_sinks {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register_clock $iterm]} {
+            lappend pins "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        } elseif {[tree_cell $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins {*}[subtree_sinks [$output getNet]]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Branches: each clock gate of the core clock with its input pin and every
+# register below it, and each leaf buffer that clocks free registers.
+proc clock_branches {} {
+    set branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
+        if {[string match *lgcp* $master]} {
+            set input CLK
+        } elseif {[tree_cell $inst] && ![string match *inv* $master] && ![below_gate $inst]} {
+            set input A
+        } else {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq "" || $output eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        if {$input eq "CLK"} {
+            set pins [subtree_sinks $output]
+        } else {
+            set pins {}
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+                    lappend pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        foreach pin $pins {
+            if {[lmap clock [get_property [get_pins $pin] clocks] {get_full_name $clock}] eq $::core_clock} {
+                lappend sinks $pin
+            }
+        }
+        if {[llength $sinks] > 0} {
+            lappend branches [list $inst $input $sinks]
+        }
+    }
+    return $branches
+}
+
+proc branch_mean {sinks} {
+    set sum 0.0
+    foreach pin $sinks {
+        set sum [expr {$sum + [late_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $sinks]}]
+}
+
+set core_clock clk
+set balance_count 0
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set branches [clock_branches]
+    set arrivals {}
+    foreach branch $branches {
+        foreach pin [lindex $branch 2] {
+            lappend arrivals [late_arrival $pin]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set aim [lindex $arrivals [expr {int($clock_balance_aim * ([llength $arrivals] - 1))}]]
+    set delayed 0
+    foreach branch $branches {
+        lassign $branch inst input sinks
+        set offset [expr {[branch_mean $sinks] - $aim}]
+        set pin [plain_name $inst]/$input
+        set iterm [$inst findITerm $input]
+        if {$offset < -$clock_balance_tolerance_ns} {
+            set count [expr {max(1, round(-$offset / $clock_balance_buffer_ns))}]
+            lassign [$iterm getAvgXY] found x y
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $clock_balance_buffer -load_pins [list $pin] \
+                    -location [list [um $x] [um $y]] \
+                    -buffer_name clkbuf_balance_$balance_count -net_name clknet_balance_$balance_count
+                incr balance_count
+            }
+            incr delayed
+        }
+    }
+    puts [format "branch balance %d: aim %.3f ns, registers %.3f to %.3f ns, %d branches delayed" \
+        $round $aim [lindex $arrivals 0] [lindex $arrivals end] $delayed]
+    detailed_placement
+}
+estimate_parasitics -placement
+
 set lead_file [open [file join $build_dir reports 4_cts_sram_lead.rpt] w]
+set sram_buffers {}
 puts $lead_file [format "%-28s %9s %9s %9s" macro launch target arrival]
 set index 0
 foreach macro [macro_instances] {
@@ -173,15 +415,52 @@ foreach macro [macro_instances] {
         set leaf $upper
     }
 
+    # The buffer stands at the chosen net's driver and drives the long wire
+    # itself, so that the tree above sees one pin more and no wire.
     set pins [lmap iterm $clock_iterms {string cat $name / [[$iterm getMTerm] getName]}]
-    lassign [[lindex $clock_iterms 0] getAvgXY] found x y
+    lassign [[$chosen getFirstOutput] getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins \
         -location [list [um $x] [um $y]] \
         -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index]
-    set_dont_touch $buffer
+    lappend sram_buffers [list $macro [get_full_name $buffer]]
     incr index
 }
 
+# A macro whose lead still falls short takes its buffer's clock one tree
+# level higher, up to the net below the clock pad.
+for {set round 0} {$round < 3} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set raised 0
+    foreach entry $sram_buffers {
+        lassign $entry macro buffer_name
+        set buffer [$block findInst $buffer_name]
+        set clock_pin [plain_name $macro]/A_CLK
+        if {[early_arrival $clock_pin] <= [launch_arrival $macro] - $sram_clock_lead_ns} {
+            continue
+        }
+        set input [$buffer findITerm A]
+        foreach ancestor [tree_ancestors [$input getNet]] {
+            lassign $ancestor net arrival inverted
+            if {$inverted || [load_count $net] >= $max_fanout} {
+                continue
+            }
+            $input disconnect
+            $input connect $net
+            lassign [[$net getFirstOutput] getAvgXY] found x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr raised
+            break
+        }
+    }
+    if {$raised == 0} {
+        break
+    }
+}
+foreach entry $sram_buffers {
+    set_dont_touch [$block findInst [lindex $entry 1]]
+}
 detailed_placement
 estimate_parasitics -placement
 foreach macro [macro_instances] {
@@ -216,3 +495,5 @@ global_connect
 check_supply_pins
 
 save_stage 4_1_cts
+write_chain_file [file join $build_dir scan_chains.txt] \
+    [read_chain_domains [file join $build_dir 3_3_scan_chains.txt]]

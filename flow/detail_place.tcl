@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_2_scan
+load_stage 3_3_scan
 read_constraints
 
 # The stitch leaves scan_en on every scan flop, so repair builds its buffer
@@ -45,7 +45,7 @@ if {$endpoints > 0} {
     fail "$endpoints unconstrained endpoints, listed in $report"
 }
 
-save_stage 3_3_place
+save_stage 3_4_place
 
 # The logical netlist leaves out the pad ring's bond pads, fillers and corners.
 set physical_only [concat $bond_pad_master $corner_master $io_fillers]

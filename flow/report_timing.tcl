@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_3_place
+load_stage 3_4_place
 read_constraints
 estimate_parasitics -placement
 

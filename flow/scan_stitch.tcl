@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_1_global
+load_stage 3_2_spares
 read_constraints
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -31,11 +31,39 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Spare flops stay out of every chain, exactly as the spare map lists them.
+set spare_flops {}
+set map [open [file join $build_dir spare_map.txt]]
+foreach line [split [read $map] \n] {
+    if {[llength $line] == 7 && [lindex $line 1] eq "flop"} {
+        dict set spare_flops [lindex $line 2] 1
+    }
+}
+close $map
+if {[dict size $spare_flops] == 0} {
+    fail "the spare map lists no spare flops"
+}
+
+# A register's branch is the clock gate that drives it, or the clock's root.
+proc branch_of {inst} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+        return [$driver getInst]
+    }
+    return root
+}
+
 array set domain_of {}
+array set branch_of {}
 array set sync_stages {}
 set registers {}
+set skipped 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    if {[dict exists $spare_flops [$inst getName]]} {
+        incr skipped
         continue
     }
     set name [plain_name $inst]
@@ -45,6 +73,7 @@ foreach inst [$block getInsts] {
         fail "$name is clocked by {$clocks}, not by one clock"
     }
     set domain_of($inst) [lindex $clocks 0]
+    set branch_of($inst) [branch_of $inst]
     if {[regexp $sync_pattern $name -> prefix stage rest]} {
         regsub {\$.*$} $rest {} rest
         lappend sync_stages($prefix$rest) [list $stage $inst]
@@ -53,12 +82,15 @@ foreach inst [$block getInsts] {
     }
 }
 unset_case_analysis [get_ports test_mode]
+if {$skipped != [dict size $spare_flops]} {
+    fail "[dict size $spare_flops] spare flops in the map, $skipped in the design"
+}
 
 # An element is one register, or all stages of one synchronizer bit in stage
 # order. Chains are cut between elements only.
 set elements {}
 foreach inst $registers {
-    lappend elements [list $domain_of($inst) [centre $inst] [list $inst]]
+    lappend elements [list $domain_of($inst) [centre $inst] [list $inst] $branch_of($inst)]
 }
 foreach key [array names sync_stages] {
     set members {}
@@ -78,7 +110,8 @@ foreach key [array names sync_stages] {
             fail "synchronizer $key spans the clocks $domain and $domain_of($inst)"
         }
     }
-    lappend elements [list $domain [list [expr {$x / $count}] [expr {$y / $count}]] $members]
+    lappend elements [list $domain [list [expr {$x / $count}] [expr {$y / $count}]] $members \
+        $branch_of([lindex $members 0])]
 }
 
 # ------------------------------------------------------------------------------
@@ -107,6 +140,34 @@ proc serpentine_order {elements} {
     return [lmap entry $sorted {lindex $entry 2}]
 }
 
+# Each branch is kept together, in serpentine order inside, and branches
+# follow each other in the serpentine order of their centres. A chain then
+# changes branch only between blocks, where a lock-up latch takes the skew.
+proc block_order {elements} {
+    array set members {}
+    foreach element $elements {
+        lappend members([lindex $element 3]) $element
+    }
+    set blocks {}
+    foreach branch [array names members] {
+        set x 0
+        set y 0
+        foreach element $members($branch) {
+            lassign [lindex $element 1] cx cy
+            incr x $cx
+            incr y $cy
+        }
+        set count [llength $members($branch)]
+        lappend blocks [list $branch [list [expr {$x / $count}] [expr {$y / $count}]] \
+            [serpentine_order $members($branch)]]
+    }
+    set order {}
+    foreach entry [serpentine_order $blocks] {
+        lappend order [lindex $entry 2]
+    }
+    return $order
+}
+
 array set by_domain {}
 foreach element $elements {
     lappend by_domain([lindex $element 0]) $element
@@ -118,14 +179,16 @@ foreach domain [array names by_domain] {
     }
 }
 
-# Each smaller domain stays in one piece and goes into the main domain's
-# order where its own centre lies, so that it adds two domain crossings.
-set sequence [serpentine_order $by_domain($main_domain)]
+# Each smaller domain stays in one piece and goes between two blocks of the
+# main domain where its own centre lies, so that it adds two domain crossings.
+# Two small domains never meet in a chain, because the timing between them is
+# only defined through the main clock.
+set blocks [lmap entry [block_order $by_domain($main_domain)] {list $main_domain $entry}]
 foreach domain [lsort [array names by_domain]] {
     if {$domain eq $main_domain} {
         continue
     }
-    set ordered [serpentine_order $by_domain($domain)]
+    set ordered [concat {*}[block_order $by_domain($domain)]]
     set x 0
     set y 0
     foreach element $ordered {
@@ -136,23 +199,25 @@ foreach domain [lsort [array names by_domain]] {
     set count [llength $ordered]
     set key [serpentine_key [list [expr {$x / $count}] [expr {$y / $count}]]]
     set position 0
-    foreach element $sequence {
-        set other [serpentine_key [lindex $element 1]]
+    foreach entry $blocks {
+        set first [lindex $entry 1 0]
+        set other [serpentine_key [lindex $first 1]]
         if {[lindex $other 0] > [lindex $key 0] ||
             ([lindex $other 0] == [lindex $key 0] && [lindex $other 1] >= [lindex $key 1])} {
             break
         }
         incr position
     }
-
-    # Two small domains never meet in a chain, because the timing between
-    # them is only defined through the main clock.
-    while {$position < [llength $sequence] &&
-           ([lindex $sequence $position 0] ne $main_domain ||
-            ($position > 0 && [lindex $sequence [expr {$position - 1}] 0] ne $main_domain))} {
+    while {$position < [llength $blocks] &&
+           ([lindex $blocks $position 0] ne $main_domain ||
+            ($position > 0 && [lindex $blocks [expr {$position - 1}] 0] ne $main_domain))} {
         incr position
     }
-    set sequence [concat [lrange $sequence 0 [expr {$position - 1}]] $ordered [lrange $sequence $position end]]
+    set blocks [linsert $blocks $position [list $domain $ordered]]
+}
+set sequence {}
+foreach entry $blocks {
+    lappend sequence {*}[lindex $entry 1]
 }
 
 # Chains of about equal length, cut at element boundaries.
@@ -217,7 +282,7 @@ proc add_lockup {chain_index count data_net clock_net from to} {
     return $out
 }
 
-set chain_file [open [file join $build_dir scan_chains.txt] w]
+set chain_file [open [file join $build_dir 3_3_scan_chains.txt] w]
 set lockups 0
 set chain_index 0
 foreach chain $chains {
@@ -228,7 +293,8 @@ foreach chain $chains {
     foreach element $chain {
         foreach inst [lindex $element 2] {
             set domain $domain_of($inst)
-            if {$previous ne "" && $domain ne $domain_of($previous)} {
+            if {$previous ne "" && ($domain ne $domain_of($previous) ||
+                                    $branch_of($inst) ne $branch_of($previous))} {
                 set clock_net [[$previous findITerm CLK] getNet]
                 set data_net [add_lockup $chain_index $count $data_net $clock_net $previous $inst]
                 puts $chain_file "$chain_index lockup scan_lockup_${chain_index}_$count"
@@ -287,4 +353,4 @@ if {$open_pins > 0} {
 }
 puts "scan: $total registers in $scan_chains chains, $lockups lock-up latches"
 
-save_stage 3_2_scan
+save_stage 3_3_scan

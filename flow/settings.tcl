@@ -109,6 +109,37 @@ set macro_strap_pitch_um   20.0
 set macro_strap_offset_um  10.0
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Each tile of logic gets a group for every share of cell area, and more
+# groups go where a cell is still out of reach. The reach leaves 20 um of the
+# specification's 150 um for the group's own width and legalization.
+set spare_tile_um          150.0
+set spare_cell_area_um2    10000.0
+set spare_place_reach_um   130.0
+
+# Cells of one group: type, master and count
+set spare_logic {
+    nand2 sg13g2_nand2_1 2
+    nor2  sg13g2_nor2_1  2
+    inv   sg13g2_inv_1   2
+    mux2  sg13g2_mux2_1  1
+    a21oi sg13g2_a21oi_1 1
+    o21ai sg13g2_o21ai_1 1
+    xor2  sg13g2_xor2_1  1
+    buf4  sg13g2_buf_4   1
+}
+set spare_flop_master      sg13g2_sdfrbpq_1
+set spare_tie_master       sg13g2_tielo
+set spare_tie_fanout       8
+
+# Spare flops of four groups share one clock gate on the core clock.
+set spare_gate_master      sg13g2_slgcp_1
+set spare_gate_fanout      8
+set spare_clock_pad        u_pad_clk
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -151,8 +182,21 @@ set slew_margin_pct   68
 set max_fanout            8
 set clock_cluster_size    8
 set clock_max_skew_ns     0.25
+
 set clock_muxes           {u_core/u_clk_rst/u_smp_clk_mux/u_cell
                            u_core/u_clk_rst/u_ring_clk_mux/u_cell}
+
+# A clock gate whose registers span more than this is split by region.
+set clock_gate_span_um    300.0
+
+# Early branches of the core tree are delayed to within the tolerance of the
+# aim, a quantile of all registers, by buffers of about the given delay at
+# the slow corner.
+set clock_balance_rounds        2
+set clock_balance_aim           0.9
+set clock_balance_tolerance_ns  0.06
+set clock_balance_buffer        sg13g2_buf_4
+set clock_balance_buffer_ns     0.10
 
 # Each SRAM is clocked this far ahead of the mean of the registers that
 # launch into it, at the fast corner, where its hold binds. The buffer's own

@@ -1,0 +1,383 @@
+# ------------------------------------------------------------------------------
+# spares.tcl   Spare cell groups for metal-only changes
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_1_global
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+set core [$block getCoreArea]
+set tile [dbu $spare_tile_um]
+set reach [dbu $spare_place_reach_um]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# ------------------------------------------------------------------------------
+# Logic cells by tile
+# ------------------------------------------------------------------------------
+
+array set tile_cells {}
+array set tile_area {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isBlock]} {
+        continue
+    }
+    set point [centre $inst]
+    set key [list [expr {([lindex $point 0] - [$core xMin]) / $tile}] \
+                  [expr {([lindex $point 1] - [$core yMin]) / $tile}]]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    lappend tile_cells($key) [list $point $area]
+    set tile_area($key) [expr {[info exists tile_area($key)] ? $tile_area($key) + $area : $area}]
+    lappend cells $point
+}
+
+# ------------------------------------------------------------------------------
+# Group points
+# ------------------------------------------------------------------------------
+
+# Each tile gets one group for every share of its cell area, at the centres
+# of equal-area slices of its cells, so that dense tiles get more.
+proc area_centre {entries} {
+    set x 0.0
+    set y 0.0
+    set total 0.0
+    foreach entry $entries {
+        lassign $entry point area
+        set x [expr {$x + [lindex $point 0] * $area}]
+        set y [expr {$y + [lindex $point 1] * $area}]
+        set total [expr {$total + $area}]
+    }
+    return [list [expr {round($x / $total)}] [expr {round($y / $total)}]]
+}
+
+set points {}
+foreach key [lsort -dictionary [array names tile_cells]] {
+    set count [expr {round($tile_area($key) / $spare_cell_area_um2)}]
+    if {$count == 0} {
+        continue
+    }
+    set entries [lsort -integer -index {0 0} $tile_cells($key)]
+    set share [expr {$tile_area($key) / $count}]
+    set slice {}
+    set sum 0.0
+    foreach entry $entries {
+        lappend slice $entry
+        set sum [expr {$sum + [lindex $entry 1]}]
+        if {$sum >= $share * 0.999} {
+            lappend points [area_centre $slice]
+            set slice {}
+            set sum 0.0
+        }
+    }
+    if {[llength $slice] > 0} {
+        lappend points [area_centre $slice]
+    }
+}
+set density_groups [llength $points]
+
+# Cells that no group reaches get one at the centre of their neighbours that
+# are out of reach too, until every cell is reached.
+set distances {}
+foreach point $cells {
+    set best ""
+    foreach other $points {
+        set distance [manhattan $point $other]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    lappend distances $best
+}
+while {1} {
+    set far {}
+    foreach point $cells distance $distances {
+        if {$distance > $reach} {
+            lappend far $point
+        }
+    }
+    if {[llength $far] == 0} {
+        break
+    }
+    set seed [lindex $far 0]
+    set near {}
+    foreach point $far {
+        if {[manhattan $point $seed] <= $reach} {
+            lappend near [list $point 1.0]
+        }
+    }
+    set added [area_centre $near]
+    lappend points $added
+    set distances [lmap point $cells distance $distances {
+        expr {min($distance, [manhattan $point $added])}
+    }]
+}
+puts "spares: $density_groups groups by density, [expr {[llength $points] - $density_groups}] more for reach"
+
+# ------------------------------------------------------------------------------
+# Legal places
+# ------------------------------------------------------------------------------
+
+# A group takes two rows. Row pairs are tried outward from the group's point
+# until both rows hold the block, clear of blockages and of other groups.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+}
+set blocked {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlaps {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc row_holds {y x0 x1} {
+    foreach row $::rows {
+        lassign $row row_y row_x0 row_x1 orient
+        if {$row_y == $y && $row_x0 <= $x0 && $x1 <= $row_x1} {
+            return $orient
+        }
+    }
+    return ""
+}
+
+proc find_place {point width} {
+    lassign $point px py
+    set core_y0 [$::core yMin]
+    set base_row [expr {($py - $core_y0) / $::row_height}]
+    set base_x [expr {$px - $width / 2}]
+    set base_x [expr {$base_x - $base_x % $::site_width}]
+    set step [expr {10 * $::site_width}]
+    for {set ring 0} {$ring < 40} {incr ring} {
+        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+            for {set dx -$ring} {$dx <= $ring} {incr dx} {
+                if {max(abs($dx), abs($dy)) != $ring} {
+                    continue
+                }
+                set y [expr {$core_y0 + ($base_row + 2 * $dy) * $::row_height}]
+                set x [expr {$base_x + $dx * $step}]
+                set box [list $x $y [expr {$x + $width}] [expr {$y + 2 * $::row_height}]]
+                set lower [row_holds $y $x [expr {$x + $width}]]
+                set upper [row_holds [expr {$y + $::row_height}] $x [expr {$x + $width}]]
+                if {$lower ne "" && $upper ne "" && ![overlaps $box $::blocked]} {
+                    lappend ::blocked $box
+                    return [list $x $y $lower $upper]
+                }
+            }
+        }
+    }
+    fail "no place for a spare group near [um $px] [um $py] um"
+}
+
+# ------------------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------------------
+
+proc master {name} {
+    set master [$::db findMaster $name]
+    if {$master eq "NULL"} {
+        fail "no master $name in the libraries"
+    }
+    return $master
+}
+
+set tie_master [master $spare_tie_master]
+set tie_counts {}
+set map [open [file join $build_dir spare_map.txt] w]
+puts $map "# group type instance master x_um y_um clock_net"
+
+proc map_line {group type inst clock_net} {
+    lassign [centre $inst] x y
+    puts $::map [format "%-5s %-6s %-24s %-18s %9.3f %9.3f %s" $group $type [$inst getName] \
+        [[$inst getMaster] getName] [um $x] [um $y] $clock_net]
+}
+
+# Every input of a spare is tied low, eight inputs to a tie cell at most.
+proc tie_inputs {group iterms x y orient} {
+    set ties {}
+    set index 0
+    if {[dict exists $::tie_counts $group]} {
+        set index [dict get $::tie_counts $group]
+    }
+    for {set first 0} {$first < [llength $iterms]} {incr first $::spare_tie_fanout} {
+        set name spare_${group}_tie_$index
+        set tie [odb::dbInst_create $::block $::tie_master $name]
+        set net [odb::dbNet_create $::block ${name}_lo]
+        [$tie findITerm L_LO] connect $net
+        foreach iterm [lrange $iterms $first [expr {$first + $::spare_tie_fanout - 1}]] {
+            $iterm connect $net
+        }
+        $tie setOrient $orient
+        $tie setLocation $x $y
+        $tie setPlacementStatus FIRM
+        $tie setDoNotTouch 1
+        $net setDoNotTouch 1
+        lappend ties $tie
+        set x [expr {$x + [$::tie_master getWidth]}]
+        incr index
+    }
+    dict set ::tie_counts $group $index
+    return [list $ties $x]
+}
+
+proc input_iterms {inst} {
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            lappend iterms $iterm
+        }
+    }
+    return $iterms
+}
+
+# Groups are numbered in a serpentine over horizontal strips, so that groups
+# with consecutive numbers lie close together.
+set keyed {}
+foreach point $points {
+    lassign $point x y
+    set strip [expr {($y - [$core yMin]) / $tile}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $point]
+}
+set points [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+# Lower row: the two flip-flops, upper row: the logic gates, each row ending
+# in the tie cells of its inputs.
+set flop_master [master $spare_flop_master]
+set logic_width 0
+foreach {type name count} $spare_logic {
+    incr logic_width [expr {$count * [[master $name] getWidth]}]
+}
+set flop_width [expr {2 * [$flop_master getWidth]}]
+set tie_width [expr {4 * [$tie_master getWidth]}]
+set block_width [expr {max($logic_width, $flop_width) + $tie_width}]
+
+set flops {}
+set group_count 0
+set spare_area 0.0
+foreach point $points {
+    set group [format g%03d $group_count]
+    lassign [find_place $point $block_width] x y lower_orient upper_orient
+
+    set flop_inputs {}
+    set fx $x
+    for {set index 0} {$index < 2} {incr index} {
+        set flop [odb::dbInst_create $block $flop_master spare_${group}_flop_$index]
+        $flop setOrient $lower_orient
+        $flop setLocation $fx $y
+        $flop setPlacementStatus PLACED
+        lappend flop_inputs {*}[input_iterms $flop]
+        lappend flops [list $group $flop]
+        set fx [expr {$fx + [$flop_master getWidth]}]
+    }
+    lassign [tie_inputs $group $flop_inputs $fx $y $lower_orient] flop_ties
+
+    set logic_inputs {}
+    set logic_cells {}
+    set lx $x
+    set upper_y [expr {$y + $row_height}]
+    foreach {type name count} $spare_logic {
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [odb::dbInst_create $block [master $name] spare_${group}_${type}_$index]
+            $inst setOrient $upper_orient
+            $inst setLocation $lx $upper_y
+            $inst setPlacementStatus FIRM
+            lappend logic_inputs {*}[input_iterms $inst]
+            lappend logic_cells [list $type $inst]
+            set lx [expr {$lx + [[$inst getMaster] getWidth]}]
+        }
+    }
+    lassign [tie_inputs $group $logic_inputs $lx $upper_y $upper_orient] logic_ties
+
+    foreach entry $logic_cells {
+        lassign $entry type inst
+        $inst setDoNotTouch 1
+        map_line $group $type $inst -
+    }
+    foreach tie [concat $flop_ties $logic_ties] {
+        map_line $group tie $tie -
+    }
+    incr group_count
+}
+
+# ------------------------------------------------------------------------------
+# Spare clock gates
+# ------------------------------------------------------------------------------
+
+# The flops of consecutive groups share a clock gate whose enables are tied
+# low, so that they are tree sinks that never toggle. The gate hangs on the
+# clock net that the design's own gates of the same clock take.
+set clock_net [[[find_instance $spare_clock_pad] findITerm p2c] getNet]
+set gate_master [master $spare_gate_master]
+set region_count 0
+for {set first 0} {$first < [llength $flops]} {incr first $spare_gate_fanout} {
+    set region [format r%02d $region_count]
+    set members [lrange $flops $first [expr {$first + $spare_gate_fanout - 1}]]
+    set x 0
+    set y 0
+    foreach entry $members {
+        lassign [centre [lindex $entry 1]] cx cy
+        incr x $cx
+        incr y $cy
+    }
+    set point [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    lassign [find_place $point [expr {[$gate_master getWidth] + [$tie_master getWidth]}]] gx gy orient
+
+    set gate [odb::dbInst_create $block $gate_master spare_gate_$region]
+    set gated [odb::dbNet_create $block spare_gate_${region}_clk]
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm GCLK] connect $gated
+    $gate setOrient $orient
+    $gate setLocation $gx $gy
+    $gate setPlacementStatus PLACED
+    lassign [tie_inputs $region [input_iterms $gate] [expr {$gx + [$gate_master getWidth]}] $gy $orient] gate_ties
+
+    map_line $region gate $gate [$clock_net getName]
+    foreach tie $gate_ties {
+        map_line $region tie $tie -
+    }
+    foreach entry $members {
+        lassign $entry group flop
+        [$flop findITerm CLK] connect $gated
+        map_line $group flop $flop [$gated getName]
+    }
+    incr region_count
+}
+close $map
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+}
+global_connect
+check_supply_pins
+puts [format "spares: %d groups, %d clock gates, %.0f um2" $group_count $region_count $spare_area]
+
+save_stage 3_2_spares
