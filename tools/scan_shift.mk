@@ -37,7 +37,7 @@ $(SCAN_SHIFT_DIR)/cells.v: scripts/scan_models.py $(SCAN_SHIFT_LIBERTY) $(SCAN_S
 
 # Both are written by the layout stages.
 $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/3_2_scan.odb
+$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/4_1_cts.odb
 
 # ------------------------------------------------------------------------------
 # Simulation
