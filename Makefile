@@ -102,8 +102,8 @@ KEY_FILES_5_2_route       := $(FLOW_COMMON) $(CORNER_FILES) flow/route.tcl $(SDC
 KEY_FILES_6_1_finish      := $(FLOW_COMMON) $(CORNER_FILES) flow/finish.tcl $(SDC_INPUTS)
 KEY_FILES_6_2_gds         := flow/stream_gds.py
 KEY_FILES_6_3_picture     := flow/picture.tcl
-KEY_FILES_7_views         := $(FLOW_COMMON) flow/views.tcl flow/parasitics.tcl flow/timing_model.tcl \
-                             $(SDC_INPUTS) $(SIGNOFF)
+KEY_FILES_7_views         := $(FLOW_COMMON) flow/views.tcl flow/chain_order.tcl flow/parasitics.tcl \
+                             flow/timing_model.tcl $(SDC_INPUTS) $(SIGNOFF)
 PNR_VALUES                := $(KIT_VALUES) $(shell $(PNR) --version 2>&1)
 $(foreach stage,2_1_floorplan 2_2_macros 2_3_scan_swap 2_4_grid 3_1_global 3_2_spares 3_3_scan 3_4_place 3_5_report, \
     $(eval KEY_VALUES_$(stage) := $(PNR_VALUES)))
@@ -283,7 +283,10 @@ $(VIEWS_LIST): $(KEYS)/7_views.key $(BUILD_DIR)/6_final.odb $(FINAL_GDS)
 	    MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc $(PNR_RUN) flow/timing_model.tcl)
 	$(call run_stage,7_6_model_fast,MODEL_CORNER=fast_1p32V_m40C MODEL_LIBS="$(FAST_LIBS)" \
 	    MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc $(PNR_RUN) flow/timing_model.tcl)
+	$(call run_stage,7_7_scan_chains,$(PNR_RUN) flow/chain_order.tcl)
 	@grep -h '^timing model:' $(BUILD_DIR)/logs/7_[456]_model_*.log
+	@grep -h '^spares:' $(BUILD_DIR)/logs/7_2_views.log
+	@grep -h '^chain [0-9]*:' $(BUILD_DIR)/logs/7_7_scan_chains.log
 	@cd $(VIEWS_DIR) && stat -c '%12s  %n' $(DESIGN)* > files.txt && cat files.txt
 
 # The views are read back as the level above reads them. SIGNOFF_WNS is

@@ -60,6 +60,106 @@ write_verilog -include_pwr_gnd [file join $views ${design}_lvs.v]
 puts "netlists: [llength [$block getInsts]] instances for LVS, $removed physical cells left out for simulation"
 
 # ------------------------------------------------------------------------------
+# Spare map
+# ------------------------------------------------------------------------------
+
+proc net_at {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return -
+    }
+    return [string map {\\ {}} [[$iterm getNet] getName]]
+}
+
+# Spares are found by their name prefix. A spare gate's CLK is on the clock
+# tree and its GCLK clocks the spare flops of its region.
+set spare_format "%-7s %-6s %-24s %-18s %9s %9s %-6s %-24s %s"
+set spares {}
+array set spare_master {}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {[regexp {^spare_gate_(\w+)$} $name -> group]} {
+        set type gate
+    } elseif {![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> group type]} {
+        fail "spare $name is named neither spare_<group>_<type>_<n> nor spare_gate_<region>"
+    }
+    set master [[$inst getMaster] getName]
+    set spare_master($name) $master
+    set box [$inst getBBox]
+    set x [format %.3f [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+    set y [format %.3f [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    lappend spares [format $spare_format $group $type $name $master $x $y [$inst getOrient] \
+        [net_at $inst CLK] [net_at $inst GCLK]]
+}
+
+# The spare stage's own map must name the same cells, so that none was lost
+# or renamed on the way to the final database.
+set map_path [file join $build_dir spare_map.txt]
+if {[llength $spares] > 0 || [file exists $map_path]} {
+    if {![file readable $map_path]} {
+        fail "the database holds [llength $spares] spares but $map_path is missing"
+    }
+    set channel [open $map_path]
+    set mapped {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        lassign $line group type name master
+        if {$master eq ""} {
+            fail "cannot read the line '$line' of $map_path"
+        }
+        dict set mapped $name $master
+    }
+    close $channel
+    set faults {}
+    dict for {name master} $mapped {
+        if {![info exists spare_master($name)]} {
+            lappend faults "$name is not in the database"
+        } elseif {$spare_master($name) ne $master} {
+            lappend faults "$name is $spare_master($name), not $master"
+        }
+    }
+    foreach name [array names spare_master] {
+        if {![dict exists $mapped $name]} {
+            lappend faults "$name is not in the map"
+        }
+    }
+    if {[llength $faults] > 0} {
+        fail "[llength $faults] spares differ from $map_path, such as [lrange [lsort $faults] 0 4]"
+    }
+}
+
+set channel [open [file join $views ${design}_spares.txt] w]
+puts $channel "# ${design}_spares.txt   Spare cells of $design for metal-only changes"
+puts $channel "#"
+puts $channel "# Found by the name prefix spare_ in 6_final.odb. Places are cell centres in um."
+puts $channel "# clock_net is the net at a cell's CLK pin, gated_net the net at a spare gate's GCLK."
+puts $channel "#"
+if {[llength $spares] == 0} {
+    puts $channel "# The database holds no cell named spare_*, so this layout has no spare cells."
+    puts "spares: none in the database"
+} else {
+    puts $channel [format $spare_format "# group" type instance master x_um y_um orient clock_net gated_net]
+    puts $channel [join [lsort -dictionary $spares] "\n"]
+    set groups {}
+    set gates 0
+    foreach line $spares {
+        lassign $line group type
+        if {$type eq "gate"} {
+            incr gates
+        } elseif {$type ne "tie"} {
+            dict set groups $group 1
+        }
+    }
+    puts "spares: [llength $spares] cells in [dict size $groups] groups, $gates spare clock gates"
+}
+close $channel
+
+# ------------------------------------------------------------------------------
 # Constraints by mode
 # ------------------------------------------------------------------------------
 
