@@ -5,7 +5,7 @@
 SIM                ?= poppy
 SCAN_SHIFT_DIR     ?= build/scan_shift
 SCAN_SHIFT_NETLIST ?= $(BUILD_DIR)/6_final.v
-SCAN_SHIFT_CHAINS  ?= $(BUILD_DIR)/scan_chains.txt
+SCAN_SHIFT_CHAINS  ?= $(BUILD_DIR)/views/$(DESIGN)_scan_chains.txt
 SCAN_SHIFT_THREADS ?= 2
 SCAN_SHIFT_KIT     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -35,9 +35,10 @@ $(SCAN_SHIFT_DIR)/cells.v: scripts/scan_models.py $(SCAN_SHIFT_LIBERTY) $(SCAN_S
 	@mkdir -p $(@D)
 	python3 scripts/scan_models.py $(SCAN_SHIFT_LIBERTY) $@ --netlist $(SCAN_SHIFT_NETLIST)
 
-# Both are written by the layout stages.
+# The netlist is written by the finishing stage, and the chain order is the
+# view that make views traces in the final database.
 $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/4_1_cts.odb
+$(SCAN_SHIFT_CHAINS): $(BUILD_DIR)/views/files.txt
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -50,9 +51,13 @@ SCAN_SHIFT_SIM = $(SIM) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps \
 
 # Each chain's length in shift cycles is its register count. A lock-up latch
 # is open while the launching clock is low, so it passes the bit within the
-# same cycle and adds none.
-SCAN_SHIFT_LENGTHS = awk '$$2 != "lockup" {registers[$$1]++} $$2 == "lockup" {lockups[$$1]++} \
-    END {for (chain = 0; chain < 4; chain++) { \
+# same cycle and adds none. Every line of the chain order must parse, and the
+# positions of each chain must run from 1 without a gap.
+SCAN_SHIFT_LENGTHS = awk '/^\#/ || NF == 0 {next} \
+    NF != 5 || $$1 !~ /^[0-3]$$/ || $$2 != ++position[$$1] || ($$3 != "register" && $$3 != "lockup") { \
+        print "scan-shift: cannot read line " NR ": " $$0 > "/dev/stderr"; unread = 1; exit 1 } \
+    $$3 == "register" {registers[$$1]++} $$3 == "lockup" {lockups[$$1]++} \
+    END {if (unread) exit 1; for (chain = 0; chain < 4; chain++) { \
         if (!registers[chain]) exit 1; \
         printf "+chain%d_registers=%d +chain%d_lockups=%d ", chain, registers[chain], chain, lockups[chain] + 0 }}' \
     $(SCAN_SHIFT_CHAINS)
@@ -60,7 +65,7 @@ SCAN_SHIFT_LENGTHS = awk '$$2 != "lockup" {registers[$$1]++} $$2 == "lockup" {lo
 # $(call scan_shift_run,log,plusargs): runs the testbench and keeps its exit
 # status in the shell variable status.
 define scan_shift_run
-	lengths=$$($(SCAN_SHIFT_LENGTHS)) || { echo "scan-shift: $(SCAN_SHIFT_CHAINS) does not list four chains"; exit 1; }; \
+	lengths=$$($(SCAN_SHIFT_LENGTHS)) || { echo "scan-shift: $(SCAN_SHIFT_CHAINS) does not give four chains in shift order"; exit 1; }; \
 	start=$$(date +%s%N); \
 	$(SCAN_SHIFT_SIM) $$lengths $2 > $1 2>&1; status=$$?; \
 	echo "scan-shift: $$(( ($$(date +%s%N) - start) / 1000000 )) ms, exit $$status" >> $1
