@@ -310,6 +310,68 @@ check-views: $(VIEWS_LIST)
 	if [ $$status -ne 0 ]; then echo "check-views failed, logs in $(BUILD_DIR)/logs/check_views.log and check_abstract.log"; fi; \
 	exit $$status
 
+# The die, pad ring, bond pads, macros, the abstract's pin shapes and the
+# supply grid (rings, straps and via stacks, without the cell rails) stay as
+# release 1.0 has them. OUTLINE_REFERENCE is the listing of release 1.0's
+# final DEF and abstract, written by make outline-listing.
+OUTLINE_REFERENCE ?= runs/r05_outline.txt
+OUTLINE_DIR       ?= build/outline
+OUTLINE_DEF       ?= $(FINAL_DEF)
+OUTLINE_ABSTRACT  ?= $(VIEWS_DIR)/$(DESIGN).lef
+OUTLINE_LISTING   ?= $(OUTLINE_DIR)/outline.txt
+OUTLINE_SOURCE    ?=
+
+# $(call outline_listing,def,abstract,listing,source)
+define outline_listing
+	mkdir -p $(OUTLINE_DIR) $(dir $3); \
+	OUTLINE_LEFS="$(TECH_LEF) $(CELL_LEFS)" OUTLINE_DEF=$1 OUTLINE_ABSTRACT=$2 OUTLINE_OUT=$3 OUTLINE_SOURCE="$4" \
+	openroad -exit -no_init -no_splash -threads 2 scripts/outline.tcl > $(OUTLINE_DIR)/$(notdir $3).log 2>&1 || \
+	    { tail -5 $(OUTLINE_DIR)/$(notdir $3).log; echo "outline: no listing of $1"; exit 1; }
+endef
+
+# $(call outline_compare,listing): compares a listing with the reference,
+# prints the first differences and keeps diff's exit status in status.
+define outline_compare
+	test -s $(OUTLINE_REFERENCE) || { echo "check-outline: $(OUTLINE_REFERENCE) is missing"; exit 1; }; \
+	diff <(grep -v '^#' $(OUTLINE_REFERENCE)) <(grep -v '^#' $1) > $1.diff; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "check-outline: $$(grep -vc '^#' $1) lines of $1 equal $(OUTLINE_REFERENCE)"; \
+	else \
+	    grep -m 10 '^[<>]' $1.diff; \
+	    echo "check-outline: $$(grep -c '^[<>]' $1.diff) lines differ between $(OUTLINE_REFERENCE) (<) and $1 (>)"; \
+	fi
+endef
+
+.PHONY: outline-listing check-outline check-outline-fault
+
+outline-listing:
+	@$(call outline_listing,$(OUTLINE_DEF),$(OUTLINE_ABSTRACT),$(OUTLINE_LISTING),$(OUTLINE_SOURCE))
+	@echo "outline: $(OUTLINE_LISTING) written"
+
+check-outline: $(VIEWS_LIST)
+	@$(call outline_listing,$(OUTLINE_DEF),$(OUTLINE_ABSTRACT),$(OUTLINE_DIR)/outline.txt,); \
+	$(call outline_compare,$(OUTLINE_DIR)/outline.txt); \
+	exit $$status
+
+# FX0 moved east by half a micron in a copy of the final DEF must fail the
+# comparison on its macro line.
+OUTLINE_FAULT_DEF := $(OUTLINE_DIR)/moved_macro.def
+
+check-outline-fault: $(VIEWS_LIST)
+	@mkdir -p $(OUTLINE_DIR)
+	@awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} \
+	    $$1 == "-" && $$2 ~ /u_mem_fx0.*u_macro$$/ { \
+	        for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += unit / 2; moved++; break}} \
+	    {print} END {exit (moved != 1)}' $(OUTLINE_DEF) > $(OUTLINE_FAULT_DEF) || \
+	    { echo "check-outline-fault: u_mem_fx0/u_macro was not moved"; exit 1; }
+	@$(call outline_listing,$(OUTLINE_FAULT_DEF),$(OUTLINE_ABSTRACT),$(OUTLINE_DIR)/moved_macro.txt,); \
+	rm -f $(OUTLINE_FAULT_DEF); \
+	$(call outline_compare,$(OUTLINE_DIR)/moved_macro.txt); \
+	if [ $$status -eq 0 ]; then echo "check-outline-fault: the moved macro was not caught"; exit 1; fi; \
+	grep -q '^> macro *u_core/u_mem_fx0/u_macro ' $(OUTLINE_DIR)/moved_macro.txt.diff || \
+	    { echo "check-outline-fault: the differences do not name u_mem_fx0/u_macro"; exit 1; }; \
+	echo "check-outline-fault: the moved macro was caught"
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
