@@ -241,15 +241,16 @@ KEY_VALUES_6_2_gds := $(GDS_CELLS) $(PLATFORM_DIR)/sg13g2.map $(shell klayout -v
 gds: $(FINAL_GDS)
 
 # The seal ring is the kit's own, drawn for the die of the final DEF.
+# Braced into the log: "fatal: not a git repository" there is the seal ring asking git for the kit's version.
 $(FINAL_GDS): $(KEYS)/6_2_gds.key $(BUILD_DIR)/6_final.odb
-	$(call run_stage,6_2_gds,\
+	$(call run_stage,6_2_gds,{ \
 	    die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(FINAL_DEF)) && \
 	    $(KLAYOUT_RUN) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
 	        -rd width=$$die -rd height=$$die -rd output=$(SEAL_RING) && \
 	    $(KLAYOUT_RUN) -r flow/stream_gds.py -rd def_file=$(FINAL_DEF) -rd out=$@.tmp \
 	        -rd tech_lef=$(TECH_LEF) -rd lefs="$(CELL_LEFS)" -rd cells="$(GDS_CELLS)" \
 	        -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_ring=$(SEAL_RING) \
-	        -rd reports=$(BUILD_DIR)/reports -rd threads=$(THREADS))
+	        -rd reports=$(BUILD_DIR)/reports -rd threads=$(THREADS); })
 	@mv $@.tmp $@
 	@cat $(BUILD_DIR)/reports/6_gds_density.rpt
 
