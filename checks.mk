@@ -161,6 +161,30 @@ shift-power: scan-shift
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Clock network power
+# ------------------------------------------------------------------------------
+
+# Power of the clock network and its share of the functional steady-state step
+# at the typical corner, on the final DEF with the hand-off parasitics and the
+# pin activity that the steady-state power run (make ir-steady) counted. It
+# needs both runs made first and fails when an input is missing.
+CLOCK_POWER_DIR ?= build/clock_power
+
+.PHONY: clock-power
+
+clock-power:
+	@mkdir -p $(CLOCK_POWER_DIR)
+	@status=0; \
+	POWER_LEFS="$(TECH_LEF) $(CELL_LEFS)" POWER_LIBS="$(TYP_LIBS)" POWER_DEF=$(FINAL_DEF) \
+	POWER_SDC=constraints/func.sdc POWER_SPEF=$(VIEWS_DIR)/$(DESIGN)_typ_1p20V_25C.spef \
+	POWER_ACTIVITY=$(IR_STEADY_RUN)/activity/activity.tcl \
+	openroad -no_init -no_splash -threads 2 -exit scripts/clock_power.tcl > $(CLOCK_POWER_DIR)/power.log 2>&1 || status=1; \
+	grep -q '^clock power:' $(CLOCK_POWER_DIR)/power.log || status=1; \
+	if [ $$status -eq 0 ]; then sed -n '/^activity:/,$$p' $(CLOCK_POWER_DIR)/power.log; \
+	else tail -5 $(CLOCK_POWER_DIR)/power.log; echo "clock-power failed, log in $(CLOCK_POWER_DIR)/power.log"; fi; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Pad table
 # ------------------------------------------------------------------------------
 
