@@ -219,8 +219,8 @@ proc tree_ancestors {net} {
 
 # The builder balances each gated branch, and each leaf of free registers,
 # only coarsely against the rest. A branch whose registers arrive early gets
-# buffers in front, until it is within the tolerance of the aim, a late
-# quantile of all registers. Arrivals are the late ones at the slow corner.
+# buffers, until it is within the tolerance of the aim, a quantile of all
+# registers. Arrivals are the late ones at the slow corner.
 proc late_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -343,12 +343,26 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         set pin [plain_name $inst]/$input
         set iterm [$inst findITerm $input]
         if {$offset < -$clock_balance_tolerance_ns} {
+            # Behind a clock gate the buffers go after it, where they toggle
+            # only while the gate is open.
             set count [expr {max(1, round(-$offset / $clock_balance_buffer_ns))}]
+            if {$input eq "CLK"} {
+                set net [[$inst findITerm GCLK] getNet]
+                set pins {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend pins "[plain_name [$load getInst]]/[[$load getMTerm] getName]"
+                    }
+                }
+            } else {
+                set pins [list $pin]
+            }
             lassign [$iterm getAvgXY] found x y
             for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $clock_balance_buffer -load_pins [list $pin] \
+                set buffer [insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pins \
                     -location [list [um $x] [um $y]] \
-                    -buffer_name clkbuf_balance_$balance_count -net_name clknet_balance_$balance_count
+                    -buffer_name clkbuf_balance_$balance_count -net_name clknet_balance_$balance_count]
+                set pins [list [get_full_name $buffer]/A]
                 incr balance_count
             }
             incr delayed
@@ -426,6 +440,24 @@ foreach macro [macro_instances] {
     incr index
 }
 
+# A second buffer at the macro gives its clock pins a sharp edge after the
+# long wire.
+foreach entry $sram_buffers {
+    lassign $entry macro buffer_name
+    set pins {}
+    set clock_net [[$macro findITerm A_CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+        }
+    }
+    lassign [[$macro findITerm A_CLK] getAvgXY] found x y
+    set repeater [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins \
+        -location [list [um $x] [um $y]] \
+        -buffer_name clkbuf_sram_pin_[lindex [split $buffer_name _] 2] -net_name clknet_sram_pin]
+    set_dont_touch $repeater
+}
+
 # A macro whose lead still falls short takes its buffer's clock one tree
 # level higher, up to the net below the clock pad.
 for {set round 0} {$round < 3} {incr round} {
@@ -480,6 +512,9 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin_ns
+
+# Hold repair can rebuffer the scan enable tree past the fanout limit.
+repair_design -slew_margin $slew_margin_pct
 detailed_placement
 optimize_mirroring
 check_placement -verbose

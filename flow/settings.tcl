@@ -115,8 +115,7 @@ set macro_strap_offset_um  10.0
 # Each tile of logic gets a group for every share of cell area, and more
 # groups go where a cell is still out of reach. The reach leaves 20 um of the
 # specification's 150 um for the group's own width and legalization.
-set spare_tile_um          150.0
-set spare_cell_area_um2    10000.0
+set spare_cell_area_um2    30000.0
 set spare_place_reach_um   130.0
 
 # Cells of one group: type, master and count
@@ -187,15 +186,15 @@ set clock_muxes           {u_core/u_clk_rst/u_smp_clk_mux/u_cell
                            u_core/u_clk_rst/u_ring_clk_mux/u_cell}
 
 # A clock gate whose registers span more than this is split by region.
-set clock_gate_span_um    300.0
+set clock_gate_span_um    400.0
 
 # Early branches of the core tree are delayed to within the tolerance of the
 # aim, a quantile of all registers, by buffers of about the given delay at
 # the slow corner.
 set clock_balance_rounds        2
-set clock_balance_aim           0.9
+set clock_balance_aim           0.75
 set clock_balance_tolerance_ns  0.06
-set clock_balance_buffer        sg13g2_buf_4
+set clock_balance_buffer        sg13g2_buf_2
 set clock_balance_buffer_ns     0.10
 
 # Each SRAM is clocked this far ahead of the mean of the registers that
@@ -209,8 +208,12 @@ set sram_buffer_delay_ns  0.1
 # flow's extraction and sign-off's still differ by.
 set setup_margin_ns       0.5
 
-# Hold into the SRAMs needs a margin beyond the constraints' uncertainty.
-set hold_margin_ns        0.1
+# The flow's extraction timed hold up to 0.09 ns more optimistically than
+# sign-off at the fast corner in run 5, worst at lane registers behind deep
+# gated branches and at most 0.06 ns at SRAM inputs. Slow and typical hold
+# agreed within 0.002 ns. The margin keeps that 0.09 ns plus the 0.03 ns
+# that sign-off must show.
+set hold_margin_ns        0.12
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -9,7 +9,6 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 set core [$block getCoreArea]
-set tile [dbu $spare_tile_um]
 set reach [dbu $spare_place_reach_um]
 
 proc centre {inst} {
@@ -25,6 +24,10 @@ proc manhattan {a b} {
 # Logic cells by tile
 # ------------------------------------------------------------------------------
 
+# Tiles are the diamonds of the reach around the points of a lattice, which
+# cover the core without gaps, so one group near each centre reaches all of
+# its cells.
+
 array set tile_cells {}
 array set tile_area {}
 set cells {}
@@ -34,8 +37,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set point [centre $inst]
-    set key [list [expr {([lindex $point 0] - [$core xMin]) / $tile}] \
-                  [expr {([lindex $point 1] - [$core yMin]) / $tile}]]
+    lassign $point x y
+    set key [list [expr {round(double($x + $y) / (2 * $reach))}] \
+                  [expr {round(double($x - $y) / (2 * $reach))}]]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     lappend tile_cells($key) [list $point $area]
     set tile_area($key) [expr {[info exists tile_area($key)] ? $tile_area($key) + $area : $area}]
@@ -63,66 +67,27 @@ proc area_centre {entries} {
 
 set points {}
 foreach key [lsort -dictionary [array names tile_cells]] {
-    set count [expr {round($tile_area($key) / $spare_cell_area_um2)}]
-    if {$count == 0} {
+    lassign $key u v
+    lappend points [list [expr {$reach * ($u + $v)}] [expr {$reach * ($u - $v)}]]
+    set extra [expr {int($tile_area($key) / $spare_cell_area_um2)}]
+    if {$extra == 0} {
         continue
     }
     set entries [lsort -integer -index {0 0} $tile_cells($key)]
-    set share [expr {$tile_area($key) / $count}]
+    set share [expr {$tile_area($key) / $extra}]
     set slice {}
     set sum 0.0
     foreach entry $entries {
         lappend slice $entry
         set sum [expr {$sum + [lindex $entry 1]}]
-        if {$sum >= $share * 0.999} {
+        if {$sum >= $share * 0.999 && [llength $slice] > 0} {
             lappend points [area_centre $slice]
             set slice {}
             set sum 0.0
         }
     }
-    if {[llength $slice] > 0} {
-        lappend points [area_centre $slice]
-    }
 }
 set density_groups [llength $points]
-
-# Cells that no group reaches get one at the centre of their neighbours that
-# are out of reach too, until every cell is reached.
-set distances {}
-foreach point $cells {
-    set best ""
-    foreach other $points {
-        set distance [manhattan $point $other]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-        }
-    }
-    lappend distances $best
-}
-while {1} {
-    set far {}
-    foreach point $cells distance $distances {
-        if {$distance > $reach} {
-            lappend far $point
-        }
-    }
-    if {[llength $far] == 0} {
-        break
-    }
-    set seed [lindex $far 0]
-    set near {}
-    foreach point $far {
-        if {[manhattan $point $seed] <= $reach} {
-            lappend near [list $point 1.0]
-        }
-    }
-    set added [area_centre $near]
-    lappend points $added
-    set distances [lmap point $cells distance $distances {
-        expr {min($distance, [manhattan $point $added])}
-    }]
-}
-puts "spares: $density_groups groups by density, [expr {[llength $points] - $density_groups}] more for reach"
 
 # ------------------------------------------------------------------------------
 # Legal places
@@ -142,6 +107,7 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set blockages $blocked
 
 proc overlaps {box boxes} {
     lassign $box x0 y0 x1 y1
@@ -192,10 +158,6 @@ proc find_place {point width} {
     fail "no place for a spare group near [um $px] [um $py] um"
 }
 
-# ------------------------------------------------------------------------------
-# Groups
-# ------------------------------------------------------------------------------
-
 proc master {name} {
     set master [$::db findMaster $name]
     if {$master eq "NULL"} {
@@ -204,7 +166,90 @@ proc master {name} {
     return $master
 }
 
+# Lower row: the two flip-flops, upper row: the logic gates, each row ending
+# in the tie cells of its inputs.
 set tie_master [master $spare_tie_master]
+set flop_master [master $spare_flop_master]
+set logic_width 0
+foreach {type name count} $spare_logic {
+    incr logic_width [expr {$count * [[master $name] getWidth]}]
+}
+set flop_width [expr {2 * [$flop_master getWidth]}]
+set tie_width [expr {4 * [$tie_master getWidth]}]
+set block_width [expr {max($logic_width, $flop_width) + $tie_width}]
+
+# ------------------------------------------------------------------------------
+# Reach
+# ------------------------------------------------------------------------------
+
+# Groups are given their legal places first. Cells that no placed group
+# reaches then get one more at the centre of their neighbours that are out of
+# reach too, until every cell is reached.
+proc block_centre {place} {
+    lassign $place x y
+    return [list [expr {$x + $::block_width / 2}] [expr {$y + $::row_height}]]
+}
+
+set places [lmap point $points {find_place $point $block_width}]
+set distances {}
+foreach point $cells {
+    set best ""
+    foreach place $places {
+        set distance [manhattan $point [block_centre $place]]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    lappend distances $best
+}
+# Global placement leaves some cells in blockages, which legalization moves
+# out. Such a cell, or one that the nearest free place cannot reach, is left
+# to the floorplan check on the final design.
+set unreached 0
+while {1} {
+    set far {}
+    foreach point $cells distance $distances {
+        if {$distance > $reach} {
+            lappend far $point
+        }
+    }
+    if {[llength $far] == 0} {
+        break
+    }
+    set seed [lindex $far 0]
+    set near {}
+    foreach point $far {
+        if {[manhattan $point $seed] <= $reach} {
+            lappend near [list $point 1.0]
+        }
+    }
+    if {[overlaps [concat $seed $seed] $blockages]} {
+        set added ""
+    } else {
+        set added [find_place [area_centre $near] $block_width]
+        lappend places $added
+    }
+    set distances [lmap point $cells distance $distances {
+        if {$added ne ""} {
+            set distance [expr {min($distance, [manhattan $point [block_centre $added]])}]
+        }
+        if {$point eq $seed && $distance > $reach} {
+            set distance 0
+            incr unreached
+        }
+        set distance
+    }]
+}
+if {$unreached > 0} {
+    puts "spares: $unreached cells out of reach at global placement"
+}
+puts "spares: $density_groups groups on the lattice and by density, [expr {[llength $places] - $density_groups}] more for reach"
+
+# ------------------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------------------
+
+
 set tie_counts {}
 set map [open [file join $build_dir spare_map.txt] w]
 puts $map "# group type instance master x_um y_um clock_net"
@@ -256,30 +301,19 @@ proc input_iterms {inst} {
 # Groups are numbered in a serpentine over horizontal strips, so that groups
 # with consecutive numbers lie close together.
 set keyed {}
-foreach point $points {
-    lassign $point x y
-    set strip [expr {($y - [$core yMin]) / $tile}]
-    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $point]
+foreach place $places {
+    lassign $place x y
+    set strip [expr {($y - [$core yMin]) / $reach}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $place]
 }
-set points [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-
-# Lower row: the two flip-flops, upper row: the logic gates, each row ending
-# in the tie cells of its inputs.
-set flop_master [master $spare_flop_master]
-set logic_width 0
-foreach {type name count} $spare_logic {
-    incr logic_width [expr {$count * [[master $name] getWidth]}]
-}
-set flop_width [expr {2 * [$flop_master getWidth]}]
-set tie_width [expr {4 * [$tie_master getWidth]}]
-set block_width [expr {max($logic_width, $flop_width) + $tie_width}]
+set places [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
 set flops {}
 set group_count 0
 set spare_area 0.0
-foreach point $points {
+foreach place $places {
     set group [format g%03d $group_count]
-    lassign [find_place $point $block_width] x y lower_orient upper_orient
+    lassign $place x y lower_orient upper_orient
 
     set flop_inputs {}
     set fx $x
