@@ -112,10 +112,11 @@ set macro_strap_offset_um  10.0
 # Spare cells
 # ------------------------------------------------------------------------------
 
-# Each tile of logic gets a group for every share of cell area, and more
-# groups go where a cell is still out of reach. The reach leaves 20 um of the
+# A group stands at each point of a lattice whose diamonds of the reach
+# cover the core, one more for each share of cell area in a dense diamond,
+# and more where a cell is still out of reach. The reach leaves 20 um of the
 # specification's 150 um for the group's own width and legalization.
-set spare_cell_area_um2    30000.0
+set spare_cell_area_um2    20000.0
 set spare_place_reach_um   130.0
 
 # Cells of one group: type, master and count
