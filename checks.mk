@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------------------
 
 PLACED_DEF  ?= build/busia_anc/3_4_place.def
-PLACED_DB   ?= $(PLACED_DEF:.def=.odb)
 CHECK_DIR   ?= build/checks
 
 # The project keeps one list of open items, in signoff/ or in tb/.
@@ -12,12 +11,17 @@ PENDING     ?= $(firstword $(wildcard signoff/pending tb/pending) /dev/null)
 # The views that the flow placed with
 FLOORPLAN_LEFS ?= $(TECH_LEF) $(CELL_LEFS)
 
-FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl
+# The design checked, the placed one unless named
+FLOORPLAN_DEF    ?= $(PLACED_DEF)
+FLOORPLAN_SPARES ?= $(BUILD_DIR)/spare_map.txt
+
+FLOORPLAN_CHECK = FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" FLOORPLAN_SPARES=$(FLOORPLAN_SPARES) \
+                  openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl
 
 # Faults planted in a copy of the placed design and of the settings.
 FLOORPLAN_FAULTS = macros/rows macros/halo pads/edges scan/chains settings/halo
 
-.PHONY: check-floorplan check-floorplan-fault tools-check route-overflow-fault clock-report
+.PHONY: check-floorplan check-floorplan-final check-floorplan-fault tools-check route-overflow-fault clock-report
 
 # The overflow check of global routing, on planted bad logs.
 route-overflow-fault:
@@ -28,18 +32,22 @@ tools-check:
 	for tool in signoff openroad verilator klayout $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
 	    command -v $$tool || { echo "missing: $$tool"; exit 1; }; done
 
-check-floorplan: $(PLACED_DB)
-	FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" \
-	FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_PENDING=$(PENDING) \
+check-floorplan: $(FLOORPLAN_DEF:.def=.odb)
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_PENDING=$(PENDING) \
 	$(FLOORPLAN_CHECK)
 
-check-floorplan-fault: $(PLACED_DB)
+# The final design, whose chains were reordered after the clock tree and
+# carry hold buffers
+check-floorplan-final: $(BUILD_DIR)/6_final.odb
+	FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_PENDING=$(PENDING) \
+	$(FLOORPLAN_CHECK)
+
+check-floorplan-fault: $(FLOORPLAN_DEF:.def=.odb)
 	mkdir -p $(CHECK_DIR)
-	FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" FAULT_DIR=$(CHECK_DIR) \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" FAULT_DIR=$(CHECK_DIR) \
 	openroad -exit -no_init -no_splash tests/floorplan_faults.tcl
-	if FLOORPLAN_DEF=$(CHECK_DIR)/faults.def FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" \
-	    FLOORPLAN_SETTINGS=$(CHECK_DIR)/faults_settings.tcl FLOORPLAN_PENDING=/dev/null \
-	    $(FLOORPLAN_CHECK) > $(CHECK_DIR)/faults.log 2>&1; then \
+	if FLOORPLAN_DEF=$(CHECK_DIR)/faults.def FLOORPLAN_SETTINGS=$(CHECK_DIR)/faults_settings.tcl \
+	    FLOORPLAN_PENDING=/dev/null $(FLOORPLAN_CHECK) > $(CHECK_DIR)/faults.log 2>&1; then \
 	    echo "the planted faults were not caught"; exit 1; fi
 	for item in $(FLOORPLAN_FAULTS); do \
 	    grep "^FAIL *$$item:" $(CHECK_DIR)/faults.log || { echo "missed: $$item"; exit 1; }; done

@@ -430,6 +430,10 @@ The pads follow the edge assignment of the interface description. Macros get
 a 20 um halo, and the corridors keep placement blockages over their routing
 channels. Signals use Metal1 to Metal5.
 
+Spare cells for metal-only changes stand in groups wherever logic cells can be
+placed, the corridor strips included. From every placed logic cell, the nearest
+spare of each type lies within 150 um (Manhattan distance between cell centres).
+
 10 Power grid and IR drop
 =========================
 

@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------------------
-# check_floorplan.tcl   Placed design against the floorplan and scan targets
+# check_floorplan.tcl   Layout against the floorplan, scan and spare targets
 # ------------------------------------------------------------------------------
 
 # Run by OpenROAD from the project root. The environment names the inputs:
-# FLOORPLAN_DEF, FLOORPLAN_LEFS, FLOORPLAN_SETTINGS and FLOORPLAN_PENDING.
-# Targets are read from the specification and the interface description, so
-# that each number stands in one place only.
+# FLOORPLAN_DEF, FLOORPLAN_LEFS, FLOORPLAN_SETTINGS, FLOORPLAN_SPARES (the
+# spare map) and FLOORPLAN_PENDING. Targets are read from the specification
+# and the interface description, so that each number stands in one place only.
 
 set results {}
 
@@ -71,6 +71,11 @@ proc um {dbu} {
     return [expr {double($dbu) / $::dbu_per_um}]
 }
 
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # A DEF keeps the slashes of flat names escaped.
 proc find_inst {name} {
     set inst [$::block findInst [string map {/ \\/} $name]]
@@ -108,6 +113,9 @@ if {![regexp {Macros get\s+a (\d+) um halo} $floorplan_text -> target_halo]} {
 }
 if {![regexp {Signals use (\w+) to (\w+)\.} $floorplan_text -> lowest_layer highest_layer]} {
     stop "the specification gives no signal layers"
+}
+if {![regexp {nearest\s+spare\s+of\s+each\s+type\s+lies\s+within\s+(\d+)\s+um} $floorplan_text -> target_spread]} {
+    stop "the specification gives no spare spread"
 }
 set numbers {one 1 two 2 three 3 four 4 five 5 six 6 seven 7 eight 8}
 if {![regexp {in one of (\w+) scan chains} $test_text -> chain_word] || ![dict exists $numbers $chain_word]} {
@@ -392,6 +400,98 @@ foreach bterm [$block getBTerms] {
 report pads/ports [expr {[llength $strays] == 0}] "[llength $strays] ports without their pad: [lrange $strays 0 5]"
 
 # ------------------------------------------------------------------------------
+# Spare map
+# ------------------------------------------------------------------------------
+
+# Master of each type in the map. Tie cells and spare clock gates serve the
+# groups and have no spread target.
+set spare_masters {
+    nand2 sg13g2_nand2_1    nor2  sg13g2_nor2_1     inv   sg13g2_inv_1
+    mux2  sg13g2_mux2_1     a21oi sg13g2_a21oi_1    o21ai sg13g2_o21ai_1
+    xor2  sg13g2_xor2_1     buf4  sg13g2_buf_4      flop  sg13g2_sdfrbpq_1
+    tie   sg13g2_tielo      gate  sg13g2_slgcp_1
+}
+set spread_types {nand2 nor2 inv mux2 a21oi o21ai xor2 buf4 flop}
+
+# A map that is missing or holds a line that does not parse fails every spare
+# item, since the spares it should name are then unknown.
+set map_error ""
+set map_lines {}
+set map_path [expr {[info exists env(FLOORPLAN_SPARES)] ? $env(FLOORPLAN_SPARES) : ""}]
+if {$map_path eq "" || ![file readable $map_path]} {
+    set map_error "no spare map at {$map_path}"
+} else {
+    set number 0
+    set bad {}
+    foreach line [split [read_text $map_path] "\n"] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        lassign $fields group type name master x y clock
+        if {[llength $fields] != 7 || ![regexp {^(g\d{3,}|r\d{2,})$} $group]
+            || ![dict exists $spare_masters $type] || ![string match spare_* $name]
+            || ![string is double -strict $x] || ![string is double -strict $y]} {
+            lappend bad $number
+            continue
+        }
+        lappend map_lines [list $number $group $type $name $master]
+    }
+    if {[llength $bad] > 0} {
+        set map_error "lines [lrange $bad 0 4] of $map_path do not parse"
+    } elseif {[llength $map_lines] == 0} {
+        set map_error "$map_path lists no spares"
+    }
+}
+
+# Every entry stands in the design with the master of its type, and every
+# instance of the spare prefix is in the map.
+set spares {}
+set spare_flops {}
+set map_faults {}
+set spare_area 0.0
+set groups {}
+foreach entry $map_lines {
+    lassign $entry number group type name master
+    if {[dict exists $spares $name]} {
+        lappend map_faults "$name is listed twice"
+        continue
+    }
+    set inst [find_inst $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+        lappend map_faults "$name is missing"
+        continue
+    }
+    set found [[$inst getMaster] getName]
+    if {$master ne [dict get $spare_masters $type] || $found ne $master} {
+        lappend map_faults "$name is $found, listed as $type $master"
+    }
+    dict set spares $name [list $type $inst]
+    if {$type eq "flop"} {
+        dict set spare_flops [$inst getName] 1
+    }
+    if {[string match g* $group]} {
+        dict set groups $group 1
+    }
+    set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [name_of $inst]] && ![dict exists $spares [name_of $inst]]} {
+        lappend map_faults "[name_of $inst] is not in the map"
+    }
+}
+if {$map_error ne ""} {
+    report spares/map 0 $map_error
+} else {
+    report spares/map [expr {[llength $map_faults] == 0}] [format \
+        "%d spares in %d groups take %.0f um2, cells and macros fill %.1f%% of the core without them, %d faults%s" \
+        [dict size $spares] [dict size $groups] $spare_area \
+        [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}] [llength $map_faults] \
+        [expr {[llength $map_faults] ? ": [lrange $map_faults 0 4]" : ""}]]
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -491,12 +591,20 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     lappend lengths $length
 }
 
-# Registers are the kit's flip-flops and latches, lock-up latches aside.
+# Registers are the kit's flip-flops and latches, lock-up latches aside. The
+# spare flops of the map are in no chain, and they alone.
 set outside {}
+set chained_spares {}
 set flop_count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^sg13g2_(s?df|dl[hl])} $master] || $master eq $lockup_master} {
+        continue
+    }
+    if {[dict exists $spare_flops [$inst getName]]} {
+        if {[dict exists $chained [$inst getName]]} {
+            lappend chained_spares [name_of $inst]
+        }
         continue
     }
     incr flop_count
@@ -509,11 +617,142 @@ set longest  [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 report scan/chains [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults: [lrange $chain_faults 0 5]"
 report scan/registers [expr {[llength $outside] == 0 && $flop_count > 0}] \
-    "[llength $outside] of $flop_count registers are in no chain[expr {[llength $outside] ? ": [lrange $outside 0 4]" : ""}]"
+    "[llength $outside] of $flop_count registers besides the spare flops are in no chain[expr {[llength $outside] ? ": [lrange $outside 0 4]" : ""}]"
+if {$map_error ne ""} {
+    report scan/spares 0 $map_error
+} else {
+    report scan/spares [expr {[llength $chained_spares] == 0 && [dict size $spare_flops] > 0}] \
+        "[llength $chained_spares] of [dict size $spare_flops] spare flops are in a chain[expr {[llength $chained_spares] ? ": [lrange $chained_spares 0 4]" : ""}]"
+}
 
 # About equal means within 1% of the longest chain, or two registers.
 set spread [expr {$longest - $shortest}]
 report scan/balance [expr {$longest > 0 && $spread <= max(2, 0.01 * $longest)}] "chain lengths $lengths"
+
+# ------------------------------------------------------------------------------
+# Spare spread
+# ------------------------------------------------------------------------------
+
+# Logic cells and spares are binned on a grid of half the target. For each bin
+# of cells, the spares that can be nearest to some point of it are gathered
+# ring by ring, until the next ring lies beyond the bound that the best spare
+# sets for the whole bin. Bins are then measured cell by cell in order of
+# that bound, until no bin left can hold a worse cell.
+set limit [expr {round($target_spread * $dbu_per_um)}]
+set bin [expr {$limit / 2}]
+set rings [expr {([$die dx] + [$die dy]) / $bin + 2}]
+
+array set cell_bins {}
+foreach cell $cells {
+    if {[[$cell getMaster] getType] ne "CORE" || ![$cell isPlaced]} {
+        continue
+    }
+    lassign [centre $cell] x y
+    lappend cell_bins([expr {$x / $bin}],[expr {$y / $bin}]) $x $y $cell
+}
+
+array set spare_bins {}
+dict for {name entry} $spares {
+    lassign $entry type inst
+    lassign [centre $inst] x y
+    lappend spare_bins($type,[expr {$x / $bin}],[expr {$y / $bin}]) $x $y $inst
+}
+
+set beyond {}
+set worst_all -1
+puts "Distance from a logic cell to the nearest spare of each type, at the farthest cell"
+puts [format "%-6s %9s  %-40s %s" type "worst um" "logic cell" "nearest spare"]
+foreach type $spread_types {
+    if {[llength [array names spare_bins $type,*]] == 0} {
+        lappend beyond "no $type spares"
+        puts [format "%-6s %9s  %s" $type - "no spares of this type"]
+        continue
+    }
+
+    # Candidate spares of each bin
+    set bins {}
+    foreach key [array names cell_bins] {
+        lassign [split $key ,] column row
+        set x0 [expr {$column * $bin}]
+        set y0 [expr {$row * $bin}]
+        set x1 [expr {$x0 + $bin}]
+        set y1 [expr {$y0 + $bin}]
+        set bound Inf
+        set near {}
+        for {set ring 0} {$ring <= $rings && ($ring - 1) * $bin <= $bound} {incr ring} {
+            for {set i -$ring} {$i <= $ring} {incr i} {
+                set step [expr {abs($i) == $ring ? 1 : 2 * $ring}]
+                for {set j -$ring} {$j <= $ring} {incr j $step} {
+                    set slot spare_bins($type,[expr {$column + $i}],[expr {$row + $j}])
+                    if {![info exists $slot]} {
+                        continue
+                    }
+                    foreach {x y inst} [set $slot] {
+                        set far [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
+                        set close [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+                        if {$far < $bound} {
+                            set bound $far
+                        }
+                        lappend near $close $x $y $inst
+                    }
+                }
+            }
+        }
+        set candidates {}
+        foreach {close x y inst} $near {
+            if {$close <= $bound} {
+                lappend candidates $x $y $inst
+            }
+        }
+        lappend bins [list $bound $key $candidates]
+    }
+
+    # Cells of the bins with the loosest bounds
+    set worst -1
+    foreach entry [lsort -real -decreasing -index 0 $bins] {
+        lassign $entry bound key candidates
+        if {$bound <= $worst} {
+            break
+        }
+        foreach {cell_x cell_y cell} $cell_bins($key) {
+            set best Inf
+            foreach {x y inst} $candidates {
+                set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $inst
+                }
+            }
+            if {$best > $worst} {
+                set worst $best
+                set worst_cell $cell
+                set worst_spare $nearest
+            }
+        }
+    }
+    if {$worst < 0} {
+        lappend beyond "no logic cells"
+        continue
+    }
+    lassign [centre $worst_cell] x y
+    puts [format "%-6s %9.1f  %-40s %s" $type [um $worst] \
+        "[name_of $worst_cell] ([format %.1f [um $x]], [format %.1f [um $y]])" [name_of $worst_spare]]
+    if {$worst > $limit} {
+        lappend beyond [format "%s %.1f um" $type [um $worst]]
+    }
+    if {$worst > $worst_all} {
+        set worst_all $worst
+        set worst_type $type
+    }
+}
+if {$map_error ne ""} {
+    report spares/spread 0 $map_error
+} elseif {[llength $beyond] > 0} {
+    report spares/spread 0 "[llength $beyond] of [llength $spread_types] types beyond $target_spread um: $beyond"
+} else {
+    report spares/spread 1 [format "the nearest spare of each type lies within %.1f um of every logic cell (%s the farthest), the target is %d um" \
+        [um $worst_all] $worst_type $target_spread]
+}
 
 # ------------------------------------------------------------------------------
 # Routing layers
