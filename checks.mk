@@ -18,8 +18,12 @@ FLOORPLAN_SPARES ?= $(BUILD_DIR)/spare_map.txt
 FLOORPLAN_CHECK = FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" FLOORPLAN_SPARES=$(FLOORPLAN_SPARES) \
                   openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl
 
-# Faults planted in a copy of the placed design and of the settings.
-FLOORPLAN_FAULTS = macros/rows macros/halo pads/edges scan/chains settings/halo
+# Faults planted in copies of the design and of the settings, each caught by
+# its own item: faults.def holds them all, spares.def only the functional
+# register left out of the chains and the spare group removed.
+FLOORPLAN_FAULTS = faults:macros/rows faults:macros/halo faults:pads/edges faults:scan/chains \
+                   faults:settings/halo faults:scan/spares \
+                   spares:scan/registers spares:spares/spread spares:spares/map
 
 .PHONY: check-floorplan check-floorplan-final check-floorplan-fault tools-check route-overflow-fault clock-report
 
@@ -44,13 +48,17 @@ check-floorplan-final: $(BUILD_DIR)/6_final.odb
 
 check-floorplan-fault: $(FLOORPLAN_DEF:.def=.odb)
 	mkdir -p $(CHECK_DIR)
-	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" FAULT_DIR=$(CHECK_DIR) \
-	openroad -exit -no_init -no_splash tests/floorplan_faults.tcl
+	rm -f $(CHECK_DIR)/faults.def $(CHECK_DIR)/spares.def
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_LEFS="$(FLOORPLAN_LEFS)" FLOORPLAN_SPARES=$(FLOORPLAN_SPARES) \
+	FAULT_DIR=$(CHECK_DIR) openroad -exit -no_init -no_splash tests/floorplan_faults.tcl
 	if FLOORPLAN_DEF=$(CHECK_DIR)/faults.def FLOORPLAN_SETTINGS=$(CHECK_DIR)/faults_settings.tcl \
 	    FLOORPLAN_PENDING=/dev/null $(FLOORPLAN_CHECK) > $(CHECK_DIR)/faults.log 2>&1; then \
-	    echo "the planted faults were not caught"; exit 1; fi
-	for item in $(FLOORPLAN_FAULTS); do \
-	    grep "^FAIL *$$item:" $(CHECK_DIR)/faults.log || { echo "missed: $$item"; exit 1; }; done
+	    echo "the faults planted in faults.def were not caught"; exit 1; fi
+	if FLOORPLAN_DEF=$(CHECK_DIR)/spares.def FLOORPLAN_SETTINGS=flow/settings.tcl \
+	    FLOORPLAN_PENDING=/dev/null $(FLOORPLAN_CHECK) > $(CHECK_DIR)/spares.log 2>&1; then \
+	    echo "the faults planted in spares.def were not caught"; exit 1; fi
+	for fault in $(FLOORPLAN_FAULTS); do \
+	    grep "^FAIL *$${fault#*:}:" $(CHECK_DIR)/$${fault%%:*}.log || { echo "missed: $$fault"; exit 1; }; done
 
 include tools/reset_check.mk
 
