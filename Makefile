@@ -384,8 +384,9 @@ check-outline-fault: $(VIEWS_LIST)
 # any of them fails. SIGNOFF_ARGS adds options such as --record.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
-              check-floorplan check-floorplan-fault route-overflow-fault \
-              ir-maps ir-maps-fault check-views clock-report shift-power
+              check-floorplan check-floorplan-final check-floorplan-fault route-overflow-fault \
+              ir-maps ir-maps-fault check-views check-outline check-outline-fault \
+              clock-report clock-power hold-buffers shift-power
 # Sign-off's figure of one slack item as its report rounds it, which is what
 # check-views matches to. The report's figures list holds the unrounded one.
 SIGNOFF_ITEM := python3 -c 'import json, sys; \

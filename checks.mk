@@ -43,7 +43,7 @@ check-floorplan: $(FLOORPLAN_DEF:.def=.odb)
 # The final design, whose chains were reordered after the clock tree and
 # carry hold buffers
 check-floorplan-final: $(BUILD_DIR)/6_final.odb
-	FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_PENDING=$(PENDING) \
+	FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_STAGE=final FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_PENDING=$(PENDING) \
 	$(FLOORPLAN_CHECK)
 
 check-floorplan-fault: $(FLOORPLAN_DEF:.def=.odb)
@@ -199,6 +199,19 @@ clock-power:
 	if [ $$status -eq 0 ]; then sed -n '/^activity:/,$$p' $(CLOCK_POWER_DIR)/power.log; \
 	else tail -5 $(CLOCK_POWER_DIR)/power.log; echo "clock-power failed, log in $(CLOCK_POWER_DIR)/power.log"; fi; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+
+# Hold buffers of the final layout by the pins that they serve, with the
+# length of the scan hops and the count of lock-up latches.
+.PHONY: hold-buffers
+hold-buffers: $(FINAL_DEF)
+	@HOLD_DEF=$(FINAL_DEF) HOLD_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	openroad -exit -no_init -no_splash -threads 2 scripts/hold_buffers.tcl > $(BUILD_DIR)/logs/hold_buffers.log 2>&1 || \
+	    { tail -5 $(BUILD_DIR)/logs/hold_buffers.log; echo "hold-buffers failed"; exit 1; }
+	@grep -E '^(hold buffers|scan hops):' $(BUILD_DIR)/logs/hold_buffers.log
 
 # ------------------------------------------------------------------------------
 # Pad table

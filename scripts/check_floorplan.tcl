@@ -230,6 +230,7 @@ set macros {}
 set cells {}
 set pads {}
 set cell_area 0.0
+set logic_area 0.0
 set macro_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -245,18 +246,28 @@ foreach inst [$block getInsts] {
     } elseif {[string match CORE* $type] && $type ne "CORE_SPACER"} {
         lappend cells $inst
         set cell_area [expr {$cell_area + $area}]
+        if {![string match spare_* [$inst getName]]} {
+            set logic_area [expr {$logic_area + $area}]
+        }
     } elseif {[string match PAD* $type] && $type ne "PAD_SPACER"} {
         lappend pads $inst
     }
 }
 report placed/all [expr {$unplaced == 0}] "$unplaced instances are not placed"
 
-# Utilization, within one point of the target
+# Utilization of the placed design, within one point of the target, counts
+# the design's own cells. Spares and, on the final design, the clock trees
+# and repairs come on top, so there it is only reported.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report placed/utilization [expr {abs($placed_utilization - $target_utilization) <= 1.0}] \
-    [format "cells %.0f um2 and macros %.0f um2 fill %.1f%% of the core, the target is %d%%" \
-        $cell_area $macro_area $placed_utilization $target_utilization]
+set placed_utilization [expr {100.0 * ($logic_area + $macro_area) / $core_area}]
+set detail [format "cells %.0f um2 and macros %.0f um2 fill %.1f%% of the core, %.1f%% with the spares, the target is %d%%" \
+    $logic_area $macro_area $placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+    $target_utilization]
+if {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) eq "final"} {
+    puts "NOTE placed/utilization: not judged on the final design, $detail"
+} else {
+    report placed/utilization [expr {abs($placed_utilization - $target_utilization) <= 1.0}] $detail
+}
 
 # Halos
 set halo [expr {round($target_halo * $dbu_per_um)}]

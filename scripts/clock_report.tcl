@@ -43,6 +43,11 @@ proc is_register {master} {
     return [regexp {^sg13g2_s?dfrbp} $master]
 }
 
+# Spare flops are named out of every figure, since they never toggle.
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 # A register is gated when its clock passes a clock gate on the way up the
 # tree. Tree buffers and inverters are looked through.
 proc behind_gate {inst} {
@@ -80,7 +85,7 @@ set registers 0
 set gated 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![is_register $master]} {
+    if {![is_register $master] || [is_spare $inst]} {
         continue
     }
     incr registers
@@ -99,7 +104,7 @@ foreach clock {clk smp_clk ring_clk} {
     set arrivals {}
     foreach pin [get_pins -hierarchical */CLK] {
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {![is_register [[$inst getMaster] getName]]} {
+        if {![is_register [[$inst getMaster] getName]] || [is_spare $inst]} {
             continue
         }
         set names [lmap item [get_property $pin clocks] {get_full_name $item}]
@@ -122,11 +127,45 @@ foreach clock {clk smp_clk ring_clk} {
         [expr {$high - $low}] [expr {$p95 - $p5}]]
 }
 
+# Each SRAM's lead is its clock arrival ahead of the mean arrival of the
+# registers that launch into it, early arrivals both.
+proc launch_mean {macro} {
+    set starts {}
+    foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            continue
+        }
+        foreach start [get_fanin -to $pin -startpoints_only -only_cells] {
+            lappend starts [get_full_name $start]
+        }
+    }
+    set arrivals {}
+    foreach start [lsort -unique $starts] {
+        set clock_pin [get_pins -quiet $start/CLK]
+        if {[llength $clock_pin] == 1} {
+            lappend arrivals [get_property $clock_pin arrival_min_rise]
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        puts "CLOCK REPORT FAIL: no register launches into $macro"
+        exit 1
+    }
+    return [lindex [stats $arrivals] 2]
+}
+
 puts $out ""
-puts $out [format "%-28s %9s" "SRAM clock pin" "arrival"]
-foreach pin [get_pins -hierarchical */u_macro/A_CLK] {
-    puts $out [format "%-28s %9.3f" [file dirname [file dirname [get_full_name $pin]]] \
-        [get_property $pin arrival_max_rise]]
+puts $out [format "%-28s %9s %9s %9s" "SRAM clock pin" "arrival" "launch" "lead"]
+set macro_pins [get_pins -hierarchical */u_macro/A_CLK]
+if {[llength $macro_pins] != 10} {
+    puts "CLOCK REPORT FAIL: [llength $macro_pins] SRAM clock pins, not 10"
+    exit 1
+}
+foreach pin $macro_pins {
+    set macro [file dirname [get_full_name $pin]]
+    set arrival [get_property $pin arrival_min_rise]
+    set launch [launch_mean $macro]
+    puts $out [format "%-28s %9.3f %9.3f %9.3f" [file dirname $macro] $arrival $launch \
+        [expr {$launch - $arrival}]]
 }
 
 # ------------------------------------------------------------------------------

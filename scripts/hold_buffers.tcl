@@ -20,8 +20,9 @@ proc is_buffer {inst} {
     return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 
+# The router names the buffers of its hold repair hold<N>.
 proc is_hold {inst} {
-    return [string match hold* [$inst getName]]
+    return [expr {[string match hold* [$inst getName]] && [is_buffer $inst]}]
 }
 
 proc output_net {inst} {
