@@ -204,11 +204,14 @@ proc tree_ancestors {net} {
         set input [$inst findITerm A]
         set net [$input getNet]
         set upper [$net getFirstOutput]
-        if {$upper eq "NULL" || ![tree_cell [$upper getInst]]} {
+        if {$upper eq "NULL"} {
             break
         }
         set arrival [get_property [get_pins [plain_name $inst]/A] arrival_min_rise]
         lappend ancestors [list $net $arrival $inverted]
+        if {![tree_cell [$upper getInst]]} {
+            break
+        }
     }
     return $ancestors
 }
@@ -390,10 +393,10 @@ foreach macro [macro_instances] {
     set launch [launch_arrival $macro]
     set target [expr {$launch - $sram_clock_lead_ns - $sram_buffer_delay_ns}]
 
-    # The net at the clock pad stays out of the choice, because a macro far
-    # from the pad would load the whole tree's root with its wire. Where no
-    # tree net arrives early enough, the earliest one serves and the lead
-    # falls short, which the report shows and hold repair makes up.
+    # The root net at the clock pad may serve too, since the macro's buffer
+    # stands at the net's driver and adds no wire to it. Where no tree net
+    # arrives early enough, the earliest one serves and the lead falls short,
+    # which the report shows and hold repair makes up.
     set chosen ""
     set earliest ""
     foreach entry [tree_ancestors [[lindex $clock_iterms 0] getNet]] {
@@ -433,7 +436,7 @@ foreach macro [macro_instances] {
     # itself, so that the tree above sees one pin more and no wire.
     set pins [lmap iterm $clock_iterms {string cat $name / [[$iterm getMTerm] getName]}]
     lassign [[$chosen getFirstOutput] getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins \
+    set buffer [insert_buffer -buffer_cell $sram_feed_buffer -load_pins $pins \
         -location [list [um $x] [um $y]] \
         -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index]
     lappend sram_buffers [list $macro [get_full_name $buffer]]
@@ -459,8 +462,8 @@ foreach entry $sram_buffers {
 }
 
 # A macro whose lead still falls short takes its buffer's clock one tree
-# level higher, up to the net below the clock pad.
-for {set round 0} {$round < 3} {incr round} {
+# level higher, up to the clock pad's own net.
+for {set round 0} {$round < 5} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     set raised 0
@@ -482,6 +485,7 @@ for {set round 0} {$round < 3} {incr round} {
             lassign [[$net getFirstOutput] getAvgXY] found x y
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
+            puts [format "sram lead: %s raised to %s, %.3f ns" [plain_name $macro] [$net getName] $arrival]
             incr raised
             break
         }

@@ -138,6 +138,7 @@ set spare_tie_fanout       8
 set spare_gate_master      sg13g2_slgcp_1
 set spare_gate_fanout      8
 set spare_clock_pad        u_pad_clk
+set spare_clock_pads       {u_pad_clk u_pad_smp_clk u_pad_ring_clk}
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -200,8 +201,11 @@ set clock_balance_buffer_ns     0.10
 
 # Each SRAM is clocked this far ahead of the mean of the registers that
 # launch into it, at the fast corner, where its hold binds. The buffer's own
-# delay is allowed for when its tree net is chosen.
+# delay is allowed for when its tree net is chosen. A strong buffer at the
+# tree net drives the long wire to the macro, and a small one at the macro
+# sharpens the edge at its pins.
 set sram_clock_lead_ns    0.3
+set sram_feed_buffer      sg13g2_buf_16
 set sram_clock_buffer     sg13g2_buf_4
 set sram_buffer_delay_ns  0.1
 

@@ -46,6 +46,19 @@ foreach inst [$block getInsts] {
     lappend cells $point
 }
 
+# The clock trees start with cells at the core edge beside the clock pads,
+# where global placement may have left none, so those points need reach too.
+foreach name $spare_clock_pads {
+    foreach iterm [[find_instance $name] getITerms] {
+        if {[[$iterm getMTerm] getName] ni {p2c c2p} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend cells [list [expr {min(max($x, [$core xMin]), [$core xMax])}] \
+                            [expr {min(max($y, [$core yMin]), [$core yMax])}]]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Group points
 # ------------------------------------------------------------------------------
