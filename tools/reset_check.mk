@@ -20,11 +20,15 @@ RESET_CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open
 
 # FUNCTIONAL selects the SRAMs' untimed models. Specify blocks stay off, so
 # the cell models take their inputs without the timing checks' delayed copies.
+# The design is the RTL, or the final netlist with its spares, which
+# reset-check-final passes.
+RESET_CHECK_DESIGN ?= $(RESET_CHECK_RTL)
+
 RESET_CHECK_SIM = $(SIM) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps \
-    $(addprefix -v ,$(RESET_CHECK_MODELS)) $(RESET_CHECK_RTL) tb/reset_x_tb.sv \
+    $(addprefix -v ,$(RESET_CHECK_MODELS)) $(RESET_CHECK_DESIGN) tb/reset_x_tb.sv \
     --top reset_x_tb --seed 1
 
-.PHONY: reset-check reset-check-fault
+.PHONY: reset-check reset-check-fault reset-check-final reset-check-final-fault
 
 reset-check:
 	mkdir -p $(RESET_CHECK_DIR)
@@ -39,3 +43,9 @@ reset-check-fault:
 	    echo "the skipped reset was not caught"; exit 1; fi
 	grep -m 3 'is unknown' $(RESET_CHECK_DIR)/reset_x_fault.log
 	grep -q 'RESET X FAIL' $(RESET_CHECK_DIR)/reset_x_fault.log
+
+reset-check-final: $(BUILD_DIR)/6_final.v
+	$(MAKE) reset-check RESET_CHECK_DESIGN=$< RESET_CHECK_DIR=$(RESET_CHECK_DIR)/final
+
+reset-check-final-fault: $(BUILD_DIR)/6_final.v
+	$(MAKE) reset-check-fault RESET_CHECK_DESIGN=$< RESET_CHECK_DIR=$(RESET_CHECK_DIR)/final
