@@ -384,6 +384,7 @@ check-outline-fault: $(VIEWS_LIST)
 # any of them fails. SIGNOFF_ARGS adds options such as --record.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
+              reset-check-final reset-check-final-fault \
               check-floorplan check-floorplan-final check-floorplan-fault route-overflow-fault \
               ir-maps ir-maps-fault check-views check-outline check-outline-fault \
               clock-report clock-power hold-buffers shift-power
