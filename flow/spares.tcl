@@ -27,7 +27,6 @@ proc manhattan {a b} {
 # Tiles are the diamonds of the reach around the points of a lattice, which
 # cover the core without gaps, so one group near each centre reaches all of
 # its cells.
-
 array set tile_cells {}
 array set tile_area {}
 set cells {}
@@ -63,8 +62,9 @@ foreach name $spare_clock_pads {
 # Group points
 # ------------------------------------------------------------------------------
 
-# Each tile gets one group for every share of its cell area, at the centres
-# of equal-area slices of its cells, so that dense tiles get more.
+# Each tile with logic gets a group at its centre, and a dense tile one more
+# for every share of its cell area, at the centres of equal-area slices of
+# its cells.
 proc area_centre {entries} {
     set x 0.0
     set y 0.0
