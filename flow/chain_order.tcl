@@ -62,6 +62,8 @@ proc chain_steps {net} {
                 lappend steps [list lockup $inst $buffers $inverters]
             } elseif {[string match [string map {%d *} $::scan_out_pad] [plain_name $inst]] && $pin eq "c2p"} {
                 lappend steps [list pad $inst $buffers $inverters]
+            } elseif {[string match scan_out_gate_* [plain_name $inst]] && $pin eq "A" && [pin_net $inst X] ne "NULL"} {
+                lappend todo [list [pin_net $inst X] $buffers $inverters]
             } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && [pin_net $inst X] ne "NULL"} {
                 lappend todo [list [pin_net $inst X] [expr {$buffers + 1}] $inverters]
             } elseif {[regexp {^sg13g2_inv} $master] && [pin_net $inst Y] ne "NULL"} {

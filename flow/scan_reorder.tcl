@@ -35,7 +35,7 @@ proc output_iterm {inst} {
 
 # The next chain member after a net: a scan input or a lock-up latch's data
 # input, through buffers and pairs of inverters, which repair puts on long
-# nets. The scan output pad ends a chain.
+# nets. The gate ahead of the scan output pad ends a chain.
 proc chain_next {net {inverted 0}} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -45,7 +45,7 @@ proc chain_next {net {inverted 0}} {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]]) ||
-            ($pin eq "c2p" && [string match *scan_out* [$inst getName]])} {
+            ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
             if {$inverted} {
                 fail "[$inst getName] takes the scan data inverted"
             }
@@ -70,7 +70,7 @@ proc trace_chain {index} {
             fail "chain $index branches or ends early after [llength $members] members"
         }
         set inst [lindex $next 0]
-        if {[string match *scan_out* [$inst getName]]} {
+        if {[string match scan_out_gate_* [$inst getName]]} {
             return $members
         }
         lappend members $inst
@@ -226,7 +226,7 @@ proc scan_reorder {} {
             }
             set previous_net [[[lindex $element end] findITerm Q] getNet]
         }
-        set out_pin [[find_instance [format $::scan_out_pad $index]] findITerm c2p]
+        set out_pin [[find_instance scan_out_gate_$index] findITerm A]
         $out_pin disconnect
         $out_pin connect $previous_net
     }

@@ -261,6 +261,7 @@ proc place_between {inst first second} {
 }
 
 set lockup_cell [$db findMaster $lockup_master]
+set scan_out_gate_master [$db findMaster $scan_out_gate]
 set tie_cell    [$db findMaster $tie_high_master]
 set scan_enable [pin_net [find_instance $scan_enable_pad] p2c]
 
@@ -310,12 +311,20 @@ foreach chain $chains {
         }
     }
 
-    # The RTL ties scan_out low. The tie goes once nothing else reads it.
+    # The RTL ties scan_out low. The tie goes once nothing else reads it. The
+    # chain's last register reaches the pad through a gate that scan_en opens,
+    # so that the pad and its board load stay still in functional operation.
     set out_pad [find_instance [format $scan_out_pad $chain_index]]
     set out_pin [$out_pad findITerm c2p]
     set tied [$out_pin getNet]
     $out_pin disconnect
-    $out_pin connect $data_net
+    set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain_index]
+    set gated [odb::dbNet_create $block scan_out_gate_${chain_index}_x]
+    [$gate findITerm A] connect $data_net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm X] connect $gated
+    $out_pin connect $gated
+    place_between $gate $previous $out_pad
     if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
         set driver [[lindex [$tied getITerms] 0] getInst]
         if {[[$driver getMaster] getName] eq "sg13g2_tielo"} {

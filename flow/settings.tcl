@@ -156,6 +156,7 @@ set scan_in_pad       u_pad_scan_in_%d
 set scan_out_pad      u_pad_scan_out_%d
 set scan_strip_um     60.0
 set lockup_master     sg13g2_dllrq_1
+set scan_out_gate     sg13g2_and2_1
 set tie_high_master   sg13g2_tiehi
 
 # Registers of a synchronizer are named <instance>/stage_q[<stage>]... and are

@@ -544,7 +544,8 @@ proc successors {net} {
                 lappend found [list lockup $inst]
             } elseif {[$master getType] eq "PAD_OUTPUT" && [string match u_pad_scan_out_* [$inst getName]]} {
                 lappend found [list pad $inst]
-            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] ||
+                      ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
                 set next [output_net $inst]
                 if {$next ne "NULL"} {
                     lappend todo $next

@@ -60,7 +60,8 @@ proc chain_sink {net} {
                 || [string match u_pad_scan_out_* [$inst getName]]} {
                 return $iterm
             }
-            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] && [output_net $inst] ne "NULL"} {
+            if {([regexp {^sg13g2_(buf|inv|dlygate)} $master] ||
+                 ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")) && [output_net $inst] ne "NULL"} {
                 lappend passed [output_net $inst]
             }
         }
