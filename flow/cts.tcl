@@ -223,7 +223,8 @@ proc tree_ancestors {net} {
 # The builder balances each gated branch, and each leaf of free registers,
 # only coarsely against the rest. A branch whose registers arrive early gets
 # buffers, until it is within the tolerance of the aim, a quantile of all
-# registers. Arrivals are the late ones at the slow corner.
+# registers, and one that arrives far too late moves up the tree. Arrivals
+# are the late ones at the slow corner.
 proc late_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -340,11 +341,33 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set arrivals [lsort -real $arrivals]
     set aim [lindex $arrivals [expr {int($clock_balance_aim * ([llength $arrivals] - 1))}]]
     set delayed 0
+    set raised 0
     foreach branch $branches {
         lassign $branch inst input sinks
         set offset [expr {[branch_mean $sinks] - $aim}]
         set pin [plain_name $inst]/$input
         set iterm [$inst findITerm $input]
+
+        # A branch late by more than twice the tolerance takes its clock
+        # one tree level higher, from the net that feeds its driver.
+        if {$offset > 2 * $clock_balance_tolerance_ns} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [tree_cell [$driver getInst]] &&
+                ![string match *inv* [[[$driver getInst] getMaster] getName]]} {
+                set upper [[[$driver getInst] findITerm A] getNet]
+                if {[load_count $upper] < $max_fanout} {
+                    set leaf [$iterm getNet]
+                    $iterm disconnect
+                    $iterm connect $upper
+                    if {[load_count $leaf] == 0} {
+                        odb::dbInst_destroy [$driver getInst]
+                        odb::dbNet_destroy $leaf
+                    }
+                    incr raised
+                }
+            }
+            continue
+        }
         if {$offset < -$clock_balance_tolerance_ns} {
             # Behind a clock gate the buffers go after it, where they toggle
             # only while the gate is open.
@@ -371,8 +394,8 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
             incr delayed
         }
     }
-    puts [format "branch balance %d: aim %.3f ns, registers %.3f to %.3f ns, %d branches delayed" \
-        $round $aim [lindex $arrivals 0] [lindex $arrivals end] $delayed]
+    puts [format "branch balance %d: aim %.3f ns, registers %.3f to %.3f ns, %d branches delayed, %d raised" \
+        $round $aim [lindex $arrivals 0] [lindex $arrivals end] $delayed $raised]
     detailed_placement
 }
 estimate_parasitics -placement
