@@ -93,8 +93,19 @@ foreach port [get_ports *] {
     annotate $port -input_ports
 }
 set outputs {}
+# An open pin, such as a spare cell's output, carries no power, and its entry
+# is set aside.
+set open_pins 0
 foreach pin [get_pins -hierarchical *] {
-    if {[$pin is_pwr_gnd] || [$pin net] eq "NULL" || [[$pin instance] liberty_cell] eq "NULL"} {
+    if {[$pin is_pwr_gnd] || [[$pin instance] liberty_cell] eq "NULL"} {
+        continue
+    }
+    if {[$pin net] eq "NULL"} {
+        set name [string map {\\ {} / .} [get_full_name $pin]]
+        if {[info exists activity($name)] && ![info exists used($name)]} {
+            set used($name) 1
+            incr open_pins
+        }
         continue
     }
     annotate $pin -pins
@@ -103,7 +114,7 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 set unused [expr {$entries - [array size used]}]
-puts "activity: $entries entries, [array size used] annotated, $missing pins without one"
+puts "activity: $entries entries, [expr {[array size used] - $open_pins}] annotated, $open_pins on open pins, $missing pins without one"
 if {$missing > 0} {
     fail "$missing pins or ports have no activity in $::env(POWER_ACTIVITY)"
 }
