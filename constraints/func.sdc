@@ -34,10 +34,9 @@ set_max_delay $async_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # The scan ports carry no functional data, and scan_in is read only while
-# scan_en is high. Their budgets are signed off in the shift mode.
+# scan_en is high. Their budgets are signed off in the shift mode. The
+# scan_out pads are held low by their gates while scan_en is low, so they
+# have no path here.
 set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
 set_max_delay $async_bound -ignore_clock_latency -from $scan_inputs
-set_max_delay $async_bound -ignore_clock_latency -to   $scan_outputs
 set_false_path -hold -from $scan_inputs
-set_false_path -hold -to   $scan_outputs
