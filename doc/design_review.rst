@@ -228,3 +228,145 @@ and each is fixed where it arose.
        BIST, and the BIST register must name exactly the faulty ones.
      - Testbench run ``bist_fault`` (sign-off extra bench) and the mutants
        check.
+
+4 Review of revision 1.1
+========================
+
+The plan of revision 1.1 (spare cells, scan chains ordered by clock branch,
+and the clock spread and hold buffers of release 1.0) was reviewed against the
+released layout and flow before the work. Each finding below is a failing case
+worked through that plan, with the fix that the flow and the specification now
+carry and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - Spares placed after global placement exist when the chains are
+       stitched. A spare flop with its clock tied stops the stitch, one on a
+       clock net is stitched into a chain, and one left out fails the check
+       that every register is in a chain.
+     - serious
+     - Every spare carries the prefix spare\_ and is listed in the spare map.
+       The stitch skips exactly the flops of the map and stops when the map
+       and the design differ, and the floorplan check accepts exactly those
+       flops as unchained (specification 7).
+     - Scan stitch stage and the floorplan check with the spares, and its
+       planted functional flop left out of the chains, which must fail it
+       (run 6).
+   * - R11-2
+     - A reorder after the tree adds lock-up latches on leaf nets that the
+       builder filled to eight sinks, so the stage's fanout check and
+       sign-off's electrical check fail, and each latch is a sink that the
+       tree never balanced. The old hop buffers stay as dead cells.
+     - serious
+     - The order between clock branches and its lock-up latches are set at
+       the stitch, before the tree, from the clock gate of each register, so
+       the latches are tree sinks. After the tree only the order within a
+       branch changes, and the old hop buffers and inverter pairs are removed
+       (specification 7).
+     - Fanout check of the clock-tree stage and sign-off electrical after the
+       reorder (run 6).
+   * - R11-3
+     - About 230 spare flops on the ungated clock would set the extremes of
+       the register spread and clock in every cycle of func and bist. With
+       their clocks tied off, a later change would find no leaf to join
+       within the fanout limit.
+     - serious
+     - The spare flops of four neighbouring groups sit behind a spare clock
+       gate whose enables are tied low, as sinks that the builder balances.
+       They are named out of the spread, and their power is stated
+       (specification 6.1 and 11.6).
+     - Clock report with the spares named out, and ``make clock-power``
+       (run 6).
+   * - R11-4
+     - A group has about thirty spare inputs, so one tie cell of each kind
+       drives about fifteen loads against the kit's limit of eight, and
+       repair may not split them.
+     - serious
+     - Every spare input is tied low through tie cells of at most eight
+       loads, fixed with their group, so each spare flop's reset is held
+       asserted and its output is known after reset (specification 9.1).
+     - Fanout in sign-off electrical and ``make reset-check`` with the
+       spares (run 6).
+   * - R11-5
+     - The scan-shift bench took its chain lengths from the stitch stage's
+       chain file, and the floorplan check traced the placed database. After
+       a reorder the bench fails, and nothing checks the final order, lock-up
+       latches or chain ends.
+     - serious
+     - The clock-tree stage rewrites the chain file from its database after
+       the reorder. ``make views`` traces the chains in the final database
+       into the chain order, from which ``make scan-shift`` takes the
+       lengths, and the floorplan check's chain items read the final
+       database. A synchronizer's stages stay one element.
+     - ``make scan-shift`` and the floorplan check's chain items on the
+       final database with reordered chains (run 6).
+
+5 Findings of revision 1.1
+==========================
+
+The cases below were found while the layout of revision 1.1 was made. Each
+was a fault of the flow, and each is fixed where it arose. The trials named
+are the layouts of the release record (Busia-ANC runs, Run 6: release 1.1,
+section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-6
+     - The SRAM clock lead's buffer stood at the macro, so the early tree net
+       that it was moved to took the macro's long wire as load. In trial E
+       this delayed every clk register by 0.43 ns and spread them over
+       0.406 ns at the slow corner, against 0.16 ns estimated before the
+       lead.
+     - minor
+     - The buffer stands at the driver of the chosen net and drives the long
+       wire itself, so the tree above sees one pin more and no wire
+       (specification 6.1).
+     - Clock report of trial F (0.208 ns) and of run 6.
+   * - CL-7
+     - With the lead buffer at the driver, FX2's clock pins took 0.716 ns
+       edges at the slow corner after the long wire, against the macro's
+       limit of 0.595 ns, and sign-off's electrical check failed in trial F.
+     - serious
+     - A second buffer, fixed, stands at every macro's clock pin.
+     - Sign-off electrical of trial G and of run 6.
+   * - CL-8
+     - Hold repair rebuffered the scan enable tree and left nets with more
+       than eight loads against the kit's fanout limit.
+     - serious
+     - The design repair runs again after hold repair.
+     - Fanout check of the clock-tree stage and sign-off electrical of
+       run 6.
+   * - CL-9
+     - The flow's extraction timed hold up to 0.09 ns more optimistically
+       than sign-off at the fast corner in run 5, worst at lane registers
+       behind deep gated branches, so a repair margin of 0.1 ns left about
+       0.01 ns of the 0.03 ns that sign-off must show.
+     - minor
+     - The hold repair margin is 0.12 ns, the measured 0.09 ns and the
+       0.03 ns (specification 7.2).
+     - Sign-off hold at the fast corner, +0.122 ns in trial G, and run 6.
+   * - CL-10
+     - The virus power (BIST march) rose to 82.04 mW in trial F against
+       1.0's 79.38 mW, its clock group to 6.94 mW against 4.47 mW. The
+       balance buffers stood ahead of the clock gates, where they toggle in
+       every cycle, and were aimed at the 0.9 quantile.
+     - minor
+     - Balance buffers stand behind the clock gate, where they toggle only
+       while it is open, and are aimed at the 0.75 quantile with
+       sg13g2_buf_2 (trial G 80.41 mW).
+     - Sign-off power of run 6 against 79.4 mW.
