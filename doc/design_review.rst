@@ -354,11 +354,11 @@ section 4).
    * - CL-9
      - The flow's extraction timed hold up to 0.09 ns more optimistically
        than sign-off at the fast corner in run 5, worst at lane registers
-       behind deep gated branches, so a repair margin of 0.1 ns left about
-       0.01 ns of the 0.03 ns that sign-off must show.
+       behind deep gated branches. A repair margin of 0.1 ns then leaves
+       about +0.01 ns at sign-off, where the aim of 1.1 is +0.03 ns.
      - minor
      - The hold repair margin is 0.12 ns, the measured 0.09 ns and the
-       0.03 ns (specification 7.2).
+       aim of 0.03 ns (specification 7.2).
      - Sign-off hold at the fast corner, +0.122 ns in trial G, and run 6.
    * - CL-10
      - The virus power (BIST march) rose to 82.04 mW in trial F against
