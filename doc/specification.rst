@@ -266,12 +266,46 @@ reset synchronizers behind ``anc_reset_sync`` and the test clock muxes behind
 
 Each clock has a tree of its own. The sample and ring trees are built first,
 behind their test clock muxes, so that smp_clk is not balanced against the
-core tree and its output registers keep a short insertion delay. Each SRAM
-is clocked about 0.3 ns (fast corner) ahead of the registers that launch into
-it, by a buffer of its own on an earlier net of the core tree, never on the
-clock pad's net. Of the 7,326 registers, 6,379 (87.1%) are clocked behind a
-clock gate. The table below gives each tree's insertion delay at its
-registers in run 4, in func.
+core tree and its output registers keep a short insertion delay.
+
+The core tree is shaped around its clock gates. A gate whose registers span
+more than 400 um is split into copies, one for the registers of each region,
+and every gate is placed at the centre of its registers before the tree is
+built. The builder then balances each gated branch only coarsely against the
+rest, so after the tree every branch (the registers below one clock gate, or
+a leaf of free registers) whose mean arrival at the slow corner lies more than
+0.06 ns before the 0.75 quantile of all clk registers is delayed by
+sg13g2_buf_2 buffers of about 0.1 ns each. This is done in two rounds on
+estimated wires. Behind a clock gate the buffers stand after the gate, where
+they toggle only while it is open. Of the 7,326 registers, 6,379 (87.1%) are
+clocked behind a clock gate.
+
+Each SRAM is clocked ahead of the registers that launch into it, because its
+address and data hold times exceed their clock-to-output at the fast corner.
+The lead must be at least 0.25 ns at the fast corner against the mean
+arrival of those registers, on the hand-off parasitics, and the flow aims at
+0.3 ns on estimated wires. The macro's clock is moved up its branch to the
+first tree net that arrives early enough, never the clock pad's net. A buffer
+at that net's driver drives the wire to the macro, so the tree above sees one
+pin more and no wire, and a second buffer at the macro's clock pin restores
+the edge after the long wire. Where the lead still falls short, the first
+buffer is raised one tree level at a time, for at most three levels.
+
+The spread of the clk registers' arrivals in func, from the first to the
+last, is limited as given below. It is measured by ``make clock-report`` on
+the hand-off parasitics at the 6,894 functional clk registers, with the spare
+flops and the lock-up latches named out. Revision 1.1's figures are those of
+trial G (Busia-ANC runs, Run 6: release 1.1, section 4).
+
+=========== ========== ============ ============
+Corner      Limit (ns) Run 4 (ns)   1.1 (ns)
+=========== ========== ============ ============
+slow        0.30       0.456        0.210
+fast        0.20       0.300        0.121
+=========== ========== ============ ============
+
+The table below gives each tree's insertion delay at its registers in run 4,
+in func.
 
 =========== ====================== ====================== ======================
 Clock       Slow corner (ns)       Typical corner (ns)    Fast corner (ns)
@@ -280,7 +314,6 @@ clk         2.19 to 2.65           1.41 to 1.77           0.95 to 1.25
 smp_clk     1.96 to 2.15           1.21 to 1.34           0.78 to 0.87
 ring_clk    1.56 to 1.66           0.99 to 1.05           0.65 to 0.69
 =========== ====================== ====================== ======================
-
 
 6.2 Resets
 ----------
