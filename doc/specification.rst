@@ -374,11 +374,83 @@ synchronizers are bypassed.
 7 Test
 ======
 
-Every register is in one of four scan chains of about equal length, stitched by
-placement after the first global placement. Lock-up latches join chain
-segments of different domains. No chain ends on the first stage of a
-synchronizer. Scan shift runs at 25 MHz. The scan ports stand in the RTL, with
-outputs tied low until the chains are stitched.
+7.1 Scan chains
+---------------
+
+Every register is in one of four scan chains of about equal length, except
+the spare flops of section 9.1, which are in no chain. The chains are stitched
+after the spare cells are placed and before the clock tree, in the order
+below.
+
+* Registers are grouped by clock branch, which is the clock gate that drives
+  a register's clock, or the clock's root for a free register. Inside a
+  branch they follow a serpentine over strips 60 um tall from the south edge,
+  where the scan pads are, and branches follow each other in the serpentine
+  order of their centres.
+* The sample and ring domains each stay in one piece, placed between two
+  blocks of the clk domain nearest their own centre, so two small domains
+  never meet in a chain.
+* The sequence is cut into four chains at element boundaries. A
+  synchronizer's stages form one element in stage order, so no chain ends on
+  a first stage.
+* A lock-up latch (sg13g2_dllrq_1) joins every change of branch or domain. It
+  is clocked by the launching register's clock net and is open while that
+  clock is low, so it passes the bit half a cycle later and adds no shift
+  cycle. The latches exist before the tree is built and are balanced as its
+  sinks.
+
+After the tree, the registers of each branch are regrouped by the leaf net
+that clocks them, leaves and registers each in nearest order from where the
+chain stands, so that most hops join two registers of one leaf. The order
+between branches and the lock-up latches stay as stitched, and the buffers
+and inverter pairs of the old hops are removed. The clock-tree stage then
+writes the chain file from its database, and ``make views`` writes the chain
+order of the final database, which ``make scan-shift`` and the integration
+notes take (Busia-ANC integration notes, section 7.1).
+
+In test mode the test clock muxes drive the sample and ring domains from clk
+and the reset synchronizers are bypassed. Scan shift runs at 25 MHz. The scan
+ports stand in the RTL, with outputs tied low until the chains are stitched.
+
+7.2 Hold on scan hops
+---------------------
+
+A hop from one scan flop to the next has no logic. Its hold slack at the fast
+corner is the launching flop's clock-to-output less the scan input's hold
+time, the 0.05 ns hold uncertainty and the amount by which the launching
+clock arrives later than the capturing one. The kit gives sg13g2_sdfrbpq_1 a
+clock-to-output of at least 0.118 ns at the fast corner (0.112 ns with the 5%
+early derate) and a scan-input hold time of -0.09 to -0.10 ns at sharp edges.
+A hop whose two clocks arrive together therefore keeps about +0.15 ns. Hold
+repair buffers every endpoint below its margin of 0.12 ns, so a hop needs a
+buffer once its launching clock is about 0.03 ns later than its capturing
+clock. Hops within one leaf stay inside that, and a change of branch, where
+the skew is larger, passes a lock-up latch.
+
+The hold margin of the repair comes from the measured agreement of the flow's
+hold slack with sign-off's. On the layout of run 5 the flow's extraction
+timed hold up to 0.09 ns more optimistically than sign-off at the fast
+corner, worst at lane registers behind deep gated branches and at most
+0.06 ns at SRAM inputs, and agreed within 0.002 ns at the slow and typical
+corners. The margin is that 0.09 ns and the 0.03 ns of hold slack that
+revision 1.1 keeps at sign-off, 0.12 ns.
+
+The scan figures of release 1.0 (run 4) and revision 1.1 are given below, as
+``make hold-buffers`` counts them on the final DEF. Revision 1.1's figures are
+those of trial G, and its wire length that of trial B (Busia-ANC runs, Run 6:
+release 1.1, section 4).
+
+=================================== ============ ==================
+Figure                              Run 4        1.1
+=================================== ============ ==================
+Scan wire length, hop by hop        180,308 um   210,264 um (B)
+Hold buffers on scan data inputs    587          49
+Hold buffers in all                 1,129        571
+Lock-up latches                     4            166
+=================================== ============ ==================
+
+7.3 Memory BIST
+---------------
 
 The memory BIST runs March C- on all ten macros at once at 115 MHz through each
 macro's own BIST port. It is started through the register ring and reports
