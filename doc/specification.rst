@@ -511,7 +511,11 @@ bond pads (70 um), the pad cells (180 um) and the gap that holds the core ring,
 rounded up to whole steps, and is 2,721.6 um on a side (7.41 mm2). The pad
 ring of 23 pads on a side does not bound it. In run 4 the placed cells take
 788,798 um2, so that cells and macros fill 51.8% of the core, and the final
-standard-cell area with the tree and repair buffers is 833,258 um2.
+standard-cell area with the tree and repair buffers is 833,258 um2. In
+revision 1.1 the placed cells take 793,488 um2 and the spare cells of section
+9.1 another 41,461 um2, so that cells and macros fill 51.9% of the core
+without the spares and 53.0% with them (placed design of a build at commit
+c6a826e).
 
 The eight 512x64 macros stand in four rows of two, flush against the west and
 east core edges, which leaves a corridor of about 300 um down the middle of
@@ -535,9 +539,61 @@ The pads follow the edge assignment of the interface description. Macros get
 a 20 um halo, and the corridors keep placement blockages over their routing
 channels. Signals use Metal1 to Metal5.
 
-Spare cells for metal-only changes stand in groups wherever logic cells can be
-placed, the corridor strips included. From every placed logic cell, the nearest
-spare of each type lies within 150 um (Manhattan distance between cell centres).
+9.1 Spare cells
+---------------
+
+Spare cells are placed for metal-only changes. They are added in groups
+after global placement, and each group holds the cells below in two rows, the
+flip-flops with their tie cell in the lower row and the logic gates with
+theirs in the upper one.
+
+====== ================== ======
+Type   Cell               Count
+====== ================== ======
+nand2  sg13g2_nand2_1     2
+nor2   sg13g2_nor2_1      2
+inv    sg13g2_inv_1       2
+mux2   sg13g2_mux2_1      1
+a21oi  sg13g2_a21oi_1     1
+o21ai  sg13g2_o21ai_1     1
+xor2   sg13g2_xor2_1      1
+buf4   sg13g2_buf_4       1
+flop   sg13g2_sdfrbpq_1   2
+tie    sg13g2_tielo       4
+====== ================== ======
+
+From every placed logic cell (fill excluded), the nearest spare of each type
+lies within 150 um (Manhattan distance between cell centres), wherever logic cells may be placed and
+outside the macro halos. The floorplan check measures this on the final
+database. Groups are placed with a reach of 130 um, which leaves 20 um for the
+group's own width and legalization. A group stands at each point of a
+lattice whose diamonds of that reach cover the core, wherever the diamond
+holds logic cells. A diamond gets one more group for every 20,000 um2 of its
+cell area, at the centres of equal slices of its cells, and a cell that no
+group reaches after that gets a group at the centre of its unreached
+neighbours. Each group takes the nearest pair of rows that holds it whole,
+clear of placement blockages and of other groups.
+
+Every input of a spare is tied low, through tie cells of at most eight loads
+each. A spare flop's reset is therefore held asserted, so its output is known
+after reset, and its output is open. The flops of four neighbouring groups
+(eight flops) share a spare clock gate (sg13g2_slgcp_1) whose enable and test
+enable are tied low, so they are sinks of the clk tree that never toggle. The
+logic gates and tie cells are fixed and marked dont_touch, so repair leaves
+them. The flops and the spare gates stay free for the tree builder.
+
+Every spare's name starts with ``spare_``. Group cells are named
+``spare_<group>_<type>_<n>`` with groups g000 onward, numbered in a serpentine
+so that consecutive groups lie close together. Spare gates are named
+``spare_gate_<region>`` with regions r00 onward, and a gate's tie cell
+``spare_<region>_tie_0``. The spare stage lists every spare in the spare map,
+which the scan stitch reads, and ``make views`` writes it again from the
+final database as a hand-off view (Busia-ANC integration notes, section 8).
+
+Revision 1.1 has 153 groups (119 on the lattice and by density, 34 for reach)
+and 39 spare clock gates, 2,679 cells of 41,461 um2 in all (1,683 logic gates,
+306 flip-flops, 39 clock gates and 651 tie cells), in a build at commit
+c6a826e.
 
 10 Power grid and IR drop
 =========================
