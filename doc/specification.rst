@@ -620,6 +620,11 @@ The power virus is the heavier of two testbench runs: the functional workload
 every frame) and the BIST march on all ten macros at once. Every grid change is
 recorded in section 11.5 with the hot spot or fault that it cleared.
 
+Revision 1.1 keeps the die, the pads and their pin shapes, the grid and the
+macro places of release 1.0. ``make check-outline`` lists them from the final
+DEF and the abstract and compares the listing with that of release 1.0's
+final database, line by line.
+
 11 Power integrity
 ==================
 
@@ -630,6 +635,9 @@ the typical corner (1.2 V, 25 C). Its activity comes from a simulation without
 cell delays, so glitch power is left out. The static drop of each rail is
 solved with ideal sources at the pin shapes of the rail's six core supply pads,
 and the pads' own current is left out. The limits are those of section 10.
+The power of revision 1.1 is given in sections 11.1 and 11.6, and the pad
+currents, maps and worst instances of sections 11.2 to 11.4 are those of
+run 4.
 
 11.1 Power
 ----------
@@ -656,6 +664,12 @@ it. The bench's own workload run starts from cleared memories and runs 12
 frames, so its last step draws less than a steady-state one. Run 4 did not
 measure it, and its figure is that of run 2 (Busia-ANC runs, Run 2: first full
 pass and sign-off, section 2).
+
+Revision 1.1 must draw no more than release 1.0 in either workload. Its
+virus draws 80.41 mW in trial G (Busia-ANC runs, Run 6: release 1.1,
+section 4), 1.03 mW (1.3%) above run 4. Its clock network holds more cells
+than 1.0's: the 166 lock-up latches, the 39 spare clock gates, the gate
+copies and the balance buffers. The steady-state step of 1.1 is [run 6].
 
 The sign-off power check reads the bench, which has no shift run, so shift is
 measured by ``make shift-power``. It simulates the scan shift run on run 4's
@@ -883,3 +897,26 @@ part of the core farthest from the supply pads. There run 4 drops 5.98 mV on
 VDD at FX0 and 5.91 mV at CF0, and 5.05 mV and 5.03 mV on VSS. At 1.25 times
 the virus power the worst drop is 7.47 mV (0.623%), 3.2 times below the 24 mV
 limit.
+
+11.6 Clock network power
+------------------------
+
+``make clock-power`` gives the clock network's power in the functional
+steady-state step at the typical corner. It reads the pin activity that the
+steady-state power run counted and the hand-off parasitics into OpenROAD. The
+clock group holds the tree's buffers and inverters, the clock gates and the
+clock muxes, with the switching of every clock net and of the sink pins on it.
+The power that a register draws inside on a clock edge stays in the
+sequential group. OpenROAD's total from the same activity differs from
+sign-off's figure of section 11.1 (47.57 mW against 47.79 mW in run 4), so
+the share is taken against its own total. The figures of release 1.0 and
+revision 1.1 are given below.
+
+============= ========== ========== ======
+Layout        Clock (mW) Total (mW) Share
+============= ========== ========== ======
+run 4         6.094      47.57      12.8%
+1.1           [run 6]    [run 6]    [run 6]
+============= ========== ========== ======
+
+The power of the spare flops and their gates in 1.1 is [run 6].
