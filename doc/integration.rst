@@ -12,7 +12,11 @@ gives what the board, package and test teams need besides.
 
 Figures marked run 4 come from the layout and sign-off of run 4 (Busia-ANC
 runs, run 4), which was built from an empty build folder at commit eaf0dc8.
-Its sign-off run ended in ``SIGNOFF PASS busia_anc: 29 passed``.
+Its sign-off run ended in ``SIGNOFF PASS busia_anc: 29 passed``. Revision 1.1
+keeps the die, the pads, their pin shapes and the supply grid of release 1.0,
+and adds spare cells for metal-only changes and scan chains ordered by clock
+branch. Figures marked 1.1 are those of its trial layouts ahead of the release
+run (Busia-ANC runs, Run 6: release 1.1, section 4).
 
 1 Pads
 ======
@@ -270,8 +274,14 @@ func   steady-state step of the 140-frame case,     one step after 140 frames,  
        full-scale noise, adapting every frame       31.69 us
 func   testbench workload run from cleared          its last step                36.2 mW             2
        memories, 12 frames
-shift  scan shift                                   not measured
+shift  scan shift run, measured by ``make           the whole run, 9,353 cycles  52.0 mW   11.9 mW   4
+       shift-power`` on the routed netlist          of 40 ns
 ====== ============================================ ============================ ========= ========= =====
+
+In revision 1.1 the virus draws 80.41 mW (trial G), 1.03 mW more than in
+run 4, and the steady-state step [run 6]. The clock network takes 6.094 mW of
+the steady-state step in run 4 (12.8%, ``make clock-power``) and [run 6] in
+1.1.
 
 Leakage is 0.014 mW of the virus figure, and the pads' core side 0.05 mW. The
 static drop of run 4 at the virus power is 5.98 mV (0.498%) on VDD and
@@ -365,33 +375,40 @@ while any FLAGS bit whose IRQ_EN bit is set is set.
 --------
 
 Every register is in one of four scan chains, which run from scan_in[i] to
-scan_out[i]. test_mode = 1 selects the test configuration. In it the test
-clock muxes drive the sample and ring domains from clk, and the reset pins
-clear their domains directly, bypassing the reset synchronizers. scan_en = 1
-selects shift and also enables every clock gate. Chains are shifted on the
-rising edge of clk at the shift mode's 40 ns period (25 MHz), and capture runs
-with scan_en low on the same clock. The chain lengths of run 4 are given
-below, as the floorplan check of the placed design printed them
-(``scan/balance: chain lengths 1832 1831 1832 1831``).
+scan_out[i], except the spare flops, which are in no chain (section 8).
+test_mode = 1 selects the test configuration. In it the test clock muxes drive
+the sample and ring domains from clk, and the reset pins clear their domains
+directly, bypassing the reset synchronizers. scan_en = 1 selects shift and
+also enables every clock gate. Chains are shifted on the rising edge of clk at
+the shift mode's 40 ns period (25 MHz), and capture runs with scan_en low on
+the same clock.
 
-====== ============ ============= =========== =================================
+Each chain keeps the registers of one clock branch (the registers behind one
+clock gate) together, and a lock-up latch joins every change of branch or
+clock domain. The chain lengths and lock-up latches of 1.1 are given below, as
+the stitch of a build at commit c6a826e printed them. Release 1.0 (run 4) had
+the same lengths and four lock-up latches.
+
+====== ============ ============= =========== ===============
 Chain  Input pad    Output pad    Registers   Lock-up latches
-====== ============ ============= =========== =================================
-0      scan_in[0]   scan_out[0]   1,832       none
-1      scan_in[1]   scan_out[1]   1,831       none
-2      scan_in[2]   scan_out[2]   1,832       3 (clk to ring_clk, ring_clk to
-                                              clk, clk to smp_clk)
-3      scan_in[3]   scan_out[3]   1,831       1 (smp_clk to clk)
-====== ============ ============= =========== =================================
+====== ============ ============= =========== ===============
+0      scan_in[0]   scan_out[0]   1,832       47
+1      scan_in[1]   scan_out[1]   1,831       46
+2      scan_in[2]   scan_out[2]   1,832       26
+3      scan_in[3]   scan_out[3]   1,831       47
+====== ============ ============= =========== ===============
 
-A lock-up latch joins a segment of one domain's registers to the next and is
-open while the clock of the segment before it is low. It passes the bit half
-a cycle later and adds no shift cycle, so 1,832 shift cycles load every chain.
-The chain order of a layout is written by the flow to
-``build/busia_anc/scan_chains.txt``, one register or latch a line, and the
-shift through all four chains of the routed netlist is simulated by
-``make scan-shift``. In run 4 it loaded, captured and unloaded every chain in
-9,353 cycles of 40 ns without a wrong bit (``SCAN SHIFT PASS``).
+A lock-up latch is clocked by the clock of the register before it and is open
+while that clock is low. It passes the bit half a cycle later and adds no
+shift cycle, so 1,832 shift cycles load every chain. The chain order of the
+final layout is the view ``busia_anc_scan_chains.txt`` of section 8, one
+element a line in shift order with its chain, its position from the scan
+input, its kind (register or lockup), its instance and its clock domain. Its
+header gives each chain's counts. ``make scan-shift`` takes the chain lengths
+from it and simulates the shift through all four chains of the routed
+netlist. In run 4 it loaded, captured and unloaded every chain in 9,353
+cycles of 40 ns without a wrong bit (``SCAN SHIFT PASS``), and in 1.1
+[run 6].
 
 7.2 Memory BIST
 ---------------
@@ -450,11 +467,45 @@ File                                Content                                Corne
 ``busia_anc_func.sdc``              constraints                            func
 ``busia_anc_shift.sdc``             constraints                            shift
 ``busia_anc_bist.sdc``              constraints                            bist
+``busia_anc_spares.txt``            spare map, from 1.1
+``busia_anc_scan_chains.txt``       scan chain order, from 1.1
 ``files.txt``                       size of every view
 =================================== ====================================== =====================
 
-Run 4 wrote every view of the table. Its GDS takes 118.8 MB and each SPEF
-about 55 MB.
+Run 4 wrote every view of the table but the two text views of 1.1. Its GDS
+takes 118.8 MB and each SPEF about 55 MB.
+
+The spare map lists every spare cell of the final database, found by its
+name prefix ``spare_``, one a line. A metal-only change starts from it. Its
+columns are given below.
+
+=============== ===============================================================
+Column          Content
+=============== ===============================================================
+group           group (g000 onward), or region (r00 onward) for a spare
+                clock gate and its tie cell
+type            nand2, nor2, inv, mux2, a21oi, o21ai, xor2, buf4, flop, tie or
+                gate
+instance        instance name
+master          cell
+x_um, y_um      centre of the cell in um from the die's lower left corner
+orient          orientation
+clock_net       net at the CLK pin (flops and gates), else -
+gated_net       net at a spare gate's GCLK pin, which clocks its eight flops,
+                else -
+=============== ===============================================================
+
+Every input of a spare is tied low through a tie cell of its group, so a spare
+flop's reset is held asserted, and every output is open. A spare gate's CLK
+is on the clk tree and its enables are tied low. ``make views`` fails when the
+spare stage's own map and the final database differ in any spare.
+
+``make check-outline`` lists the die, the pad ring, the bond pads, the macros,
+the abstract's pin shapes and the supply grid (rings, straps and via stacks,
+without the cell rails) from the final DEF and the abstract, and compares the
+listing with that of release 1.0's final database. ``make check-outline-fault``
+moves FX0 by half a micron in a copy of the final DEF and must see the
+comparison fail on its line.
 
 9 Open items
 ============
@@ -468,10 +519,10 @@ The items below are open for integration.
 * The I/O supply is not analysed. Sign-off leaves the pads' own current out
   of the power and drop figures, so the current of IOVDD, which charges the
   board loads, is not measured.
-* The power of the shift mode is not measured.
-* The own checks of run 4's ``make signoff`` stopped at the planted faults of
-  the floorplan check, whose planter was then mended. The checks it left out
-  passed afterwards on run 4's build (Busia-ANC runs, run 4, section 8). The
-  views' read-back found func setup at the slow corner +1.3358 ns against
-  sign-off's +1.33578 ns, and the abstract read with the kit's technology
-  LEF.
+* The power of the shift mode is the project's own measurement (``make
+  shift-power``), since the sign-off power check runs the testbench, and its
+  drop was not solved. Without the pads it draws 35.2 mW, below the virus.
+* The virus power of revision 1.1 (80.41 mW in trial G) is above release
+  1.0's 79.38 mW.
+* The figures of sections 2.2, 4.3 and 7.2 are those of run 4 and have not
+  been measured on the 1.1 layout.
