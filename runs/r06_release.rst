@@ -1,0 +1,376 @@
+=======================================
+Run 6: release 1.1
+=======================================
+
+Release 1.1 of Busia-ANC is commit [run 6]. Run 6 built the block from a
+fresh clone of that commit with build/ linked to an empty folder under
+/var/cache, at 8 threads, by ``make signoff SIGNOFF_ARGS=--record``:
+synthesis to GDS, the hand-off views, the whole sign-off run, the
+steady-state step's power and drop, and the project's own checks, in
+[run 6] minutes. Release 1.1 is the block's first full-layer revision. It
+adds spare cells for metal-only changes, orders the scan chains by clock
+branch and shapes the core clock tree around its clock gates, on the RTL of
+release 1.0 (commit b2b7c68).
+
+1 Verdict
+=========
+
+[run 6]
+
+.. code-block:: text
+
+   [run 6]
+
+2 Figures
+=========
+
+Each figure of revision 1.1's targets is given below beside that of run 4,
+the layout of release 1.0, with the set of sinks or cells that it counts.
+Slack is sign-off's, setup at the slow corner and hold at the fast one, and
+the clock figures are those of the clock report on the final database with
+the hand-off parasitics, in func.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 14 16 16
+
+   * - Figure
+     - Sinks or cells
+     - Limit
+     - Run 4
+     - Run 6
+   * - Spare groups, cells and area
+     - cells named spare\_ in the final database
+     -
+     - none
+     - [run 6]
+   * - Utilization, placed, without and with the spares
+     - standard cells and macros of the placed design
+     - 52%, within one point
+     - 51.8%
+     - [run 6]
+   * - Farthest logic cell from a spare of each type
+     - logic cells of the final database, fill excluded
+     - 150 um
+     - no spares
+     - [run 6]
+   * - Scan wire length
+     - hops from register or latch to the next scan input, buffers left out
+     -
+     - 180,308 um
+     - [run 6]
+   * - Hold buffers on scan data inputs
+     - hold buffers whose loads are scan inputs alone
+     - half of run 4's
+     - 587
+     - [run 6]
+   * - Hold buffers in all
+     - buffers of hold repair
+     - half of run 4's
+     - 1,129 (a)
+     - [run 6]
+   * - Lock-up latches
+     - scan_lockup\_ latches
+     -
+     - 4
+     - [run 6]
+   * - Chain lengths
+     - registers in each chain, spare flops out
+     - within a few registers
+     - 1,832, 1,831, 1,832, 1,831
+     - [run 6]
+   * - clk spread, slow and fast
+     - 6,894 functional clk registers, spare flops and lock-up latches named
+       out
+     - 0.30 ns and 0.20 ns
+     - 0.456 ns and 0.300 ns
+     - [run 6]
+   * - SRAM clock lead, least of the ten (fast)
+     - each macro's A_CLK against the mean of its launching registers
+     - 0.25 ns
+     - 0.12 ns (tree-stage estimate)
+     - [run 6]
+   * - Clock network power in the steady-state step (typical)
+     - tree buffers and inverters, clock gates, clock muxes and clock nets
+     - stated
+     - 6.094 mW of 47.57 mW (12.8%)
+     - [run 6]
+   * - Power of the spare flops and their gates (typical)
+     - spare flops and spare clock gates
+     - stated
+     - no spares
+     - [run 6]
+   * - Setup, func and bist
+     - every endpoint
+     - +1.0 ns
+     - +1.336 ns
+     - [run 6]
+   * - Setup, shift
+     - every endpoint
+     - as run 4
+     - +15.645 ns
+     - [run 6]
+   * - Hold, every mode
+     - every endpoint
+     - +0.03 ns
+     - +0.081 ns
+     - [run 6]
+   * - Sample inputs and outputs, setup and hold (func)
+     - smp_in_* and smp_out_*
+     - budgets met
+     - +10.267, +2.692 ns and +6.795, +2.283 ns
+     - [run 6]
+   * - Ring ports and every port in shift, setup and hold
+     - ring_* in func, every port in shift
+     - budgets met
+     - +19.108, +0.526 ns and +12.706, +0.210 ns
+     - [run 6]
+   * - smp_clk insertion at the sample output registers (slow)
+     - the 17 registers that launch smp_out_*
+     - 14.3 ns with the output path
+     - 2.002 to 2.054 ns
+     - [run 6]
+   * - Virus power (BIST march, typical)
+     - 4,000 core cycles inside the march
+     - 79.4 mW
+     - 79.38 mW
+     - [run 6]
+   * - Steady-state step power (typical)
+     - one step after 140 frames
+     - 47.8 mW
+     - 47.79 mW
+     - [run 6]
+   * - Drop of the virus, VDD and VSS, at 1 and 1.25 times
+     - every supply pin
+     - 24 mV at 1.25 times
+     - 5.98, 5.05 mV and 7.47, 6.31 mV
+     - [run 6]
+   * - Drop of the steady-state step, VDD and VSS, at 1 and 1.25 times
+     - every supply pin
+     - 24 mV at 1.25 times
+     - 3.99, 3.14 mV and 4.98, 3.92 mV
+     - [run 6]
+   * - Die, pads, pin shapes, grid straps and macro places
+     - listing of the final DEF and the abstract
+     - equal to 1.0's
+     - reference
+     - [run 6]
+   * - Overflow over the physical capacity
+     - gcell edges of global routing
+     - 0
+     - 0
+     - [run 6]
+   * - DRC, LVS and antennas
+     - the kit's deck (863 rules), every net
+     - clean
+     - clean
+     - [run 6]
+   * - Cells and outline goal
+     - synthesis without buffers and ties, die area
+     - 33,000 and 7,407,107 um2
+     - 33,989 and 7,407,107 um2
+     - [run 6]
+
+(a) ``make hold-buffers`` counts 1,129 on run 4's final DEF, where run 4's
+record adds the repair stages' counts to 1,128.
+
+3 Stage wall times
+==================
+
+The stages took the wall times below.
+
+====================== ============ ============
+Stage                  Run 4        Run 6
+====================== ============ ============
+Synthesis              7 s          [run 6]
+Floorplan to placement 10 s         [run 6]
+Clock trees            22 s         [run 6]
+Global route           9 s          [run 6]
+Detailed route         28 s         [run 6]
+Finishing              17 s         [run 6]
+GDS                    914 s        [run 6]
+Views                  32 s         [run 6]
+Sign-off               44 min       [run 6]
+Steady-state IR        14 min       [run 6]
+Own checks             about 2 min  [run 6]
+All                    77 min       [run 6]
+====================== ============ ============
+
+4 Trial layouts
+===============
+
+The trial layouts below led to the flow of run 6. Each was a build of the
+working flow from synthesis to the final database, judged on OpenROAD's
+extraction as the clock report takes it. Trials F and G also went through
+the sign-off checks that their rows name. Each trial adds its change to the
+one it names, and run 4 is the layout of release 1.0. Spread is that of the
+clk registers in func at the slow and fast corners, and hold buffers are
+given in all and on scan data inputs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 12 12 8 20 12
+
+   * - Trial
+     - Change
+     - Spread (ns)
+     - Hold buffers
+     - Lock-up latches
+     - Other figures
+     - Verdict
+   * - run 4
+     - release 1.0
+     - 0.456, 0.300
+     - 1,129, 587
+     - 4
+     - scan length 180,308 um, setup +1.336 ns, hold +0.081 ns, virus
+       79.38 mW
+     - reference
+   * - A
+     - run 4 with the tree builder's own clock gate copies and its clock tree
+       repair pass
+     - as run 4
+     -
+     -
+     - identical arrivals at every register
+     - dropped
+   * - B
+     - run 4 with 183 spare groups, the stitch ordered by clock branch and
+       the reorder by leaf, clocks unchanged
+     - 0.531, 0.261
+     - 384, 35
+     - 166
+     - scan length 210,264 um
+     - scan part kept
+   * - C
+     - B with gate copies at 300 um and every gate at the centre of its
+       registers
+     - 0.371, 0.213
+     - 483
+     -
+     -
+     - kept
+   * - D
+     - C with a balance that moves late branches up and delays early ones,
+       three rounds
+     -
+     -
+     -
+     - registers 0.93 to 2.35 ns at the estimate
+     - dropped
+   * - E
+     - C with a balance that only delays early branches, aimed at the 0.9
+       quantile
+     - 0.406 at slow (0.16 at the estimate)
+     -
+     -
+     - every register 0.43 ns later after the SRAM lead
+     - dropped, cause found
+   * - F
+     - E with the SRAM lead buffer at its tree net's driver
+     - 0.208, 0.109
+     - 362, 49
+     -
+     - sign-off slack passed, electrical failed (FX2 clock edge 0.716 ns),
+       virus 82.04 mW
+     - kept
+   * - G
+     - F with a second SRAM clock buffer at the macro, balance buffers
+       (sg13g2_buf_2) behind the gates aimed at the 0.75 quantile, copies at
+       400 um, hold margin 0.12 ns
+     - 0.210, 0.121
+     - 571, 49
+     - 166
+     - sign-off slack, electrical, clocks, structure and constrained passed,
+       setup +1.073 ns (func slow), hold +0.122 ns, virus 80.41 mW
+     - kept
+   * - H
+     - G without gate copies
+     - 0.328, 0.212
+     -
+     -
+     - virus 80.46 mW
+     - dropped
+
+4.1 Spares and scan order
+-------------------------
+
+Trial B placed the spare groups and stitched the chains by clock branch with
+the clock trees of run 4. A lock-up latch at each of the 166 changes of
+branch takes the skew between branches, so the hold buffers on scan data
+inputs fell from 587 to 35 and those in all from 1,129 to 384. The chains are
+longer, 210,264 um against 180,308 um, because each branch is stitched as one
+block and the chain jumps between blocks. The spread grew to 0.531 ns at the
+slow corner, which trial E traced to the SRAM clock lead. The scan part was
+kept.
+
+4.2 Clock gates and balance
+---------------------------
+
+The tree builder's own gate copies and its repair pass of the clock tree
+(trial A) left every register's arrival as it was. The flow's own split of
+the gates by region with every gate at the centre of its registers (trial C)
+brought the spread to 0.371 ns and 0.213 ns. A balance that also moved late
+branches up the tree (trial D) diverged at the estimate, with registers
+between 0.93 and 2.35 ns, and was dropped. A balance that only delays early
+branches (trial E) reached 0.16 ns at the estimate but 0.406 ns on the
+extraction.
+
+A probe of trial E's arrivals stage by stage showed every register 0.43 ns
+later after the SRAM clock lead than before it. The lead's buffer stood at
+the macro, so the early tree net that it was moved to carried the wire to the
+macro (design review, CL-6). With the buffer at the net's driver (trial F)
+the spread fell to 0.208 ns and 0.109 ns. Trial F failed sign-off's
+electrical check on FX2's clock pins, whose edge was 0.716 ns after the long
+wire against the macro's 0.595 ns (CL-7), and its virus drew 82.04 mW, the
+clock group 6.94 mW against run 4's 4.47 mW (CL-10).
+
+Trial G added a second buffer at each macro's clock pin, put the balance
+buffers behind the clock gates, where they toggle only while the gate is
+open, and aimed them at the 0.75 quantile. It passed the sign-off checks
+that it was put through, with the spread at 0.210 ns and 0.121 ns. Its virus
+power, 80.41 mW, stayed 1.03 mW above run 4's. Without the gate copies
+(trial H) the spread grew to 0.328 ns and the power stayed at 80.46 mW, so
+the copies cost no power and were kept.
+
+4.3 Hold margin
+---------------
+
+The hold repair margin of run 4 was 0.1 ns. On the layout of run 5 the flow's
+extraction timed hold up to 0.09 ns more optimistically than sign-off at the
+fast corner, worst at lane registers behind deep gated branches and at most
+0.06 ns at SRAM inputs, and within 0.002 ns at the slow and typical corners
+(design review, CL-9). Trial G repaired hold with a margin of 0.12 ns, the
+0.09 ns and the 0.03 ns that 1.1 keeps, and sign-off found +0.122 ns. It kept
+571 hold buffers, above half of run 4's, against 362 in trial F.
+
+5 The GDS stage message
+=======================
+
+The GDS stage prints the line below.
+
+.. code-block:: text
+
+   fatal: not a git repository (or any of the parent directories): .git
+
+It comes from the kit's seal ring. The seal-ring cell of the kit's KLayout
+cell library labels the ring with the kit's version, which a helper of that
+library asks of git (``git rev-parse --show-toplevel`` in the library's own
+folder). The kit under /opt/pdk is installed and is no git checkout, so git
+prints the line and the label reads that the version is unknown. The seal
+ring is drawn and the stage goes on. The line depends on the kit's folder,
+not on build/ being a link.
+
+Up to commit f0d6d89 only the last command of the stage went into its log,
+so the seal ring's output reached the terminal and a failure of the seal
+ring would have shown the log of an earlier run. Both runs of the stage now
+write into ``6_2_gds.log``, and make prints its last 20 lines when the stage
+fails. In run 6 [run 6].
+
+6 Not checked
+=============
+
+* Trials A to E and H were judged on the flow's extraction alone, and
+  trials F and G by the sign-off checks named in section 4, not by a whole
+  sign-off run.
+* [run 6]
