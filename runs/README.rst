@@ -13,26 +13,29 @@ capacity and the gcell edges over the physical tracks, which the global-route
 stage fails on from run 4. DRC is the count of markers of the kit's deck at
 sign-off. Area is the standard-cell area placed.
 
-===== ========= ============== ========= ======== ========= ========== ====== ============
-Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Area (um2)
-===== ========= ============== ========= ======== ========= ========== ====== ============
-1     e60dfed   placement      +1.080    0        n/a       n/a        n/a    870,538
-2     95b8340   sign-off       +1.037    0        +0.061    4 / 0      18     811,521
-3     9f22203   sign-off       +0.266    0        +0.081    9 / 0      0 (a)  814,878
-4a    434988e   sign-off       +0.266    0        +0.081    9 / 0      0      814,880
-4     eaf0dc8   sign-off       +1.336    0        +0.081    4 / 0      0      833,258
-5     55e4d4c   sign-off       +1.336    0        +0.081    4 / 0      0      833,258
-===== ========= ============== ========= ======== ========= ========== ====== ============
+===== ========= ============== ========= ======== ========= ========== ======= ============
+Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC     Area (um2)
+===== ========= ============== ========= ======== ========= ========== ======= ============
+1     e60dfed   placement      +1.080    0        n/a       n/a        n/a     870,538
+2     95b8340   sign-off       +1.037    0        +0.061    4 / 0      18      811,521
+3     9f22203   sign-off       +0.266    0        +0.081    9 / 0      0 (a)   814,878
+4a    434988e   sign-off       +0.266    0        +0.081    9 / 0      0       814,880
+4     eaf0dc8   sign-off       +1.336    0        +0.081    4 / 0      0       833,258
+5     55e4d4c   sign-off       +1.336    0        +0.081    4 / 0      0       833,258
+6     [run 6]   [run 6]        [run 6]   [run 6]  [run 6]   [run 6]    [run 6] [run 6]
+===== ========= ============== ========= ======== ========= ========== ======= ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the
 minimum width (run 3, section 2).
 
 Run 1 had LANES = 8 and ideal clocks. Run 2 has LANES = 6, and its layout
 was built from the working tree of that commit with the clock-tree, routing
-and finishing stages that the next commit adds. Runs 4a, 4 and 5 were made by
-``make signoff`` from a fresh clone with an empty build folder. Run 4a has the
-layout of run 3 with the corrected fill. Six trial layouts between them were
-judged by sign-off's slack check alone (run 4, section 2).
+and finishing stages that the next commit adds. Runs 4a, 4, 5 and 6 were made
+by ``make signoff`` from a fresh clone with an empty build folder. Run 4a has
+the layout of run 3 with the corrected fill. Six trial layouts between runs 4a
+and 4 were judged by sign-off's slack check alone (run 4, section 2). Eight
+trial layouts of revision 1.1 (A to H) preceded run 6 (run 6, section 4).
+Run 6 is the first with spare cells, whose area the area column includes.
 
 2 Records
 =========
@@ -46,6 +49,9 @@ judged by sign-off's slack check alone (run 4, section 2).
   and the whole sign-off.
 * Run 5: release 1.0. The release run, its verdict and figures, the views'
   read-back, and what is closed and open.
+* Run 6: release 1.1. The release run of the first full-layer revision, its
+  figures beside run 4's, the trial layouts of the spare cells, the scan
+  order and the clock trees, and the GDS stage's message.
 
 The figures of the last whole run are in ``signoff.csv``, written by the
 sign-off command's --record option.
