@@ -575,12 +575,13 @@ neighbours. Each group takes the nearest pair of rows that holds it whole,
 clear of placement blockages and of other groups.
 
 Every input of a spare is tied low, through tie cells of at most eight loads
-each. A spare flop's reset is therefore held asserted, so its output is known
-after reset, and its output is open. The flops of four neighbouring groups
-(eight flops) share a spare clock gate (sg13g2_slgcp_1) whose enable and test
-enable are tied low, so they are sinks of the clk tree that never toggle. The
-logic gates and tie cells are fixed and marked dont_touch, so repair leaves
-them. The flops and the spare gates stay free for the tree builder.
+each, and every output is open. A spare flop's reset is therefore held
+asserted, which keeps its output at a known 0 after reset. The flops of four
+neighbouring groups (eight flops) share a spare clock gate (sg13g2_slgcp_1)
+whose enable and test enable are tied low. They are sinks of the clk tree
+that never toggle. The logic gates and tie cells are fixed and marked
+dont_touch, which keeps them out of repair. The flops and the spare gates
+stay free for the tree builder.
 
 Every spare's name starts with ``spare_``. Group cells are named
 ``spare_<group>_<type>_<n>`` with groups g000 onward, numbered in a serpentine
