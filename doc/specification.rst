@@ -275,21 +275,25 @@ built. The builder then balances each gated branch only coarsely against the
 rest, so after the tree every branch (the registers below one clock gate, or
 a leaf of free registers) whose mean arrival at the slow corner lies more than
 0.06 ns before the 0.75 quantile of all clk registers is delayed by
-sg13g2_buf_2 buffers of about 0.1 ns each. This is done in two rounds on
-estimated wires. Behind a clock gate the buffers stand after the gate, where
-they toggle only while it is open. Of the 7,326 registers, 6,379 (87.1%) are
-clocked behind a clock gate.
+sg13g2_buf_2 buffers of about 0.1 ns each. Behind a clock gate the buffers
+stand after the gate, where they toggle only while it is open. A branch whose
+mean lies more than twice that tolerance (0.12 ns) after the quantile takes
+its clock one tree level higher instead, from the input net of the buffer
+that drives it, when that net has fewer than eight loads. This is done in two
+rounds on estimated wires. Of the 7,326 registers, 6,379 (87.1%) are clocked
+behind a clock gate.
 
 Each SRAM is clocked ahead of the registers that launch into it, because its
 address and data hold times exceed their clock-to-output at the fast corner.
 The lead must be at least 0.25 ns at the fast corner against the mean
 arrival of those registers, on the hand-off parasitics, and the flow aims at
 0.3 ns on estimated wires. The macro's clock is moved up its branch to the
-first tree net that arrives early enough, never the clock pad's net. A buffer
-at that net's driver drives the wire to the macro, so the tree above sees one
-pin more and no wire, and a second buffer at the macro's clock pin restores
-the edge after the long wire. Where the lead still falls short, the first
-buffer is raised one tree level at a time, for at most three levels.
+first tree net that arrives early enough, which may be the clock pad's own
+net. A strong buffer (sg13g2_buf_16) at that net's driver drives the long
+wire to the macro, so the tree above sees one pin more and no wire, and a
+sg13g2_buf_4 at the macro's clock pin restores the edge after the wire. Where
+the lead still falls short at the estimate, the strong buffer takes its clock
+one tree level higher in each of at most five rounds.
 
 The spread of the clk registers' arrivals in func, from the first to the
 last, is limited as given below. It is measured by ``make clock-report`` on
@@ -411,6 +415,9 @@ notes take (Busia-ANC integration notes, section 7.1).
 In test mode the test clock muxes drive the sample and ring domains from clk
 and the reset synchronizers are bypassed. Scan shift runs at 25 MHz. The scan
 ports stand in the RTL, with outputs tied low until the chains are stitched.
+Each chain's last element then reaches its scan_out pad through an AND gate
+(sg13g2_and2_1, named scan_out_gate_<n>) whose other input is scan_en, so the
+pad and its 10 pF board load stay still in functional operation.
 
 7.2 Hold on scan hops
 ---------------------
@@ -571,8 +578,11 @@ lattice whose diamonds of that reach cover the core, wherever the diamond
 holds logic cells. A diamond gets one more group for every 20,000 um2 of its
 cell area, at the centres of equal slices of its cells, and a cell that no
 group reaches after that gets a group at the centre of its unreached
-neighbours. Each group takes the nearest pair of rows that holds it whole,
-clear of placement blockages and of other groups.
+neighbours. The core edge beside each clock pad (u_pad_clk, u_pad_smp_clk
+and u_pad_ring_clk) is reached like a logic cell, because the root cells of
+the clock trees are placed there after the spares. Each group takes the
+nearest pair of rows that holds it whole, clear of placement blockages and
+of other groups.
 
 Every input of a spare is tied low, through tie cells of at most eight loads
 each, and every output is open. A spare flop's reset is therefore held
