@@ -174,9 +174,11 @@ Scan outputs, latest                +12.708 ns   shift, slow, scan_out[3]
 =================================== ============ ======================================
 
 The resets are asynchronous to every clock, and test_mode is static. test_mode
-and scan_en must be held low in the application. The scan outputs follow the last
-register of each chain in the application too, so they toggle and are best
-left unconnected on the board.
+and scan_en must be held low in the application. In revision 1.1 each scan
+output passes an AND gate opened by scan_en, so it stays low in the
+application. In release 1.0 they follow the last register of each chain in
+the application too and toggle, so a board for both releases leaves them
+unconnected.
 
 3 Output pads and the board load
 ================================
