@@ -199,7 +199,9 @@ and each is fixed where it arose.
      - minor
      - The pad's net is never a candidate. Where no tree net is early
        enough, the earliest one serves and the lead report shows the
-       shortfall.
+       shortfall. In revision 1.1 the buffer stands at the net's driver and
+       drives the wire itself, so the pad's net may serve again (CL-6 and
+       CL-12).
      - SRAM lead report of the clock-tree stage and the clock report of
        run 4.
    * - CL-3
@@ -370,3 +372,39 @@ section 4).
        while it is open, and are aimed at the 0.75 quantile with
        sg13g2_buf_2 (trial G 80.41 mW).
      - Sign-off power of run 6 against 79.4 mW.
+   * - CL-11
+     - The clock trees' root cells stand at the core edge beside the clock
+       pads, where global placement left no logic, so no spare group was
+       placed near them. The clk root inverter lay 224.6 um from the nearest
+       spare, against the 150 um of the final floorplan check.
+     - minor
+     - The core edge beside each of the three clock pads is reached like a
+       logic cell when the groups are placed (specification 9.1).
+     - Final floorplan check of run 6.
+   * - CL-12
+     - With a sg13g2_buf_4 driving the long wire (trial I), FX2's clock, fed
+       from the clock pad's net, arrived 0.57 ns late at the estimate after
+       1.7 mm of wire, and the leads of FX2 and FX0 stayed at 0.196 ns and
+       0.244 ns at the fast corner.
+     - minor
+     - A sg13g2_buf_16 drives the wire from the chosen net, and the
+       raise of a short macro runs up to five rounds (specification 6.1).
+     - Clock report of run 6, each SRAM's lead at the fast corner.
+   * - CL-13
+     - The scan_out pads followed the last register of each chain in
+       functional operation. After the reorder two chains ended on busy
+       registers, and the steady-state step read 52.62 mW (trial J), 3.36 mW
+       of it in the scan_out[0] and scan_out[2] pads with their 10 pF loads.
+     - minor
+     - An AND gate opened by scan_en stands ahead of each scan_out pad
+       (specification 7.1), which brought the step to 48.75 mW (trial K).
+     - ``make ir-steady`` and ``make scan-shift`` of run 6.
+   * - CL-14
+     - After the layout change of CL-13, a free leaf in the north-east came
+       out 0.18 ns over the balance aim at the estimate. Early branches were
+       delayed but nothing moved a late one, and the spread grew to 0.356 ns
+       at the slow corner (trial K).
+     - minor
+     - A branch late by more than twice the 0.06 ns tolerance takes its
+       clock one tree level higher (specification 6.1).
+     - Clock report of run 6.
