@@ -202,10 +202,13 @@ All                    77 min       [run 6]
 The trial layouts below led to the flow of run 6. Each was a build of the
 working flow from synthesis to the final database, judged on OpenROAD's
 extraction as the clock report takes it. Trials F and G also went through
-the sign-off checks that their rows name. Each trial adds its change to the
-one it names, and run 4 is the layout of release 1.0. Spread is that of the
-clk registers in func at the slow and fast corners, and hold buffers are
-given in all and on scan data inputs alone.
+the sign-off checks that their rows name, and the setup and hold of G', P2,
+J and L are those of sign-off's slack check. Each trial adds its change to
+the one it names, and run 4 is the layout of release 1.0. Spread is that of
+the clk registers in func at the slow and fast corners, and hold buffers are
+given in all and on scan data inputs alone, as ``make hold-buffers`` counts
+them. P2 and P3 are the second and third attempts at the virus power, H the
+first.
 
 .. list-table::
    :header-rows: 1
@@ -284,13 +287,67 @@ given in all and on scan data inputs alone.
      - sign-off slack, electrical, clocks, structure and constrained passed,
        setup +1.073 ns (func slow), hold +0.122 ns, virus 80.41 mW
      - kept
+   * - G'
+     - G with 153 spare groups on a lattice of the reach and by density,
+       rather than 183
+     - 0.298, 0.171
+     -
+     - 166
+     - setup +1.384 ns, hold +0.133 ns, virus 80.37 mW, SRAM leads of CF1,
+       FX0 and FX2 0.244, 0.247 and 0.155 ns at fast
+     - kept
    * - H
-     - G without gate copies
+     - G without gate copies (power attempt 1)
      - 0.328, 0.212
      -
      -
      - virus 80.46 mW
      - dropped
+   * - P2
+     - G' with the tree builder's slew aim loosened by 0.9 and 0.6 (power
+       attempt 2)
+     - 0.329, 0.224
+     -
+     -
+     - setup +1.002 ns, virus 80.41 mW
+     - dropped
+   * - P3
+     - G' without the non-default rule on clock wires (power attempt 3)
+     - 0.265, 0.142
+     -
+     -
+     - virus 80.37 mW
+     - dropped
+   * - I
+     - G' with spare reach at the clock pads, the SRAM feed allowed on the
+       pad's net, sg13g2_buf_4 feed
+     -
+     -
+     -
+     - leads of FX2 and FX0 0.196 and 0.244 ns, virus 80.52 mW
+     - reach kept, feed dropped
+   * - J
+     - I with a sg13g2_buf_16 feed
+     - 0.240, 0.123
+     - 548, 58
+     - 166
+     - every lead 0.308 to 0.501 ns, setup +1.239 ns, hold +0.132 ns, virus
+       80.63 mW, steady-state step 52.62 mW
+     - kept
+   * - K
+     - J with the scan_out pads behind gates opened by scan_en
+     - 0.356, 0.171
+     - 548, 58
+     - 166
+     - steady-state step 48.75 mW, virus 80.58 mW
+     - kept
+   * - L
+     - K with late branches taken one tree level up
+     - 0.240, 0.172
+     -
+     - 166
+     - setup +1.451 ns, hold +0.133 ns, virus 80.58 mW
+     - run 6
 
 4.1 Spares and scan order
 -------------------------
@@ -343,6 +400,41 @@ fast corner, worst at lane registers behind deep gated branches and at most
 (design review, CL-9). Trial G repaired hold with a margin of 0.12 ns, the
 0.09 ns and the 0.03 ns that 1.1 keeps, and sign-off found +0.122 ns. It kept
 571 hold buffers, above half of run 4's, against 362 in trial F.
+
+4.4 Virus power
+---------------
+
+From trial G on, the virus drew 80.4 to 80.6 mW against run 4's 79.38 mW,
+and the rise lies in the clock group. Three attempts at it each changed one
+part of the tree: no gate copies (H, 80.46 mW), a looser slew aim of the
+tree builder (P2, 80.41 mW with setup down to +1.002 ns) and clock wires
+without the wider rule (P3, 80.37 mW). None gained more than 0.1 mW, so the
+virus power and the steady-state step stand in the pending list with their
+cause. The feed of each SRAM from a high tree net, the gate copies, the 39
+spare clock gates and the 166 lock-up latches all hang on the free-running
+clock.
+
+4.5 SRAM feed, scan outputs and late branches
+---------------------------------------------
+
+With 153 groups (G') three SRAM leads stayed below 0.25 ns on the hand-off
+parasitics at the fast corner (CF1 0.244, FX0 0.247 and FX2 0.155 ns). Trial
+I let the feed start on the clock pad's own net and gave the clock pads
+spare reach, since the clk root inverter had stood 224.6 um from the nearest
+spare (design review, CL-11). FX2's clock, fed by a sg13g2_buf_4 from the
+pad's net, still arrived 0.57 ns late at the estimate after 1.7 mm of wire,
+and its lead was 0.196 ns. A sg13g2_buf_16 feed (J) brought every lead to
+0.308 to 0.501 ns (CL-12).
+
+Trial J's steady-state step read 52.62 mW, 3.36 mW of it in the scan_out[0]
+and scan_out[2] pads, because the reordered chains ended on busy registers
+and the pads drove their 10 pF loads in functional operation. With an AND
+gate opened by scan_en ahead of each pad (K) the step read 48.75 mW (CL-13).
+That change moved cells, and a free leaf in the north-east came out 0.18 ns
+over the balance aim at the estimate, spreading K's arrivals over 0.356 ns
+at the slow corner. The balance now takes such a branch one tree level
+higher (L), which gave 0.240 ns and 0.172 ns (CL-14). L is the flow of
+run 6.
 
 5 The GDS stage message
 =======================
