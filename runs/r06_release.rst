@@ -408,7 +408,7 @@ From trial G on, the virus drew 80.4 to 80.6 mW against run 4's 79.38 mW,
 and the rise lies in the clock group. Three attempts at it each changed one
 part of the tree: no gate copies (H, 80.46 mW), a looser slew aim of the
 tree builder (P2, 80.41 mW with setup down to +1.002 ns) and clock wires
-without the wider rule (P3, 80.37 mW). None gained more than 0.1 mW, so the
+without the wider rule (P3, 80.37 mW). None lowered it, so the
 virus power and the steady-state step stand in the pending list with their
 cause. The feed of each SRAM from a high tree net, the gate copies, the 39
 spare clock gates and the 166 lock-up latches all hang on the free-running
