@@ -298,25 +298,27 @@ one tree level higher in each of at most five rounds.
 The spread of the clk registers' arrivals in func, from the first to the
 last, is limited as given below. It is measured by ``make clock-report`` on
 the hand-off parasitics at the 6,894 functional clk registers, with the spare
-flops and the lock-up latches named out. Revision 1.1's figures are those of
-trial G (Busia-ANC runs, Run 6: release 1.1, section 4).
+flops and the lock-up latches named out. Release 1.0's figures are those of
+run 4 and revision 1.1's those of its release run, run 6 (Busia-ANC runs,
+Run 6: release 1.1).
 
 =========== ========== ============ ============
-Corner      Limit (ns) Run 4 (ns)   1.1 (ns)
+Corner      Limit (ns) Run 4 (ns)   Run 6 (ns)
 =========== ========== ============ ============
-slow        0.30       0.456        0.210
-fast        0.20       0.300        0.121
+slow        0.30       0.456        0.240
+fast        0.20       0.300        0.172
 =========== ========== ============ ============
 
-The table below gives each tree's insertion delay at its registers in run 4,
-in func.
+In run 6 the ten SRAM clocks lead their launching registers by 0.303 ns
+(FX2) to 0.512 ns (PM) at the fast corner. The table below gives each tree's
+insertion delay at its registers in run 6, in func.
 
 =========== ====================== ====================== ======================
 Clock       Slow corner (ns)       Typical corner (ns)    Fast corner (ns)
 =========== ====================== ====================== ======================
-clk         2.19 to 2.65           1.41 to 1.77           0.95 to 1.25
-smp_clk     1.96 to 2.15           1.21 to 1.34           0.78 to 0.87
-ring_clk    1.56 to 1.66           0.99 to 1.05           0.65 to 0.69
+clk         2.20 to 2.44           1.39 to 1.59           0.92 to 1.09
+smp_clk     1.84 to 2.08           1.17 to 1.31           0.77 to 0.86
+ring_clk    1.62 to 1.68           1.01 to 1.05           0.66 to 0.68
 =========== ====================== ====================== ======================
 
 6.2 Resets
@@ -442,19 +444,17 @@ corner, worst at lane registers behind deep gated branches and at most
 corners. The margin is that 0.09 ns and the 0.03 ns of hold slack that
 revision 1.1 keeps at sign-off, 0.12 ns.
 
-The scan figures of release 1.0 (run 4) and revision 1.1 are given below, as
-``make hold-buffers`` counts them on the final DEF. Revision 1.1's figures are
-those of trial G, and its wire length that of trial B (Busia-ANC runs, Run 6:
-release 1.1, section 4).
+The scan figures of release 1.0 (run 4) and revision 1.1 (run 6) are given
+below, as ``make hold-buffers`` counts them on the final DEF.
 
-=================================== ============ ==================
-Figure                              Run 4        1.1
-=================================== ============ ==================
-Scan wire length, hop by hop        180,308 um   210,264 um (B)
-Hold buffers on scan data inputs    587          49
-Hold buffers in all                 1,129        571
+=================================== ============ ============
+Figure                              Run 4        Run 6
+=================================== ============ ============
+Scan wire length, hop by hop        180,308 um   204,389 um
+Hold buffers on scan data inputs    587          64
+Hold buffers in all                 1,129        552
 Lock-up latches                     4            166
-=================================== ============ ==================
+=================================== ============ ============
 
 7.3 Memory BIST
 ---------------
@@ -519,10 +519,9 @@ rounded up to whole steps, and is 2,721.6 um on a side (7.41 mm2). The pad
 ring of 23 pads on a side does not bound it. In run 4 the placed cells take
 788,798 um2, so that cells and macros fill 51.8% of the core, and the final
 standard-cell area with the tree and repair buffers is 833,258 um2. In
-revision 1.1 the placed cells take 793,488 um2 and the spare cells of section
-9.1 another 41,461 um2, so that cells and macros fill 51.9% of the core
-without the spares and 53.0% with them (placed design of a build at commit
-c6a826e).
+run 6, the release run of revision 1.1, the placed cells take 796,614 um2 and
+the spare cells of section 9.1 another 42,245 um2, so that cells and macros
+fill 52.0% of the core without the spares and 53.0% with them.
 
 The eight 512x64 macros stand in four rows of two, flush against the west and
 east core edges, which leaves a corridor of about 300 um down the middle of
@@ -601,10 +600,11 @@ so that consecutive groups lie close together. Spare gates are named
 which the scan stitch reads, and ``make views`` writes it again from the
 final database as a hand-off view (Busia-ANC integration notes, section 8).
 
-Revision 1.1 has 153 groups (119 on the lattice and by density, 34 for reach)
-and 39 spare clock gates, 2,679 cells of 41,461 um2 in all (1,683 logic gates,
-306 flip-flops, 39 clock gates and 651 tie cells), in a build at commit
-c6a826e.
+Run 6 has 156 groups (119 on the lattice and by density, 37 for reach) and
+39 spare clock gates, 2,730 cells of 42,245 um2 in all (1,716 logic gates,
+312 flip-flops, 39 clock gates and 663 tie cells). The nearest spare of each
+type lies within 142.3 um of every logic cell of its final database (buf4
+the farthest).
 
 10 Power grid and IR drop
 =========================
