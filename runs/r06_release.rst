@@ -43,53 +43,53 @@ the hand-off parasitics, in func.
      - cells named spare\_ in the final database
      -
      - none
-     - [run 6]
+     - 156 groups, 2,730 cells, 42,245 um2
    * - Utilization, placed, without and with the spares
      - standard cells and macros of the placed design
      - 52%, within one point
      - 51.8%
-     - [run 6]
+     - 52.0% and 53.0%
    * - Farthest logic cell from a spare of each type
      - logic cells of the final database, fill excluded
      - 150 um
      - no spares
-     - [run 6]
+     - 142.3 um (buf4)
    * - Scan wire length
      - hops from register or latch to the next scan input, buffers left out
      -
      - 180,308 um
-     - [run 6]
+     - 204,389 um
    * - Hold buffers on scan data inputs
      - hold buffers whose loads are scan inputs alone
      - half of run 4's
      - 587
-     - [run 6]
+     - 64
    * - Hold buffers in all
      - buffers of hold repair
      - half of run 4's
      - 1,129 (a)
-     - [run 6]
+     - 552
    * - Lock-up latches
      - scan_lockup\_ latches
      -
      - 4
-     - [run 6]
+     - 166
    * - Chain lengths
      - registers in each chain, spare flops out
      - within a few registers
      - 1,832, 1,831, 1,832, 1,831
-     - [run 6]
+     - 1,832, 1,831, 1,832, 1,831
    * - clk spread, slow and fast
      - 6,894 functional clk registers, spare flops and lock-up latches named
        out
      - 0.30 ns and 0.20 ns
      - 0.456 ns and 0.300 ns
-     - [run 6]
+     - 0.240 ns and 0.172 ns
    * - SRAM clock lead, least of the ten (fast)
      - each macro's A_CLK against the mean of its launching registers
      - 0.25 ns
      - 0.12 ns (tree-stage estimate)
-     - [run 6]
+     - 0.303 ns (FX2)
    * - Clock network power in the steady-state step (typical)
      - tree buffers and inverters, clock gates, clock muxes and clock nets
      - stated
@@ -119,17 +119,17 @@ the hand-off parasitics, in func.
      - smp_in_* and smp_out_*
      - budgets met
      - +10.267, +2.692 ns and +6.795, +2.283 ns
-     - [run 6]
+     - +9.853, +2.421 ns and +6.885, +2.249 ns
    * - Ring ports and every port in shift, setup and hold
      - ring_* in func, every port in shift
      - budgets met
      - +19.108, +0.526 ns and +12.706, +0.210 ns
-     - [run 6]
+     - +19.174, +0.557 ns and +1.626, +0.245 ns
    * - smp_clk insertion at the sample output registers (slow)
      - the 17 registers that launch smp_out_*
      - 14.3 ns with the output path
      - 2.002 to 2.054 ns
-     - [run 6]
+     - 1.839 to 2.075 ns
    * - Virus power (BIST march, typical)
      - 4,000 core cycles inside the march
      - 79.4 mW
@@ -182,14 +182,14 @@ The stages took the wall times below.
 ====================== ============ ============
 Stage                  Run 4        Run 6
 ====================== ============ ============
-Synthesis              7 s          [run 6]
-Floorplan to placement 10 s         [run 6]
-Clock trees            22 s         [run 6]
-Global route           9 s          [run 6]
-Detailed route         28 s         [run 6]
-Finishing              17 s         [run 6]
-GDS                    914 s        [run 6]
-Views                  32 s         [run 6]
+Synthesis              7 s          9 s
+Floorplan to placement 10 s         13 s
+Clock trees            22 s         22 s
+Global route           9 s          6 s
+Detailed route         28 s         27 s
+Finishing              17 s         11 s
+GDS                    914 s        919 s
+Views                  32 s         34 s
 Sign-off               44 min       [run 6]
 Steady-state IR        14 min       [run 6]
 Own checks             about 2 min  [run 6]
