@@ -388,8 +388,8 @@ the same clock.
 Each chain keeps the registers of one clock branch (the registers behind one
 clock gate) together, and a lock-up latch joins every change of branch or
 clock domain. The chain lengths and lock-up latches of 1.1 are given below, as
-the stitch of a build at commit c6a826e printed them. Release 1.0 (run 4) had
-the same lengths and four lock-up latches.
+the header of run 6's chain order gives them. Release 1.0 (run 4) had the same
+lengths and four lock-up latches.
 
 ====== ============ ============= =========== ===============
 Chain  Input pad    Output pad    Registers   Lock-up latches
@@ -474,8 +474,8 @@ File                                Content                                Corne
 ``files.txt``                       size of every view
 =================================== ====================================== =====================
 
-Run 4 wrote every view of the table but the two text views of 1.1. Its GDS
-takes 118.8 MB and each SPEF about 55 MB.
+Run 6 wrote every view of the table. Its GDS takes 120.7 MB, each SPEF about
+57 MB, the spare map 0.3 MB and the chain order 0.8 MB.
 
 The spare map lists every spare cell of the final database, found by its
 name prefix ``spare_``, one a line. A metal-only change starts from it. Its
