@@ -33,8 +33,9 @@ was built from the working tree of that commit with the clock-tree, routing
 and finishing stages that the next commit adds. Runs 4a, 4, 5 and 6 were made
 by ``make signoff`` from a fresh clone with an empty build folder. Run 4a has
 the layout of run 3 with the corrected fill. Six trial layouts between runs 4a
-and 4 were judged by sign-off's slack check alone (run 4, section 2). Eight
-trial layouts of revision 1.1 (A to H) preceded run 6 (run 6, section 4).
+and 4 were judged by sign-off's slack check alone (run 4, section 2).
+Fifteen trial layouts of revision 1.1 (A to L, with G' and the power attempts
+P2 and P3) preceded run 6 (run 6, section 4).
 Run 6 is the first with spare cells, whose area the area column includes.
 
 2 Records
