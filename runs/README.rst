@@ -22,7 +22,7 @@ Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC     A
 4a    434988e   sign-off       +0.266    0        +0.081    9 / 0      0       814,880
 4     eaf0dc8   sign-off       +1.336    0        +0.081    4 / 0      0       833,258
 5     55e4d4c   sign-off       +1.336    0        +0.081    4 / 0      0       833,258
-6     [run 6]   [run 6]        [run 6]   [run 6]  [run 6]   [run 6]    [run 6] [run 6]
+6     1ff01ac   sign-off       +1.451    0        +0.133    6 / 0      0       887,741
 ===== ========= ============== ========= ======== ========= ========== ======= ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the

@@ -2,7 +2,7 @@
 Run 6: release 1.1
 =======================================
 
-Release 1.1 of Busia-ANC is commit [run 6]. Run 6 built the block from a
+Release 1.1 of Busia-ANC is commit 1ff01ac. Run 6 built the block from a
 fresh clone of that commit with build/ linked to an empty folder under
 /var/cache, at 8 threads, by ``make signoff SIGNOFF_ARGS=--record``:
 synthesis to GDS, the hand-off views, the whole sign-off run, the
@@ -15,11 +15,18 @@ release 1.0 (commit b2b7c68).
 1 Verdict
 =========
 
-[run 6]
+Sign-off passed every check that applies, with the line below. Two targets of
+the 1.1 plan are missed, the virus power (80.58 mW against release 1.0's
+79.38 mW) and the steady-state step's power, and stand in the pending list
+after three attempts (section 4.4), so release 1.1 is not signed off. The
+run was first started from commit 9f4cf5c and started again from 1ff01ac,
+which removes two functional exceptions of scan_out that the scan_out gates
+had left without a path and that sign-off's exceptions check had failed on
+in an earlier run.
 
 .. code-block:: text
 
-   [run 6]
+   SIGNOFF PASS busia_anc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 2 Figures
 =========
@@ -104,17 +111,17 @@ the hand-off parasitics, in func.
      - every endpoint
      - +1.0 ns
      - +1.336 ns
-     - [run 6]
+     - +1.451 ns
    * - Setup, shift
      - every endpoint
      - as run 4
      - +15.645 ns
-     - [run 6]
+     - +16.390 ns
    * - Hold, every mode
      - every endpoint
      - +0.03 ns
      - +0.081 ns
-     - [run 6]
+     - +0.133 ns
    * - Sample inputs and outputs, setup and hold (func)
      - smp_in_* and smp_out_*
      - budgets met
@@ -134,7 +141,7 @@ the hand-off parasitics, in func.
      - 4,000 core cycles inside the march
      - 79.4 mW
      - 79.38 mW
-     - [run 6]
+     - 80.58 mW (pending)
    * - Steady-state step power (typical)
      - one step after 140 frames
      - 47.8 mW
@@ -144,7 +151,7 @@ the hand-off parasitics, in func.
      - every supply pin
      - 24 mV at 1.25 times
      - 5.98, 5.05 mV and 7.47, 6.31 mV
-     - [run 6]
+     - 6.06, 5.14 mV and 7.57, 6.42 mV
    * - Drop of the steady-state step, VDD and VSS, at 1 and 1.25 times
      - every supply pin
      - 24 mV at 1.25 times
@@ -159,17 +166,17 @@ the hand-off parasitics, in func.
      - gcell edges of global routing
      - 0
      - 0
-     - [run 6]
+     - 0
    * - DRC, LVS and antennas
      - the kit's deck (863 rules), every net
      - clean
      - clean
-     - [run 6]
+     - clean
    * - Cells and outline goal
      - synthesis without buffers and ties, die area
      - 33,000 and 7,407,107 um2
      - 33,989 and 7,407,107 um2
-     - [run 6]
+     - 33,989 and 7,407,107 um2
 
 (a) ``make hold-buffers`` counts 1,129 on run 4's final DEF, where run 4's
 record adds the repair stages' counts to 1,128.
@@ -457,7 +464,8 @@ Up to commit f0d6d89 only the last command of the stage went into its log,
 so the seal ring's output reached the terminal and a failure of the seal
 ring would have shown the log of an earlier run. Both runs of the stage now
 write into ``6_2_gds.log``, and make prints its last 20 lines when the stage
-fails. In run 6 [run 6].
+fails. In run 6 the line appeared in ``6_2_gds.log`` and the stage passed, in
+919 s.
 
 6 Not checked
 =============
