@@ -371,7 +371,8 @@ section 4).
      - Balance buffers stand behind the clock gate, where they toggle only
        while it is open, and are aimed at the 0.75 quantile with
        sg13g2_buf_2 (trial G 80.41 mW).
-     - Sign-off power of run 6 against 79.4 mW.
+     - Sign-off power of run 6, 80.58 mW against 79.4 mW, which stands in
+       the pending list (power/virus) after three attempts.
    * - CL-11
      - The clock trees' root cells stand at the core edge beside the clock
        pads, where global placement left no logic, so no spare group was
