@@ -280,10 +280,10 @@ shift  scan shift run, measured by ``make           the whole run, 9,353 cycles 
        shift-power`` on the routed netlist          of 40 ns
 ====== ============================================ ============================ ========= ========= =====
 
-In revision 1.1 the virus draws 80.41 mW (trial G), 1.03 mW more than in
-run 4, and the steady-state step [run 6]. The clock network takes 6.094 mW of
-the steady-state step in run 4 (12.8%, ``make clock-power``) and [run 6] in
-1.1.
+In release 1.1 the virus draws 80.58 mW (run 6), 1.20 mW more than in run 4,
+and the steady-state step 48.80 mW, 1.01 mW more. The clock network takes
+6.094 mW of the steady-state step in run 4 (12.8%, ``make clock-power``) and
+7.337 mW in run 6 (15.1%).
 
 Leakage is 0.014 mW of the virus figure, and the pads' core side 0.05 mW. The
 static drop of run 4 at the virus power is 5.98 mV (0.498%) on VDD and
@@ -409,8 +409,8 @@ input, its kind (register or lockup), its instance and its clock domain. Its
 header gives each chain's counts. ``make scan-shift`` takes the chain lengths
 from it and simulates the shift through all four chains of the routed
 netlist. In run 4 it loaded, captured and unloaded every chain in 9,353
-cycles of 40 ns without a wrong bit (``SCAN SHIFT PASS``), and in 1.1
-[run 6].
+cycles of 40 ns without a wrong bit (``SCAN SHIFT PASS``), and in run 6 it
+did the same on the reordered chains with their 166 lock-up latches.
 
 7.2 Memory BIST
 ---------------

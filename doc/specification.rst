@@ -646,9 +646,9 @@ the typical corner (1.2 V, 25 C). Its activity comes from a simulation without
 cell delays, so glitch power is left out. The static drop of each rail is
 solved with ideal sources at the pin shapes of the rail's six core supply pads,
 and the pads' own current is left out. The limits are those of section 10.
-The power of revision 1.1 is given in sections 11.1 and 11.6, and the pad
-currents, maps and worst instances of sections 11.2 to 11.4 are those of
-run 4.
+The power of release 1.1 is given in sections 11.1 and 11.6 and its drops in
+section 11.3, all from run 6. The pad currents, maps and worst instances of
+sections 11.2 to 11.4 are those of run 4.
 
 11.1 Power
 ----------
@@ -677,10 +677,11 @@ measure it, and its figure is that of run 2 (Busia-ANC runs, Run 2: first full
 pass and sign-off, section 2).
 
 Revision 1.1 must draw no more than release 1.0 in either workload. Its
-virus draws 80.41 mW in trial G (Busia-ANC runs, Run 6: release 1.1,
-section 4), 1.03 mW (1.3%) above run 4. Its clock network holds more cells
+virus draws 80.58 mW in run 6 (Busia-ANC runs, Run 6: release 1.1,
+section 4), 1.20 mW (1.5%) above run 4. Its clock network holds more cells
 than 1.0's: the 166 lock-up latches, the 39 spare clock gates, the gate
-copies and the balance buffers. The steady-state step of 1.1 is [run 6].
+copies and the balance buffers. The steady-state step of 1.1 draws 48.80 mW in run 6, 1.01 mW above
+run 4. Both stand in the pending list.
 
 The sign-off power check reads the bench, which has no shift run, so shift is
 measured by ``make shift-power``. It simulates the scan shift run on run 4's
@@ -727,6 +728,19 @@ supply pads in paler tones. The pads of the rail shown are outlined more
 heavily. Macros are outlined, grey bins hold no supply pin, and a green cross
 marks the worst pin. The maps are drawn by ``make ir-maps`` from run 4's sign-
 off output.
+
+In release 1.1 the same maps are drawn by ``make signoff`` in
+``build/ir_maps/``. Run 6 gives the worst drops below, at each workload's own
+power and at 1.25 times the virus power, against the 24 mV of section 10.
+
+======== ======== ========= ========= ========= =================================
+Workload Rail     Run 4     Run 6     x1.25     Worst pin in run 6
+======== ======== ========= ========= ========= =================================
+virus    VDD      5.98 mV   6.06 mV   7.57 mV   FX0's macro, row 1
+virus    VSS      5.05 mV   5.14 mV   6.42 mV   clock buffer, north band centre
+steady   VDD      3.99 mV   3.88 mV   4.85 mV   hold buffer, central band centre
+steady   VSS      3.14 mV   3.30 mV   4.12 mV   buffer, central band west
+======== ======== ========= ========= ========= =================================
 
 .. figure:: ../runs/ir_virus_VDD.png
    :width: 480
@@ -927,7 +941,8 @@ revision 1.1 are given below.
 Layout        Clock (mW) Total (mW) Share
 ============= ========== ========== ======
 run 4         6.094      47.57      12.8%
-1.1           [run 6]    [run 6]    [run 6]
+run 6         7.337      48.59      15.1%
 ============= ========== ========== ======
 
-The power of the spare flops and their gates in 1.1 is [run 6].
+The spare clock gates of run 6 draw 0.066 mW in both workloads, and the
+spare flops and logic less than 0.001 mW.

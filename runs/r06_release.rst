@@ -7,7 +7,7 @@ fresh clone of that commit with build/ linked to an empty folder under
 /var/cache, at 8 threads, by ``make signoff SIGNOFF_ARGS=--record``:
 synthesis to GDS, the hand-off views, the whole sign-off run, the
 steady-state step's power and drop, and the project's own checks, in
-[run 6] minutes. Release 1.1 is the block's first full-layer revision. It
+96 minutes. Release 1.1 is the block's first full-layer revision. It
 adds spare cells for metal-only changes, orders the scan chains by clock
 branch and shapes the core clock tree around its clock gates, on the RTL of
 release 1.0 (commit b2b7c68).
@@ -101,12 +101,12 @@ the hand-off parasitics, in func.
      - tree buffers and inverters, clock gates, clock muxes and clock nets
      - stated
      - 6.094 mW of 47.57 mW (12.8%)
-     - [run 6]
+     - 7.337 mW of 48.59 mW (15.1%)
    * - Power of the spare flops and their gates (typical)
      - spare flops and spare clock gates
      - stated
      - no spares
-     - [run 6]
+     - 0.066 mW (39 gates; flops and logic below 0.001 mW), in both workloads
    * - Setup, func and bist
      - every endpoint
      - +1.0 ns
@@ -146,7 +146,7 @@ the hand-off parasitics, in func.
      - one step after 140 frames
      - 47.8 mW
      - 47.79 mW
-     - [run 6]
+     - 48.80 mW (pending)
    * - Drop of the virus, VDD and VSS, at 1 and 1.25 times
      - every supply pin
      - 24 mV at 1.25 times
@@ -156,12 +156,12 @@ the hand-off parasitics, in func.
      - every supply pin
      - 24 mV at 1.25 times
      - 3.99, 3.14 mV and 4.98, 3.92 mV
-     - [run 6]
+     - 3.88, 3.30 mV and 4.85, 4.12 mV
    * - Die, pads, pin shapes, grid straps and macro places
      - listing of the final DEF and the abstract
      - equal to 1.0's
      - reference
-     - [run 6]
+     - equal, 832 lines (``make check-outline``)
    * - Overflow over the physical capacity
      - gcell edges of global routing
      - 0
@@ -197,10 +197,10 @@ Detailed route         28 s         27 s
 Finishing              17 s         11 s
 GDS                    914 s        919 s
 Views                  32 s         34 s
-Sign-off               44 min       [run 6]
-Steady-state IR        14 min       [run 6]
-Own checks             about 2 min  [run 6]
-All                    77 min       [run 6]
+Sign-off               44 min       51 min
+Steady-state IR        14 min       21 min
+Own checks             about 2 min  6 min
+All                    77 min       96 min
 ====================== ============ ============
 
 4 Trial layouts
@@ -473,4 +473,12 @@ fails. In run 6 the line appeared in ``6_2_gds.log`` and the stage passed, in
 * Trials A to E and H were judged on the flow's extraction alone, and
   trials F and G by the sign-off checks named in section 4, not by a whole
   sign-off run.
-* [run 6]
+* Every own check of ``make signoff`` passed in run 6 (the make target
+  ended with exit 0): scan shift and its fault, the reset check on the RTL
+  and on the final netlist with their faults, the floorplan check on the
+  placed and the final design and its faults, the overflow fault, the IR
+  maps and their faults, the views read back, the outline and its fault, the
+  clock report, clock power, hold buffers and shift power (53.05 mW).
+* The power targets were judged on the typical corner only, and the three
+  power attempts on the virus figure only.
+* No circuit simulation of the output pads at 10 pF was made (DR-9).
