@@ -19,10 +19,12 @@ Sign-off passed every check that applies, with the line below. Two targets of
 the 1.1 plan are missed, the virus power (80.58 mW against release 1.0's
 79.38 mW) and the steady-state step's power, and stand in the pending list
 after three attempts (section 4.4), so release 1.1 is not signed off. The
-run was first started from commit 9f4cf5c and started again from 1ff01ac,
-which removes two functional exceptions of scan_out that the scan_out gates
-had left without a path and that sign-off's exceptions check had failed on
-in an earlier run.
+release run was started three times and stopped twice before sign-off. The
+start from 5f8393b was stopped when the clock power check was seen to fail on
+the spare cells' open output pins (fixed in 9f4cf5c), and the start from
+9f4cf5c when the test command's early run failed sign-off's exceptions check
+on two functional scan_out exceptions that the scan_out gates had left
+without a path (removed in 1ff01ac). Run 6 is the whole run from 1ff01ac.
 
 .. code-block:: text
 
