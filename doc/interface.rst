@@ -165,15 +165,20 @@ answer of a command that the core was running is then discarded.
 
 All registers are 24 bits wide. Unused bits read as zero and ignore writes. A
 read of an undefined address, or a write to a read-only one, answers ERR.
+Revision 1.2 adds FLAGS[4] and IRQ_EN[4] and its own ID value. Every other bit,
+address and timing is the same in revisions 1.0, 1.1 and 1.2. Revisions 1.0
+and 1.1 read bit 4 of FLAGS and IRQ_EN as zero and ignore writes to it.
 
 ======= ============ ======= ============================================================
 Address Name         Access  Contents
 ======= ============ ======= ============================================================
-0x00    ID           R       24'hA4C001
+0x00    ID           R       24'hA4C001 in revisions 1.0 and 1.1, 24'hA4C002 in revision 1.2
 0x01    CTRL         RW      [0] ADAPT_W, [1] ADAPT_C, [2] ADAPT_S, [3] PROBE_EN
 0x02    STATUS       R       [0] core ready, [1] clearing, [2] BIST running, [3] step running
-0x03    FLAGS        R/W1C   [0] UNDERRUN, [1] OVERRUN, [2] FRAME_ERR, [3] BIST_DONE
-0x04    IRQ_EN       RW      [3:0] enable for the FLAGS bits of the same position
+0x03    FLAGS        R/W1C   [0] UNDERRUN, [1] OVERRUN, [2] FRAME_ERR, [3] BIST_DONE,
+                             [4] GAIN_LIMIT (revision 1.2)
+0x04    IRQ_EN       RW      [3:0] enable for the FLAGS bits of the same position,
+                             [4] in revision 1.2
 0x05    MU_W         RW      [23:0] step mu_W
 0x06    MU_C         RW      [23:0] step mu_C
 0x07    MU_X         RW      [15:0] step mu_X
@@ -197,6 +202,15 @@ All registers reset to zero except LAMBDA. FLAGS bits are set by events and
 cleared by writing 1. ring_irq is high while any FLAGS bit is set whose IRQ_EN
 bit is set. BIST_DONE is set when a BIST run and its clear sweep end. Writing
 BIST while a run is in progress has no effect.
+
+GAIN_LIMIT is set by a step in which the probe gain update of any speaker is
+held at G_MAX, that is, where ``max(G[s] +- G_STEP, G_MIN)`` exceeds G_MAX and
+G_MAX is written. An update held at G_MIN, or not limited, leaves it as it
+is. With G_MIN above G_MAX every update is floored to G_MIN, then held at
+G_MAX, so it sets GAIN_LIMIT. The flag is set on the clock edge at which the
+gain register takes the held value. A probe restart in the cycle of the update
+clears the gain instead and sets nothing. Like bits 0 to 3, GAIN_LIMIT is
+cleared by rst_n alone. A sample reset or a ring reset leaves it as it is.
 
 A WIN_DATA write writes only the selected 24 bits, through the macro's bit
 mask. It is refused with ERR on CF0 or CF1 while ADAPT_W is set, and on PM or
@@ -226,6 +240,8 @@ rst_n during a ring command                      The command is dropped or runs 
                                                  ring answers NRDY until the core is ready.
 ring_rst_n during a ring command                 The command runs once or not at all, and its answer is
                                                  discarded.
+FLAGS event in the cycle of a write of 1 to its  The bit stays set: the event wins over the clear. This
+bit                                              holds for GAIN_LIMIT as for bits 0 to 3.
 smp_rst_n during the four output pushes          The output of that step is discarded. The speaker order
                                                  is right from the next frame.
 ================================================ =========================================================
