@@ -67,6 +67,9 @@ include tools/scan_shift.mk
 # Comparison and timing of the two memory mutants that the bench cannot see.
 include tools/memory_mutants.mk
 
+# Revision 1.2, a metal-only change on 1.1's database
+include eco/eco.mk
+
 # ------------------------------------------------------------------------------
 # Stage keys
 # ------------------------------------------------------------------------------
@@ -534,7 +537,8 @@ bench-fault:
 # The test command of the README and of continuous integration: the sign-off
 # checks that need no layout, the bench in both simulators, the memory
 # mutants, placement with its equivalence and floorplan checks, the reset
-# check, and every project check on a planted bad input. Each step is counted.
+# check, every project check on a planted bad input, and the sign-off checks
+# of revision 1.2 that need no layout. Each step is counted.
 test:
 	scripts/test_steps.sh
 
