@@ -27,10 +27,10 @@ step() {
     return 1
 }
 
-# A step that needs the placed design fails unrun when placement failed.
+# A step that needs an earlier one fails unrun when that one failed.
 unrun() {
     failed=$((failed + 1))
-    echo "FAIL $1 (not run, because make place failed)"
+    echo "FAIL $1 (not run, because make $2 failed)"
 }
 
 step tools make tools-check
@@ -47,12 +47,15 @@ for target in equiv early check-floorplan check-floorplan-fault; do
     if ((placed)); then
         step "$target" make "$target"
     else
-        unrun "$target"
+        unrun "$target" place
     fi
 done
 
 step reset-check make reset-check
 step reset-check-fault make reset-check-fault
+
+# Revision 1.2 on the patched copy, with its own configuration
+step eco-bench-checks make eco-bench-checks
 
 echo "$passed passed, $failed failed"
 ((failed == 0))
