@@ -550,3 +550,10 @@ clean:
 	rm -rf $(BUILD_DIR) $(BENCH_DIR) $(BENCH_DIR).log $(FOUR_STATE_DIR) build/signoff_early
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Revision 1.2
+# ------------------------------------------------------------------------------
+
+# A metal-only change on release 1.1's final database.
+include eco/stages.mk

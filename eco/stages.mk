@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------------------
+# stages.mk   Change stage of revision 1.2 and its proofs
+# ------------------------------------------------------------------------------
+
+# ECO_DIR, ECO_SOURCE, ECO_KEYS and ECO_SIGNOFF come from eco.mk.
+ECO_BASE_DIR := build/$(DESIGN)
+
+.PHONY: eco eco-stage eco-select eco-views
+
+# The flow's own rules build the change's GDS and views in a make of their
+# own with BUILD_DIR set to the change's folder, which needs none of these.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+# ------------------------------------------------------------------------------
+# Change stage
+# ------------------------------------------------------------------------------
+
+# The stage starts from release 1.1's final database, which make rebuilds
+# with the unchanged flow where it is missing.
+KEY_FILES_8_1_eco  := $(FLOW_COMMON) $(CORNER_FILES) eco/eco.tcl eco/netlist.tcl $(SDC_INPUTS) \
+                      $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/spare_map.txt
+KEY_VALUES_8_1_eco := $(PNR_VALUES) $(FAST_LIBS)
+
+$(ECO_KEYS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(KEY_FILES_$*); echo '$(KEY_VALUES_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-stage: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/6_final.odb: private BUILD_DIR := $(ECO_DIR)
+$(ECO_DIR)/6_final.odb: $(ECO_KEYS)/8_1_eco.key $(ECO_BASE_DIR)/6_final.odb
+	@rm -f $(ECO_DIR)/reports/6_final_summary.rpt
+	$(call run_stage,8_1_eco,ECO_BASE_DIR=$(ECO_BASE_DIR) $(PNR_RUN) eco/eco.tcl)
+	@cat $(ECO_DIR)/reports/6_final_summary.rpt
+
+# GDS, picture and hand-off views of the change come from the flow's own
+# rules, run on the change's folder with its database taken as built.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) SIGNOFF=$(ECO_SIGNOFF) \
+           -o $(ECO_DIR)/6_final.odb
+
+eco-views: $(ECO_DIR)/6_final.odb
+	@$(ECO_MAKE) gds views
+
+eco: eco-views
+
+# ------------------------------------------------------------------------------
+# Limit select
+# ------------------------------------------------------------------------------
+
+# The select of the gain update's G_MAX arm, found in release 1.1's final
+# netlist, is proved equal to the patched RTL's limit with the restart taken
+# out. The RTL side is the patched RTL with that term as one more output and
+# its registers cut into inputs; the netlist side is the select's fan-in up to
+# the same registers. The fault run inverts the netlist side.
+SELECT_DIR     := $(ECO_DIR)/select
+SELECT_SOURCES  = $(filter-out $(ECO_SOURCE)/rtl/busia_anc.sv,$(addprefix $(ECO_SOURCE)/,$(RTL_SOURCES)))
+SELECT_OUTPUTS := smp_out_valid smp_out_data ring_dout ring_irq scan_out
+
+.PHONY: eco-select eco-select-fault
+
+eco-select eco-select-fault: private BUILD_DIR := $(ECO_DIR)
+eco-select eco-select-fault: $(ECO_BASE_DIR)/6_final.odb $(ECO_SOURCE)/design.json
+	@rm -rf $(SELECT_DIR)
+	@mkdir -p $(SELECT_DIR)/in $(SELECT_DIR)/logs
+	$(call run_stage,8_2_select_top,tclsh eco/select_top.tcl $(ECO_SOURCE)/rtl/busia_anc.sv \
+	    $(SELECT_DIR)/busia_anc_select.sv)
+	$(call run_stage,8_3_select_reference,$(SYNTH_REF) $(addprefix --remove-port ,$(SELECT_OUTPUTS)) \
+	    -o $(SELECT_DIR)/reference_full.v $(SELECT_SOURCES) $(SELECT_DIR)/busia_anc_select.sv)
+	@cp $(SELECT_DIR)/reference_full.v.boxes $(SELECT_DIR)/in/reference.v.boxes
+	$(call run_stage,8_4_select_cut,tclsh eco/cut_registers.tcl $(SELECT_DIR)/reference_full.v \
+	    $(SELECT_DIR)/in/reference.v $(SELECT_DIR)/registers.txt $(DESIGN))
+	$(call run_stage,8_5_select_cone,ECO_BASE_DIR=$(ECO_BASE_DIR) SELECT_DIR=$(SELECT_DIR) \
+	    SELECT_REFERENCE=$(SELECT_DIR)/in/reference.v SELECT_REGISTERS=$(SELECT_DIR)/registers.txt \
+	    $(PNR_RUN) eco/select_probe.tcl)
+	@mv $(SELECT_DIR)/cone.v $(SELECT_DIR)/in/cone.v
+	@head -3 $(SELECT_DIR)/select.txt
+	$(call run_stage,8_6_select_prepare,EQUIV_WALL_S=$(EQUIV_WALL_S) tclsh tools/cone_equiv_prepare.tcl $(SELECT_DIR))
+	@if [ $@ = eco-select-fault ]; then \
+	    sed -i 's/^\(  assign gain_limit_select = \)\(~\?\)/\1~\2/; s/= ~~/= /' $(SELECT_DIR)/in/cone.v; \
+	    grep '^  assign gain_limit_select' $(SELECT_DIR)/in/cone.v; fi
+	@status=0; (cd $$(realpath $(SELECT_DIR)) && $(EQUIV_RUN) job.yaml) > $(SELECT_DIR)/logs/equiv.log 2>&1 || status=$$?; \
+	tail -1 $(SELECT_DIR)/logs/equiv.log; \
+	if [ $@ = eco-select ]; then \
+	    test $$status -eq 0 && echo "eco-select: the select equals the patched RTL's limit" || \
+	        { echo "eco-select: no proof (exit $$status)"; exit 1; }; \
+	else \
+	    test $$status -eq 1 && echo "eco-select-fault: the inverted select was caught" || \
+	        { echo "eco-select-fault: the inverted select was not caught (exit $$status)"; exit 1; }; \
+	fi
+
+endif
