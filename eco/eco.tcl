@@ -48,16 +48,22 @@ foreach {name register} {irq u_core/u_regs/irq answer0 u_core/u_regs/answer[0]
     set signal(old_$name) [$sink_pin(${name}_d) getNet]
 }
 
-# The register unit is cleared by the core reset, whose tree ends in
-# several nets. Each new register takes the nearest of them that has room
-# for one more load.
+# FLAGS and IRQ_EN are cleared by the core reset, whose tree ends in several
+# nets. Each new register takes the nearest of them that has room for one
+# more load. A net of that tree leads back through buffers to the same root
+# as the reset of FLAGS[0]; the registers without reset have their pin tied.
+set reset_root [lindex [repeater_root [pin_net [register u_core/u_regs/flags\[0\]] RESET_B]] 0]
 set reset_registers {}
-foreach name [array names register_inst u_core/u_regs/*] {
-    set inst $register_inst($name)
-    if {[$inst findITerm RESET_B] ne "NULL" && [[$inst findITerm RESET_B] getNet] ne "NULL"} {
-        lappend reset_registers $inst
+foreach name [array names register_inst] {
+    set iterm [$register_inst($name) findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    if {[lindex [repeater_root [$iterm getNet]] 0] eq $reset_root} {
+        lappend reset_registers $register_inst($name)
     }
 }
+puts "eco: [llength $reset_registers] registers on the core reset tree of [$reset_root getName]"
 
 proc reset_net_for {flop} {
     set best ""
