@@ -383,8 +383,10 @@ check-outline-fault: $(VIEWS_LIST)
 # The whole sign-off reads the final DEF and GDS named in its configuration.
 # The steady-state step of the functional workload then gets its own power
 # and drop run, and the project's own checks run whatever the verdicts. The
-# views are read back against sign-off's setup figure. The target fails if
-# any of them fails. SIGNOFF_ARGS adds options such as --record.
+# views are read back against sign-off's setup figure. Revision 1.2 follows:
+# its change to GDS, its own configuration and its checks (signoff-eco). The
+# target fails if any of them fails. SIGNOFF_ARGS adds options such as
+# --record.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               reset-check-final reset-check-final-fault \
@@ -402,6 +404,7 @@ signoff: $(FINAL_GDS) $(VIEWS_LIST)
 	$(MAKE) ir-steady IR_STEADY_RUN=build/ir_steady || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN=build/ir_steady \
 	    SIGNOFF_WNS="$$($(SIGNOFF_ITEM) build/signoff/report.json setup/func/slow_1p08V_125C 2>/dev/null)" || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -39,10 +39,45 @@ $(ECO_DIR)/6_final.odb: $(ECO_KEYS)/8_1_eco.key $(ECO_BASE_DIR)/6_final.odb
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) SIGNOFF=$(ECO_SIGNOFF) \
            -o $(ECO_DIR)/6_final.odb
 
+# That make takes the database as it stands, so the GDS and views are
+# removed first whenever the database's content has changed.
 eco-views: $(ECO_DIR)/6_final.odb
+	@sha256sum $(ECO_DIR)/6_final.odb > $(ECO_KEYS)/database.key.new
+	@if ! cmp -s $(ECO_KEYS)/database.key.new $(ECO_KEYS)/database.key; then \
+	    rm -f $(ECO_DIR)/6_final.gds $(ECO_DIR)/views/files.txt $(ECO_DIR)/6_final.png; \
+	    mv $(ECO_KEYS)/database.key.new $(ECO_KEYS)/database.key; \
+	else rm $(ECO_KEYS)/database.key.new; fi
 	@$(ECO_MAKE) gds views
 
 eco: eco-views
+
+# ------------------------------------------------------------------------------
+# New paths
+# ------------------------------------------------------------------------------
+
+# The new registers' clock arrival beside the register unit's, and the setup
+# and hold of every path through a net of the change, in func and bist at the
+# slow and fast corners, on the change's hand-off parasitics.
+ECO_VIEWS      := $(ECO_DIR)/views
+NEW_PATHS_DIR  ?= build/eco_new_paths
+
+.PHONY: eco-new-paths
+
+eco-new-paths: eco-views
+	@rm -rf $(NEW_PATHS_DIR)
+	@mkdir -p $(NEW_PATHS_DIR)
+	@for entry in slow_1p08V_125C:SLOW_LIBS fast_1p32V_m40C:FAST_LIBS; do \
+	    corner=$${entry%%:*}; \
+	    if [ $${entry#*:} = SLOW_LIBS ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    for mode in func bist; do \
+	        REPORT_DB=$(ECO_DIR)/6_final.odb REPORT_SPEF=$(ECO_VIEWS)/$(DESIGN)_$$corner.spef \
+	        REPORT_LIBS="$$libs" REPORT_CORNER=$$corner REPORT_MODE=$$mode \
+	        REPORT_OUT=$(NEW_PATHS_DIR)/$${mode}_$$corner.txt \
+	        $(PNR_RUN) eco/new_paths.tcl > $(NEW_PATHS_DIR)/$${mode}_$$corner.log 2>&1 || \
+	            { tail -5 $(NEW_PATHS_DIR)/$${mode}_$$corner.log; echo "eco-new-paths: $$mode $$corner failed"; exit 1; }; \
+	        grep '^new paths:' $(NEW_PATHS_DIR)/$${mode}_$$corner.log; \
+	    done; \
+	done
 
 # ------------------------------------------------------------------------------
 # Limit select
@@ -88,5 +123,31 @@ eco-select eco-select-fault: $(ECO_BASE_DIR)/6_final.odb $(ECO_SOURCE)/design.js
 	    test $$status -eq 1 && echo "eco-select-fault: the inverted select was caught" || \
 	        { echo "eco-select-fault: the inverted select was not caught (exit $$status)"; exit 1; }; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Sign-off of the change
+# ------------------------------------------------------------------------------
+
+# The change's own checks, and the project's checks of the final database run
+# on the change's database, each into a folder of its own.
+ECO_CHECKS    := eco-select eco-select-fault eco-new-paths check-base-layers check-base-layers-fault
+ECO_DB_CHECKS := scan-shift reset-check-final check-floorplan-final clock-report check-outline
+ECO_DB_DIRS   := SCAN_SHIFT_DIR=build/eco_scan_shift RESET_CHECK_DIR=build/eco_reset_check \
+                 CLOCK_REPORT_DIR=build/eco_clock_report OUTLINE_DIR=build/eco_outline CHECK_DIR=build/eco_checks
+
+.PHONY: eco-db-checks signoff-eco eco-equiv
+
+# Sign-off's own equivalence of the changed netlist with the patched RTL's
+# synthesis, which CI runs without the rest of sign-off.
+eco-equiv: eco-synth $(ECO_DIR)/6_final.odb
+	signoff run $(ECO_SIGNOFF) --only equiv -j $(THREADS) --out build/signoff_eco_equiv
+
+eco-db-checks: eco-views
+	@$(ECO_MAKE) -k $(ECO_DB_CHECKS) $(ECO_DB_DIRS)
+
+signoff-eco: eco-synth eco-views
+	status=0; signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff_eco || status=$$?; \
+	$(MAKE) -k $(ECO_CHECKS) eco-db-checks || status=1; \
+	exit $$status
 
 endif
