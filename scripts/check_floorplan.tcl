@@ -439,9 +439,11 @@ if {$map_path eq "" || ![file readable $map_path]} {
         if {[regexp {^\s*(#|$)} $line]} {
             continue
         }
+        # The map of a metal-only change adds the use of each spare.
         set fields [regexp -all -inline {\S+} $line]
-        lassign $fields group type name master x y clock
-        if {[llength $fields] != 7 || ![regexp {^(g\d{3,}|r\d{2,})$} $group]
+        lassign $fields group type name master x y clock use
+        if {[llength $fields] ni {7 8} || ($use ne "" && ![regexp {^(free|used:\w+)$} $use])
+            || ![regexp {^(g\d{3,}|r\d{2,})$} $group]
             || ![dict exists $spare_masters $type] || ![string match spare_* $name]
             || ![string is double -strict $x] || ![string is double -strict $y]} {
             lappend bad $number
