@@ -36,7 +36,7 @@ $(ECO_DIR)/6_final.odb: $(ECO_KEYS)/8_1_eco.key $(ECO_BASE_DIR)/6_final.odb
 
 # GDS, picture and hand-off views of the change come from the flow's own
 # rules, run on the change's folder with its database taken as built.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) SIGNOFF=$(ECO_SIGNOFF) \
+ECO_MAKE = $(MAKE) -j 1 --no-print-directory BUILD_DIR=$(ECO_DIR) SIGNOFF=$(ECO_SIGNOFF) \
            -o $(ECO_DIR)/6_final.odb
 
 # That make takes the database as it stands, so the GDS and views are
@@ -48,6 +48,7 @@ eco-views: $(ECO_DIR)/6_final.odb
 	    mv $(ECO_KEYS)/database.key.new $(ECO_KEYS)/database.key; \
 	else rm $(ECO_KEYS)/database.key.new; fi
 	@$(ECO_MAKE) gds views
+	@cp $(ECO_DIR)/eco_changes.txt $(ECO_DIR)/views/$(DESIGN)_changes.txt
 
 eco: eco-views
 
@@ -125,6 +126,56 @@ eco-select eco-select-fault: $(ECO_BASE_DIR)/6_final.odb $(ECO_SOURCE)/design.js
 	fi
 
 # ------------------------------------------------------------------------------
+# Base layers
+# ------------------------------------------------------------------------------
+
+# The changed GDS may differ from the base on Metal1 to Metal5 and Via1 to
+# Via4 only. Every layer that differs goes into the mask change list.
+BASE_GDS       ?= $(ECO_BASE_DIR)/6_final.gds
+ECO_GDS        ?= $(ECO_DIR)/6_final.gds
+MASK_LIST      ?= $(ECO_DIR)/views/$(DESIGN)_mask_changes.txt
+BASE_LAYER_DIR ?= build/base_layers
+LAYER_NAMES     = $(KLAYOUT_TECH)/tech/sg13g2.lyp
+COMPARE_LAYERS  = klayout -b -r scripts/compare_layers.py -rd layer_names=$(LAYER_NAMES) -rd threads=4
+PLANT_SHAPE     = klayout -b -r tests/plant_shape.py -rd layer_names=$(LAYER_NAMES)
+
+# Planted copies of the base GDS, each LAYER:CELL:OUTCOME:RULE. The shape goes
+# into CELL (top for the top cell), and the list must show RULE for LAYER.
+BASE_LAYER_FAULTS := TopMetal1:top:fail:compared Activ:top:fail:compared \
+                     GatPoly:sg13g2_inv_1:fail:compared Metal3:top:pass:allowed 250/0:top:fail:-
+
+.PHONY: check-base-layers check-base-layers-fault
+
+check-base-layers: eco-views
+	$(COMPARE_LAYERS) -rd base=$(BASE_GDS) -rd changed=$(ECO_GDS) -rd out=$(MASK_LIST)
+
+check-base-layers-fault: $(ECO_BASE_DIR)/6_final.gds
+	mkdir -p $(BASE_LAYER_DIR)
+	rm -f $(BASE_LAYER_DIR)/missing.gds
+	if $(COMPARE_LAYERS) -rd base=$(BASE_GDS) -rd changed=$(BASE_LAYER_DIR)/missing.gds \
+	    -rd out=$(BASE_LAYER_DIR)/missing.txt > $(BASE_LAYER_DIR)/missing.log 2>&1; then \
+	    echo "a missing GDS was not caught"; exit 1; fi
+	grep "^BASE LAYERS FAIL: cannot read" $(BASE_LAYER_DIR)/missing.log
+	for fault in $(BASE_LAYER_FAULTS); do \
+	    IFS=: read layer cell outcome rule <<< "$$fault"; \
+	    name=$$(tr / _ <<< "$$layer"); copy=$(BASE_LAYER_DIR)/$$name.gds; \
+	    [ $$cell = top ] && cell=; \
+	    $(PLANT_SHAPE) -rd source=$(BASE_GDS) -rd out=$$copy -rd layer=$$layer -rd size=0.2 -rd cell=$$cell || exit 1; \
+	    if $(COMPARE_LAYERS) -rd base=$(BASE_GDS) -rd changed=$$copy -rd out=$(BASE_LAYER_DIR)/$$name.txt \
+	        > $(BASE_LAYER_DIR)/$$name.log 2>&1; then result=pass; else result=fail; fi; \
+	    tail -1 $(BASE_LAYER_DIR)/$$name.log; \
+	    [ $$result = $$outcome ] || { echo "$$layer: the check gave $$result, not $$outcome"; exit 1; }; \
+	    if [ $$rule = - ]; then \
+	        grep -q "^BASE LAYERS FAIL: layers unknown to the kit: $$layer$$" $(BASE_LAYER_DIR)/$$name.log || \
+	            { echo "$$layer: not reported as unknown"; exit 1; }; \
+	    else \
+	        grep -E "^$$layer +[^ ]+ +[0-9/]+ +$$rule " $(BASE_LAYER_DIR)/$$name.txt || \
+	            { echo "$$layer: not listed as $$rule"; exit 1; }; \
+	    fi; \
+	done
+	@echo "check-base-layers-fault: every planted case gave its outcome"
+
+# ------------------------------------------------------------------------------
 # Sign-off of the change
 # ------------------------------------------------------------------------------
 
@@ -147,7 +198,7 @@ eco-db-checks: eco-views
 
 signoff-eco: eco-synth eco-views
 	status=0; signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff_eco || status=$$?; \
-	$(MAKE) -k $(ECO_CHECKS) eco-db-checks || status=1; \
+	$(MAKE) -j 1 -k $(ECO_CHECKS) eco-db-checks || status=1; \
 	exit $$status
 
 endif
