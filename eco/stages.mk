@@ -181,12 +181,20 @@ check-base-layers-fault: $(ECO_BASE_DIR)/6_final.gds
 
 # The change's own checks, and the project's checks of the final database run
 # on the change's database, each into a folder of its own.
-ECO_CHECKS    := eco-select eco-select-fault eco-new-paths check-base-layers check-base-layers-fault
+ECO_CHECKS    := eco-select eco-select-fault eco-new-paths check-base-layers check-base-layers-fault \
+                 eco-ir-steady
 ECO_DB_CHECKS := scan-shift reset-check-final check-floorplan-final clock-report check-outline
 ECO_DB_DIRS   := SCAN_SHIFT_DIR=build/eco_scan_shift RESET_CHECK_DIR=build/eco_reset_check \
                  CLOCK_REPORT_DIR=build/eco_clock_report OUTLINE_DIR=build/eco_outline CHECK_DIR=build/eco_checks
 
-.PHONY: eco-db-checks signoff-eco eco-equiv
+.PHONY: eco-db-checks signoff-eco eco-equiv eco-ir-steady
+
+# Power and drop of the steady-state functional step on the change's layout,
+# as make ir-steady gives them for 1.1.
+eco-ir-steady: eco-views
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only power,ir --out build/eco_ir_steady \
+	    -D "power_workload=test=workload,cases= +case=steady" \
+	    -D power_mode=func -D power_window=window
 
 # Sign-off's own equivalence of the changed netlist with the patched RTL's
 # synthesis, which CI runs without the rest of sign-off.

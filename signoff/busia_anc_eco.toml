@@ -164,18 +164,19 @@ reason = "lock-up latches join chain segments of different clock domains"
 # The power virus is the heavier of the functional workload and the BIST
 # march. Each run prints the FIGURE lines that bound its window. The march
 # drew 78.8 mW against 36.2 mW for one step of the workload (run 2), so it is
-# the default. The workload is measured with
-# -D power_run=workload -D power_mode=func -D power_window=window.
-[vars]
-power_run    = "bist"
-power_mode   = "bist"
-power_window = "bist_window"
-
+# the default.
 # Sign-off names a run after its plusargs with the folders dropped, so the
-# copy's march is the run test=bist,cases=.
+# copy's march is the run test=bist,cases=. The steady-state step is measured
+# with -D "power_workload=test=workload,cases= +case=steady"
+# -D power_mode=func -D power_window=window.
+[vars]
+power_workload = "test=bist,cases="
+power_mode     = "bist"
+power_window   = "bist_window"
+
 [power]
 mode     = "$power_mode"
-workload = "test=$power_run,cases="
+workload = "$power_workload"
 from_ns  = "${power_window}_start_ns"
 to_ns    = "${power_window}_end_ns"
 
