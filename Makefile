@@ -383,8 +383,8 @@ check-outline-fault: $(VIEWS_LIST)
 # The whole sign-off reads the final DEF and GDS named in its configuration.
 # The steady-state step of the functional workload then gets its own power
 # and drop run, and the project's own checks run whatever the verdicts. The
-# views are read back against sign-off's setup figure. Revision 1.2 follows:
-# its change to GDS, its own configuration and its checks (signoff-eco). The
+# views are read back against sign-off's setup figure. Revision 1.2 has its
+# change to GDS, its own configuration and its checks (signoff-eco). The
 # target fails if any of them fails. SIGNOFF_ARGS adds options such as
 # --record.
 SIGNOFF_ARGS ?=
@@ -399,12 +399,18 @@ SIGNOFF_ITEM := python3 -c 'import json, sys; \
     items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]; \
     print([item["text"].split()[0] for item in items if item["name"] == sys.argv[2]][0])'
 
+# The two revisions share nothing once 1.1's database is built, so they run
+# side by side.
+.PHONY: signoff-base
+
 signoff: $(FINAL_GDS) $(VIEWS_LIST)
+	$(MAKE) -j 2 -k signoff-base signoff-eco
+
+signoff-base: $(FINAL_GDS) $(VIEWS_LIST)
 	status=0; signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff || status=$$?; \
-	$(MAKE) ir-steady IR_STEADY_RUN=build/ir_steady || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN=build/ir_steady \
+	$(MAKE) -j 1 ir-steady IR_STEADY_RUN=build/ir_steady || status=1; \
+	$(MAKE) -j 1 -k $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN=build/ir_steady \
 	    SIGNOFF_WNS="$$($(SIGNOFF_ITEM) build/signoff/report.json setup/func/slow_1p08V_125C 2>/dev/null)" || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
