@@ -182,12 +182,20 @@ check-base-layers-fault: $(ECO_BASE_DIR)/6_final.gds
 # The change's own checks, and the project's checks of the final database run
 # on the change's database, each into a folder of its own.
 ECO_CHECKS    := eco-select eco-select-fault eco-new-paths check-base-layers check-base-layers-fault \
-                 eco-ir-steady
+                 eco-ir-steady eco-overflow
 ECO_DB_CHECKS := scan-shift reset-check-final check-floorplan-final clock-report check-outline
 ECO_DB_DIRS   := SCAN_SHIFT_DIR=build/eco_scan_shift RESET_CHECK_DIR=build/eco_reset_check \
                  CLOCK_REPORT_DIR=build/eco_clock_report OUTLINE_DIR=build/eco_outline CHECK_DIR=build/eco_checks
 
-.PHONY: eco-db-checks signoff-eco eco-equiv eco-ir-steady
+.PHONY: eco-db-checks signoff-eco eco-equiv eco-ir-steady eco-overflow
+
+# Overflow of a fresh global route of the changed netlist, judged as the
+# flow's global-route stage judges its own.
+eco-overflow: private BUILD_DIR := $(ECO_DIR)
+eco-overflow: $(ECO_DIR)/6_final.odb
+	$(call run_stage,8_7_overflow,$(PNR_RUN) eco/overflow.tcl)
+	@$(ROUTE_OVERFLOW) $(ECO_DIR)/logs/8_7_overflow.log $(ECO_DIR)/reports/6_eco_overflow.rpt
+	@cat $(ECO_DIR)/reports/6_eco_overflow.rpt
 
 # Power and drop of the steady-state functional step on the change's layout,
 # as make ir-steady gives them for 1.1.
