@@ -23,6 +23,8 @@ Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC     A
 4     eaf0dc8   sign-off       +1.336    0        +0.081    4 / 0      0       833,258
 5     55e4d4c   sign-off       +1.336    0        +0.081    4 / 0      0       833,258
 6     1ff01ac   sign-off       +1.451    0        +0.133    6 / 0      0       887,741
+7     f34daca   sign-off       +1.451    0        +0.133    6 / 0      0       887,741
+7e    f34daca   sign-off       +1.393    0        +0.133    8 / 0      0       887,741
 ===== ========= ============== ========= ======== ========= ========== ======= ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the
@@ -37,6 +39,9 @@ and 4 were judged by sign-off's slack check alone (run 4, section 2).
 Fifteen trial layouts of revision 1.1 (A to L, with G' and the power attempts
 P2 and P3) preceded run 6 (run 6, section 4).
 Run 6 is the first with spare cells, whose area the area column includes.
+Run 7 rebuilt release 1.1 (row 7) and made the metal-only change of release
+1.2 on it (row 7e). The overflow of row 7e is that of a fresh global route
+of the changed netlist, since the change routes incrementally.
 
 2 Records
 =========
@@ -53,6 +58,10 @@ Run 6 is the first with spare cells, whose area the area column includes.
 * Run 6: release 1.1. The release run of the first full-layer revision, its
   figures beside run 4's, the trial layouts of the spare cells, the scan
   order and the clock trees, and the GDS stage's message.
+* Run 7: release 1.2. The release run of the first metal-only change and of
+  release 1.1 beside it, the change and its mask change list, and the
+  figures of both configurations.
 
 The figures of the last whole run are in ``signoff.csv``, written by the
-sign-off command's --record option.
+sign-off command's --record option, with the rows of each configuration
+under its name (busia_anc and busia_anc-eco).
