@@ -409,3 +409,143 @@ section 4).
      - A branch late by more than twice the 0.06 ns tolerance takes its
        clock one tree level higher (specification 6.1).
      - Clock report of run 6.
+
+6 Review of revision 1.2
+========================
+
+The plan of revision 1.2, the first metal-only change (FLAGS[4] GAIN_LIMIT,
+IRQ_EN[4] and ID 24'hA4C002 made with spare cells on the layout of release
+1.1), was reviewed against the 1.1 design, flow and records before the work.
+Each finding below is a failing case worked through that plan, with its fix
+and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - The plan let Metal1 to Metal5 change but compared the grid's layers
+       in GDS. Metal5 carries signal wires and fill as well as the SRAM
+       straps and their vias, so every new wire or moved fill tile on Metal5
+       failed the comparison, and leaving Metal5 out let a changed strap
+       through.
+     - serious
+     - The GDS comparison covers the layers below Metal1 and TopVia1,
+       TopMetal1, TopVia2 and TopMetal2. The grid on Metal1 to Metal5 is
+       compared from the database's supply wiring by the outline check, run
+       on the change's database (specification 12.4).
+     - ``make check-base-layers`` and ``check-outline`` on the change's
+       database, with their planted faults (``check-base-layers-fault``,
+       ``check-outline-fault``), in run 7.
+   * - R12-2
+     - The flag's event had no net that a script could find by name. The
+       limit is an unnamed comparison of the gain update, and synthesis
+       keeps only register names. Rebuilding it from registers needs about
+       45 multiplexers against one per spare group.
+     - serious
+     - Before any script, the select of the gain update's G_MAX arm was
+       found in 1.1's final netlist by function, shown to be one net with a
+       load in each of the fifteen bit slices, and proved equal to the
+       patched RTL's limit with the restart taken out. The change stage
+       finds it by structure from the G_MAX registers and checks it on
+       random values before it is used (specification 12.2).
+     - ``make eco-select`` (proof) and ``eco-select-fault`` (inverted
+       select, which must fail), in CI and run 7. Sign-off's equivalence of
+       the change's netlist with the patched RTL's synthesis, in CI and run 7.
+   * - R12-3
+     - The README asked for a correction that named a run which the project
+       has not recorded. No run at commit 038a623 is in runs/, since run 5
+       was built from 55e4d4c with the project checks rerun at 038a623.
+     - serious
+     - The README names releases by commit, as the repository holds no tag,
+       and says that no whole ``make signoff`` at 038a623 is recorded in
+       runs/.
+     - The README's status paragraph.
+   * - R12-4
+     - Stitching the new registers into a chain breaks the lock-up rule. A
+       spare flop sits on its own spare gate's branch, which the branch
+       balance does not align, and the groups hold no lock-up latch, so a
+       new hop changes branch twice with nothing bounding the skew.
+     - minor
+     - The new registers stay out of the chains. The logic that scan no
+       longer reaches is listed, and the spare branch's insertion and the
+       new paths' setup and hold are given (specification 12.3).
+     - ``make eco-new-paths`` and ``scan-shift`` on the change's database,
+       and sign-off slack of the change, in run 7.
+   * - R12-5
+     - CI ran coverage and mutants only on the base configuration, so the
+       new RTL's coverage and mutants were judged only by ``make signoff``.
+     - minor
+     - CI runs the change's configuration on the patched copy too: lock,
+       design, bench, coverage and mutants, and its early run.
+     - ``make test`` steps eco-bench-checks and eco-early.
+   * - R12-6
+     - The flag's rule contradicted its test with G_MIN above G_MAX. G_MIN
+       0x4000 and G_MAX 0x3000 with a lowering update floor the gain to
+       0x4000, which exceeds G_MAX, so G_MAX is written and the flag is set,
+       while the test "not set at G_MIN" expected it clear.
+     - minor
+     - The interface states that with G_MIN above G_MAX every update is held
+       at G_MAX and sets the flag (Busia-ANC interface, section 4.3).
+     - Testbench run identify (its gain case) on the patched copy, and the
+       model's own check of that case, which fails under its planted fault.
+
+7 Findings of revision 1.2
+==========================
+
+The cases below were found while the change of revision 1.2 was made. Each
+was fixed before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - The limit comparison, which the synthesized netlist carries as one
+       net, is not a net of the final netlist. Repair merged it with the
+       restart into the select of the G_MAX arm.
+     - minor
+     - The change takes that select, which is the limit with the restart
+       taken out and so exactly the term that the flag needs, and the proof
+       compares it with that term of the patched RTL.
+     - ``make eco-select``.
+   * - EC-2
+     - The equivalence checker gave no answer on 1.1's final netlist against
+       its own RTL (inconclusive after 3 to 22 minutes), because of the 36
+       clock gate copies of the tree and the spare flops. The proof of the
+       select could not be made on the whole design.
+     - minor
+     - The select is proved on its fan-in, with the registers of both sides
+       cut into inputs and matched by name. The whole changed netlist is
+       proved by sign-off's equivalence check.
+     - ``make eco-select`` and sign-off's equiv of the change.
+   * - EC-3
+     - The first change took the new registers' reset from the nearest
+       register of the register unit. That was an answer register, which
+       has no reset, so its reset pin is tied high, and sign-off's
+       equivalence failed on FLAGS[4], answer[4] and irq.
+     - serious
+     - The reset net is taken from the core reset tree, found by the root
+       that the reset of FLAGS[0] leads back to.
+     - Sign-off's equiv of the change, in CI and run 7.
+   * - EC-4
+     - With the flag's gates placed by the mean of their inputs, the path from
+       the gain limit to FLAGS[4] crossed 830 um through four spare gates and
+       kept +0.32 ns of setup at the flow's slow estimate, against the aim of
+       +1.0 ns. The register paths that gained an OR term kept +0.80 ns.
+     - serious
+     - The flag register stands in the group nearest to the select's driver,
+       its gates are taken first, the OR into an existing register is one
+       multiplexer whose select is also its 1 input, next to that register,
+       and the new paths now keep +1.27 ns at the flow's estimate.
+     - ``make eco-new-paths`` and sign-off slack of the change, in run 7.

@@ -370,6 +370,12 @@ In a chain of parts, ring_dout of one part feeds ring_din of the next, and the
 host shifts 32 bits for each part while ring_sel_n is low. ring_irq is high
 while any FLAGS bit whose IRQ_EN bit is set is set.
 
+Software tells the revisions apart by the ID register. Releases 1.0 and 1.1
+read 24'hA4C001 and revision 1.2 reads 24'hA4C002, which adds FLAGS[4]
+GAIN_LIMIT and its enable IRQ_EN[4] (Busia-ANC interface, section 4.3). A
+driver for both should enable bit 4 of IRQ_EN only after it has read the
+revision 1.2 ID, although a write of that bit is ignored by 1.0 and 1.1.
+
 7 Test
 ======
 
@@ -508,6 +514,30 @@ without the cell rails) from the final DEF and the abstract, and compares the
 listing with that of release 1.0's final database. ``make check-outline-fault``
 moves FX0 by half a micron in a copy of the final DEF and must see the
 comparison fail on its line.
+
+Revision 1.2 is a metal-only change of release 1.1 (specification, section
+12). ``make eco`` writes its views into ``build/busia_anc_eco/views/`` with
+the same names and content as above, from the changed database, and two
+more, listed below.
+
+=============================== ==============================================
+File                            Content
+=============================== ==============================================
+``busia_anc_changes.txt``       change list: each spare cell used, with its
+                                group, function, output signal and pins, and
+                                each functional net cut or extended
+``busia_anc_mask_changes.txt``  mask change list: every GDS layer that
+                                differs from release 1.1's GDS, with its
+                                number, the area of the difference and its
+                                polygon count
+=============================== ==============================================
+
+Only the masks of that list differ between release 1.1 and revision 1.2. In
+run 7 they are Metal2 to Metal5 and Via1 to Via4, the metals with their fill,
+and every other layer equals release 1.1's GDS. A 1.1
+wafer lot held before metal can take revision 1.2 from those masks alone. The
+spare map of the change's build folder (``spare_map.txt``) gives each spare's
+use as ``used:<signal>`` or ``free``, for the next change.
 
 9 Open items
 ============

@@ -946,3 +946,137 @@ run 6         7.337      48.59      15.1%
 
 The spare clock gates of run 6 draw 0.066 mW in both workloads, and the
 spare flops and logic less than 0.001 mW.
+
+12 Metal-only changes
+=====================
+
+A metal-only change alters the function with the spare cells of section 9.1
+and changes only Metal1 to Metal5 and Via1 to Via4. Every cell, place and base
+layer stays as the revision that it starts from has them. Revision 1.2 is the
+first such change, on the final database of release 1.1.
+
+12.1 Rules
+----------
+
+The RTL, constraints and flow scripts of the base revision stay as they are,
+so that ``make`` rebuilds its database. Every change of RTL, model, testbench
+and cases is a patch in ``eco/``, one for each (``rtl.patch``,
+``model.patch``, ``testbench.patch``, ``cases.patch``), which ``make
+eco-source`` applies in that order to a copy under
+``build/busia_anc_eco/source``. A patch must apply without fuzz. The copy's
+``design.json`` is rewritten to name the copy, and its testbench reads its
+cases from the copy through the plusarg ``+cases``. The patched RTL is
+synthesized with the base's script and settings (``make eco-synth``), which
+gives the reference of the change's equivalence.
+
+The change itself is a scripted stage on the base's final database,
+``eco/eco.tcl`` (``make eco-stage``). It finds every register, port and net
+by query from the names that synthesis and the flow keep, and stops with a
+message when one is missing. It connects spare cells and functional nets,
+routes the touched nets again incrementally and writes the change's
+database, netlists and change list. The flow's own rules then make its GDS
+and hand-off views (``make eco``). The change has its own sign-off
+configuration, ``signoff/busia_anc_eco.toml``, with the same locked limits, a
+frozen table that starts from the base's final database and holds its ports,
+pins, outline, placement, base layers, clock tree and top layers, and the
+change's own targets of no cell added, removed, moved or resized.
+
+12.2 Gain limit select
+----------------------
+
+FLAGS[4] is set by a gain update that is held at G_MAX, so the change needs
+the limit of the gain update, which synthesis leaves unnamed. In the
+synthesized netlist it is one net. In the final netlist repair has merged it
+with the probe restart into the select of the G_MAX arm of the gain
+registers' input logic, which is the limit with the restart taken out. That
+is the term that the flag's event needs, since a restart in the cycle of the
+update clears the gain instead.
+
+The change stage finds the select by structure. Each bit of the G_MAX
+register (u_core/u_probe/g_max_q) meets the select in a gate of the gain
+registers' input cones, and the select is the one net that the other inputs
+of those gates lead back to, through buffers and inverters, for all fifteen
+bits. The stage then compares the net with the gain update of section 3 on
+256 random register values and takes its polarity from that comparison. It
+stops if the net matches neither the term nor its inverse.
+
+``make eco-select`` proves the net with the equivalence checker. The RTL side
+is the patched RTL with ``gain_limit && !restart`` of the statistics unit as
+one more output of the top, and the netlist side is the net's fan-in in the
+base's final netlist. Both sides have their registers cut into inputs,
+matched by name, so the proof is of the logic between registers. ``make
+eco-select-fault`` inverts the netlist side and must fail.
+
+12.3 Revision 1.2 in spare cells
+--------------------------------
+
+FLAGS[4] and IRQ_EN[4] are the two spare flops of one group, clocked by that
+group's spare clock gate. The change opens the gate by driving its enable
+from a spare inverter of the nearest group, whose input stays tied low. The
+clock tree's cells, places and sinks stay as they are, and the other six
+spare flops behind that gate keep their reset asserted. Each new register
+takes its reset from the nearest net of the core reset tree that has room for
+one more load, found by the root that the reset of FLAGS[0] leads back to.
+The group is the one nearest to the limit select, since the limit arrives
+late in the cycle while the register unit's paths to and from the flag have
+several nanoseconds to spare.
+
+The logic between registers is built from spare gates with the functions
+below. The decodes follow the register unit's own: a request is a new
+request toggle while the ring side runs and no window access waits, and a
+register write or read is a request while the core is ready, with the write
+bit and the address of the ring command register.
+
+=============== ===============================================================
+Function        Gates
+=============== ===============================================================
+request         xor2 of the request synchronizer's output and req_last, with
+                the ring reset synchronizer and win_req, and core_ready
+address         decodes of ADDR 0x00, 0x03 and 0x04 from command[30:24]
+FLAGS[4]        held = write_gain_q and the limit, keep = FLAGS[4] unless a
+                write of 1 to bit 4; next = held or keep
+IRQ_EN[4]       next = command[4] on a write of IRQ_EN, else IRQ_EN[4]
+irq             OR of the old next state with FLAGS[4] and IRQ_EN[4]
+answer[4]       OR of the old next state with bit 4 of a FLAGS or IRQ_EN read
+answer[1:0]     ID read: bit 1 forced to 1 and bit 0 to 0
+=============== ===============================================================
+
+Each OR into a register that exists already is one spare multiplexer next to
+that register, with the new term on both its select and its 1 input, so its
+old next state passes through one gate. The stage takes the spares in an
+order that serves the late paths first: the flag's gates next to the limit
+select and its register, then the decodes near the mean of their inputs.
+
+The new registers are in no scan chain (design review, R12-4). Scan
+therefore no longer reaches FLAGS[4] and IRQ_EN[4], the gates whose only
+loads are those registers (the flag's held, keep and next-state gates, the
+clear decode, the enable's write decode and multiplexer), and the limit
+select's new load. The other new gates feed the scanned registers irq and
+answer[4:0], and so are observed by scan through them. The clock of the two
+new registers comes from the spare gate's own branch, which the tree builder
+balanced but the branch balance of section 6.1 did not align. ``make
+eco-new-paths`` gives its arrival beside the register unit's and the setup
+and hold of every path through a net of the change, in func and bist at the
+slow and fast corners. In run 7 the two new registers' clock arrives at
+2.193 ns at the slow corner, against 2.222 to 2.317 ns (mean 2.283 ns) at the
+237 registers of the register unit, and at 0.929 and 0.930 ns at the fast
+corner against 0.928 to 0.975 ns. The new paths keep +1.383 ns of setup at
+the slow corner (the limit into FLAGS[4]) and +0.291 ns of hold at the fast
+corner (FLAGS[4] and IRQ_EN[4] into irq), both without OCV, and sign-off's
+setup of the whole change is +1.393 ns.
+
+12.4 Base layers and grid
+-------------------------
+
+``make check-base-layers`` compares the change's GDS with the base's on every
+layer and datatype, flattened from the top cell, and fails on any difference
+on a layer other than Metal1 to Metal5 and Via1 to Via4. It writes the mask
+change list, every layer that differs with its area of difference, as a view.
+``make check-base-layers-fault`` plants a shape on TopMetal1, on Activ, on
+GatPoly inside a cell and on a layer unknown to the kit, each of which must
+fail it, and one on Metal3, which must pass and be listed. Metal5 carries
+signal wires, fill and the SRAM straps, so the grid on Metal1 to Metal5 is
+compared from the database instead: ``make check-outline`` runs on the
+change's database as well and must equal release 1.0's listing (section 10).
+Sign-off's frozen check holds the change's cells, places, base layers, clock
+tree, pins and top layers to the base's final database.
