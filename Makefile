@@ -67,9 +67,6 @@ include tools/scan_shift.mk
 # Comparison and timing of the two memory mutants that the bench cannot see.
 include tools/memory_mutants.mk
 
-# Revision 1.2, a metal-only change on 1.1's database
-include eco/eco.mk
-
 # ------------------------------------------------------------------------------
 # Stage keys
 # ------------------------------------------------------------------------------
@@ -383,10 +380,8 @@ check-outline-fault: $(VIEWS_LIST)
 # The whole sign-off reads the final DEF and GDS named in its configuration.
 # The steady-state step of the functional workload then gets its own power
 # and drop run, and the project's own checks run whatever the verdicts. The
-# views are read back against sign-off's setup figure. Revision 1.2 has its
-# change to GDS, its own configuration and its checks (signoff-eco). The
-# target fails if any of them fails. SIGNOFF_ARGS adds options such as
-# --record.
+# views are read back against sign-off's setup figure. The target fails if
+# any of them fails. SIGNOFF_ARGS adds options such as --record.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               reset-check-final reset-check-final-fault \
@@ -399,14 +394,7 @@ SIGNOFF_ITEM := python3 -c 'import json, sys; \
     items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]; \
     print([item["text"].split()[0] for item in items if item["name"] == sys.argv[2]][0])'
 
-# The two revisions share nothing once 1.1's database is built, so they run
-# side by side.
-.PHONY: signoff-base
-
 signoff: $(FINAL_GDS) $(VIEWS_LIST)
-	$(MAKE) -j 2 -k signoff-base signoff-eco
-
-signoff-base: $(FINAL_GDS) $(VIEWS_LIST)
 	status=0; signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff || status=$$?; \
 	$(MAKE) -j 1 ir-steady IR_STEADY_RUN=build/ir_steady || status=1; \
 	$(MAKE) -j 1 -k $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN=build/ir_steady \
@@ -559,10 +547,3 @@ clean:
 	rm -rf $(BUILD_DIR) $(BENCH_DIR) $(BENCH_DIR).log $(FOUR_STATE_DIR) build/signoff_early
 
 FORCE:
-
-# ------------------------------------------------------------------------------
-# Revision 1.2
-# ------------------------------------------------------------------------------
-
-# A metal-only change on release 1.1's final database.
-include eco/stages.mk

@@ -59,6 +59,19 @@ def lfsr_step(state):
 
 
 # ------------------------------------------------------------------------------
+# Probe gain
+# ------------------------------------------------------------------------------
+
+
+def limit_gain(gain, gain_min, gain_max):
+    """Floor to G_MIN, then hold at G_MAX. Returns the gain and whether it was held."""
+    gain = max(gain, gain_min)
+    if gain > gain_max:
+        return gain_max, True
+    return gain, False
+
+
+# ------------------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------------------
 
@@ -113,15 +126,16 @@ ADAPT_C  = 1 << 1
 ADAPT_S  = 1 << 2
 PROBE_EN = 1 << 3
 
-BIST_DONE = 1 << 3
+BIST_DONE  = 1 << 3
+GAIN_LIMIT = 1 << 4
 
 # name          address  bits  access   reset
 REGISTERS = {
-    "ID":       (0x00,    24,  "R",     0xA4C001),
+    "ID":       (0x00,    24,  "R",     0xA4C002),
     "CTRL":     (0x01,     4,  "RW",    0),
     "STATUS":   (0x02,     4,  "R",     0x1),
-    "FLAGS":    (0x03,     4,  "W1C",   0),
-    "IRQ_EN":   (0x04,     4,  "RW",    0),
+    "FLAGS":    (0x03,     5,  "W1C",   0),
+    "IRQ_EN":   (0x04,     5,  "RW",    0),
     "MU_W":     (0x05,    24,  "RW",    0),
     "MU_C":     (0x06,    24,  "RW",    0),
     "MU_X":     (0x07,    16,  "RW",    0),
@@ -447,6 +461,8 @@ class BusiaModel:
                 gain = self.gain[s] + settings["gain_step"]
             else:
                 gain = self.gain[s] - settings["gain_step"]
-            self.gain[s] = min(max(gain, settings["gain_min"]), settings["gain_max"])
+            self.gain[s], held = limit_gain(gain, settings["gain_min"], settings["gain_max"])
+            if held:
+                self.registers["FLAGS"] |= GAIN_LIMIT
 
         self._publish_statistics()

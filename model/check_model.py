@@ -10,9 +10,9 @@ import sys
 import time
 
 import busia_model
-from busia_model import (ADAPT_C, ADAPT_S, ADAPT_W, CHANNELS, LFSR_SEEDS, PATH_DELAY,
-                         PROBE_EN, REGISTERS, BusiaModel, path_location, signed,
-                         window_address)
+from busia_model import (ADAPT_C, ADAPT_S, ADAPT_W, CHANNELS, GAIN_LIMIT, LFSR_SEEDS,
+                         PATH_DELAY, PROBE_EN, REGISTERS, BusiaModel, path_location,
+                         signed, window_address)
 from make_cases import (COEFFICIENT_ONE, FULL_SCALE, Acoustics, identification_paths,
                         misalignment, noise, preload_writes, setting_writes)
 
@@ -22,6 +22,7 @@ FAULTS = {
     "saturation": "sat wraps around instead of clamping",
     "rounding":   "rnd truncates instead of rounding half up",
     "lfsr":       "the probe LFSR taps bit 26 instead of bit 27",
+    "gain_limit": "GAIN_LIMIT compares the gain with G_MAX before the G_MIN floor",
 }
 
 # ------------------------------------------------------------------------------
@@ -37,6 +38,9 @@ def insert_fault(fault):
     elif fault == "lfsr":
         busia_model.lfsr_step = lambda state: (
             ((state << 1) | (((state >> 30) ^ (state >> 26)) & 1)) & ((1 << 31) - 1))
+    elif fault == "gain_limit":
+        busia_model.limit_gain = lambda gain, gain_min, gain_max: (
+            min(max(gain, gain_min), gain_max), gain > gain_max)
     elif fault == "delay":
         probe = BusiaModel._probe
         BusiaModel._probe = lambda model, s, j: probe(model, s, j + PATH_DELAY)
@@ -231,6 +235,59 @@ def check_difference_saturation():
         "0x7FFFFF" if extreme else "wrong", updated)
 
 
+def gain_update(model, gain, raising, gain_min, gain_max, gain_step):
+    """One statistics update from the given gains. Returns GAIN_LIMIT and the new gains."""
+    model.gain = list(gain)
+    model.power_error = [0] * CHANNELS
+    model.power_residual = [0] * CHANNELS
+    model.registers["FLAGS"] = 0
+    errors = [0 if rises else 0x4000 for rises in raising]
+    settings = {"lambda": 0, "gain_min": gain_min, "gain_max": gain_max, "gain_step": gain_step}
+    model._update_statistics(errors, [0] * CHANNELS, settings)
+    return model.registers["FLAGS"] & GAIN_LIMIT, model.gain
+
+
+def check_gain_limit():
+    flags = REGISTERS["FLAGS"][0]
+    failed = []
+
+    # zero inputs give Pe = Pf = 0, so every update raises
+    model = configured_model(setting_writes(("G_MIN", 0x1000), ("G_MAX", 0x1800), ("G_STEP", 0x0800)))
+    seen = []
+    for _ in range(3):
+        model.step([0] * CHANNELS, [0] * CHANNELS)
+        seen.append(model.read_register(flags))
+    if seen != [0, 0, GAIN_LIMIT] or model.gain != [0x1800] * CHANNELS:
+        failed.append("raising from reset")
+    model.write_register(flags, 0xFFFFEF)
+    kept = model.read_register(flags)
+    model.write_register(flags, GAIN_LIMIT)
+    if kept != GAIN_LIMIT or model.read_register(flags) != 0:
+        failed.append("write 1 to clear")
+
+    # one speaker over G_MAX at a time
+    up = [True] * CHANNELS
+    down = [False] * CHANNELS
+    for s in range(CHANNELS):
+        gain = [0x2000] * CHANNELS
+        gain[s] = 0x2E00
+        expected = [0x2400] * CHANNELS
+        expected[s] = 0x3000
+        if gain_update(model, gain, up, 0x1000, 0x3000, 0x0400) != (GAIN_LIMIT, expected):
+            failed.append("speaker %d held" % s)
+    if gain_update(model, [0x2000] * CHANNELS, up, 0x1000, 0x3000, 0x0400)[0]:
+        failed.append("unlimited raise")
+    if gain_update(model, [0x1200] * CHANNELS, down, 0x1000, 0x3000, 0x0400) != (0, [0x1000] * CHANNELS):
+        failed.append("held at G_MIN")
+
+    # G_MIN above G_MAX, lowering and raising alike
+    for raising in (down, up):
+        if gain_update(model, [0x3000] * CHANNELS, raising, 0x4000, 0x3000, 0x0400) != (GAIN_LIMIT, [0x3000] * CHANNELS):
+            failed.append("G_MIN above G_MAX, %s" % ("raising" if raising[0] else "lowering"))
+
+    return not failed, "wrong: " + ", ".join(failed) if failed else "held at G_MAX on each speaker, never at G_MIN"
+
+
 CHECKS = [
     ("sat",   lambda fault: check_saturation()),
     ("rnd",   lambda fault: check_rounding()),
@@ -238,6 +295,7 @@ CHECKS = [
     ("DR-1",  check_control_sign),
     ("DR-2",  lambda fault: check_identification()),
     ("DR-3",  lambda fault: check_difference_saturation()),
+    ("R12-6", lambda fault: check_gain_limit()),
 ]
 
 # ------------------------------------------------------------------------------

@@ -129,7 +129,7 @@ class Case:
 
     def expected_registers(self):
         names = (["PE%d" % m for m in range(CHANNELS)] + ["PF%d" % m for m in range(CHANNELS)]
-                 + ["GAIN%d" % s for s in range(CHANNELS)] + ["FRAMES"])
+                 + ["GAIN%d" % s for s in range(CHANNELS)] + ["FRAMES", "FLAGS"])
         return [self.model.registers[name] for name in names]
 
     def files(self):

@@ -22,6 +22,7 @@ module anc_probe (
   output logic [15:0]        pe [4],
   output logic [15:0]        pf [4],
   output logic [14:0]        gain [4],
+  output logic               gain_held,
   output logic               stats_busy
 );
 
@@ -121,6 +122,7 @@ module anc_probe (
     .pe           (pe),
     .pf           (pf),
     .gain         (gain),
+    .gain_held    (gain_held),
     .busy         (stats_busy)
   );
 
@@ -130,6 +132,7 @@ module anc_probe (
 
   // Frame start must wait for the update to end, because the next probe
   // samples are formed last.
-  a_frame_while_busy : assert property (@(posedge clk) frame_start |-> !(stats_busy || stats_update));
+  a_frame_while_busy : assert property (@(posedge clk) disable iff (!rst_n)
+                                        frame_start |-> !(stats_busy || stats_update));
 
 endmodule

@@ -19,6 +19,7 @@ module anc_probe_stats (
   output logic [15:0]        pe [4],
   output logic [15:0]        pf [4],
   output logic [14:0]        gain [4],
+  output logic               gain_held,
   output logic               busy
 );
 
@@ -261,6 +262,7 @@ module anc_probe_stats (
   logic               gain_raise;
   logic signed [16:0] gain_moved;
   logic signed [16:0] gain_floored;
+  logic               gain_limit;
   logic [14:0]        gain_next;
 
   assign pe_now     = pe[channel_q];
@@ -281,12 +283,16 @@ module anc_probe_stats (
       gain_floored = gain_moved;
     end
 
-    if (gain_floored > $signed({2'b00, g_max})) begin
+    gain_limit = gain_floored > $signed({2'b00, g_max});
+    if (gain_limit) begin
       gain_next = g_max;
     end else begin
       gain_next = gain_floored[14:0];
     end
   end
+
+  // A restart in the cycle of the update clears the gain instead.
+  assign gain_held = write_gain_q && !restart && gain_limit;
 
   // ---------------------------------------------------------------------------
   // Statistics registers

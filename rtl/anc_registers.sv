@@ -32,6 +32,7 @@ module anc_registers (
   input  logic [15:0] pe [4],
   input  logic [15:0] pf [4],
   input  logic [14:0] gain [4],
+  input  logic        ev_gain_held,
   input  logic        ev_underrun,
   input  logic        ev_overrun,
   input  logic        ev_frame_err,
@@ -70,7 +71,7 @@ module anc_registers (
   localparam logic [6:0]  AddrStepMax = 7'h0E;
   localparam logic [6:0]  AddrWinAddr = 7'h20;
   localparam logic [6:0]  AddrWinData = 7'h21;
-  localparam logic [23:0] IdValue     = 24'hA4C001;
+  localparam logic [23:0] IdValue     = 24'hA4C002;
 
   // ---------------------------------------------------------------------------
   // Request from the ring clock
@@ -122,8 +123,8 @@ module anc_registers (
   logic [23:0] read_value;
 
   logic [3:0]  ctrl;
-  logic [3:0]  flags;
-  logic [3:0]  irq_en;
+  logic [4:0]  flags;
+  logic [4:0]  irq_en;
   logic [23:0] frames;
   logic [12:0] step_max;
   logic [11:0] window;
@@ -263,7 +264,7 @@ module anc_registers (
     end else if (reg_write) begin
       case (cmd_addr)
         AddrCtrl:    ctrl   <= cmd_data[3:0];
-        AddrIrqEn:   irq_en <= cmd_data[3:0];
+        AddrIrqEn:   irq_en <= cmd_data[4:0];
         AddrMuW:     mu_w   <= cmd_data;
         AddrMuC:     mu_c   <= cmd_data;
         AddrMuX:     mu_x   <= cmd_data[15:0];
@@ -286,11 +287,11 @@ module anc_registers (
   // Flags, interrupt and BIST start
   // ---------------------------------------------------------------------------
 
-  logic [3:0] flag_events;
-  logic [3:0] flag_clear;
+  logic [4:0] flag_events;
+  logic [4:0] flag_clear;
 
-  assign flag_events = {bist_done, ev_frame_err, ev_overrun, ev_underrun};
-  assign flag_clear  = reg_write && cmd_addr == AddrFlags ? cmd_data[3:0] : 4'd0;
+  assign flag_events = {ev_gain_held, bist_done, ev_frame_err, ev_overrun, ev_underrun};
+  assign flag_clear  = reg_write && cmd_addr == AddrFlags ? cmd_data[4:0] : 5'd0;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

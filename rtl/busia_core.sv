@@ -132,6 +132,7 @@ module busia_core
   logic [15:0] pe [4];
   logic [15:0] pf [4];
   logic [14:0] gain [4];
+  logic        gain_held;
   logic        bist_start;
   logic        bist_done;
   logic [9:0]  bist_fail;
@@ -190,6 +191,7 @@ module busia_core
     .pe           (pe),
     .pf           (pf),
     .gain         (gain),
+    .ev_gain_held (gain_held),
     .ev_underrun  (ev_underrun),
     .ev_overrun   (ev_overrun),
     .ev_frame_err (ev_frame_err),
@@ -241,6 +243,7 @@ module busia_core
     .pe           (pe),
     .pf           (pf),
     .gain         (gain),
+    .gain_held    (gain_held),
     .stats_busy   (stats_busy)
   );
 

@@ -54,20 +54,5 @@ done
 step reset-check make reset-check
 step reset-check-fault make reset-check-fault
 
-# Revision 1.2 on the patched copy, with its own configuration, then its
-# change on 1.1's routed database, the proof of the limit select, sign-off's
-# equivalence of the changed netlist and its early run.
-step eco-bench-checks make eco-bench-checks
-
-changed=0
-step eco-stage make eco-stage && changed=1
-for target in eco-select eco-select-fault eco-equiv eco-early; do
-    if ((changed)); then
-        step "$target" make "$target"
-    else
-        unrun "$target" eco-stage
-    fi
-done
-
 echo "$passed passed, $failed failed"
 ((failed == 0))

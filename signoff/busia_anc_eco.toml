@@ -1,220 +1,0 @@
-# ------------------------------------------------------------------------------
-# busia_anc_eco.toml   Busia-ANC revision 1.2 sign-off configuration
-# ------------------------------------------------------------------------------
-
-# The name keeps the record's rows and the open items of this configuration
-# apart from those of busia_anc, while the limits stay the locked ones.
-include = "signoff/busia_anc.limits.toml"
-name    = "busia_anc-eco"
-design  = "build/busia_anc_eco/source/design.json"
-
-# The synthesized netlist is the patched RTL's, the reference of the change.
-[files]
-synth = "build/busia_anc_eco/synth.v"
-def   = "build/busia_anc_eco/6_final.def"
-gds   = "build/busia_anc_eco/6_final.gds"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/bist.sdc"]
-
-# ------------------------------------------------------------------------------
-# Corners and pads
-# ------------------------------------------------------------------------------
-
-# The pad cells' 1.2 V core views, one for each locked corner.
-[[corner]]
-name      = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# The kit's cell views and the pad ring's. The layout is read from its DEF,
-# which names the pad and bond pad cells.
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-# ------------------------------------------------------------------------------
-# Fault bench
-# ------------------------------------------------------------------------------
-
-# Plants faults in the memory models under the top-level testbench, which may
-# not reach inside the design itself, and checks the BIST result of each.
-# Both files are the patched copy's.
-[[extra_bench]]
-top      = "bist_fault_tb"
-files    = ["build/busia_anc_eco/source/tb/busia_anc_tb.sv", "build/busia_anc_eco/source/tb/bist_fault_tb.sv"]
-plusargs = ["+test=bist_fault +cases=build/busia_anc_eco/source/tests/cases/"]
-
-# ------------------------------------------------------------------------------
-# Output pads
-# ------------------------------------------------------------------------------
-
-[[timing.macro_pin]]
-name   = ["u_pad_smp_out_valid/pad", "u_pad_smp_out_data_*/pad", "u_pad_ring_dout/pad",
-          "u_pad_ring_irq/pad", "u_pad_scan_out_*/pad"]
-reason = "No output pad is rated for the 10 pF board load (sg13g2_IOPadOut16mA allows 2.1 pF at the slow corner), while its delay tables reach 15 pF. The outside pin is held to that range and to the constraints' own load and edge limits (design review, DR-9)."
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core/u_smp/u_in_fifo/wr_gray", "u_core/u_smp/u_in_fifo/rd_gray",
-          "u_core/u_smp/u_out_fifo/wr_gray", "u_core/u_smp/u_out_fifo/rd_gray"]
-stages = 3
-reason = "FIFO pointers cross in Gray code, one stage more than the reset synchronizers so that a clear masks their change"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core/u_smp/u_rx/overrun_toggle", "u_core/u_smp/u_rx/frame_err_toggle",
-          "u_core/u_smp/u_tx/underrun_toggle", "u_core/u_ring/req_toggle", "u_core/u_regs/ack_toggle"]
-stages = 3
-reason = "event, request and acknowledge toggles cross through three-stage synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core/u_seq/core_ready", "u_core/u_regs/ready_level", "u_core/u_regs/irq"]
-reason = "the core-ready and interrupt levels cross through two-stage synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core/u_smp/u_in_fifo/g_word*", "u_core/u_smp/u_in_fifo/g_tag*",
-          "u_core/u_smp/u_out_fifo/g_word*", "u_core/u_smp/u_out_fifo/g_header*"]
-reason = "FIFO words, tags and first-word marks are read only after the synchronized Gray pointer releases them"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core/u_ring/command", "u_core/u_regs/answer"]
-reason = "the ring command and its answer are held stable until the toggle that releases them has crossed"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "smp_rst_n", "ring_rst_n"]
-modes  = ["func", "bist"]
-reason = "each reset pin is asserted asynchronously and released through a two-stage synchronizer in its own domain"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_core/u_clk_rst/u_core_rst_sync/u_sync/stage_q", "u_core/u_clk_rst/u_smp_rst_sync/u_sync/stage_q",
-          "u_core/u_clk_rst/u_ring_rst_sync/u_sync/stage_q"]
-modes  = ["func", "bist"]
-reason = "each domain sees the reset of a neighbouring domain through a two-stage synchronizer, on assertion and release"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "smp_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the pins drive the clears directly and are timed against clk"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the chains are stitched after the first global placement, so the RTL leaves the scan inputs unread and the scan outputs low"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lock-up latches join chain segments of different clock domains"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# The power virus is the heavier of the functional workload and the BIST
-# march. Each run prints the FIGURE lines that bound its window. The march
-# drew 78.8 mW against 36.2 mW for one step of the workload (run 2), so it is
-# the default.
-# Sign-off names a run after its plusargs with the folders dropped, so the
-# copy's march is the run test=bist,cases=. The steady-state step is measured
-# with -D "power_workload=test=workload,cases= +case=steady"
-# -D power_mode=func -D power_window=window.
-[vars]
-power_workload = "test=bist,cases="
-power_mode     = "bist"
-power_window   = "bist_window"
-
-[power]
-mode     = "$power_mode"
-workload = "$power_workload"
-from_ns  = "${power_window}_start_ns"
-to_ns    = "${power_window}_end_ns"
-
-# ------------------------------------------------------------------------------
-# Frozen layout
-# ------------------------------------------------------------------------------
-
-# The change is made with spare cells on release 1.1's final database, as
-# make rebuilds it. A layer listed here must keep every shape, so only the
-# layers above the signal routing are listed, and Metal1 to Metal5 with
-# their vias are left free for the new wiring. The grid's straps on those
-# layers are held by the outline comparison instead.
-[frozen]
-start  = "build/busia_anc/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# ------------------------------------------------------------------------------
-# Change figures
-# ------------------------------------------------------------------------------
-
-# Spare cells only
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# Recorded, with no bound
-[[goal]]
-figure = "nets_rerouted"
