@@ -76,6 +76,34 @@ files    = ["tb/busia_anc_tb.sv", "tb/bist_fault_tb.sv"]
 plusargs = ["+test=bist_fault"]
 
 # ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Each patch breaks one rule of FLAGS[4] GAIN_LIMIT or IRQ_EN[4]. The mutant
+# draw holds no mutant of this logic, so these faults stand in for it.
+[[fault]]
+patch = "tests/faults/gain_limit_event_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gain_limit_write_one_ignored.patch"
+fails = "bench"
+
+# Only the test-mode part of the reset_min run places a write of 1 on the
+# clock edge of the last gain update, so that run alone catches this one.
+[[fault]]
+patch = "tests/faults/gain_limit_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gain_limit_irq_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gain_limit_reset_lost.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------------------
 # Output pads
 # ------------------------------------------------------------------------------
 
