@@ -371,10 +371,15 @@ host shifts 32 bits for each part while ring_sel_n is low. ring_irq is high
 while any FLAGS bit whose IRQ_EN bit is set is set.
 
 Software tells the revisions apart by the ID register. Releases 1.0 and 1.1
-read 24'hA4C001 and revision 1.2 reads 24'hA4C002, which adds FLAGS[4]
+read 24'hA4C001, and releases 1.2 and 1.3 read 24'hA4C002, which adds FLAGS[4]
 GAIN_LIMIT and its enable IRQ_EN[4] (Busia-ANC interface, section 4.3). A
-driver for both should enable bit 4 of IRQ_EN only after it has read the
-revision 1.2 ID, although a write of that bit is ignored by 1.0 and 1.1.
+driver for both IDs should enable bit 4 of IRQ_EN only after it has read
+24'hA4C002, although a write of that bit is ignored by 1.0 and 1.1.
+
+Releases 1.2 and 1.3 read the same ID because they have the same function,
+register map and interface. They differ only in their layout. Release
+1.2 makes the function with spare cells on the layout of 1.1, and release 1.3
+has it in all layers.
 
 7 Test
 ======
@@ -515,10 +520,10 @@ listing with that of release 1.0's final database. ``make check-outline-fault``
 moves FX0 by half a micron in a copy of the final DEF and must see the
 comparison fail on its line.
 
-Revision 1.2 is a metal-only change of release 1.1 (specification, section
-12). ``make eco`` writes its views into ``build/busia_anc_eco/views/`` with
-the same names and content as above, from the changed database, and two
-more, listed below.
+Release 1.2 is a metal-only change of release 1.1 (specification, section
+12). At its commit, ``make eco`` writes its views into
+``build/busia_anc_eco/views/`` with the same names and content as above, from
+the changed database, and two more, listed below.
 
 =============================== ==============================================
 File                            Content

@@ -510,7 +510,11 @@ NAME is one of ref, cf0, cf1, fx0, fx1, fx2, fx3, pm, xu and ph.
 
 The die is square. The core is sized at RTL freeze so that standard cells
 (placed, with scan flops, before the clock tree) and macros fill 52% of it. The
-RTL was frozen at commit b2b7c68. The placed cells of that RTL take
+RTL was frozen at commit b2b7c68. It was changed after that freeze for one
+reason, the function of revision 1.2 (FLAGS[4] GAIN_LIMIT, IRQ_EN[4] and ID
+24'hA4C002). That function was released as a metal-only change (section 12)
+and is now made in all layers. A new freeze point will be set once the RTL
+changes of release 1.3 end. The placed cells of the frozen RTL take
 778,877 um2 and the macros 1,274,252 um2, so the core is 1,995.84 um on a side
 (66 steps of 30.24 um, the least common multiple of the site width and the row
 height). The die adds 362.88 um on each side for the seal ring (70 um), the
@@ -952,8 +956,12 @@ spare flops and logic less than 0.001 mW.
 
 A metal-only change alters the function with the spare cells of section 9.1
 and changes only Metal1 to Metal5 and Via1 to Via4. Every cell, place and base
-layer stays as the revision that it starts from has them. Revision 1.2 is the
-first such change, on the final database of release 1.1.
+layer stays as the revision that it starts from has them. Release 1.2 was the
+first such change, on the final database of release 1.1. Its patches, change
+stage, checks and sign-off configuration stand in release 1.2's commit
+(f34daca), from which it builds, and the next change can start from them.
+Release 1.3 makes the function of 1.2 in all layers (section 12.3), and its
+commits carry none of them.
 
 12.1 Rules
 ----------
@@ -961,25 +969,27 @@ first such change, on the final database of release 1.1.
 The RTL, constraints and flow scripts of the base revision stay as they are,
 so that ``make`` rebuilds its database. Every change of RTL, model, testbench
 and cases is a patch in ``eco/``, one for each (``rtl.patch``,
-``model.patch``, ``testbench.patch``, ``cases.patch``), which ``make
-eco-source`` applies in that order to a copy under
-``build/busia_anc_eco/source``. A patch must apply without fuzz. The copy's
-``design.json`` is rewritten to name the copy, and its testbench reads its
-cases from the copy through the plusarg ``+cases``. The patched RTL is
-synthesized with the base's script and settings (``make eco-synth``), which
-gives the reference of the change's equivalence.
+``model.patch``, ``testbench.patch``, ``cases.patch``), applied in that order
+to a copy of the tree in the build folder. A patch must apply without fuzz.
+The copy's ``design.json`` is rewritten to name the copy, and its testbench
+reads its cases from the copy through the plusarg ``+cases``. The patched RTL
+is synthesized with the base's script and settings, which gives the reference
+of the change's equivalence. In release 1.2's commit these steps are ``make
+eco-source`` and ``make eco-synth``.
 
-The change itself is a scripted stage on the base's final database,
-``eco/eco.tcl`` (``make eco-stage``). It finds every register, port and net
-by query from the names that synthesis and the flow keep, and stops with a
-message when one is missing. It connects spare cells and functional nets,
-routes the touched nets again incrementally and writes the change's
-database, netlists and change list. The flow's own rules then make its GDS
-and hand-off views (``make eco``). The change has its own sign-off
-configuration, ``signoff/busia_anc_eco.toml``, with the same locked limits, a
-frozen table that starts from the base's final database and holds its ports,
-pins, outline, placement, base layers, clock tree and top layers, and the
-change's own targets of no cell added, removed, moved or resized.
+The change itself is a scripted stage on the base's final database. It finds
+every register, port and net by query from the names that synthesis and the
+flow keep, and stops with a message when one is missing. It connects spare
+cells and functional nets, routes the touched nets again incrementally and
+writes the change's database, netlists and change list. The flow's own rules
+then make its GDS and hand-off views. The change has its own sign-off
+configuration with the same locked limits, a frozen table that starts from the
+base's final database and holds its ports, pins, outline, placement, base
+layers, clock tree and top layers, and the change's own targets of no cell
+added, removed, moved or resized. In release 1.2's commit the stage is
+``eco/eco.tcl`` (``make eco-stage``, and ``make eco`` for the GDS and views),
+the configuration is ``signoff/busia_anc_eco.toml``, and ``make signoff``
+signs off the base and the change side by side.
 
 12.2 Gain limit select
 ----------------------
@@ -992,20 +1002,21 @@ registers' input logic, which is the limit with the restart taken out. That
 is the term that the flag's event needs, since a restart in the cycle of the
 update clears the gain instead.
 
-The change stage finds the select by structure. Each bit of the G_MAX
-register (u_core/u_probe/g_max_q) meets the select in a gate of the gain
-registers' input cones, and the select is the one net that the other inputs
-of those gates lead back to, through buffers and inverters, for all fifteen
-bits. The stage then compares the net with the gain update of section 3 on
-256 random register values and takes its polarity from that comparison. It
-stops if the net matches neither the term nor its inverse.
+Release 1.2's change stage found the select by structure. Each bit of the
+G_MAX register (u_core/u_probe/g_max_q) meets the select in a gate of the gain
+registers' input cones, and the select is the one net that the other inputs of
+those gates lead back to, through buffers and inverters, for all fifteen bits.
+The stage then compared the net with the gain update of section 3 on 256
+random register values and took its polarity from that comparison. It stops if
+the net matches neither the term nor its inverse.
 
-``make eco-select`` proves the net with the equivalence checker. The RTL side
-is the patched RTL with ``gain_limit && !restart`` of the statistics unit as
-one more output of the top, and the netlist side is the net's fan-in in the
-base's final netlist. Both sides have their registers cut into inputs,
-matched by name, so the proof is of the logic between registers. ``make
-eco-select-fault`` inverts the netlist side and must fail.
+``make eco-select`` of release 1.2's commit proves the net with the
+equivalence checker. The RTL side is the patched RTL with
+``gain_limit && !restart`` of the statistics unit as one more output of the
+top, and the netlist side is the net's fan-in in the base's final netlist. Both sides have
+their registers cut into inputs, matched by name, so the proof is of the logic
+between registers. ``make eco-select-fault`` inverts the netlist side and must
+fail.
 
 12.3 Revision 1.2 in spare cells
 --------------------------------
@@ -1047,32 +1058,39 @@ old next state passes through one gate. The stage takes the spares in an
 order that serves the late paths first: the flag's gates next to the limit
 select and its register, then the decodes near the mean of their inputs.
 
-The new registers are in no scan chain (design review, R12-4). Scan
-therefore no longer reaches FLAGS[4] and IRQ_EN[4], the gates whose only
+In revision 1.2 the new registers are in no scan chain (design review, R12-4).
+Scan therefore does not reach FLAGS[4] and IRQ_EN[4], the gates whose only
 loads are those registers (the flag's held, keep and next-state gates, the
 clear decode, the enable's write decode and multiplexer), and the limit
 select's new load. The other new gates feed the scanned registers irq and
 answer[4:0], and so are observed by scan through them. The clock of the two
 new registers comes from the spare gate's own branch, which the tree builder
 balanced but the branch balance of section 6.1 did not align. ``make
-eco-new-paths`` gives its arrival beside the register unit's and the setup
-and hold of every path through a net of the change, in func and bist at the
-slow and fast corners. In run 7 the two new registers' clock arrives at
-2.193 ns at the slow corner, against 2.222 to 2.317 ns (mean 2.283 ns) at the
-237 registers of the register unit, and at 0.929 and 0.930 ns at the fast
-corner against 0.928 to 0.975 ns. The new paths keep +1.383 ns of setup at
-the slow corner (the limit into FLAGS[4]) and +0.291 ns of hold at the fast
-corner (FLAGS[4] and IRQ_EN[4] into irq), both without OCV, and sign-off's
-setup of the whole change is +1.393 ns.
+eco-new-paths`` of release 1.2's commit gives its arrival beside the register
+unit's and the setup and hold of every path through a net of the change, in
+func and bist at the slow and fast corners. In run 7 the two new registers'
+clock arrives at 2.193 ns at the slow corner, against 2.222 to 2.317 ns (mean
+2.283 ns) at the 237 registers of the register unit, and at 0.929 and 0.930 ns
+at the fast corner against 0.928 to 0.975 ns. The new paths keep +1.383 ns of
+setup at the slow corner (the limit into FLAGS[4]) and +0.291 ns of hold at
+the fast corner (FLAGS[4] and IRQ_EN[4] into irq), both without OCV, and
+sign-off's setup of the whole change is +1.393 ns.
+
+In release 1.3 the function is part of the RTL. FLAGS[4] and IRQ_EN[4] are
+registers of the register unit like bits 3:0, reset by the core reset and in
+the scan chains, so scan reaches again the logic that revision 1.2 left
+unreached. The scan stitch of that RTL puts 7,328 registers into four chains
+of 1,832, with 166 lock-up latches.
 
 12.4 Base layers and grid
 -------------------------
 
-``make check-base-layers`` compares the change's GDS with the base's on every
-layer and datatype, flattened from the top cell, and fails on any difference
-on a layer other than Metal1 to Metal5 and Via1 to Via4. It writes the mask
-change list, every layer that differs with its area of difference, as a view.
-``make check-base-layers-fault`` plants a shape on TopMetal1, on Activ, on
+The change's GDS is compared with the base's on every layer and datatype,
+flattened from the top cell, and the comparison fails on any difference on a
+layer other than Metal1 to Metal5 and Via1 to Via4. It writes the mask change
+list, every layer that differs with its area of difference, as a view. In
+release 1.2's commit this is ``make check-base-layers``, and ``make
+check-base-layers-fault`` plants a shape on TopMetal1, on Activ, on
 GatPoly inside a cell and on a layer unknown to the kit, each of which must
 fail it, and one on Metal3, which must pass and be listed. Metal5 carries
 signal wires, fill and the SRAM straps, so the grid on Metal1 to Metal5 is
