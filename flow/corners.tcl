@@ -20,9 +20,45 @@ proc load_corners {name} {
 # capacitance scaled as sign-off scales it.
 set flow_dir [file dirname [info script]]
 
+# The platform's estimate values (setRC.tcl) leave each cut of the database
+# at 0.002, which the extraction reads as ohms, so a clock leaf extracted at
+# 55 ohm where sign-off finds 308. Extraction therefore runs with the
+# technology LEF's cut resistances, and the estimate values are put back
+# after it.
+proc lef_cut_resistances {lef} {
+    set resistances {}
+    set file [open $lef]
+    set layer ""
+    set cut 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> value]} {
+            dict set resistances $layer $value
+        }
+    }
+    close $file
+    if {[dict size $resistances] == 0} {
+        fail "no cut resistance in $lef"
+    }
+    return $resistances
+}
+
 proc extract_for_timing {name} {
     set spef [file join $::build_dir $name.spef]
+    set tech [ord::get_db_tech]
+    set estimates {}
+    dict for {layer value} [lef_cut_resistances $::env(TECH_LEF)] {
+        set cut [$tech findLayer $layer]
+        lappend estimates $cut [$cut getResistance]
+        $cut setResistance $value
+    }
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    foreach {cut value} $estimates {
+        $cut setResistance $value
+    }
     write_spef $spef
     foreach {corner factor} $::rc_corner_factors {
         set scaled [file join $::build_dir ${name}_$corner.spef]

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 load_corners 3_4_place
 read_constraints
@@ -138,10 +139,6 @@ scan_reorder
 # SRAM clock lead
 # ------------------------------------------------------------------------------
 
-proc tree_cell {inst} {
-    return [string match clkbuf* [$inst getName]]
-}
-
 # Each SRAM is clocked ahead of the registers that launch into it, because its
 # address and data hold times exceed their clock-to-output at the fast corner.
 # The tree builder ignores latencies set on pins, so each macro is moved up
@@ -177,16 +174,6 @@ proc launch_arrival {inst} {
     return [expr {$sum / $count}]
 }
 
-proc load_count {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    return $loads
-}
-
 # Ancestors of a leaf net along the tree, nearest first: net, arrival at its
 # driver's output, and whether an odd number of inverters lies in between.
 proc tree_ancestors {net} {
@@ -220,182 +207,9 @@ proc tree_ancestors {net} {
 # Branch balance
 # ------------------------------------------------------------------------------
 
-# The builder balances each gated branch, and each leaf of free registers,
-# only coarsely against the rest. A branch whose registers arrive early gets
-# buffers, until it is within the tolerance of the aim, a quantile of all
-# registers, and one that arrives far too late moves up the tree. Arrivals
-# are the late ones at the slow corner.
-proc late_arrival {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc is_register_clock {iterm} {
-    return [regexp {^sg13g2_(s?dfrbp|dllrq)} [[[$iterm getInst] getMaster] getName]]
-}
-
-proc below_gate {inst} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set inst [$driver getInst]
-        if {[string match *lgcp* [[$inst getMaster] getName]]} {
-            return 1
-        }
-        if {![tree_cell $inst]} {
-            return 0
-        }
-    }
-    return 0
-}
-
-# Register clock pins below a net, through the tree's own cells
-proc subtree_sinks {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[is_register_clock $iterm]} {
-            lappend pins "[plain_name $inst]/[[$iterm getMTerm] getName]"
-        } elseif {[tree_cell $inst]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pins {*}[subtree_sinks [$output getNet]]
-                }
-            }
-        }
-    }
-    return $pins
-}
-
-# Branches: each clock gate of the core clock with its input pin and every
-# register below it, and each leaf buffer that clocks free registers.
-proc clock_branches {} {
-    set branches {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[string match spare_* [$inst getName]]} {
-            continue
-        }
-        if {[string match *lgcp* $master]} {
-            set input CLK
-        } elseif {[tree_cell $inst] && ![string match *inv* $master] && ![below_gate $inst]} {
-            set input A
-        } else {
-            continue
-        }
-        set output ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set output [$iterm getNet]
-            }
-        }
-        if {$output eq "" || $output eq "NULL"} {
-            continue
-        }
-        set sinks {}
-        if {$input eq "CLK"} {
-            set pins [subtree_sinks $output]
-        } else {
-            set pins {}
-            foreach iterm [$output getITerms] {
-                if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
-                    lappend pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-                }
-            }
-        }
-        foreach pin $pins {
-            if {[lmap clock [get_property [get_pins $pin] clocks] {get_full_name $clock}] eq $::core_clock} {
-                lappend sinks $pin
-            }
-        }
-        if {[llength $sinks] > 0} {
-            lappend branches [list $inst $input $sinks]
-        }
-    }
-    return $branches
-}
-
-proc branch_mean {sinks} {
-    set sum 0.0
-    foreach pin $sinks {
-        set sum [expr {$sum + [late_arrival $pin]}]
-    }
-    return [expr {$sum / [llength $sinks]}]
-}
-
-set core_clock clk
-set balance_count 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
-    set branches [clock_branches]
-    set arrivals {}
-    foreach branch $branches {
-        foreach pin [lindex $branch 2] {
-            lappend arrivals [late_arrival $pin]
-        }
-    }
-    set arrivals [lsort -real $arrivals]
-    set aim [lindex $arrivals [expr {int($clock_balance_aim * ([llength $arrivals] - 1))}]]
-    set delayed 0
-    set raised 0
-    foreach branch $branches {
-        lassign $branch inst input sinks
-        set offset [expr {[branch_mean $sinks] - $aim}]
-        set pin [plain_name $inst]/$input
-        set iterm [$inst findITerm $input]
-
-        # A branch late by more than twice the tolerance takes its clock
-        # one tree level higher, from the net that feeds its driver.
-        if {$offset > 2 * $clock_balance_tolerance_ns} {
-            set driver [[$iterm getNet] getFirstOutput]
-            if {$driver ne "NULL" && [tree_cell [$driver getInst]] &&
-                ![string match *inv* [[[$driver getInst] getMaster] getName]]} {
-                set upper [[[$driver getInst] findITerm A] getNet]
-                if {[load_count $upper] < $max_fanout} {
-                    set leaf [$iterm getNet]
-                    $iterm disconnect
-                    $iterm connect $upper
-                    if {[load_count $leaf] == 0} {
-                        odb::dbInst_destroy [$driver getInst]
-                        odb::dbNet_destroy $leaf
-                    }
-                    incr raised
-                }
-            }
-            continue
-        }
-        if {$offset < -$clock_balance_tolerance_ns} {
-            # Behind a clock gate the buffers go after it, where they toggle
-            # only while the gate is open.
-            set count [expr {max(1, round(-$offset / $clock_balance_buffer_ns))}]
-            if {$input eq "CLK"} {
-                set net [[$inst findITerm GCLK] getNet]
-                set pins {}
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal]} {
-                        lappend pins "[plain_name [$load getInst]]/[[$load getMTerm] getName]"
-                    }
-                }
-            } else {
-                set pins [list $pin]
-            }
-            lassign [$iterm getAvgXY] found x y
-            for {set index 0} {$index < $count} {incr index} {
-                set buffer [insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pins \
-                    -location [list [um $x] [um $y]] \
-                    -buffer_name clkbuf_balance_$balance_count -net_name clknet_balance_$balance_count]
-                set pins [list [get_full_name $buffer]/A]
-                incr balance_count
-            }
-            incr delayed
-        }
-    }
-    puts [format "branch balance %d: aim %.3f ns, registers %.3f to %.3f ns, %d branches delayed, %d raised" \
-        $round $aim [lindex $arrivals 0] [lindex $arrivals end] $delayed $raised]
+    balance_branches "branch balance" $round balance 1
     detailed_placement
 }
 estimate_parasitics -placement

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 load_corners 5_1_grt
 set ::clock_tree_built 1
@@ -45,6 +46,25 @@ if {$antennas > 0} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer -verbose 1
     set antennas [check_antennas -report_file $antenna_report]
+}
+
+# ------------------------------------------------------------------------------
+# Clock balance on extracted wires
+# ------------------------------------------------------------------------------
+
+# The tree was balanced on estimated wires, which put the leaves 0.16 to
+# 0.46 ns earlier than extraction does, unevenly. The branches are balanced
+# again on the extracted clock nets, with the rules of the tree stage, and
+# the changed clock nets are routed again before any repair.
+for {set round 0} {$round < $clock_routed_balance_rounds} {incr round} {
+    extract_for_timing 5_2_route
+    global_route -start_incremental
+    set raise [expr {$round < $clock_routed_balance_rounds - 1}]
+    balance_branches "routed branch balance" $round balance_routed $raise
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
 }
 
 # ------------------------------------------------------------------------------

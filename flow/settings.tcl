@@ -193,12 +193,18 @@ set clock_gate_span_um    400.0
 
 # Early branches of the core tree are delayed to within the tolerance of the
 # aim, a quantile of all registers, by buffers of about the given delay at
-# the slow corner.
-set clock_balance_rounds        2
-set clock_balance_aim           0.75
-set clock_balance_tolerance_ns  0.06
-set clock_balance_buffer        sg13g2_buf_2
-set clock_balance_buffer_ns     0.10
+# the slow corner. A branch late by twice the tolerance at either corner is
+# clocked from higher up. The fast tolerance is half the slow one, because
+# 0.04 ns left one leaf beyond the fast corner's spread limit.
+set clock_balance_rounds            2
+set clock_balance_aim               0.75
+set clock_balance_tolerance_ns      0.06
+set clock_balance_fast_tolerance_ns 0.03
+set clock_balance_buffer            sg13g2_buf_2
+set clock_balance_buffer_ns         0.10
+
+# Rounds of the same balance on extracted wires after detailed routing
+set clock_routed_balance_rounds     3
 
 # Each SRAM is clocked this far ahead of the mean of the registers that
 # launch into it, at the fast corner, where its hold binds. The buffer's own
@@ -214,12 +220,11 @@ set sram_buffer_delay_ns  0.1
 # flow's extraction and sign-off's still differ by.
 set setup_margin_ns       0.5
 
-# The flow's extraction timed hold up to 0.09 ns more optimistically than
-# sign-off at the fast corner in run 5, worst at lane registers behind deep
-# gated branches and at most 0.06 ns at SRAM inputs. Slow and typical hold
-# agreed within 0.002 ns. The margin keeps that 0.09 ns plus the 0.03 ns
-# that sign-off must show.
-set hold_margin_ns        0.12
+# Hold margin of the repairs. With the technology LEF's cut resistances in
+# its extraction, the flow times the routed layout as sign-off does, so the
+# margin is sign-off's 0.03 ns and 0.02 ns for what the two extractions still
+# differ by.
+set hold_margin_ns        0.05
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -1,0 +1,250 @@
+# ------------------------------------------------------------------------------
+# clock_balance.tcl   Branch balance of the core clock tree
+# ------------------------------------------------------------------------------
+
+proc tree_cell {inst} {
+    return [string match clkbuf* [$inst getName]]
+}
+
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# The builder balances each gated branch, and each leaf of free registers,
+# only coarsely against the rest. A branch whose registers arrive early gets
+# buffers, until it is within the tolerance of the aim, a quantile of all
+# registers, and one that arrives far too late moves up the tree. Arrivals
+# are the late ones at the slow corner.
+proc late_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc is_register_clock {iterm} {
+    return [regexp {^sg13g2_(s?dfrbp|dllrq)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc below_gate {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        if {![tree_cell $inst]} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Register clock pins below a net, through the tree's own cells
+proc subtree_sinks {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register_clock $iterm]} {
+            lappend pins "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        } elseif {[tree_cell $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins {*}[subtree_sinks [$output getNet]]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Branches: each clock gate of the core clock with its input pin and every
+# register below it, and each leaf buffer that clocks free registers.
+proc clock_branches {} {
+    set branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
+        if {[string match *lgcp* $master]} {
+            set input CLK
+        } elseif {[tree_cell $inst] && ![string match *inv* $master] && ![below_gate $inst]} {
+            set input A
+        } else {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq "" || $output eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        if {$input eq "CLK"} {
+            set pins [subtree_sinks $output]
+        } else {
+            set pins {}
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+                    lappend pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        foreach pin $pins {
+            if {[lmap clock [get_property [get_pins $pin] clocks] {get_full_name $clock}] eq $::core_clock} {
+                lappend sinks $pin
+            }
+        }
+        if {[llength $sinks] > 0} {
+            lappend branches [list $inst $input $sinks]
+        }
+    }
+    return $branches
+}
+
+# Mean arrival of a branch's registers, late at the slow corner (max) or
+# early at the fast one (min)
+proc branch_mean {sinks kind} {
+    set sum 0.0
+    foreach pin $sinks {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_${kind}_rise]}]
+    }
+    return [expr {$sum / [llength $sinks]}]
+}
+
+# The tree net that gives a branch the same clock polarity one stage earlier:
+# the input of its buffer, or the input of the inverter pair above it.
+proc upper_tree_net {net} {
+    set inverters 0
+    for {set depth 0} {$depth < 2} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set net [[$inst findITerm A] getNet]
+        if {![string match *inv* [[$inst getMaster] getName]]} {
+            return [expr {$inverters == 0 ? $net : ""}]
+        }
+        incr inverters
+        if {$inverters == 2} {
+            return $net
+        }
+    }
+    return ""
+}
+
+# A tree buffer or inverter of the next drive strength, where the kit has one
+proc upsize_tree_cell {inst} {
+    if {![tree_cell $inst]} {
+        return 0
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family strength]} {
+        return 0
+    }
+    set next [[ord::get_db] findMaster ${family}_[expr {2 * $strength}]]
+    if {$next eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $next
+    return 1
+}
+
+# One round of branch balance on the parasitics that the timer holds. New
+# buffers are named clkbuf_<prefix>_<n>. A raised branch can come out early,
+# so the last round raises none.
+set core_clock clk
+set balance_count 0
+
+proc balance_branches {label round prefix raise} {
+    set branches [clock_branches]
+    set arrivals {}
+    set early_arrivals {}
+    foreach branch $branches {
+        foreach pin [lindex $branch 2] {
+            lappend arrivals [late_arrival $pin]
+            lappend early_arrivals [get_property [get_pins $pin] arrival_min_rise]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set early_arrivals [lsort -real $early_arrivals]
+    set index [expr {int($::clock_balance_aim * ([llength $arrivals] - 1))}]
+    set aim [lindex $arrivals $index]
+    set fast_aim [lindex $early_arrivals $index]
+    set delayed 0
+    set raised 0
+    set upsized 0
+    foreach branch $branches {
+        lassign $branch inst input sinks
+        set offset [expr {[branch_mean $sinks max] - $aim}]
+        set fast_offset [expr {[branch_mean $sinks min] - $fast_aim}]
+        set pin [plain_name $inst]/$input
+        set iterm [$inst findITerm $input]
+
+        # A branch late by more than twice the tolerance at either corner
+        # takes its clock from higher up the tree, one buffer or two
+        # inverters above. In the last round, or where no upper net has
+        # room, the driver of its clock takes the next drive strength.
+        if {$offset > 2 * $::clock_balance_tolerance_ns ||
+            $fast_offset > 2 * $::clock_balance_fast_tolerance_ns} {
+            set leaf [$iterm getNet]
+            set upper [upper_tree_net $leaf]
+            if {$raise && $upper ne "" && [load_count $upper] < $::max_fanout} {
+                $iterm disconnect
+                $iterm connect $upper
+                while {[load_count $leaf] == 0 && [tree_cell [[$leaf getFirstOutput] getInst]]} {
+                    set driver [[$leaf getFirstOutput] getInst]
+                    set above [[$driver findITerm A] getNet]
+                    odb::dbInst_destroy $driver
+                    odb::dbNet_destroy $leaf
+                    set leaf $above
+                }
+                incr raised
+            } elseif {[upsize_tree_cell [[$leaf getFirstOutput] getInst]]} {
+                incr upsized
+            }
+            continue
+        }
+        if {$offset < -$::clock_balance_tolerance_ns} {
+            # Behind a clock gate the buffers go after it, where they toggle
+            # only while the gate is open.
+            set count [expr {max(1, round(-$offset / $::clock_balance_buffer_ns))}]
+            if {$input eq "CLK"} {
+                set net [[$inst findITerm GCLK] getNet]
+                set pins {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend pins "[plain_name [$load getInst]]/[[$load getMTerm] getName]"
+                    }
+                }
+            } else {
+                set pins [list $pin]
+            }
+            lassign [$iterm getAvgXY] found x y
+            for {set index 0} {$index < $count} {incr index} {
+                set buffer [insert_buffer -buffer_cell $::clock_balance_buffer -load_pins $pins \
+                    -location [list [um $x] [um $y]] \
+                    -buffer_name clkbuf_${prefix}_$::balance_count -net_name clknet_${prefix}_$::balance_count]
+                set pins [list [get_full_name $buffer]/A]
+                incr ::balance_count
+            }
+            incr delayed
+        }
+    }
+    puts [format "%s %d: aim %.3f ns, registers %.3f to %.3f ns, %d branches delayed, %d raised, %d drivers upsized" \
+        $label $round $aim [lindex $arrivals 0] [lindex $arrivals end] $delayed $raised $upsized]
+}
