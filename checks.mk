@@ -201,6 +201,48 @@ clock-power:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+# Sign-off's power of one power run by component of the layout, from its own
+# figure for each instance, on the DEF that the run read. The steady-state
+# step of make ir-steady is the default run.
+BREAKDOWN_DEF    ?= $(FINAL_DEF)
+BREAKDOWN_RUN    ?= $(IR_STEADY_RUN)
+BREAKDOWN_OUT    ?= build/power_breakdown/steady.tsv
+BREAKDOWN_FAULTS ?= build/power_breakdown/faults
+
+POWER_BREAKDOWN = POWER_LEFS="$(TECH_LEF) $(CELL_LEFS)" POWER_LIBS="$(TYP_LIBS)" \
+                  openroad -no_init -no_splash -threads 1 -exit scripts/power_breakdown.tcl
+
+.PHONY: power-breakdown power-breakdown-fault
+
+power-breakdown:
+	@mkdir -p $(dir $(BREAKDOWN_OUT))
+	@POWER_DEF=$(BREAKDOWN_DEF) POWER_RUN=$(BREAKDOWN_RUN) POWER_OUT=$(BREAKDOWN_OUT) \
+	$(POWER_BREAKDOWN) > $(BREAKDOWN_OUT:.tsv=.log) 2>&1 || \
+	    { tail -5 $(BREAKDOWN_OUT:.tsv=.log); echo "power-breakdown failed, log in $(BREAKDOWN_OUT:.tsv=.log)"; exit 1; }
+	@sed -n '/^row /,$$p' $(BREAKDOWN_OUT:.tsv=.log)
+
+# Copies of the run with one instance's line removed, and with one line cut
+# short, must both fail.
+power-breakdown-fault:
+	rm -rf $(BREAKDOWN_FAULTS)
+	mkdir -p $(BREAKDOWN_FAULTS)/missing/power $(BREAKDOWN_FAULTS)/cut/power
+	ln -s $(abspath $(BREAKDOWN_RUN))/report.json $(BREAKDOWN_FAULTS)/missing/report.json
+	ln -s $(abspath $(BREAKDOWN_RUN))/report.json $(BREAKDOWN_FAULTS)/cut/report.json
+	sed '2d' $(BREAKDOWN_RUN)/power/instances.tsv > $(BREAKDOWN_FAULTS)/missing/power/instances.tsv
+	sed '2s/\t[^\t]*$$//' $(BREAKDOWN_RUN)/power/instances.tsv > $(BREAKDOWN_FAULTS)/cut/power/instances.tsv
+	if POWER_DEF=$(BREAKDOWN_DEF) POWER_RUN=$(BREAKDOWN_FAULTS)/missing POWER_OUT=$(BREAKDOWN_FAULTS)/missing.tsv \
+	    $(POWER_BREAKDOWN) > $(BREAKDOWN_FAULTS)/missing.log 2>&1; then \
+	    echo "a run without one instance was broken down"; exit 1; fi
+	grep 'POWER BREAKDOWN FAIL: 1 instances of the design are not in' $(BREAKDOWN_FAULTS)/missing.log
+	if POWER_DEF=$(BREAKDOWN_DEF) POWER_RUN=$(BREAKDOWN_FAULTS)/cut POWER_OUT=$(BREAKDOWN_FAULTS)/cut.tsv \
+	    $(POWER_BREAKDOWN) > $(BREAKDOWN_FAULTS)/cut.log 2>&1; then \
+	    echo "a run with a line cut short was broken down"; exit 1; fi
+	grep 'POWER BREAKDOWN FAIL: unparsed line 2 ' $(BREAKDOWN_FAULTS)/cut.log
+
+# ------------------------------------------------------------------------------
 # Hold buffers
 # ------------------------------------------------------------------------------
 
