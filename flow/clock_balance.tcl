@@ -164,9 +164,22 @@ proc upsize_tree_cell {inst} {
     return 1
 }
 
+# A leaf buffer of the next lower drive strength, down to the balance's
+# smallest
+proc downsize_tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_buf)_(\d+)$} $master -> family strength] ||
+        $strength <= $::clock_balance_min_strength} {
+        return 0
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${family}_[expr {$strength / 2}]]
+    return 1
+}
+
 # One round of branch balance on the parasitics that the timer holds. New
-# buffers are named clkbuf_<prefix>_<n>. A raised branch can come out early,
-# so the last round raises none.
+# buffers are named clkbuf_<prefix>_<n>. A raised branch can come out early
+# and a weaker leaf buffer can leave one early, so the last round does
+# neither.
 set core_clock clk
 set balance_count 0
 
@@ -188,6 +201,7 @@ proc balance_branches {label round prefix raise} {
     set delayed 0
     set raised 0
     set upsized 0
+    set downsized 0
     foreach branch $branches {
         lassign $branch inst input sinks
         set offset [expr {[branch_mean $sinks max] - $aim}]
@@ -220,6 +234,14 @@ proc balance_branches {label round prefix raise} {
             continue
         }
         if {$offset < -$::clock_balance_tolerance_ns} {
+            # Before the last round, an early leaf of free registers takes a
+            # weaker buffer, which delays it and draws less, where a delay
+            # buffer would draw more.
+            if {$raise && $input eq "A" && [downsize_tree_cell $inst]} {
+                incr downsized
+                continue
+            }
+
             # Behind a clock gate the buffers go after it, where they toggle
             # only while the gate is open.
             set count [expr {max(1, round(-$offset / $::clock_balance_buffer_ns))}]
@@ -245,6 +267,6 @@ proc balance_branches {label round prefix raise} {
             incr delayed
         }
     }
-    puts [format "%s %d: aim %.3f ns, registers %.3f to %.3f ns, %d branches delayed, %d raised, %d drivers upsized" \
-        $label $round $aim [lindex $arrivals 0] [lindex $arrivals end] $delayed $raised $upsized]
+    puts [format "%s %d: aim %.3f ns, registers %.3f to %.3f ns, %d branches delayed, %d leaves downsized, %d raised, %d drivers upsized" \
+        $label $round $aim [lindex $arrivals 0] [lindex $arrivals end] $delayed $downsized $raised $upsized]
 }

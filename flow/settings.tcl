@@ -202,6 +202,7 @@ set clock_balance_tolerance_ns      0.06
 set clock_balance_fast_tolerance_ns 0.03
 set clock_balance_buffer            sg13g2_buf_2
 set clock_balance_buffer_ns         0.10
+set clock_balance_min_strength      2
 
 # Rounds of the same balance on extracted wires after detailed routing
 set clock_routed_balance_rounds     3
