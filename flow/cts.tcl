@@ -116,15 +116,6 @@ set_cts_config -sink_clustering_size $clock_cluster_size
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $mux_nets
 
-# The spare clock gates stay out of the core tree and join it afterwards.
-set spare_gates {}
-foreach inst [$block getInsts] {
-    if {[string match spare_gate_* [$inst getName]]} {
-        [$inst findITerm CLK] disconnect
-        lappend spare_gates $inst
-    }
-}
-
 # A hook of the tool may add options of its own to the core tree.
 set tree_options {}
 if {[info exists ::env(PNR_CTS_HOOK)]} {
@@ -137,60 +128,6 @@ report_cts -out_file [file join $build_dir reports 4_cts_tree.rpt]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Spare clock gates
-# ------------------------------------------------------------------------------
-
-# A tree built to the scattered spare gates took branches of its own across
-# the core, which toggle all the time. Each spare gate therefore takes its
-# clock from the nearest leaf of free-running clk registers that has room,
-# so that it still gives its spare flops the core clock when a change opens
-# it.
-set free_leaves {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![tree_cell [$driver getInst]] || [below_gate [$driver getInst]]} {
-        continue
-    }
-    set registers 0
-    set core 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![is_register_clock $iterm]} {
-            continue
-        }
-        incr registers
-        set pin [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
-        if {[lmap clock [get_property [get_pins $pin] clocks] {get_full_name $clock}] ne $core_clock} {
-            set core 0
-        }
-    }
-    if {$registers > 0 && $core} {
-        lappend free_leaves $net
-    }
-}
-foreach gate $spare_gates {
-    lassign [[$gate findITerm CLK] getAvgXY] found x y
-    set best ""
-    foreach net $free_leaves {
-        if {[load_count $net] >= $max_fanout} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found px py
-            set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-    }
-    if {$best eq ""} {
-        fail "no free-running leaf has room for [$gate getName]"
-    }
-    [$gate findITerm CLK] connect $best
-    puts [format "spare gate %s on %s, %.1f um away" [$gate getName] [$best getName] [um $best_distance]]
-}
 
 # ------------------------------------------------------------------------------
 # Scan order within leaves
