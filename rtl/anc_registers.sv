@@ -5,6 +5,7 @@
 module anc_registers (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        test_en,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        req_toggle,
@@ -184,7 +185,19 @@ module anc_registers (
   // The answer is held without reset, like the command on the ring side, so
   // that a reset of either side never leaves a half-cleared answer that looks
   // valid.
-  always_ff @(posedge clk) begin
+  logic answer_load;
+  logic answer_clk;
+
+  assign answer_load = request || (win_req && win_ack);
+
+  anc_clock_gate u_answer_gate (
+    .clk     (clk),
+    .enable  (answer_load),
+    .test_en (test_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (request) begin
       if (!core_ready) begin
         answer <= {1'b0, 1'b1, 1'b0, 24'd0};
@@ -197,7 +210,7 @@ module anc_registers (
       end else begin
         answer <= {1'b1, 1'b0, 1'b0, read_value};
       end
-    end else if (win_req && win_ack) begin
+    end else begin
       answer <= {1'b1, 1'b0, 1'b0, win_write ? win_wdata : win_rdata};
     end
   end
@@ -212,17 +225,13 @@ module anc_registers (
       ack_toggle <= 1'b0;
       discard    <= 1'b0;
       win_req    <= 1'b0;
-      win_write  <= 1'b0;
-      win_wdata  <= '0;
     end else begin
       if (ring_clear || request) begin
         req_last <= req_seen;
       end
 
       if (window_start) begin
-        win_req   <= 1'b1;
-        win_write <= cmd_write;
-        win_wdata <= cmd_data;
+        win_req <= 1'b1;
       end else if (win_req && win_ack) begin
         win_req <= 1'b0;
       end
@@ -241,6 +250,28 @@ module anc_registers (
     end
   end
 
+  // Window command. Every gate of a register with a reset is open during
+  // reset, so that the register takes its reset value even when the reset
+  // never falls, as in a simulation that starts with every node at zero.
+  logic win_data_clk;
+
+  anc_clock_gate u_win_data_gate (
+    .clk     (clk),
+    .enable  (window_start || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (win_data_clk)
+  );
+
+  always_ff @(posedge win_data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      win_write <= 1'b0;
+      win_wdata <= '0;
+    end else begin
+      win_write <= cmd_write;
+      win_wdata <= cmd_data;
+    end
+  end
+
   assign win_mem  = window[11:10];
   assign win_half = window[9];
   assign win_addr = window[8:0];
@@ -249,32 +280,149 @@ module anc_registers (
   // Control and configuration registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // Every register loads only on a write to its own address, so each one
+  // stands behind a clock gate. CTRL, IRQ_EN and LAMBDA are narrow and share
+  // one gate.
+  logic control_clk;
+
+  anc_clock_gate u_control_gate (
+    .clk     (clk),
+    .enable  ((reg_write && cmd_addr inside {AddrCtrl, AddrIrqEn, AddrLambda}) || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ctrl   <= '0;
       irq_en <= '0;
-      mu_w   <= '0;
-      mu_c   <= '0;
-      mu_x   <= '0;
-      g_min  <= '0;
-      g_max  <= '0;
-      g_step <= '0;
       lambda <= 3'd4;
-      window <= '0;
-    end else if (reg_write) begin
+    end else begin
       case (cmd_addr)
-        AddrCtrl:    ctrl   <= cmd_data[3:0];
-        AddrIrqEn:   irq_en <= cmd_data[4:0];
-        AddrMuW:     mu_w   <= cmd_data;
-        AddrMuC:     mu_c   <= cmd_data;
-        AddrMuX:     mu_x   <= cmd_data[15:0];
-        AddrGMin:    g_min  <= cmd_data[14:0];
-        AddrGMax:    g_max  <= cmd_data[14:0];
-        AddrGStep:   g_step <= cmd_data[14:0];
-        AddrLambda:  lambda <= cmd_data[2:0];
-        AddrWinAddr: window <= cmd_data[11:0];
-        default:     ;
+        AddrCtrl:   ctrl   <= cmd_data[3:0];
+        AddrIrqEn:  irq_en <= cmd_data[4:0];
+        AddrLambda: lambda <= cmd_data[2:0];
+        default:    ;
       endcase
+    end
+  end
+
+  logic mu_w_clk;
+
+  anc_clock_gate u_mu_w_gate (
+    .clk     (clk),
+    .enable  ((reg_write && cmd_addr == AddrMuW) || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (mu_w_clk)
+  );
+
+  always_ff @(posedge mu_w_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mu_w <= '0;
+    end else begin
+      mu_w <= cmd_data;
+    end
+  end
+
+  logic mu_c_clk;
+
+  anc_clock_gate u_mu_c_gate (
+    .clk     (clk),
+    .enable  ((reg_write && cmd_addr == AddrMuC) || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (mu_c_clk)
+  );
+
+  always_ff @(posedge mu_c_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mu_c <= '0;
+    end else begin
+      mu_c <= cmd_data;
+    end
+  end
+
+  logic mu_x_clk;
+
+  anc_clock_gate u_mu_x_gate (
+    .clk     (clk),
+    .enable  ((reg_write && cmd_addr == AddrMuX) || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (mu_x_clk)
+  );
+
+  always_ff @(posedge mu_x_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mu_x <= '0;
+    end else begin
+      mu_x <= cmd_data[15:0];
+    end
+  end
+
+  logic g_min_clk;
+
+  anc_clock_gate u_g_min_gate (
+    .clk     (clk),
+    .enable  ((reg_write && cmd_addr == AddrGMin) || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (g_min_clk)
+  );
+
+  always_ff @(posedge g_min_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      g_min <= '0;
+    end else begin
+      g_min <= cmd_data[14:0];
+    end
+  end
+
+  logic g_max_clk;
+
+  anc_clock_gate u_g_max_gate (
+    .clk     (clk),
+    .enable  ((reg_write && cmd_addr == AddrGMax) || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (g_max_clk)
+  );
+
+  always_ff @(posedge g_max_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      g_max <= '0;
+    end else begin
+      g_max <= cmd_data[14:0];
+    end
+  end
+
+  logic g_step_clk;
+
+  anc_clock_gate u_g_step_gate (
+    .clk     (clk),
+    .enable  ((reg_write && cmd_addr == AddrGStep) || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (g_step_clk)
+  );
+
+  always_ff @(posedge g_step_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      g_step <= '0;
+    end else begin
+      g_step <= cmd_data[14:0];
+    end
+  end
+
+  logic window_clk;
+
+  anc_clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  ((reg_write && cmd_addr == AddrWinAddr) || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window <= '0;
+    end else begin
+      window <= cmd_data[11:0];
     end
   end
 
@@ -311,19 +459,43 @@ module anc_registers (
   // Frame count and longest step
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  logic frames_clk;
+  logic step_max_clear;
+  logic step_max_load;
+  logic step_max_clk;
+
+  anc_clock_gate u_frames_gate (
+    .clk     (clk),
+    .enable  (step_end || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (frames_clk)
+  );
+
+  always_ff @(posedge frames_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      frames   <= '0;
-      step_max <= '0;
+      frames <= '0;
     end else begin
-      if (step_end) begin
-        frames <= frames + 24'd1;
-      end
-      if (reg_write && cmd_addr == AddrStepMax) begin
-        step_max <= step_end ? step_cycles : 13'd0;
-      end else if (step_end && step_cycles > step_max) begin
-        step_max <= step_cycles;
-      end
+      frames <= frames + 24'd1;
+    end
+  end
+
+  assign step_max_clear = reg_write && cmd_addr == AddrStepMax;
+  assign step_max_load  = step_max_clear || (step_end && step_cycles > step_max);
+
+  anc_clock_gate u_step_max_gate (
+    .clk     (clk),
+    .enable  (step_max_load || !core_rst_n),
+    .test_en (test_en),
+    .gclk    (step_max_clk)
+  );
+
+  always_ff @(posedge step_max_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      step_max <= '0;
+    end else if (step_max_clear && !step_end) begin
+      step_max <= 13'd0;
+    end else begin
+      step_max <= step_cycles;
     end
   end
 

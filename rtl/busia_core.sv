@@ -164,6 +164,7 @@ module busia_core
   anc_registers u_regs (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
+    .test_en      (scan_en),
     .ring_clk     (ring_clk_core),
     .ring_rst_n   (ring_side_rst_n),
     .req_toggle   (req_toggle),
