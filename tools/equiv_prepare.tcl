@@ -2,7 +2,12 @@
 # equiv_prepare.tcl   Netlist copy and job file for the equivalence check
 # ------------------------------------------------------------------------------
 
-lassign $argv netlist equiv_dir stages_dir removed_ports
+lassign $argv netlist equiv_dir stages_dir removed_ports golden job gates
+if {$golden eq ""} {
+    set golden reference.v
+    set job job.yaml
+    set gates cells
+}
 set top       $env(DESIGN)
 set clocks    {clk smp_clk ring_clk}
 
@@ -47,10 +52,11 @@ foreach port $removed_ports {
     regsub "(\\n\\s*)output(\\s+\\\[\[^\\\]\]*\\\])?\\s+$port\\s*;" $body "\\1wire\\2 $port;" body
 }
 set text $header$body
-set file [open [file join $equiv_dir in placed.v] w]
+set file [open [file join $equiv_dir in netlist.v] w]
 puts -nonewline $file $text
 close $file
 
+file delete -force [file join $equiv_dir in stages]
 file copy -force $stages_dir [file join $equiv_dir in stages]
 
 # ------------------------------------------------------------------------------
@@ -61,10 +67,11 @@ proc yaml_list {items} {
     return "\[[join [lmap item $items {format '%s' $item}] {, }]\]"
 }
 
-set job [open [file join $equiv_dir job.yaml] w]
+set report [file rootname $job].json
+set job [open [file join $equiv_dir $job] w]
 puts $job "input_paths:"
-puts $job "  - \['in/reference.v', 'in/reference.v.boxes', 'in/pads.v'\]"
-puts $job "  - \['in/placed.v', 'in/reference.v.boxes', 'in/pads.v'\]"
+puts $job "  - \['in/$golden', 'in/$golden.boxes', 'in/pads.v'\]"
+puts $job "  - \['in/netlist.v', 'in/$golden.boxes', 'in/pads.v'\]"
 puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: [yaml_list $libraries]"
@@ -75,7 +82,18 @@ puts $job "clock: [yaml_list $clocks]"
 puts $job "hints: \['in/stages'\]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
+
+# Against an RTL without some of the netlist's clock gates, each gate may
+# stand for the enable of its flip-flops. Such a gate that the reset opens
+# gives its flip-flops a load while their clear holds them, which the checker
+# would count at the edge where the clear ends. The reset synchronizers time
+# that edge in func and bist, and shift times the pins against clk, so the
+# edge is taken as settled.
+if {$gates eq "enables"} {
+    puts $job "clock_gates: as_enables"
+    puts $job "race: hold"
+}
 puts $job "budget_wall_s: $env(EQUIV_WALL_S)"
 puts $job "threads: $env(THREADS)"
-puts $job "report_json: equiv.json"
+puts $job "report_json: $report"
 close $job
