@@ -51,6 +51,9 @@ for target in equiv early check-floorplan check-floorplan-fault; do
     fi
 done
 
+step equiv-rtl make equiv-rtl
+step equiv-rtl-fault make equiv-rtl-fault
+
 step reset-check make reset-check
 step reset-check-fault make reset-check-fault
 
