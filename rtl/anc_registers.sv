@@ -298,12 +298,15 @@ module anc_registers (
       irq_en <= '0;
       lambda <= 3'd4;
     end else begin
-      case (cmd_addr)
-        AddrCtrl:   ctrl   <= cmd_data[3:0];
-        AddrIrqEn:  irq_en <= cmd_data[4:0];
-        AddrLambda: lambda <= cmd_data[2:0];
-        default:    ;
-      endcase
+      if (cmd_addr == AddrCtrl) begin
+        ctrl <= cmd_data[3:0];
+      end
+      if (cmd_addr == AddrIrqEn) begin
+        irq_en <= cmd_data[4:0];
+      end
+      if (cmd_addr == AddrLambda) begin
+        lambda <= cmd_data[2:0];
+      end
     end
   end
 
