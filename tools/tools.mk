@@ -30,6 +30,9 @@ export PNR_HOOK := $(CURDIR)/tools/pnr_hook.tcl
 # Options of the router's own that the clock tree stage adds.
 export PNR_CTS_HOOK := $(CURDIR)/tools/cts_hook.tcl
 
+# Options of the router's own that the ECO stage adds.
+export PNR_ECO_HOOK := $(CURDIR)/tools/eco_hook.tcl
+
 # Warnings of the timer that name a constraint object that matches nothing,
 # or an exception left with an empty list. The stage fails on any of them.
 PNR_SDC_FAULTS := STA-036[0-9]|STA-047[0-9]
