@@ -183,8 +183,12 @@ shift-power: scan-shift
 # Power of the clock network and its share of the functional steady-state step
 # at the typical corner, on the final DEF with the hand-off parasitics and the
 # pin activity that the steady-state power run (make ir-steady) counted. It
-# needs both runs made first and fails when an input is missing.
-CLOCK_POWER_DIR ?= build/clock_power
+# needs both runs made first and fails when an input is missing. Where the
+# activity was counted on another layout of the same netlist, such as the one
+# before the ECO stage, CLOCK_POWER_ACTIVITY_DEF names that layout's DEF, and
+# the cells that it lacks take the activity of their nets.
+CLOCK_POWER_DIR          ?= build/clock_power
+CLOCK_POWER_ACTIVITY_DEF ?=
 
 .PHONY: clock-power
 
@@ -193,7 +197,7 @@ clock-power:
 	@status=0; \
 	POWER_LEFS="$(TECH_LEF) $(CELL_LEFS)" POWER_LIBS="$(TYP_LIBS)" POWER_DEF=$(FINAL_DEF) \
 	POWER_SDC=constraints/func.sdc POWER_SPEF=$(VIEWS_DIR)/$(DESIGN)_typ_1p20V_25C.spef \
-	POWER_ACTIVITY=$(IR_STEADY_RUN)/activity/activity.tcl \
+	POWER_ACTIVITY=$(IR_STEADY_RUN)/activity/activity.tcl POWER_ACTIVITY_DEF=$(CLOCK_POWER_ACTIVITY_DEF) \
 	openroad -no_init -no_splash -threads 2 -exit scripts/clock_power.tcl > $(CLOCK_POWER_DIR)/power.log 2>&1 || status=1; \
 	grep -q '^clock power:' $(CLOCK_POWER_DIR)/power.log || status=1; \
 	if [ $$status -eq 0 ]; then sed -n '/^activity:/,$$p' $(CLOCK_POWER_DIR)/power.log; \

@@ -56,6 +56,31 @@ if {$entries == 0} {
     fail "$::env(POWER_ACTIVITY) holds no activity"
 }
 
+# POWER_ACTIVITY_DEF may name the layout that the activity was counted on.
+# Cells of this layout that it lacks, such as those of a later repair, then
+# take their activity from their nets.
+set inferred [expr {[info exists ::env(POWER_ACTIVITY_DEF)] && $::env(POWER_ACTIVITY_DEF) ne ""}]
+if {$inferred} {
+    if {![file readable $::env(POWER_ACTIVITY_DEF)]} {
+        fail "cannot read $::env(POWER_ACTIVITY_DEF)"
+    }
+    set file [open $::env(POWER_ACTIVITY_DEF)]
+    set in_components 0
+    while {[gets $file line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set in_components 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+            set recorded([string map {\\ {} / .} $name]) 1
+        }
+    }
+    close $file
+    if {[array size recorded] == 0} {
+        fail "$::env(POWER_ACTIVITY_DEF) lists no component"
+    }
+}
+
 # Every signal pin on a net and every port must have its own activity, since
 # the timer would give a missing one a default rate. Densities are per second
 # in the file and per nanosecond on the command.
@@ -93,6 +118,7 @@ foreach port [get_ports *] {
     annotate $port -input_ports
 }
 set outputs {}
+set added_pins {}
 # An open pin, such as a spare cell's output, carries no power, and its entry
 # is set aside.
 set open_pins 0
@@ -108,13 +134,74 @@ foreach pin [get_pins -hierarchical *] {
         }
         continue
     }
-    annotate $pin -pins
     if {[get_property $pin direction] eq "output"} {
         lappend outputs $pin
     }
+    if {$inferred && ![info exists recorded([string map {\\ {} / .} [get_full_name [$pin instance]]])]} {
+        lappend added_pins $pin
+        continue
+    }
+    annotate $pin -pins
+}
+
+# An added cell takes the activity of the net that drives it, and a buffer
+# or inverter passes it on. Any other cell, or a loop of such cells, fails
+# the check.
+proc known_activity {pin} {
+    set name [get_full_name $pin]
+    if {[info exists ::derived($name)]} {
+        return $::derived($name)
+    }
+    set name [string map {\\ {} / .} $name]
+    if {[info exists ::activity($name)]} {
+        return $::activity($name)
+    }
+    return ""
+}
+
+proc derived_activity {pin} {
+    if {[get_property $pin direction] eq "input"} {
+        set drivers [get_pins -quiet -of_objects [$pin net] -filter "direction == output"]
+        if {[llength $drivers] == 0} {
+            set drivers [get_ports -quiet -of_objects [$pin net] -filter "direction == input"]
+        }
+        if {[llength $drivers] != 1} {
+            return ""
+        }
+        return [known_activity [lindex $drivers 0]]
+    }
+    set cell [$pin instance]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1 || ![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        return ""
+    }
+    set value [known_activity [lindex $inputs 0]]
+    if {$value ne "" && [get_property $cell is_inverter]} {
+        set value [list [lindex $value 0] [expr {1.0 - [lindex $value 1]}]]
+    }
+    return $value
+}
+
+set pending $added_pins
+while {[llength $pending] > 0} {
+    set waiting {}
+    foreach pin $pending {
+        set value [derived_activity $pin]
+        if {$value eq ""} {
+            lappend waiting $pin
+            continue
+        }
+        lassign $value density duty
+        set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
+        set derived([get_full_name $pin]) $value
+    }
+    if {[llength $waiting] == [llength $pending]} {
+        fail "[llength $waiting] pins of added cells take no activity from their nets, such as [get_full_name [lindex $waiting 0]]"
+    }
+    set pending $waiting
 }
 set unused [expr {$entries - [array size used]}]
-puts "activity: $entries entries, [expr {[array size used] - $open_pins}] annotated, $open_pins on open pins, $missing pins without one"
+puts "activity: $entries entries, [expr {[array size used] - $open_pins}] annotated, $open_pins on open pins, $missing pins without one, [array size derived] pins of added cells from their nets"
 if {$missing > 0} {
     fail "$missing pins or ports have no activity in $::env(POWER_ACTIVITY)"
 }
