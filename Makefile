@@ -16,7 +16,7 @@ SDC_FILE    ?= constraints/$(DESIGN).sdc
 SDC_INPUTS   = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 SIGNOFF     := signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place report cts route finish gds views check-views signoff picture equiv early bench bench-four-state bench-fault test clean FORCE
+.PHONY: all synth floorplan place report cts route eco finish gds views check-views signoff picture equiv early bench bench-four-state bench-fault test clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -99,6 +99,7 @@ KEY_FILES_3_6_picture     := flow/picture.tcl
 KEY_FILES_4_1_cts         := $(FLOW_COMMON) $(CORNER_FILES) flow/cts.tcl flow/scan_reorder.tcl tools/cts_hook.tcl $(SDC_INPUTS)
 KEY_FILES_5_1_grt         := $(FLOW_COMMON) $(CORNER_FILES) flow/global_route.tcl $(ROUTE_OVERFLOW) $(SDC_INPUTS)
 KEY_FILES_5_2_route       := $(FLOW_COMMON) $(CORNER_FILES) flow/route.tcl $(SDC_INPUTS)
+KEY_FILES_5_3_eco         := $(FLOW_COMMON) $(CORNER_FILES) flow/eco.tcl tools/eco_hook.tcl $(ROUTE_OVERFLOW) $(SDC_INPUTS)
 KEY_FILES_6_1_finish      := $(FLOW_COMMON) $(CORNER_FILES) flow/finish.tcl $(SDC_INPUTS)
 KEY_FILES_6_2_gds         := flow/stream_gds.py
 KEY_FILES_6_3_picture     := flow/picture.tcl
@@ -107,7 +108,7 @@ KEY_FILES_7_views         := $(FLOW_COMMON) flow/views.tcl flow/chain_order.tcl 
 PNR_VALUES                := $(KIT_VALUES) $(shell $(PNR) --version 2>&1)
 $(foreach stage,2_1_floorplan 2_2_macros 2_3_scan_swap 2_4_grid 3_1_global 3_2_spares 3_3_scan 3_4_place 3_5_report, \
     $(eval KEY_VALUES_$(stage) := $(PNR_VALUES)))
-$(foreach stage,4_1_cts 5_1_grt 5_2_route 6_1_finish, \
+$(foreach stage,4_1_cts 5_1_grt 5_2_route 5_3_eco 6_1_finish, \
     $(eval KEY_VALUES_$(stage) := $(PNR_VALUES) $(FAST_LIBS)))
 KEY_VALUES_7_views        := $(PNR_VALUES) $(FAST_LIBS) $(TYP_LIBS) $(CELL_LEFS) $(shell $(EXTRACT) -version 2>&1)
 
@@ -216,6 +217,19 @@ $(BUILD_DIR)/5_2_route.odb: $(KEYS)/5_2_route.key $(BUILD_DIR)/5_1_grt.odb
 	@cat $(BUILD_DIR)/reports/5_route_summary.rpt
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Power recovery and the last repairs on the routed design, routed again
+# where they changed it
+eco: $(BUILD_DIR)/5_3_eco.odb
+
+$(BUILD_DIR)/5_3_eco.odb: $(KEYS)/5_3_eco.key $(BUILD_DIR)/5_2_route.odb
+	$(call run_stage,5_3_eco,$(PNR_RUN) flow/eco.tcl)
+	@$(ROUTE_OVERFLOW) $(BUILD_DIR)/logs/5_3_eco.log $(BUILD_DIR)/reports/5_eco_summary.rpt || { rm -f $@; exit 1; }
+	@sed '/^cell sizes changed/,$$d' $(BUILD_DIR)/reports/5_eco_summary.rpt
+
+# ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
 
@@ -224,7 +238,7 @@ FINAL_GDS := $(BUILD_DIR)/6_final.gds
 
 finish: $(BUILD_DIR)/6_final.odb
 
-$(BUILD_DIR)/6_final.odb: $(KEYS)/6_1_finish.key $(BUILD_DIR)/5_2_route.odb
+$(BUILD_DIR)/6_final.odb: $(KEYS)/6_1_finish.key $(BUILD_DIR)/5_3_eco.odb
 	$(call run_stage,6_1_finish,$(PNR_RUN) flow/finish.tcl)
 	@cat $(BUILD_DIR)/reports/6_final_summary.rpt
 

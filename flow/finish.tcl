@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners 5_2_route
+load_corners 5_3_eco
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

@@ -243,6 +243,41 @@ set antenna_cell          sg13g2_antennanp
 set antenna_margin_pct    10
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Setup slack at the slow corner. Resizing keeps the margin on every path
+# between registers, and the stage fails below the floor, which is the slack
+# that the specification keeps for later metal-only changes. The margin adds
+# 0.05 ns for the nets that the stage routes again.
+set eco_setup_margin_ns   0.55
+set eco_setup_floor_ns    0.50
+set eco_resize_rounds     8
+
+# Nets routed again change the coupling of their neighbours. On the layout of
+# revision 1.2's function in all layers, paths that no resized cell touched
+# moved by up to 0.02 ns.
+set eco_reroute_drift_ns  0.03
+
+# The specification's least lead of each SRAM's clock at the fast corner,
+# which resizing in the clock tree keeps
+set eco_sram_lead_ns      0.25
+
+# Slew aim of the clock nets that resizing makes weaker, at the slow corner.
+# Sign-off holds the registers' clock pins to 0.15 ns at the typical corner.
+set eco_clock_slew_ns     0.15
+
+# Delay cells from the slowest to the fastest, then the plain buffer, which a
+# late path may step through where its hold allows
+set eco_delay_cells       {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+
+# Asynchronous clear pins of the kit's registers
+set clear_pins            {RESET_B SET_B}
+
+# The library's slew limit, of which the placement repair keeps a share
+set eco_slew_limit_ns     2.5074
+
+# ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
 
