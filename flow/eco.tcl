@@ -327,8 +327,7 @@ proc core_registers {} {
 }
 
 # Spread of the late arrivals at the slow corner and of the early ones at the
-# fast corner. With both corners loaded the timer gives the fast corner's
-# early arrivals only, which spread about a tenth less than its late ones.
+# fast corner
 proc clock_spread {kind} {
     set arrivals [lmap pin $::core_registers {get_property $pin arrival_${kind}_rise}]
     return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
@@ -552,10 +551,10 @@ for {set round 0} {$round < $eco_resize_rounds} {incr round} {
 # worse above it, where a cell that it clocks loses setup or hold slack below
 # the margins, where the spread of the core registers grows, or where an
 # SRAM's lead falls below its limit, or below its value before the stage if
-# that was already short. On the layout of revision 1.2's function in all
-# layers, the flow's extraction gave the tree a third less spread than the
-# hand-off parasitics (0.27 against 0.41 ns at the slow corner), so the spread
-# is held where it stands rather than at the specification's limit.
+# that was already short. The spread is held where it stands rather than at
+# the specification's limits, because with both corners loaded the timer
+# gives the fast corner's early arrivals only, where the clock report reads
+# the late ones.
 set lead_bound [expr {min($lead_before, $eco_sram_lead_ns)}]
 set tree_candidates {}
 foreach inst [$block getInsts] {
