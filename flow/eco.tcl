@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 load_corners 5_2_route
 set ::clock_tree_built 1
@@ -251,7 +252,7 @@ proc worst_internal_slack {} {
 # Cells of the core clock tree that can be made weaker: buffers and
 # inverters that carry the core clock alone. The SRAM feeds, which the clock
 # tree stage marks as dont_touch, keep their size.
-proc tree_cell {inst} {
+proc core_tree_cell {inst} {
     if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
         return 0
     }
@@ -551,14 +552,13 @@ for {set round 0} {$round < $eco_resize_rounds} {incr round} {
 # worse above it, where a cell that it clocks loses setup or hold slack below
 # the margins, where the spread of the core registers grows, or where an
 # SRAM's lead falls below its limit, or below its value before the stage if
-# that was already short. The spread is held where it stands rather than at
-# the specification's limits, because with both corners loaded the timer
-# gives the fast corner's early arrivals only, where the clock report reads
-# the late ones.
+# that was already short. The spread may grow up to the stage's own limits,
+# which keep a margin to the specification's, or stays where it stands if it
+# was already above them.
 set lead_bound [expr {min($lead_before, $eco_sram_lead_ns)}]
 set tree_candidates {}
 foreach inst [$block getInsts] {
-    if {[tree_cell $inst] && [next_drive $inst -1] ne ""} {
+    if {[core_tree_cell $inst] && [next_drive $inst -1] ne ""} {
         lappend tree_candidates [list [[$inst getMaster] getArea] $inst]
     }
 }
@@ -590,7 +590,8 @@ for {set round 0} {$round < $eco_resize_rounds} {incr round} {
                 set keep 0
             }
         }
-        if {$keep && ([clock_spread max] > $spread_slow_before || [clock_spread min] > $spread_fast_before ||
+        if {$keep && ([clock_spread max] > max($spread_slow_before, $eco_spread_slow_ns) ||
+                      [clock_spread min] > max($spread_fast_before, $eco_spread_fast_ns) ||
                       [sram_lead] < $lead_bound)} {
             set keep 0
         }
@@ -701,6 +702,35 @@ if {$antennas > 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock balance after the changes
+# ------------------------------------------------------------------------------
+
+# Weaker tree cells and their new wires move the branches apart again, by
+# 0.11 ns of spread on the gated RTL, so the routing stage's balance runs
+# once more on the extracted wires, its last round only delaying, and hold
+# is then repaired where an end misses the margin.
+for {set round 0} {$round < $eco_balance_rounds} {incr round} {
+    extract_for_timing 5_3_eco
+    global_route -start_incremental
+    set raise [expr {$round < $eco_balance_rounds - 1}]
+    balance_branches "eco branch balance" $round balance_eco $raise
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+}
+extract_for_timing 5_3_eco
+if {[worst_slack -min -corner fast] < $hold_margin_ns} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin_ns -setup_margin $eco_setup_margin_ns {*}$hold_options
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+}
+set antennas [check_antennas -report_file $antenna_report]
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -799,8 +829,9 @@ if {$setup_worst < $setup_floor} {
 if {$hold_worst < $hold_floor} {
     fail [format "hold slack %.3f ns at the fast corner, below %.3f ns" $hold_worst $hold_floor]
 }
-foreach corner {slow fast} before [list $spread_slow_before $spread_fast_before] after [list $spread_slow_after $spread_fast_after] {
-    if {$after > $before + $eco_reroute_drift_ns} {
+foreach corner {slow fast} before [list $spread_slow_before $spread_fast_before] \
+    after [list $spread_slow_after $spread_fast_after] limit [list $eco_spread_slow_ns $eco_spread_fast_ns] {
+    if {$after > max($before + $eco_reroute_drift_ns, $limit)} {
         fail [format "core clock spread %.3f ns at the %s corner, %.3f ns before the changes" $after $corner $before]
     }
 }

@@ -265,6 +265,16 @@ set eco_resize_rounds     8
 # moved by up to 0.02 ns.
 set eco_reroute_drift_ns  0.03
 
+# Spread of the core registers that the stage may reach, at the slow corner
+# and in early arrivals at the fast one: the specification's 0.30 and
+# 0.20 ns less 0.03 and 0.02 ns for what the flow's extraction and the
+# hand-off parasitics still differ by
+set eco_spread_slow_ns    0.27
+set eco_spread_fast_ns    0.18
+
+# Rounds of the branch balance after the changes
+set eco_balance_rounds    2
+
 # The specification's least lead of each SRAM's clock at the fast corner,
 # which resizing in the clock tree keeps
 set eco_sram_lead_ns      0.25
