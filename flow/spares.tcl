@@ -122,6 +122,44 @@ foreach blockage [$block getBlockages] {
 }
 set blockages $blocked
 
+# Repair later puts buffers on long nets across rows that global placement
+# left empty, so every placeable point of the core needs reach as well. The
+# rows are sampled on a grid of half the reach, and a point counts where a
+# row holds it clear of blockages.
+array set row_spans {}
+foreach row $rows {
+    lassign $row row_y row_x0 row_x1
+    lappend row_spans($row_y) $row_x0 $row_x1
+}
+set step [expr {$reach / 2}]
+set placeable 0
+for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    if {![info exists row_spans($row_y)]} {
+        continue
+    }
+    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+        foreach {x0 x1} $row_spans($row_y) {
+            if {$x0 <= $x && $x <= $x1} {
+                set inside 0
+                foreach box $blockages {
+                    lassign $box a0 b0 a1 b1
+                    if {$a0 <= $x && $x <= $a1 && $b0 <= $y && $y <= $b1} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside} {
+                    lappend cells [list $x $y]
+                    incr placeable
+                }
+                break
+            }
+        }
+    }
+}
+puts "spares: $placeable placeable points of the core need reach too"
+
 proc overlaps {box boxes} {
     lassign $box x0 y0 x1 y1
     foreach other $boxes {
