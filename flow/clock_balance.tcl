@@ -176,6 +176,21 @@ proc downsize_tree_cell {inst} {
     return 1
 }
 
+# Worst setup slack of the paths that a branch's registers launch (Q) or
+# capture (D), at the slow corner
+proc sinks_slack {sinks pin_name} {
+    set worst 1e9
+    foreach pin $sinks {
+        foreach data [get_pins -quiet [file dirname $pin]/$pin_name] {
+            set slack [get_property $data slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
 # One round of branch balance on the parasitics that the timer holds. New
 # buffers are named clkbuf_<prefix>_<n>. A raised branch can come out early
 # and a weaker leaf buffer can leave one early, so the last round does
@@ -213,8 +228,12 @@ proc balance_branches {label round prefix raise} {
         # takes its clock from higher up the tree, one buffer or two
         # inverters above. In the last round, or where no upper net has
         # room, the driver of its clock takes the next drive strength.
-        if {$offset > 2 * $::clock_balance_tolerance_ns ||
-            $fast_offset > 2 * $::clock_balance_fast_tolerance_ns} {
+        # Neither step may take a path of the branch below the balance's
+        # setup margin: a raise makes its captures earlier, a delay its
+        # launches later.
+        if {($offset > 2 * $::clock_balance_tolerance_ns ||
+             $fast_offset > 2 * $::clock_balance_fast_tolerance_ns) &&
+            [sinks_slack $sinks D] > $::clock_balance_setup_margin_ns + $offset} {
             set leaf [$iterm getNet]
             set upper [upper_tree_net $leaf]
             if {$raise && $upper ne "" && [load_count $upper] < $::max_fanout} {
@@ -233,7 +252,8 @@ proc balance_branches {label round prefix raise} {
             }
             continue
         }
-        if {$offset < -$::clock_balance_tolerance_ns} {
+        set room [expr {[sinks_slack $sinks Q] - $::clock_balance_setup_margin_ns}]
+        if {$offset < -$::clock_balance_tolerance_ns && $room >= $::clock_balance_buffer_ns} {
             # Before the last round, an early leaf of free registers takes a
             # weaker buffer, which delays it and draws less, where a delay
             # buffer would draw more.
@@ -244,7 +264,8 @@ proc balance_branches {label round prefix raise} {
 
             # Behind a clock gate the buffers go after it, where they toggle
             # only while the gate is open.
-            set count [expr {max(1, round(-$offset / $::clock_balance_buffer_ns))}]
+            set count [expr {min(max(1, round(-$offset / $::clock_balance_buffer_ns)),
+                                 int($room / $::clock_balance_buffer_ns))}]
             if {$input eq "CLK"} {
                 set net [[$inst findITerm GCLK] getNet]
                 set pins {}

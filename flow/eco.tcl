@@ -830,7 +830,7 @@ if {$hold_worst < $hold_floor} {
     fail [format "hold slack %.3f ns at the fast corner, below %.3f ns" $hold_worst $hold_floor]
 }
 foreach corner {slow fast} before [list $spread_slow_before $spread_fast_before] \
-    after [list $spread_slow_after $spread_fast_after] limit [list $eco_spread_slow_ns $eco_spread_fast_ns] {
+    after [list $spread_slow_after $spread_fast_after] limit [list $eco_spread_slow_limit_ns $eco_spread_fast_limit_ns] {
     if {$after > max($before + $eco_reroute_drift_ns, $limit)} {
         fail [format "core clock spread %.3f ns at the %s corner, %.3f ns before the changes" $after $corner $before]
     }

@@ -204,6 +204,10 @@ set clock_balance_buffer            sg13g2_buf_2
 set clock_balance_buffer_ns         0.10
 set clock_balance_min_strength      2
 
+# Setup slack that a raise or a delay of the balance leaves to the paths of
+# the branch: the flow's margin and 0.05 ns for the nets routed again
+set clock_balance_setup_margin_ns   0.55
+
 # Rounds of the same balance on extracted wires after detailed routing
 set clock_routed_balance_rounds     3
 
@@ -265,12 +269,18 @@ set eco_resize_rounds     8
 # moved by up to 0.02 ns.
 set eco_reroute_drift_ns  0.03
 
-# Spread of the core registers that the stage may reach, at the slow corner
-# and in early arrivals at the fast one: the specification's 0.30 and
-# 0.20 ns less 0.03 and 0.02 ns for what the flow's extraction and the
-# hand-off parasitics still differ by
-set eco_spread_slow_ns    0.27
-set eco_spread_fast_ns    0.18
+# Spread of the core registers that the resizing may reach, at the slow
+# corner and in early arrivals at the fast one, where it stood lower before.
+# Looser aims let the resizing take the spread to them, and the balance after
+# it could not bring it back without taking setup paths below their margin.
+# Routing the changed nets again moves it by up to 0.05 ns, and the stage
+# fails beyond the specification's 0.30 and 0.20 ns less 0.02 ns for what the
+# flow's timing and the clock report differ by (0.172 against 0.168 ns slow,
+# 0.096 against 0.104 ns fast, on the gated RTL).
+set eco_spread_slow_ns        0.20
+set eco_spread_fast_ns        0.12
+set eco_spread_slow_limit_ns  0.28
+set eco_spread_fast_limit_ns  0.18
 
 # Rounds of the branch balance after the changes
 set eco_balance_rounds    2
