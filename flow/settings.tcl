@@ -115,9 +115,11 @@ set macro_strap_offset_um  10.0
 # A group stands at each point of a lattice whose diamonds of the reach
 # cover the core, one more for each share of cell area in a dense diamond,
 # and more where a cell is still out of reach. The reach leaves 20 um of the
-# specification's 150 um for the group's own width and legalization.
+# specification's 150 um for the group's own width and legalization. Empty
+# rows are sampled on a grid of that 20 um.
 set spare_cell_area_um2    20000.0
 set spare_place_reach_um   130.0
+set spare_sample_um        20.0
 
 # Cells of one group: type, master and count
 set spare_logic {

@@ -124,14 +124,16 @@ set blockages $blocked
 
 # Repair later puts buffers on long nets across rows that global placement
 # left empty, so every placeable point of the core needs reach as well. The
-# rows are sampled on a grid of half the reach, and a point counts where a
-# row holds it clear of blockages.
+# rows are sampled on a grid of the 20 um that the reach leaves below the
+# target, since a grid of half the reach left a repair buffer 151.7 um from
+# its nearest xor2, and a point counts where a row holds it clear of
+# blockages.
 array set row_spans {}
 foreach row $rows {
     lassign $row row_y row_x0 row_x1
     lappend row_spans($row_y) $row_x0 $row_x1
 }
-set step [expr {$reach / 2}]
+set step [dbu $spare_sample_um]
 set placeable 0
 for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
     set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
