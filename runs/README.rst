@@ -25,6 +25,7 @@ Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC     A
 6     1ff01ac   sign-off       +1.451    0        +0.133    6 / 0      0       887,741
 7     f34daca   sign-off       +1.451    0        +0.133    6 / 0      0       887,741
 7e    f34daca   sign-off       +1.393    0        +0.133    8 / 0      0       887,741
+8     727079f   sign-off       +0.442    0        +0.054    9 / 0      0       881,851
 ===== ========= ============== ========= ======== ========= ========== ======= ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the
@@ -32,8 +33,8 @@ minimum width (run 3, section 2).
 
 Run 1 had LANES = 8 and ideal clocks. Run 2 has LANES = 6, and its layout
 was built from the working tree of that commit with the clock-tree, routing
-and finishing stages that the next commit adds. Runs 4a, 4, 5 and 6 were made
-by ``make signoff`` from a fresh clone with an empty build folder. Run 4a has
+and finishing stages that the next commit adds. Runs 4a, 4, 5, 6, 7 and 8
+were made by ``make signoff`` from a fresh clone with an empty build folder. Run 4a has
 the layout of run 3 with the corrected fill. Six trial layouts between runs 4a
 and 4 were judged by sign-off's slack check alone (run 4, section 2).
 Fifteen trial layouts of revision 1.1 (A to L, with G' and the power attempts
@@ -41,7 +42,14 @@ P2 and P3) preceded run 6 (run 6, section 4).
 Run 6 is the first with spare cells, whose area the area column includes.
 Run 7 rebuilt release 1.1 (row 7) and made the metal-only change of release
 1.2 on it (row 7e). The overflow of row 7e is that of a fresh global route
-of the changed netlist, since the change routes incrementally.
+of the changed netlist, since the change routes incrementally. Run 8 is
+the first with the RTL clock gates of the register unit and the ECO stage.
+It reached sign-off and ended in SIGNOFF FAIL, because clock slew exceeded
+150 ps at 8 of the 7,506 register clock pins (run 8, section 7).
+Its power attempts and their layouts are given in its record (run 8,
+section 4). A first start of run 8 from commit 6cb7494 was stopped in its
+GDS stage, after continuous integration had found a spare type beyond reach
+on the placed design of that commit (run 8, section 4.6).
 
 2 Records
 =========
@@ -61,6 +69,10 @@ of the changed netlist, since the change routes incrementally.
 * Run 7: release 1.2. The release run of the first metal-only change and of
   release 1.1 beside it, the change and its mask change list, and the
   figures of both configurations.
+* Run 8: release 1.3. The release run of the second full-layer revision, its
+  figures beside runs 4 and 7, the power diagnosis of release 1.0 and the
+  fold, every power attempt with its figures before and after, and the clock
+  slew on which sign-off failed.
 
 The figures of the last whole run are in ``signoff.csv``, written by the
 sign-off command's --record option, with the rows of each configuration
