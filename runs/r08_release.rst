@@ -21,7 +21,8 @@ on clock slew at the typical corner, where 8 of the 7,506 register clock pins
 exceed the 150 ps limit in func, shift and bist, the worst with 168.43 ps at
 u_core/u_seq/mem_addr[30]$_DFF_PN0_/CLK. Every other sign-off check passed.
 ``make signoff`` then ran the steady-state step and the project's own checks,
-as it does after a failed sign-off, and exited with an error. The cause and
+as it does after a failed sign-off. Every own check passed, and the target
+exited with an error for the sign-off verdict alone. The cause and
 the fix that was tried are given in section 7.
 
 .. code-block:: text
