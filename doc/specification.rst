@@ -280,8 +280,90 @@ stand after the gate, where they toggle only while it is open. A branch whose
 mean lies more than twice that tolerance (0.12 ns) after the quantile takes
 its clock one tree level higher instead, from the input net of the buffer
 that drives it, when that net has fewer than eight loads. This is done in two
-rounds on estimated wires. Of the 7,326 registers, 6,379 (87.1%) are clocked
-behind a clock gate.
+rounds on estimated wires, and in three more rounds on the extracted clock
+nets after detailed routing, because the estimates put the leaves 0.16 to
+0.46 ns early, and unevenly. The last round only delays. Before it, an early
+leaf of free registers takes the next weaker buffer, down to sg13g2_buf_2,
+instead of a delay buffer in front of it, since the weaker buffer delays the
+leaf and draws less. The flow's extraction takes the cut resistances of the
+technology LEF, as sign-off's does, so the balance sees the vias of the clock
+wires.
+
+A branch is moved only as far as its own paths allow. It is raised only
+where the paths that its registers capture keep 0.55 ns of setup after the
+raise, and it gets only as many delay buffers as the paths that its
+registers launch can give up while keeping 0.55 ns. That margin is the flow's
+setup margin of 0.50 ns and 0.05 ns for the nets that are routed again.
+Without it, the balance after the ECO stage (section 6.4) delayed the branch
+that launches the statistics unit's gain update and left that path +0.142 ns
+of setup at sign-off (Busia-ANC runs, Run 8: release 1.3, section 4.5).
+
+The weaker leaf buffer is chosen without a check of slew. In run 8 it left an
+sg13g2_buf_2 on the leaf that clocks u_core/u_seq/mem_addr[30], and
+sign-off's clocks check failed with 168.43 ps of slew at the typical corner
+against its limit of 150 ps, at 8 of the 7,506 register clock pins in func,
+shift and bist. Every other sign-off check passed. The ECO stage does not
+repair such a slew, because its clock resizing keeps a net within the slew
+that it had before where that was above the aim (section 6.4). Release 1.3 is
+therefore not signed off (Busia-ANC runs, Run 8: release 1.3, section 7).
+
+Of the 7,328 registers, 6,601 (90.1%) are clocked behind a clock gate. The
+register unit clocks 222 of its 239 registers through the 12 gates below,
+since they load only on a ring command or at the end of a step, and would
+otherwise be clocked in every cycle. Each gate's enable is exactly the
+condition under which its registers load. A gate of registers with a reset
+is also open while the core reset is asserted, so that they take their reset
+value even when the reset never falls, as in a simulation that starts with
+every node at zero.
+
+======================= =============================== ==============================================
+Gate                    Registers                       Enable
+======================= =============================== ==============================================
+u_control_gate          CTRL, IRQ_EN, LAMBDA            register write to 0x01, 0x04 or 0x0B
+u_mu_w_gate             MU_W                            register write to 0x05
+u_mu_c_gate             MU_C                            register write to 0x06
+u_mu_x_gate             MU_X                            register write to 0x07
+u_g_min_gate            G_MIN                           register write to 0x08
+u_g_max_gate            G_MAX                           register write to 0x09
+u_g_step_gate           G_STEP                          register write to 0x0A
+u_window_gate           WIN_ADDR                        register write to 0x20
+u_win_data_gate         window command, write bit and   start of a memory-window access
+                        data
+u_answer_gate           answer (no reset)               a new ring request, or the end of a window
+                                                        access
+u_frames_gate           FRAMES                          end of a step
+u_step_max_gate         STEP_MAX                        register write to 0x0E, or the end of a step
+                                                        longer than STEP_MAX
+======================= =============================== ==============================================
+
+The other 17 registers of the unit stay on the free clock: FLAGS, the
+interrupt, the core-ready level, the BIST start, the four registers of the
+request handshake and the five synchronizer stages. Each of them can load in
+any cycle. The lanes, the sequencer and the operand stage are not gated,
+because they work in every cycle of a step, so a gate there never closes
+during the steady-state step and its own tree, balance buffers and enable
+logic only add power. Gating the 35 free registers of each lane lowered the
+virus by 1.07 mW but raised the steady-state step by 0.81 mW, to 47.778 mW
+(Busia-ANC runs, Run 8: release 1.3, section 4.3).
+
+``make equiv-rtl`` proves the gated RTL equal to the RTL of commit 0f3808a,
+which has the same function without these gates, through the synthesized
+netlist. Each clock gate is read as the enable of its registers. Registers
+are paired by name where the names agree and matched by the equivalence
+checker elsewhere, because strict pairing stops already on the ungated RTL
+against its own netlist, at its clock gates and at four registers of the
+operand stage's dispatch delay that synthesis removes. An edge at which a
+clear ends is taken as settled, with the register still at its reset value.
+The gates of registers with a reset are open during reset, and without that
+rule the checker counts a load at such an edge and reports a difference
+through rst_n in test mode. Only a proof passes, and a run that ends without
+an answer fails. ``make equiv-rtl-fault`` runs the same proof on a copy whose
+answer register misses its load on a register command, and must see it
+refuted, which takes about a minute. Copies that drop a rarer load (a window
+command, or the write bit of a window read) ended without an answer after
+9 and 12 minutes, which fails as well but shows no refutation, so the fault
+copy is the answer register's. ``make test`` runs both, the proof in 28 s and
+its fault copy in 73 s.
 
 Each SRAM is clocked ahead of the registers that launch into it, because its
 address and data hold times exceed their clock-to-output at the fast corner.
@@ -297,21 +379,25 @@ one tree level higher in each of at most five rounds.
 
 The spread of the clk registers' arrivals in func, from the first to the
 last, is limited as given below. It is measured by ``make clock-report`` on
-the hand-off parasitics at the 6,894 functional clk registers, with the spare
-flops and the lock-up latches named out. Release 1.0's figures are those of
-run 4 and revision 1.1's those of its release run, run 6 (Busia-ANC runs,
-Run 6: release 1.1).
+the hand-off parasitics at the functional clk registers (6,894 in run 6),
+with the spare flops and the lock-up latches named out. The figures are
+those of the release runs of release 1.0 (run 4), release 1.1 (run 6) and
+release 1.3 (run 8).
 
-=========== ========== ============ ============
-Corner      Limit (ns) Run 4 (ns)   Run 6 (ns)
-=========== ========== ============ ============
-slow        0.30       0.456        0.240
-fast        0.20       0.300        0.172
-=========== ========== ============ ============
+=========== ========== ============ ============ ============
+Corner      Limit (ns) Run 4 (ns)   Run 6 (ns)   Run 8 (ns)
+=========== ========== ============ ============ ============
+slow        0.30       0.456        0.240        0.265
+fast        0.20       0.300        0.172        0.158
+=========== ========== ============ ============ ============
 
 In run 6 the ten SRAM clocks lead their launching registers by 0.303 ns
-(FX2) to 0.512 ns (PM) at the fast corner. The table below gives each tree's
-insertion delay at its registers in run 6, in func.
+(FX2) to 0.512 ns (PM) at the fast corner, and in run 8 by
+0.371 ns (FX0) at least. The sample clock must reach the 17 sample
+output registers within 2.075 ns at the slow corner, release 1.2's figure, so
+that no later release lengthens the sample output path. Run 8 gives
+1.849 to 1.975 ns. The table below gives each tree's insertion delay
+at its registers in run 6, in func.
 
 =========== ====================== ====================== ======================
 Clock       Slow corner (ns)       Typical corner (ns)    Fast corner (ns)
@@ -377,6 +463,90 @@ capture paths between all domains as well as the shift paths. In test mode the
 test clock muxes drive the sample and ring domains from clk and the reset
 synchronizers are bypassed.
 
+6.4 ECO stage
+-------------
+
+The routed design passes through an ECO stage before it is finished. The
+stage recovers power from cells that are stronger than their paths need,
+makes late paths faster, and routes again only the nets that it changed. It
+is a stage of the flow that make runs (``make eco``), so its result is
+rebuilt with the rest, and no database is edited by hand. It times both
+corners on extracted wires, the slow one with 1.12 times the capacitance and
+the fast one with 0.88 times, as sign-off does. Its steps are the following.
+
+1. Late paths. Each cell on a path below the setup margin is tried one drive
+   stronger, and a delay cell one step faster (sg13g2_dlygate4sd3_1 to sd2_1
+   to sd1_1, then sg13g2_buf_1). A change stays where the path gains and
+   neither its own hold nor the other loads of its input nets fall below
+   their margins.
+2. Data cells. Every cell is tried one drive weaker, the largest first. The
+   change stays where every path through the cell, through the drivers of its
+   input nets and through the cells that it drives keeps the setup margin,
+   and its nets' slew stays within the placement repair's 0.8 ns.
+3. Clock tree. Each buffer and inverter of the core tree is tried one drive
+   weaker, the largest first. The change stays where its nets' slew stays
+   within the clock slew aim, the registers that it clocks keep their setup
+   and hold margins, the core registers' spread stays within the resizing's
+   aim (or where it stood before, if that was higher), and every SRAM keeps
+   its lead. The late paths are then tried again, since launch and capture
+   have moved.
+4. Hold and limits. Hold is repaired only at ends that miss the hold margin
+   of section 7.2, and slew, load and fanout only where a limit is newly
+   missed.
+5. Routing. Unchanged cells are locked, the changed ones are legalized, and
+   only the changed nets are routed again.
+6. Branch balance. Weaker tree cells and their new wires move the branches
+   apart again, so the branch balance of section 6.1 runs two more rounds on
+   the extracted wires of the changed layout, the last only delaying, each
+   branch moved only as far as its paths keep the balance's setup margin.
+   Hold is then repaired again where an end misses its margin.
+
+The SRAM feeds, the drivers of SRAM and pad pins, the clock gates and
+multiplexers, the pads and the macros keep their size. The logic ahead of
+asynchronous clears and clock multiplexer selects is never made weaker,
+because a weaker driver lets a switching neighbour couple a glitch onto the
+net. The margins of the stage are derived in the table below.
+
+=============================== ============= ===================================================
+Margin                          Value         Derivation
+=============================== ============= ===================================================
+Setup floor, slow               0.50 ns       slack kept for later metal-only changes, whose
+                                              spare wires are long
+Setup margin of the resizing    0.55 ns       the floor and 0.05 ns for the nets routed again
+Drift of nets routed again      0.03 ns       untouched paths moved by up to 0.02 ns on the
+                                              layout of commit 0f3808a
+Hold kept by the resizing       0.08 ns       the hold margin of 0.05 ns and the drift
+Setup margin of the balance     0.55 ns       the same, for a branch raised or delayed
+                                              (section 6.1)
+Clock slew aim, slow            0.15 ns       sign-off's limit at the registers' clock pins is
+                                              150 ps at the typical corner
+Spread aim of the resizing,     0.20, 0.12 ns low enough that the balance after the resizing
+slow and fast                                 can align the branches within the setup margin
+                                              of the balance, where aims of 0.27 and 0.18 ns
+                                              left the stage beyond its limit
+Spread limit, slow and fast     0.28, 0.18 ns the limits of section 6.1 less 0.02 ns, by which
+                                              the flow's timing and the clock report differ
+                                              (section 7.2)
+SRAM clock lead, fast           0.25 ns       the limit of section 6.1
+Rounds of resizing, of balance  8, 2
+=============================== ============= ===================================================
+
+The stage fails on a DRC marker, an antenna violation or overflow, where
+setup, hold or an SRAM lead ends below its floor, and where the spread ends
+beyond its limit. Where the routed design already missed a floor or limit,
+it may lose no more than the drift. In run 8 the stage made
+3,235 cells weaker and 6 stronger or
+faster, added 168 and routed 5,955 nets
+again, in 171 s.
+
+Release 1.3 misses the setup floor. Sign-off gives +0.442 ns in func and
+bist at the slow corner on run 8's layout, on the statistics unit's gain
+update. The slack of that path depends on placement and moved between
++0.14 and +0.65 ns over the layouts of the gated RTL, and neither the
+stage's repair of late paths nor the router's setup repair reaches it. A
+later metal-only change therefore starts from less setup than the floor
+keeps for its spare wires (Busia-ANC runs, Run 8: release 1.3, section 8).
+
 7 Test
 ======
 
@@ -431,30 +601,47 @@ clock arrives later than the capturing one. The kit gives sg13g2_sdfrbpq_1 a
 clock-to-output of at least 0.118 ns at the fast corner (0.112 ns with the 5%
 early derate) and a scan-input hold time of -0.09 to -0.10 ns at sharp edges.
 A hop whose two clocks arrive together therefore keeps about +0.15 ns. Hold
-repair buffers every endpoint below its margin of 0.12 ns, so a hop needs a
-buffer once its launching clock is about 0.03 ns later than its capturing
+repair buffers every endpoint below its margin of 0.05 ns, so a hop needs a
+buffer once its launching clock is about 0.10 ns later than its capturing
 clock. Hops within one leaf stay inside that, and a change of branch, where
 the skew is larger, passes a lock-up latch.
 
-The hold margin of the repair comes from the measured agreement of the flow's
-hold slack with sign-off's. On the layout of run 5 the flow's extraction
-timed hold up to 0.09 ns more optimistically than sign-off at the fast
-corner, worst at lane registers behind deep gated branches and at most
-0.06 ns at SRAM inputs, and agreed within 0.002 ns at the slow and typical
-corners. The margin is that 0.09 ns and the 0.03 ns of hold slack that
-revision 1.1 keeps at sign-off, 0.12 ns.
+The hold margin of the repair is the 0.03 ns of hold slack that sign-off must
+keep and 0.02 ns for what the flow's extraction and sign-off's still differ
+by, 0.05 ns. The flow's extraction takes the technology LEF's cut
+resistances, so it times the clock wires with their vias as sign-off does.
+The table below compares the flow's own figures with those of the hand-off
+parasitics (clock report) and of sign-off. The spread is that of the gated
+RTL on the layout of commit 900c8db, and hold that of the layout of commit
+b12f412, whose flow is the release's.
 
-The scan figures of release 1.0 (run 4) and revision 1.1 (run 6) are given
-below, as ``make hold-buffers`` counts them on the final DEF.
+================================= ============ ========================
+Figure                            Flow         Hand-off or sign-off
+================================= ============ ========================
+Resistance of a clock leaf        306.7 ohm    308.3 ohm
+Capacitance of the same leaf      0.00833 pF   0.00754 pF
+clk spread, slow                  0.172 ns     0.168 ns
+clk spread, fast                  0.096 ns     0.104 ns
+Hold slack, fast                  +0.072 ns    +0.073 ns
+================================= ============ ========================
 
-=================================== ============ ============
-Figure                              Run 4        Run 6
-=================================== ============ ============
-Scan wire length, hop by hop        180,308 um   204,389 um
-Hold buffers on scan data inputs    587          64
-Hold buffers in all                 1,129        552
-Lock-up latches                     4            166
-=================================== ============ ============
+The figures differ by at most 0.008 ns in time, within the 0.02 ns kept.
+Releases 1.1 and 1.2 repaired to 0.12 ns, because their flow left every cut
+at 0.002 ohm, which put a clock leaf at 55 ohm against 308 ohm and timed
+hold up to 0.09 ns more optimistically than sign-off at the fast corner.
+
+The scan figures of releases 1.0 (run 4), 1.1 (run 6) and 1.3 (run 8) are
+given below, as ``make hold-buffers`` counts them on the final DEF. At most
+564 hold buffers are allowed, half of release 1.0's count.
+
+=================================== ============ ============ ============
+Figure                              Run 4        Run 6        Run 8
+=================================== ============ ============ ============
+Scan wire length, hop by hop        180,308 um   204,389 um   204,251 um
+Hold buffers on scan data inputs    587          64           26
+Hold buffers in all                 1,129        552          219
+Lock-up latches                     4            166          178
+=================================== ============ ============ ============
 
 7.3 Memory BIST
 ---------------
@@ -509,23 +696,28 @@ NAME is one of ref, cf0, cf1, fx0, fx1, fx2, fx3, pm, xu and ph.
 ===========
 
 The die is square. The core is sized at RTL freeze so that standard cells
-(placed, with scan flops, before the clock tree) and macros fill 52% of it. The
-RTL was frozen at commit b2b7c68. It was changed after that freeze for one
-reason, the function of revision 1.2 (FLAGS[4] GAIN_LIMIT, IRQ_EN[4] and ID
-24'hA4C002). That function was released as a metal-only change (section 12)
-and is now made in all layers. A new freeze point will be set once the RTL
-changes of release 1.3 end. The placed cells of the frozen RTL take
-778,877 um2 and the macros 1,274,252 um2, so the core is 1,995.84 um on a side
-(66 steps of 30.24 um, the least common multiple of the site width and the row
-height). The die adds 362.88 um on each side for the seal ring (70 um), the
-bond pads (70 um), the pad cells (180 um) and the gap that holds the core ring,
-rounded up to whole steps, and is 2,721.6 um on a side (7.41 mm2). The pad
-ring of 23 pads on a side does not bound it. In run 4 the placed cells take
-788,798 um2, so that cells and macros fill 51.8% of the core, and the final
-standard-cell area with the tree and repair buffers is 833,258 um2. In
-run 6, the release run of revision 1.1, the placed cells take 796,614 um2 and
-the spare cells of section 9.1 another 42,245 um2, so that cells and macros
-fill 52.0% of the core without the spares and 53.0% with them.
+(placed, with scan flops, before the clock tree) and macros fill 52% of it.
+The RTL of releases 1.0 to 1.2 was frozen at commit b2b7c68. Release 1.3
+changed it for two reasons. The function of revision 1.2 (FLAGS[4] GAIN_LIMIT,
+IRQ_EN[4] and ID 24'hA4C002), released as a metal-only change (section 12), is
+now made in all layers, and the clock gates of the register unit (section 6.1)
+recover the power that release 1.1 added. The RTL of release 1.3 is frozen at
+commit 986d580, the last RTL change of that power work. The die stays release
+1.0's, so the core was not sized again. The placed cells of the RTL frozen at
+b2b7c68 take 778,877 um2 and the macros 1,274,252 um2, so the core is 1,995.84
+um on a side (66 steps of 30.24 um, the least common multiple of the site
+width and the row height). The die adds 362.88 um on each side for the seal
+ring (70 um), the bond pads (70 um), the pad cells (180 um) and the gap that
+holds the core ring, rounded up to whole steps, and is 2,721.6 um on a side
+(7.41 mm2). The pad ring of 23 pads on a side does not bound it. In run 4 the
+placed cells take 788,798 um2, so that cells and macros fill 51.8% of the
+core, and the final standard-cell area with the tree and repair buffers is
+833,258 um2. In run 6, the release run of revision 1.1, the placed cells take
+796,614 um2 and the spare cells of section 9.1 another 42,245 um2, so that
+cells and macros fill 52.0% of the core without the spares and 53.0% with
+them. In run 8, the release run of release 1.3, cells and macros fill
+52.0% of the same core without the spares and
+53.2% with them.
 
 The eight 512x64 macros stand in four rows of two, flush against the west and
 east core edges, which leaves a corridor of about 300 um down the middle of
@@ -573,19 +765,32 @@ tie    sg13g2_tielo       4
 ====== ================== ======
 
 From every placed logic cell (fill excluded), the nearest spare of each type
-lies within 150 um (Manhattan distance between cell centres), wherever logic cells may be placed and
-outside the macro halos. The floorplan check measures this on the final
-database. Groups are placed with a reach of 130 um, which leaves 20 um for the
-group's own width and legalization. A group stands at each point of a
+lies within 150 um (Manhattan distance between cell centres), wherever logic
+cells may be placed and outside the macro halos. The floorplan check measures
+this on the final database. Groups are placed with a reach of 130 um, which
+leaves 20 um for the group's own width and legalization. A group stands at each point of a
 lattice whose diamonds of that reach cover the core, wherever the diamond
 holds logic cells. A diamond gets one more group for every 20,000 um2 of its
 cell area, at the centres of equal slices of its cells, and a cell that no
 group reaches after that gets a group at the centre of its unreached
-neighbours. The core edge beside each clock pad (u_pad_clk, u_pad_smp_clk
-and u_pad_ring_clk) is reached like a logic cell, because the root cells of
-the clock trees are placed there after the spares. Each group takes the
-nearest pair of rows that holds it whole, clear of placement blockages and
-of other groups.
+neighbours. Each group takes the nearest pair of rows that holds it whole,
+clear of placement blockages and of other groups.
+
+Two kinds of point are reached like a logic cell, because cells are placed
+there after the spares. The core edge beside each clock pad (u_pad_clk,
+u_pad_smp_clk and u_pad_ring_clk) holds the root cells of the clock trees.
+Every placeable point of the core, sampled on a grid of 20 um along the
+rows and clear of placement blockages, may receive a buffer of the placement
+repair, which buffers long nets across rows that global placement left
+empty. Without those points, such buffers on the layout of commit 0f3808a
+stood up to 258 um from the nearest spare, and at commit 900c8db the
+floorplan check of continuous integration found every one of the nine types
+beyond 150 um of a repair buffer on the placed design, 206.8 um at the
+worst. The grid (setting ``spare_sample_um``) is the 20 um that the reach
+leaves below the limit, so a point between samples stays within 150 um of a
+group that reaches the nearest sample. A grid of half the reach (65 um) left
+a repair buffer 151.7 um from its nearest xor2 on the placed design of
+commit 6cb7494.
 
 Every input of a spare is tied low, through tie cells of at most eight loads
 each, and every output is open. A spare flop's reset is therefore held
@@ -608,7 +813,11 @@ Run 6 has 156 groups (119 on the lattice and by density, 37 for reach) and
 39 spare clock gates, 2,730 cells of 42,245 um2 in all (1,716 logic gates,
 312 flip-flops, 39 clock gates and 663 tie cells). The nearest spare of each
 type lies within 142.3 um of every logic cell of its final database (buf4
-the farthest).
+the farthest). Run 8, on the gated RTL and with the placeable points, has
+173 groups (114 on the lattice and by density, 59 for reach) and 44 spare
+clock gates, of 46,877 um2 in all. The nearest spare of each type lies
+within 138.2 um of every placed logic cell (nand2 the farthest) and within
+140.1 um of every logic cell of the final database.
 
 10 Power grid and IR drop
 =========================
@@ -635,9 +844,9 @@ The power virus is the heavier of two testbench runs: the functional workload
 every frame) and the BIST march on all ten macros at once. Every grid change is
 recorded in section 11.5 with the hot spot or fault that it cleared.
 
-Revision 1.1 keeps the die, the pads and their pin shapes, the grid and the
-macro places of release 1.0. ``make check-outline`` lists them from the final
-DEF and the abstract and compares the listing with that of release 1.0's
+Releases 1.1 to 1.3 keep the die, the pads and their pin shapes, the grid and
+the macro places of release 1.0. ``make check-outline`` lists them from the
+final DEF and the abstract and compares the listing with that of release 1.0's
 final database, line by line.
 
 11 Power integrity
@@ -650,9 +859,10 @@ the typical corner (1.2 V, 25 C). Its activity comes from a simulation without
 cell delays, so glitch power is left out. The static drop of each rail is
 solved with ideal sources at the pin shapes of the rail's six core supply pads,
 and the pads' own current is left out. The limits are those of section 10.
-The power of release 1.1 is given in sections 11.1 and 11.6 and its drops in
-section 11.3, all from run 6. The pad currents, maps and worst instances of
-sections 11.2 to 11.4 are those of run 4.
+The power of releases 1.1 to 1.3 is given in sections 11.1 and 11.6 and the
+drops of releases 1.1 and 1.3 in section 11.3, from their release runs. The
+pad currents, maps and worst instances of sections 11.2 to 11.4 are those of
+run 4.
 
 11.1 Power
 ----------
@@ -680,12 +890,45 @@ frames, so its last step draws less than a steady-state one. Run 4 did not
 measure it, and its figure is that of run 2 (Busia-ANC runs, Run 2: first full
 pass and sign-off, section 2).
 
-Revision 1.1 must draw no more than release 1.0 in either workload. Its
-virus draws 80.58 mW in run 6 (Busia-ANC runs, Run 6: release 1.1,
-section 4), 1.20 mW (1.5%) above run 4. Its clock network holds more cells
-than 1.0's: the 166 lock-up latches, the 39 spare clock gates, the gate
-copies and the balance buffers. The steady-state step of 1.1 draws 48.80 mW in run 6, 1.01 mW above
-run 4. Both stand in the pending list.
+Every later release must draw no more than release 1.0 in either workload.
+The table below gives both workloads of each release at the typical corner,
+from its release run.
+
+======= ===== ========== ======================
+Release Run   Virus (mW) Steady-state step (mW)
+======= ===== ========== ======================
+1.0     run 4 79.38      47.79
+1.1     run 6 80.58      48.80
+1.2     run 7 80.66      48.88
+1.3     run 8 78.95      46.52
+======= ===== ========== ======================
+
+The rise of release 1.1 lies in the clock network that its flow built. A
+breakdown of sign-off's power by component, made on the layout of commit
+0f3808a (release 1.2's function in the RTL, on release 1.1's flow) against
+release 1.0's, gives the rows below, in mW. The rest of the layout changes
+by less than 0.1 mW in each row (Busia-ANC runs, Run 8: release 1.3,
+section 3).
+
+================================================================ ======= =======
+Component                                                        Virus   Step
+================================================================ ======= =======
+clk tree above the gates, in its branches to gates and spares    +0.660  +0.660
+SRAM clock feeds (sg13g2_buf_16 and its wire)                    +0.409  +0.409
+Clock gates and gate copies                                      +0.163  +0.109
+Spare clock gates and their trees                                +0.129  +0.129
+Balance buffers                                                  +0.046  +0.087
+Lock-up latches behind a gate                                    +0.019  +0.144
+Whole layout                                                     +1.457  +0.781
+================================================================ ======= =======
+
+The lock-up latches are not the cause. Each is clocked by the clock net of
+the register that launches into it, so 152 of the 166 latches sit on their
+launching register's branch and 14 on a copy of its gate, and all of them
+draw 0.025 mW of the virus and 0.150 mW of the step. Release 1.3 recovers
+the power with the clock gates of the register unit (section 6.1), which took
+1.70 mW off the virus on release 1.1's flow, and with the ECO stage
+(section 6.4), which took 0.58 mW off the layout of commit 0f3808a.
 
 The sign-off power check reads the bench, which has no shift run, so shift is
 measured by ``make shift-power``. It simulates the scan shift run on run 4's
@@ -745,6 +988,17 @@ virus    VSS      5.05 mV   5.14 mV   6.42 mV   clock buffer, north band centre
 steady   VDD      3.99 mV   3.88 mV   4.85 mV   hold buffer, central band centre
 steady   VSS      3.14 mV   3.30 mV   4.12 mV   buffer, central band west
 ======== ======== ========= ========= ========= =================================
+
+Run 8 gives the drops of release 1.3 below.
+
+======== ======== ======== ========
+Workload Rail     Run 8    x1.25
+======== ======== ======== ========
+virus    VDD      5.87 mV  7.33 mV
+virus    VSS      5.01 mV  6.27 mV
+steady   VDD      3.61 mV  4.52 mV
+steady   VSS      3.10 mV  3.87 mV
+======== ======== ======== ========
 
 .. figure:: ../runs/ir_virus_VDD.png
    :width: 480
@@ -938,14 +1192,15 @@ clock muxes, with the switching of every clock net and of the sink pins on it.
 The power that a register draws inside on a clock edge stays in the
 sequential group. OpenROAD's total from the same activity differs from
 sign-off's figure of section 11.1 (47.57 mW against 47.79 mW in run 4), so
-the share is taken against its own total. The figures of release 1.0 and
-revision 1.1 are given below.
+the share is taken against its own total. The figures of releases 1.0, 1.1
+and 1.3 are given below.
 
 ============= ========== ========== ======
 Layout        Clock (mW) Total (mW) Share
 ============= ========== ========== ======
 run 4         6.094      47.57      12.8%
 run 6         7.337      48.59      15.1%
+run 8         6.535      46.30      14.1%
 ============= ========== ========== ======
 
 The spare clock gates of run 6 draw 0.066 mW in both workloads, and the
@@ -1080,7 +1335,8 @@ In release 1.3 the function is part of the RTL. FLAGS[4] and IRQ_EN[4] are
 registers of the register unit like bits 3:0, reset by the core reset and in
 the scan chains, so scan reaches again the logic that revision 1.2 left
 unreached. The scan stitch of that RTL puts 7,328 registers into four chains
-of 1,832, with 166 lock-up latches.
+of 1,832, with 166 lock-up latches at commit 0f3808a and
+178 in run 8, whose register unit is gated.
 
 12.4 Base layers and grid
 -------------------------
