@@ -549,3 +549,226 @@ was fixed before the release run.
        multiplexer whose select is also its 1 input, next to that register,
        and the new paths now keep +1.27 ns at the flow's estimate.
      - ``make eco-new-paths`` and sign-off slack of the change, in run 7.
+
+8 Review of revision 1.3
+========================
+
+The plan of release 1.3, the second full-layer revision (revision 1.2's
+function in the RTL, and the virus and steady-state power back at release
+1.0's under the locked testbench of 1.2), was reviewed against the 1.2
+design, flow and records before the work. Each finding below is a failing
+case worked through that plan, with its fix and the test or run that covers
+it. The attempts named are those of the release record (Busia-ANC runs,
+Run 8: release 1.3, section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - Sign-off draws its mutants by seed, target, cell type and the text of
+       each expression, not by file, so after the fold alone the draw is run
+       7's and holds no mutant of the flag's logic. Beyond the bench's own
+       checks, only hand-made faults kept outside the repository showed
+       that logic tested.
+     - serious
+     - Five faults of the flag's logic are listed in the sign-off
+       configuration, each a patch of the RTL that must fail the bench: the
+       event lost, a write of 1 ignored, a clear that wins over the event,
+       IRQ_EN[4] left out of ring_irq, and the flag kept through the core
+       reset (test plan, section 7).
+     - Sign-off's faults check on the five listed faults, run 8.
+   * - R13-2
+     - Saved activity names the pins of release 1.2's final netlist, and a
+       new netlist keeps only the register names. A register gated in the
+       RTL would read its old clock rate and a new gate would have no entry,
+       so the main means would show no gain and use up an attempt.
+     - serious
+     - A change of the RTL is judged by sign-off's power check on its own
+       netlist and DEF. Saved activity judges only changes of the layout.
+     - Sign-off's power check, alone and with its own output folder, on the
+       netlist and DEF of gatings 1 and 2.
+   * - R13-3
+     - Two of the plan's means were already the flow. The stitch clocks each
+       lock-up latch from its launching register's clock net, and each SRAM
+       feed starts at the nearest tree net that gives its lead (FX2's at the
+       clock pad's own net). Neither could recover 1.28 mW of the virus and
+       1.09 mW of the step, and the cause that the pending list, the README
+       and the specification gave was wrong.
+     - serious
+     - Both means are struck. The power breakdown counts the lock-up latches
+       by the net that clocks them, and the cause is corrected from its table
+       (specification 11.1).
+     - ``make power-breakdown`` on release 1.0 and the fold (run 8,
+       section 3), and the corrected cause in the specification and the
+       README.
+   * - R13-4
+     - Runs 6 and 7 reach the sample output registers with smp_clk in 1.839
+       to 2.075 ns at the slow corner, beyond the plan's 2.054 ns (release
+       1.0's), while the plan allowed only the power rows to stay open.
+     - serious
+     - The limit is release 1.2's 2.075 ns, so release 1.3 may not lengthen
+       the sample clock (specification 6.1), and every target but the power
+       rows must be met.
+     - Clock report of run 8.
+   * - R13-5
+     - Every equivalence check compared the netlist with the new RTL, so an
+       enable that misses one load condition passes them by construction,
+       and only the bench could catch it.
+     - serious
+     - ``make equiv-rtl`` proves the RTL equal to the fold's (commit
+       0f3808a), registers paired by name and clock gates read as enables.
+       An undecided proof fails.
+     - ``make equiv-rtl`` and ``make equiv-rtl-fault``, both steps of
+       ``make test``.
+   * - R13-6
+     - The metal-only change applies its RTL patch, forward and without
+       fuzz, to a copy that already holds the change after the fold. The
+       patch fails, and with it the change's CI steps and its part of
+       ``make signoff``.
+     - minor
+     - The fold commit also retires the change's patches, configuration,
+       make include, CI steps and sign-off run. Release 1.2 builds from its
+       own commit.
+     - The fold commit 0f3808a and CI on it.
+   * - R13-7
+     - Half of release 1.0's 1,129 hold buffers is 564.5, so the plan's
+       limit of 565 was more than half.
+     - minor
+     - At most 564 hold buffers (specification 7.2).
+     - ``make hold-buffers`` in run 8.
+
+9 Findings of revision 1.3
+==========================
+
+The cases below were found while the layout of release 1.3 was made. Each
+was a fault of the flow. CL-15 to CL-18, CL-20 and CL-21 were fixed before
+the release run. Run 8 missed the setup margin of CL-19 again and failed
+sign-off on the clock slew of CL-22, and both stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-15
+     - The platform's estimate values left every cut at 0.002 ohm, and the
+       flow's extraction read them, so a clock leaf extracted at 55 ohm
+       where sign-off's finds 308 ohm. The flow balanced the tree and
+       repaired hold on wires without vias. The fold's tree spread over
+       0.41 ns at sign-off where the flow saw 0.27 ns, its setup came to
+       +0.324 ns against the plan's +0.50 ns, and the hold margin of 0.12 ns
+       had been derived from that extraction (CL-9).
+     - serious
+     - The flow's extraction sets the technology LEF's cut resistances, and
+       the hold margin is sign-off's 0.03 ns and 0.02 ns for what the
+       extractions still differ by, 0.05 ns (specification 7.2).
+     - Sign-off slack on the fold's netlist with the fixed flow (setup
+       +0.587 ns, hold +0.110 ns), and run 8.
+   * - CL-16
+     - The fold's clk tree spread over 0.407 ns at the slow corner and
+       0.281 ns at the fast one, against 0.30 and 0.20 ns, and needed 645
+       hold buffers against 564. The branch balance ran on estimated wires
+       only, which put the leaves 0.16 to 0.46 ns early, unevenly.
+     - serious
+     - The branch balance runs three more rounds on the extracted clock nets
+       after detailed routing, the last only delaying (specification 6.1).
+     - Clock report and ``make hold-buffers`` on the fold's netlist (0.193
+       and 0.182 ns, 311 buffers), and run 8.
+   * - CL-17
+     - Taking each spare clock gate's clock from the nearest free leaf
+       lowered the virus by 0.30 mW on the fold. Once the register unit was
+       gated its leaves had no room for all of them, wires of up to 823 um
+       were needed, and the spare gates with their wires drew 0.141 mW
+       against 0.075 mW as tree sinks.
+     - minor
+     - Reverted. The spare clock gates are sinks of the core tree again.
+     - Power breakdown of sign-off's power runs on the gated RTL, and run 8.
+   * - CL-18
+     - On the gated RTL the ECO stage's weaker tree cells and their new wires
+       took the spread from 0.222 to 0.333 ns in the flow's timing, beyond
+       the limits, since the stage checked the spread only on the wires as
+       they were before it routed them again.
+     - serious
+     - The stage runs the branch balance again on the extracted wires of the
+       changed layout and repairs hold where newly missed (specification
+       6.4).
+     - Clock report of the layout of commit 900c8db (0.168 and 0.104 ns),
+       and of run 8.
+   * - CL-19
+     - On the layout of commit 900c8db the balance after the ECO stage's
+       resizing delayed the branch that launches the statistics unit's gain
+       update, and setup in func and bist came to +0.142 ns at the slow
+       corner (channel_q[0] to gain[35]) against the +0.50 ns that the plan
+       keeps for later metal-only changes. The fold's synthesis had already
+       left that path about 0.8 ns slower than release 1.2's.
+     - serious
+     - The branch balance raises or delays a branch only as far as its paths
+       keep 0.55 ns of setup (specification 6.1). The balance then no longer
+       undid the resizing's spread, and the stage ended at 0.273 to 0.324 ns
+       in its own timing, so the resizing aims at 0.20 and 0.12 ns and the
+       stage fails beyond 0.28 and 0.18 ns (specification 6.4).
+     - Sign-off slack of the layout of commit b12f412 (+0.653 ns). Run 8
+       gave +0.442 ns on the same gain update, whose slack moved with
+       placement between +0.14 and +0.65 ns over the layouts of the gated
+       RTL and which neither the ECO stage's late-path repair nor the
+       router's setup repair reaches. It stays open (Busia-ANC, section 4).
+   * - CL-20
+     - The floorplan check of continuous integration failed at commit
+       900c8db. On the placed design every one of the nine spare types lay
+       beyond 150 um of some logic cell, 206.8 um at the worst, at a buffer
+       of the placement repair. Groups reached only the cells of global
+       placement, and repair later buffered long nets across rows that
+       global placement had left empty, up to 258 um from the nearest spare
+       on the layout of commit 0f3808a.
+     - serious
+     - Every placeable point of the core, sampled on a grid of half the
+       reach, needs a group within reach as well (specification 9.1). On the
+       gated RTL that gives 158 groups and 40 spare gates, and the nearest
+       spare of each type within 148.4 um of every logic cell.
+     - The floorplan check of ``make test``, and the floorplan check on the
+       final database in run 8.
+   * - CL-21
+     - The floorplan check of continuous integration failed again at commit
+       6cb7494, on the placed design. The repair buffer rebuffer2518 lay
+       151.7 um from its nearest xor2, because the points between samples on
+       a grid of half the reach (65 um) could lie beyond the reach of every
+       group. The release run started from that commit was stopped in its
+       GDS stage.
+     - serious
+     - Empty rows are sampled on a grid of 20 um (setting
+       ``spare_sample_um``), the margin that the reach leaves below the
+       limit (specification 9.1). On the gated RTL that gives 173 groups and
+       44 spare gates, and the nearest spare of each type within 138.2 um of
+       every placed logic cell.
+     - The floorplan check of ``make test``, and the floorplan check on the
+       final database in run 8.
+   * - CL-22
+     - Run 8 ended in SIGNOFF FAIL on the clocks check. Clock slew at the
+       typical corner reached 168.43 ps against 150 ps at
+       u_core/u_seq/mem_addr[30]$_DFF_PN0_/CLK, and 8 of the 7,506 register
+       clock pins were over in func, shift and bist. The leaf net
+       ``clknet_leaf_72__00613_`` was driven by an sg13g2_buf_2 from detailed
+       routing on, because the branch balance puts the weaker leaf buffer in
+       place of a delay buffer without a check of slew. The ECO stage's
+       clock resizing keeps a slew that was already above its aim, so it
+       did not repair it.
+     - serious
+     - Open. The balance was tried with a weaker leaf buffer kept only where
+       the slew at its loads stays within 0.12 ns at the slow corner, on a
+       trial build after run 8 had started. The ECO stage then fell below its
+       setup floor (0.545 to 0.455 ns in its timing, 0.472 ns with the
+       resizing's setup margin at 0.60 ns), and the layout was not finished.
+       Not committed.
+     - Sign-off's clocks check in run 8. The row
+       ``busia_anc:clocks:slew/*`` of the pending list holds it (Busia-ANC,
+       section 4).
