@@ -16,7 +16,12 @@ Its sign-off run ended in ``SIGNOFF PASS busia_anc: 29 passed``. Revision 1.1
 keeps the die, the pads, their pin shapes and the supply grid of release 1.0,
 and adds spare cells for metal-only changes and scan chains ordered by clock
 branch. Figures marked 1.1 are those of its trial layouts ahead of the release
-run (Busia-ANC runs, Run 6: release 1.1, section 4).
+run (Busia-ANC runs, Run 6: release 1.1, section 4). Release 1.3 keeps the die,
+pads, pin shapes and grid as well, with the function of release 1.2 in all
+layers, and figures marked run 8 come from its release run (Busia-ANC runs,
+Run 8: release 1.3). That run ended in SIGNOFF FAIL on clock slew at 8 of the
+7,506 register clock pins (168.43 ps against 150 ps at the typical corner),
+and every other sign-off check passed, so release 1.3 is not signed off.
 
 1 Pads
 ======
@@ -281,9 +286,11 @@ shift  scan shift run, measured by ``make           the whole run, 9,353 cycles 
 ====== ============================================ ============================ ========= ========= =====
 
 In release 1.1 the virus draws 80.58 mW (run 6), 1.20 mW more than in run 4,
-and the steady-state step 48.80 mW, 1.01 mW more. The clock network takes
-6.094 mW of the steady-state step in run 4 (12.8%, ``make clock-power``) and
-7.337 mW in run 6 (15.1%).
+and the steady-state step 48.80 mW, 1.01 mW more. Release 1.3 draws
+78.95 mW in the virus and 46.52 mW in the
+steady-state step (run 8), within release 1.0's figures. The clock network
+takes 6.094 mW of the steady-state step in run 4 (12.8%, ``make
+clock-power``) and 7.337 mW in run 6 (15.1%).
 
 Leakage is 0.014 mW of the virus figure, and the pads' core side 0.05 mW. The
 static drop of run 4 at the virus power is 5.98 mV (0.498%) on VDD and
@@ -392,24 +399,31 @@ scan_out[i], except the spare flops, which are in no chain (section 8).
 test_mode = 1 selects the test configuration. In it the test clock muxes drive
 the sample and ring domains from clk, and the reset pins clear their domains
 directly, bypassing the reset synchronizers. scan_en = 1 selects shift and
-also enables every clock gate. Chains are shifted on the rising edge of clk at
+also enables every clock gate, the 12 gates of the register unit that release
+1.3 adds included (Busia-ANC road-noise controller, section 6.1), so every
+register shifts on clk. Chains are shifted on the rising edge of clk at
 the shift mode's 40 ns period (25 MHz), and capture runs with scan_en low on
 the same clock.
 
 Each chain keeps the registers of one clock branch (the registers behind one
 clock gate) together, and a lock-up latch joins every change of branch or
-clock domain. The chain lengths and lock-up latches of 1.1 are given below, as
-the header of run 6's chain order gives them. Release 1.0 (run 4) had the same
-lengths and four lock-up latches.
+clock domain. The chain lengths and lock-up latches of release 1.3 are given
+below, as the header of run 8's chain order gives them. FLAGS[4] and
+IRQ_EN[4] are in the chains, so the 7,328 registers make four chains of
+1,832.
 
 ====== ============ ============= =========== ===============
 Chain  Input pad    Output pad    Registers   Lock-up latches
 ====== ============ ============= =========== ===============
-0      scan_in[0]   scan_out[0]   1,832       47
-1      scan_in[1]   scan_out[1]   1,831       46
-2      scan_in[2]   scan_out[2]   1,832       26
-3      scan_in[3]   scan_out[3]   1,831       47
+0      scan_in[0]   scan_out[0]   1,832       46
+1      scan_in[1]   scan_out[1]   1,832       31
+2      scan_in[2]   scan_out[2]   1,832       44
+3      scan_in[3]   scan_out[3]   1,832       57
 ====== ============ ============= =========== ===============
+
+Releases 1.0 (run 4) and 1.1 (run 6) had 1,832, 1,831, 1,832 and 1,831
+registers with 4 and 166 lock-up latches, and release 1.2 has the chains of
+1.1, with its two new registers in no chain.
 
 A lock-up latch is clocked by the clock of the register before it and is open
 while that clock is low. It passes the bit half a cycle later and adds no
@@ -421,7 +435,9 @@ header gives each chain's counts. ``make scan-shift`` takes the chain lengths
 from it and simulates the shift through all four chains of the routed
 netlist. In run 4 it loaded, captured and unloaded every chain in 9,353
 cycles of 40 ns without a wrong bit (``SCAN SHIFT PASS``), and in run 6 it
-did the same on the reordered chains with their 166 lock-up latches.
+did the same on the reordered chains with their 166 lock-up latches. In run 8
+it ran on four chains of 1,832 with 178 lock-up latches,
+after the failed sign-off (Busia-ANC runs, Run 8: release 1.3, section 2).
 
 7.2 Memory BIST
 ---------------
@@ -559,7 +575,12 @@ The items below are open for integration.
 * The power of the shift mode is the project's own measurement (``make
   shift-power``), since the sign-off power check runs the testbench, and its
   drop was not solved. Without the pads it draws 35.2 mW, below the virus.
-* The virus power of revision 1.1 (80.41 mW in trial G) is above release
-  1.0's 79.38 mW.
+* The virus power of releases 1.1 and 1.2 (80.58 mW and 80.66 mW) is above
+  release 1.0's 79.38 mW. Release 1.3 brings it back to 78.95 mW.
+* Release 1.3 is not signed off. Its clock slew exceeds sign-off's 150 ps at
+  8 of the 7,506 register clock pins (168.43 ps at the typical corner), on a
+  leaf of the core tree that the branch balance drives with an sg13g2_buf_2.
+  A fix in the balance was tried and is open (Busia-ANC runs, Run 8: release
+  1.3, section 7).
 * The figures of sections 2.2, 4.3 and 7.2 are those of run 4 and have not
-  been measured on the 1.1 layout.
+  been measured on the layouts of releases 1.1 to 1.3.

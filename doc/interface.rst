@@ -165,20 +165,22 @@ answer of a command that the core was running is then discarded.
 
 All registers are 24 bits wide. Unused bits read as zero and ignore writes. A
 read of an undefined address, or a write to a read-only one, answers ERR.
-Revision 1.2 adds FLAGS[4] and IRQ_EN[4] and its own ID value. Every other bit,
-address and timing is the same in revisions 1.0, 1.1 and 1.2. Revisions 1.0
-and 1.1 read bit 4 of FLAGS and IRQ_EN as zero and ignore writes to it.
+Revision 1.2 adds FLAGS[4] and IRQ_EN[4] and its own ID value, and revision
+1.3 has the same function in all layers. Every other bit, address and timing
+is the same in revisions 1.0 to 1.3. Revisions 1.0 and 1.1 read bit 4 of FLAGS
+and IRQ_EN as zero and ignore writes to it.
 
 ======= ============ ======= ============================================================
 Address Name         Access  Contents
 ======= ============ ======= ============================================================
-0x00    ID           R       24'hA4C001 in revisions 1.0 and 1.1, 24'hA4C002 in revision 1.2
+0x00    ID           R       24'hA4C001 in revisions 1.0 and 1.1, 24'hA4C002 in revisions
+                             1.2 and 1.3
 0x01    CTRL         RW      [0] ADAPT_W, [1] ADAPT_C, [2] ADAPT_S, [3] PROBE_EN
 0x02    STATUS       R       [0] core ready, [1] clearing, [2] BIST running, [3] step running
 0x03    FLAGS        R/W1C   [0] UNDERRUN, [1] OVERRUN, [2] FRAME_ERR, [3] BIST_DONE,
-                             [4] GAIN_LIMIT (revision 1.2)
+                             [4] GAIN_LIMIT (from revision 1.2)
 0x04    IRQ_EN       RW      [3:0] enable for the FLAGS bits of the same position,
-                             [4] in revision 1.2
+                             [4] from revision 1.2
 0x05    MU_W         RW      [23:0] step mu_W
 0x06    MU_C         RW      [23:0] step mu_C
 0x07    MU_X         RW      [15:0] step mu_X
