@@ -394,8 +394,10 @@ check-outline-fault: $(VIEWS_LIST)
 # The whole sign-off reads the final DEF and GDS named in its configuration.
 # The steady-state step of the functional workload then gets its own power
 # and drop run, and the project's own checks run whatever the verdicts. The
-# views are read back against sign-off's setup figure. The target fails if
-# any of them fails. SIGNOFF_ARGS adds options such as --record.
+# views are read back against sign-off's setup figure, and each of the two
+# power runs, the virus of sign-off's and the steady-state step, is broken
+# down by component into a table of its own. The target fails if any of them
+# fails. SIGNOFF_ARGS adds options such as --record.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               reset-check-final reset-check-final-fault \
@@ -413,6 +415,8 @@ signoff: $(FINAL_GDS) $(VIEWS_LIST)
 	$(MAKE) -j 1 ir-steady IR_STEADY_RUN=build/ir_steady || status=1; \
 	$(MAKE) -j 1 -k $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN=build/ir_steady \
 	    SIGNOFF_WNS="$$($(SIGNOFF_ITEM) build/signoff/report.json setup/func/slow_1p08V_125C 2>/dev/null)" || status=1; \
+	$(MAKE) -j 1 power-breakdown BREAKDOWN_RUN=build/signoff BREAKDOWN_OUT=build/power_breakdown/virus.tsv || status=1; \
+	$(MAKE) -j 1 power-breakdown BREAKDOWN_RUN=build/ir_steady BREAKDOWN_OUT=build/power_breakdown/steady.tsv || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -17,21 +17,3 @@ busia_anc,setup_slack_ns,0.441799
 busia_anc,synth_cells,35021
 busia_anc,timed_endpoints,77068
 busia_anc,wire_length_um,3.94205e+06
-busia_anc-eco,bench_bist_window_end_ns,93737
-busia_anc-eco,bench_bist_window_start_ns,58957
-busia_anc-eco,bench_frame_cycles,3636
-busia_anc-eco,bench_window_end_ns,541070
-busia_anc-eco,bench_window_start_ns,509381
-busia_anc-eco,cell_area_um2,887741
-busia_anc-eco,core_area_um2,3.98338e+06
-busia_anc-eco,die_area_um2,7.40711e+06
-busia_anc-eco,excepted_endpoints,1516
-busia_anc-eco,exceptions,20
-busia_anc-eco,hold_slack_ns,0.132953
-busia_anc-eco,max_delays_ns,32.695
-busia_anc-eco,period_ns,8.695
-busia_anc-eco,power_mw,80.6557
-busia_anc-eco,setup_slack_ns,1.39274
-busia_anc-eco,synth_cells,35648
-busia_anc-eco,timed_endpoints,76960
-busia_anc-eco,wire_length_um,3.97353e+06
