@@ -269,3 +269,57 @@ hold-buffers: $(FINAL_DEF)
 pad-table: $(FINAL_DEF)
 	@PAD_DEF=$(FINAL_DEF) PAD_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	openroad -exit -no_init -no_splash -threads 2 scripts/pad_table.tcl
+
+# ------------------------------------------------------------------------------
+# Gain update path
+# ------------------------------------------------------------------------------
+
+# The statistics unit's worst path from channel_q to gain at the slow corner
+# in func, on the final DEF with the hand-off parasitics: its depth, cell and
+# wire delay, the fanout of the select and of the selected operands, the
+# unit's placement, and the launch and capture clock branches with each tree
+# cell's master at every stage. GAIN_DIR may name another build to read and
+# GAIN_TO one register of gain, such as gain[30].
+GAIN_DIR         ?= $(BUILD_DIR)
+GAIN_TO          ?=
+GAIN_STAGE_NAMES ?= 4_1_cts 5_1_grt 5_2_route 5_3_eco
+GAIN_PATH_OUT    ?= build/gain_path/gain_path.txt
+
+.PHONY: gain-path
+
+gain-path:
+	@mkdir -p $(dir $(GAIN_PATH_OUT))
+	@GAIN_LEFS="$(TECH_LEF) $(CELL_LEFS)" GAIN_LIBS="$(SLOW_LIBS)" GAIN_SDC=constraints/func.sdc \
+	GAIN_DEF=$(GAIN_DIR)/6_final.def GAIN_SPEF=$(GAIN_DIR)/views/$(DESIGN)_slow_1p08V_125C.spef \
+	GAIN_STAGES="$(foreach stage,$(GAIN_STAGE_NAMES),$(stage) $(GAIN_DIR)/$(stage).def)" \
+	GAIN_TO="$(GAIN_TO)" GAIN_OUT=$(GAIN_PATH_OUT) \
+	openroad -no_init -no_splash -threads 2 -exit scripts/gain_path.tcl > $(GAIN_PATH_OUT:.txt=.log) 2>&1 || \
+	    { tail -5 $(GAIN_PATH_OUT:.txt=.log); echo "gain-path failed, log in $(GAIN_PATH_OUT:.txt=.log)"; exit 1; }
+	@sed '/^Startpoint/,$$d' $(GAIN_PATH_OUT)
+
+# ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# Every clock net over the flow's slew aim at the slow corner or over
+# sign-off's limit at the typical corner, on the final DEF with the hand-off
+# parasitics of both corners, with its driver, pins, routed length and the
+# stage that last chose the driver, and the ratio of typical to slow slew at
+# the register clock pins. CLOCK_SLEW_DIR may name another build to read.
+CLOCK_SLEW_DIR      ?= $(BUILD_DIR)
+CLOCK_SLEW_STAGES   ?= 4_1_cts 5_1_grt 5_2_route 5_3_eco
+CLOCK_SLEW_OUT      ?= build/clock_slew/clock_slew.txt
+CLOCK_SLEW_LIMIT_PS := 150
+
+.PHONY: clock-slew
+
+clock-slew:
+	@mkdir -p $(dir $(CLOCK_SLEW_OUT))
+	@SLEW_LEFS="$(TECH_LEF) $(CELL_LEFS)" SLEW_DEF=$(CLOCK_SLEW_DIR)/6_final.def SLEW_SDC=constraints/func.sdc \
+	SLEW_SLOW_LIBS="$(SLOW_LIBS)" SLEW_SLOW_SPEF=$(CLOCK_SLEW_DIR)/views/$(DESIGN)_slow_1p08V_125C.spef \
+	SLEW_TYP_LIBS="$(TYP_LIBS)" SLEW_TYP_SPEF=$(CLOCK_SLEW_DIR)/views/$(DESIGN)_typ_1p20V_25C.spef \
+	SLEW_STAGES="$(foreach stage,$(CLOCK_SLEW_STAGES),$(stage) $(CLOCK_SLEW_DIR)/$(stage).def)" \
+	SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) SLEW_OUT=$(CLOCK_SLEW_OUT) \
+	openroad -no_init -no_splash -threads 2 -exit scripts/clock_slew.tcl > $(CLOCK_SLEW_OUT:.txt=.log) 2>&1 || \
+	    { tail -5 $(CLOCK_SLEW_OUT:.txt=.log); echo "clock-slew failed, log in $(CLOCK_SLEW_OUT:.txt=.log)"; exit 1; }
+	@cat $(CLOCK_SLEW_OUT)
