@@ -135,16 +135,15 @@ foreach {stage def} $::env(SLEW_STAGES) {
     lappend stages $stage [stage_masters $def]
 }
 set stage_names [lmap {stage masters} $stages {set stage}]
-foreach stage {4_1_cts 5_2_route 5_3_eco} {
-    if {$stage ni $stage_names} {
-        fail "SLEW_STAGES lacks $stage"
-    }
+if {[lindex $stage_names 0] ne "4_1_cts"} {
+    fail "SLEW_STAGES must begin with 4_1_cts"
 }
 
-# The stage after which the driver stood as it is in the final layout: the
-# first of the trailing stages that hold it with its final master
+# The stage after which the driver stood as it is in the layout read: the
+# first of the trailing stages that hold it with its final master, or the
+# layout's own stage
 proc chosen_at {cell master} {
-    set chosen final
+    set chosen [file rootname [file tail $::env(SLEW_DEF)]]
     for {set index [expr {[llength $::stages] - 2}]} {$index >= 0} {incr index -2} {
         lassign [lrange $::stages $index [expr {$index + 1}]] stage masters
         if {![dict exists $masters $cell] || [dict get $masters $cell] ne $master} {
@@ -197,7 +196,7 @@ proc chooser {cell master kind} {
             return "repair (5_2_route)"
         }
         5_3_eco   {return "ECO stage (5_3_eco)"}
-        final     {return "repair (6_1_finish)"}
+        6_final   {return "repair (6_1_finish)"}
     }
     return "repair ($stage)"
 }
