@@ -34,6 +34,7 @@ module anc_probe_stats (
     POWER_E,
     SQUARE_F,
     POWER_F,
+    OPERANDS,
     GAIN,
     LOAD_P,
     PRODUCT,
@@ -49,6 +50,7 @@ module anc_probe_stats (
   logic       load_e_q;
   logic       write_pe_q;
   logic       write_pf_q;
+  logic       load_operands_q;
   logic       write_gain_q;
   logic       load_p_q;
   logic       write_probe_q;
@@ -81,6 +83,9 @@ module anc_probe_stats (
         end
       end
       POWER_F: begin
+        phase_next = OPERANDS;
+      end
+      OPERANDS: begin
         phase_next = GAIN;
       end
       GAIN: begin
@@ -107,36 +112,39 @@ module anc_probe_stats (
   // arithmetic paths.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_q       <= IDLE;
-      channel_q     <= '0;
-      bit_q         <= '0;
-      busy          <= 1'b0;
-      load_e_q      <= 1'b0;
-      write_pe_q    <= 1'b0;
-      write_pf_q    <= 1'b0;
-      write_gain_q  <= 1'b0;
-      load_p_q      <= 1'b0;
-      write_probe_q <= 1'b0;
+      phase_q         <= IDLE;
+      channel_q       <= '0;
+      bit_q           <= '0;
+      busy            <= 1'b0;
+      load_e_q        <= 1'b0;
+      write_pe_q      <= 1'b0;
+      write_pf_q      <= 1'b0;
+      load_operands_q <= 1'b0;
+      write_gain_q    <= 1'b0;
+      load_p_q        <= 1'b0;
+      write_probe_q   <= 1'b0;
     end else if (restart) begin
-      phase_q       <= IDLE;
-      channel_q     <= '0;
-      bit_q         <= '0;
-      busy          <= 1'b0;
-      load_e_q      <= 1'b0;
-      write_pe_q    <= 1'b0;
-      write_pf_q    <= 1'b0;
-      write_gain_q  <= 1'b0;
-      load_p_q      <= 1'b0;
-      write_probe_q <= 1'b0;
+      phase_q         <= IDLE;
+      channel_q       <= '0;
+      bit_q           <= '0;
+      busy            <= 1'b0;
+      load_e_q        <= 1'b0;
+      write_pe_q      <= 1'b0;
+      write_pf_q      <= 1'b0;
+      load_operands_q <= 1'b0;
+      write_gain_q    <= 1'b0;
+      load_p_q        <= 1'b0;
+      write_probe_q   <= 1'b0;
     end else begin
-      phase_q       <= phase_next;
-      busy          <= (phase_next != IDLE);
-      load_e_q      <= (phase_next == LOAD_E);
-      write_pe_q    <= (phase_next == POWER_E);
-      write_pf_q    <= (phase_next == POWER_F);
-      write_gain_q  <= (phase_next == GAIN);
-      load_p_q      <= (phase_next == LOAD_P);
-      write_probe_q <= (phase_next == PROBE);
+      phase_q         <= phase_next;
+      busy            <= (phase_next != IDLE);
+      load_e_q        <= (phase_next == LOAD_E);
+      write_pe_q      <= (phase_next == POWER_E);
+      write_pf_q      <= (phase_next == POWER_F);
+      load_operands_q <= (phase_next == OPERANDS);
+      write_gain_q    <= (phase_next == GAIN);
+      load_p_q        <= (phase_next == LOAD_P);
+      write_probe_q   <= (phase_next == PROBE);
       if ((phase_q == SQUARE_E) || (phase_q == SQUARE_F) || (phase_q == PRODUCT)) begin
         bit_q <= bit_q + 4'd1;
       end
@@ -256,25 +264,42 @@ module anc_probe_stats (
   // Probe gain
   // ---------------------------------------------------------------------------
 
-  logic [15:0]        pe_now;
-  logic [15:0]        pf_now;
-  logic [14:0]        gain_now;
+  logic [15:0]        pe_operand_q;
+  logic [15:0]        pf_operand_q;
+  logic [14:0]        gain_operand_q;
   logic               gain_raise;
   logic signed [16:0] gain_moved;
   logic signed [16:0] gain_floored;
   logic               gain_limit;
   logic [14:0]        gain_next;
 
-  assign pe_now     = pe[channel_q];
-  assign pf_now     = pf[channel_q];
-  assign gain_now   = gain[channel_q];
-  assign gain_raise = {pf_now, 1'b0} >= {1'b0, pe_now};
+  // The gain update starts from registers, which keeps the channel
+  // multiplexers out of its path. They load one phase after POWER_F, because
+  // Pf is written at the end of POWER_F and a load there takes the previous
+  // frame's value.
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pe_operand_q   <= '0;
+      pf_operand_q   <= '0;
+      gain_operand_q <= '0;
+    end else if (restart) begin
+      pe_operand_q   <= '0;
+      pf_operand_q   <= '0;
+      gain_operand_q <= '0;
+    end else if (load_operands_q) begin
+      pe_operand_q   <= pe[channel_q];
+      pf_operand_q   <= pf[channel_q];
+      gain_operand_q <= gain[channel_q];
+    end
+  end
+
+  assign gain_raise = {pf_operand_q, 1'b0} >= {1'b0, pe_operand_q};
 
   always_comb begin
     if (gain_raise) begin
-      gain_moved = $signed({2'b00, gain_now}) + $signed({2'b00, g_step});
+      gain_moved = $signed({2'b00, gain_operand_q}) + $signed({2'b00, g_step});
     end else begin
-      gain_moved = $signed({2'b00, gain_now}) - $signed({2'b00, g_step});
+      gain_moved = $signed({2'b00, gain_operand_q}) - $signed({2'b00, g_step});
     end
 
     if (gain_moved < $signed({2'b00, g_min})) begin
