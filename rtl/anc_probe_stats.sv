@@ -268,8 +268,16 @@ module anc_probe_stats (
   logic [15:0]        pf_operand_q;
   logic [14:0]        gain_operand_q;
   logic               gain_raise;
+  logic signed [16:0] gain_up;
+  logic signed [16:0] gain_down;
+  logic               up_below;
+  logic               up_above;
+  logic               down_below;
+  logic               down_above;
+  logic               bounds_crossed;
   logic signed [16:0] gain_moved;
-  logic signed [16:0] gain_floored;
+  logic               gain_below;
+  logic               gain_above;
   logic               gain_limit;
   logic [14:0]        gain_next;
 
@@ -295,26 +303,25 @@ module anc_probe_stats (
 
   assign gain_raise = {pf_operand_q, 1'b0} >= {1'b0, pe_operand_q};
 
-  always_comb begin
-    if (gain_raise) begin
-      gain_moved = $signed({2'b00, gain_operand_q}) + $signed({2'b00, g_step});
-    end else begin
-      gain_moved = $signed({2'b00, gain_operand_q}) - $signed({2'b00, g_step});
-    end
+  // Both steps are formed with their bounds at once, and the compare of the
+  // powers only selects among them, so that the compare, the step and the
+  // bounds do not follow one another.
+  assign gain_up        = $signed({2'b00, gain_operand_q}) + $signed({2'b00, g_step});
+  assign gain_down      = $signed({2'b00, gain_operand_q}) - $signed({2'b00, g_step});
+  assign up_below       = gain_up < $signed({2'b00, g_min});
+  assign up_above       = gain_up > $signed({2'b00, g_max});
+  assign down_below     = gain_down < $signed({2'b00, g_min});
+  assign down_above     = gain_down > $signed({2'b00, g_max});
+  assign bounds_crossed = g_min > g_max;
 
-    if (gain_moved < $signed({2'b00, g_min})) begin
-      gain_floored = $signed({2'b00, g_min});
-    end else begin
-      gain_floored = gain_moved;
-    end
+  assign gain_moved = gain_raise ? gain_up : gain_down;
+  assign gain_below = gain_raise ? up_below : down_below;
+  assign gain_above = gain_raise ? up_above : down_above;
 
-    gain_limit = gain_floored > $signed({2'b00, g_max});
-    if (gain_limit) begin
-      gain_next = g_max;
-    end else begin
-      gain_next = gain_floored[14:0];
-    end
-  end
+  // A step below G_MIN gives G_MIN, which is itself held at G_MAX where the
+  // bounds cross.
+  assign gain_limit = gain_below ? bounds_crossed : gain_above;
+  assign gain_next  = gain_limit ? g_max : (gain_below ? g_min : gain_moved[14:0]);
 
   // A restart in the cycle of the update clears the gain instead.
   assign gain_held = write_gain_q && !restart && gain_limit;
