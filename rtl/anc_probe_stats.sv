@@ -253,7 +253,21 @@ module anc_probe_stats (
   logic [15:0]        power_move;
   logic [15:0]        power_new;
 
-  assign power_old  = write_pe_q ? pe[channel_q] : pf[channel_q];
+  // The old power comes from a register, which keeps the channel multiplexers
+  // out of the update. It loads Pe with the error and Pf with the filtered
+  // probe, and neither is written before its own update.
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_old <= '0;
+    end else if (restart) begin
+      power_old <= '0;
+    end else if (load_e_q) begin
+      power_old <= pe[channel_q];
+    end else if (write_pe_q) begin
+      power_old <= pf[channel_q];
+    end
+  end
+
   assign power_diff = $signed({1'b0, product_scaled}) - $signed({1'b0, power_old});
   assign power_move = 16'(power_diff >>> lambda);
 
