@@ -460,7 +460,8 @@ equiv: $(BUILD_DIR)/3_4_place.odb
 # The clock gates of release 1.3 must change no function. The RTL is proved
 # equal to the base RTL, the files of commit 0f3808a, which holds revision
 # 1.2's function and none of these gates, with the statistics unit of commit
-# 77cf895, which splits the gain update and keeps the clock gates of 0f3808a.
+# 20f80d8, which splits the gain and power updates and keeps the clock gates
+# of 0f3808a.
 # Both are compared with the synthesized netlist: the RTL as in equiv, and the
 # base RTL with each clock gate of the netlist standing for the enable of its
 # registers. Registers are matched by name, or by behaviour where synthesis
@@ -468,7 +469,7 @@ equiv: $(BUILD_DIR)/3_4_place.odb
 # files are read from git by the blob hashes of EQUIV_RTL_LIST, so that a
 # clone that lacks them stops with their names.
 EQUIV_RTL_COMMIT     := 0f3808a
-EQUIV_RTL_STATS      := 77cf895
+EQUIV_RTL_STATS      := 20f80d8
 EQUIV_RTL_STATS_FILE := rtl/anc_probe_stats.sv
 EQUIV_RTL_LIST       := tests/base_rtl.txt
 EQUIV_RTL_DIR        := $(BUILD_DIR)/equiv_rtl
