@@ -34,6 +34,7 @@ module anc_probe_stats (
     POWER_E,
     SQUARE_F,
     POWER_F,
+    OPERANDS,
     GAIN,
     LOAD_P,
     PRODUCT,
@@ -49,6 +50,7 @@ module anc_probe_stats (
   logic       load_e_q;
   logic       write_pe_q;
   logic       write_pf_q;
+  logic       load_operands_q;
   logic       write_gain_q;
   logic       load_p_q;
   logic       write_probe_q;
@@ -81,6 +83,9 @@ module anc_probe_stats (
         end
       end
       POWER_F: begin
+        phase_next = OPERANDS;
+      end
+      OPERANDS: begin
         phase_next = GAIN;
       end
       GAIN: begin
@@ -107,36 +112,39 @@ module anc_probe_stats (
   // arithmetic paths.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_q       <= IDLE;
-      channel_q     <= '0;
-      bit_q         <= '0;
-      busy          <= 1'b0;
-      load_e_q      <= 1'b0;
-      write_pe_q    <= 1'b0;
-      write_pf_q    <= 1'b0;
-      write_gain_q  <= 1'b0;
-      load_p_q      <= 1'b0;
-      write_probe_q <= 1'b0;
+      phase_q         <= IDLE;
+      channel_q       <= '0;
+      bit_q           <= '0;
+      busy            <= 1'b0;
+      load_e_q        <= 1'b0;
+      write_pe_q      <= 1'b0;
+      write_pf_q      <= 1'b0;
+      load_operands_q <= 1'b0;
+      write_gain_q    <= 1'b0;
+      load_p_q        <= 1'b0;
+      write_probe_q   <= 1'b0;
     end else if (restart) begin
-      phase_q       <= IDLE;
-      channel_q     <= '0;
-      bit_q         <= '0;
-      busy          <= 1'b0;
-      load_e_q      <= 1'b0;
-      write_pe_q    <= 1'b0;
-      write_pf_q    <= 1'b0;
-      write_gain_q  <= 1'b0;
-      load_p_q      <= 1'b0;
-      write_probe_q <= 1'b0;
+      phase_q         <= IDLE;
+      channel_q       <= '0;
+      bit_q           <= '0;
+      busy            <= 1'b0;
+      load_e_q        <= 1'b0;
+      write_pe_q      <= 1'b0;
+      write_pf_q      <= 1'b0;
+      load_operands_q <= 1'b0;
+      write_gain_q    <= 1'b0;
+      load_p_q        <= 1'b0;
+      write_probe_q   <= 1'b0;
     end else begin
-      phase_q       <= phase_next;
-      busy          <= (phase_next != IDLE);
-      load_e_q      <= (phase_next == LOAD_E);
-      write_pe_q    <= (phase_next == POWER_E);
-      write_pf_q    <= (phase_next == POWER_F);
-      write_gain_q  <= (phase_next == GAIN);
-      load_p_q      <= (phase_next == LOAD_P);
-      write_probe_q <= (phase_next == PROBE);
+      phase_q         <= phase_next;
+      busy            <= (phase_next != IDLE);
+      load_e_q        <= (phase_next == LOAD_E);
+      write_pe_q      <= (phase_next == POWER_E);
+      write_pf_q      <= (phase_next == POWER_F);
+      load_operands_q <= (phase_next == OPERANDS);
+      write_gain_q    <= (phase_next == GAIN);
+      load_p_q        <= (phase_next == LOAD_P);
+      write_probe_q   <= (phase_next == PROBE);
       if ((phase_q == SQUARE_E) || (phase_q == SQUARE_F) || (phase_q == PRODUCT)) begin
         bit_q <= bit_q + 4'd1;
       end
@@ -245,7 +253,21 @@ module anc_probe_stats (
   logic [15:0]        power_move;
   logic [15:0]        power_new;
 
-  assign power_old  = write_pe_q ? pe[channel_q] : pf[channel_q];
+  // The old power comes from a register, which keeps the channel multiplexers
+  // out of the update. It loads Pe with the error and Pf with the filtered
+  // probe, and neither is written before its own update.
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_old <= '0;
+    end else if (restart) begin
+      power_old <= '0;
+    end else if (load_e_q) begin
+      power_old <= pe[channel_q];
+    end else if (write_pe_q) begin
+      power_old <= pf[channel_q];
+    end
+  end
+
   assign power_diff = $signed({1'b0, product_scaled}) - $signed({1'b0, power_old});
   assign power_move = 16'(power_diff >>> lambda);
 
@@ -256,40 +278,64 @@ module anc_probe_stats (
   // Probe gain
   // ---------------------------------------------------------------------------
 
-  logic [15:0]        pe_now;
-  logic [15:0]        pf_now;
-  logic [14:0]        gain_now;
+  logic [15:0]        pe_operand_q;
+  logic [15:0]        pf_operand_q;
+  logic [14:0]        gain_operand_q;
   logic               gain_raise;
+  logic signed [16:0] gain_up;
+  logic signed [16:0] gain_down;
+  logic               up_below;
+  logic               up_above;
+  logic               down_below;
+  logic               down_above;
+  logic               bounds_crossed;
   logic signed [16:0] gain_moved;
-  logic signed [16:0] gain_floored;
+  logic               gain_below;
+  logic               gain_above;
   logic               gain_limit;
   logic [14:0]        gain_next;
 
-  assign pe_now     = pe[channel_q];
-  assign pf_now     = pf[channel_q];
-  assign gain_now   = gain[channel_q];
-  assign gain_raise = {pf_now, 1'b0} >= {1'b0, pe_now};
-
-  always_comb begin
-    if (gain_raise) begin
-      gain_moved = $signed({2'b00, gain_now}) + $signed({2'b00, g_step});
-    end else begin
-      gain_moved = $signed({2'b00, gain_now}) - $signed({2'b00, g_step});
-    end
-
-    if (gain_moved < $signed({2'b00, g_min})) begin
-      gain_floored = $signed({2'b00, g_min});
-    end else begin
-      gain_floored = gain_moved;
-    end
-
-    gain_limit = gain_floored > $signed({2'b00, g_max});
-    if (gain_limit) begin
-      gain_next = g_max;
-    end else begin
-      gain_next = gain_floored[14:0];
+  // The gain update starts from registers, which keeps the channel
+  // multiplexers out of its path. They load one phase after POWER_F, because
+  // Pf is written at the end of POWER_F and a load there takes the previous
+  // frame's value.
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pe_operand_q   <= '0;
+      pf_operand_q   <= '0;
+      gain_operand_q <= '0;
+    end else if (restart) begin
+      pe_operand_q   <= '0;
+      pf_operand_q   <= '0;
+      gain_operand_q <= '0;
+    end else if (load_operands_q) begin
+      pe_operand_q   <= pe[channel_q];
+      pf_operand_q   <= pf[channel_q];
+      gain_operand_q <= gain[channel_q];
     end
   end
+
+  assign gain_raise = {pf_operand_q, 1'b0} >= {1'b0, pe_operand_q};
+
+  // Both steps are formed with their bounds at once, and the compare of the
+  // powers only selects among them, so that the compare, the step and the
+  // bounds do not follow one another.
+  assign gain_up        = $signed({2'b00, gain_operand_q}) + $signed({2'b00, g_step});
+  assign gain_down      = $signed({2'b00, gain_operand_q}) - $signed({2'b00, g_step});
+  assign up_below       = gain_up < $signed({2'b00, g_min});
+  assign up_above       = gain_up > $signed({2'b00, g_max});
+  assign down_below     = gain_down < $signed({2'b00, g_min});
+  assign down_above     = gain_down > $signed({2'b00, g_max});
+  assign bounds_crossed = g_min > g_max;
+
+  assign gain_moved = gain_raise ? gain_up : gain_down;
+  assign gain_below = gain_raise ? up_below : down_below;
+  assign gain_above = gain_raise ? up_above : down_above;
+
+  // A step below G_MIN gives G_MIN, which is itself held at G_MAX where the
+  // bounds cross.
+  assign gain_limit = gain_below ? bounds_crossed : gain_above;
+  assign gain_next  = gain_limit ? g_max : (gain_below ? g_min : gain_moved[14:0]);
 
   // A restart in the cycle of the update clears the gain instead.
   assign gain_held = write_gain_q && !restart && gain_limit;
