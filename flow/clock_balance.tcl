@@ -6,16 +6,6 @@ proc tree_cell {inst} {
     return [string match clkbuf* [$inst getName]]
 }
 
-proc load_count {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    return $loads
-}
-
 # The builder balances each gated branch, and each leaf of free registers,
 # only coarsely against the rest. A branch whose registers arrive early gets
 # buffers, until it is within the tolerance of the aim, a quantile of all
@@ -148,12 +138,13 @@ proc upper_tree_net {net} {
 }
 
 # A tree buffer or inverter of the next drive strength, where the kit has one
+# and the net above it keeps its slew within the target
 proc upsize_tree_cell {inst} {
     if {![tree_cell $inst]} {
         return 0
     }
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family strength]} {
+    set master [$inst getMaster]
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [$master getName] -> family strength]} {
         return 0
     }
     set next [[ord::get_db] findMaster ${family}_[expr {2 * $strength}]]
@@ -161,18 +152,49 @@ proc upsize_tree_cell {inst} {
         return 0
     }
     $inst swapMaster $next
+    if {[load_slew [[$inst findITerm A] getNet]] > [clock_slew_target]} {
+        $inst swapMaster $master
+        incr ::balance_slew_held
+        return 0
+    }
     return 1
 }
 
 # A leaf buffer of the next lower drive strength, down to the balance's
-# smallest
+# smallest, where the slew at its loads stays within the target
 proc downsize_tree_cell {inst} {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(sg13g2_buf)_(\d+)$} $master -> family strength] ||
+    set master [$inst getMaster]
+    if {![regexp {^(sg13g2_buf)_(\d+)$} [$master getName] -> family strength] ||
         $strength <= $::clock_balance_min_strength} {
         return 0
     }
     $inst swapMaster [[ord::get_db] findMaster ${family}_[expr {$strength / 2}]]
+    if {[load_slew [output_net $inst]] > [clock_slew_target]} {
+        $inst swapMaster $master
+        incr ::balance_slew_held
+        return 0
+    }
+    return 1
+}
+
+# A branch's clock pin moved to the net above its leaf, where that net keeps
+# its slew within the target. A leaf driver left without loads is removed.
+proc raise_branch {iterm leaf upper} {
+    $iterm disconnect
+    $iterm connect $upper
+    if {[load_slew $upper] > [clock_slew_target]} {
+        $iterm disconnect
+        $iterm connect $leaf
+        incr ::balance_slew_held
+        return 0
+    }
+    while {[load_count $leaf] == 0 && [tree_cell [[$leaf getFirstOutput] getInst]]} {
+        set driver [[$leaf getFirstOutput] getInst]
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf
+        set leaf $above
+    }
     return 1
 }
 
@@ -197,6 +219,7 @@ proc sinks_slack {sinks pin_name} {
 # neither.
 set core_clock clk
 set balance_count 0
+set balance_slew_held 0
 
 proc balance_branches {label round prefix raise} {
     set branches [clock_branches]
@@ -217,6 +240,7 @@ proc balance_branches {label round prefix raise} {
     set raised 0
     set upsized 0
     set downsized 0
+    set ::balance_slew_held 0
     foreach branch $branches {
         lassign $branch inst input sinks
         set offset [expr {[branch_mean $sinks max] - $aim}]
@@ -236,16 +260,8 @@ proc balance_branches {label round prefix raise} {
             [sinks_slack $sinks D] > $::clock_balance_setup_margin_ns + $offset} {
             set leaf [$iterm getNet]
             set upper [upper_tree_net $leaf]
-            if {$raise && $upper ne "" && [load_count $upper] < $::max_fanout} {
-                $iterm disconnect
-                $iterm connect $upper
-                while {[load_count $leaf] == 0 && [tree_cell [[$leaf getFirstOutput] getInst]]} {
-                    set driver [[$leaf getFirstOutput] getInst]
-                    set above [[$driver findITerm A] getNet]
-                    odb::dbInst_destroy $driver
-                    odb::dbNet_destroy $leaf
-                    set leaf $above
-                }
+            if {$raise && $upper ne "" && [load_count $upper] < $::max_fanout &&
+                [raise_branch $iterm $leaf $upper]} {
                 incr raised
             } elseif {[upsize_tree_cell [[$leaf getFirstOutput] getInst]]} {
                 incr upsized
@@ -256,7 +272,9 @@ proc balance_branches {label round prefix raise} {
         if {$offset < -$::clock_balance_tolerance_ns && $room >= $::clock_balance_buffer_ns} {
             # Before the last round, an early leaf of free registers takes a
             # weaker buffer, which delays it and draws less, where a delay
-            # buffer would draw more.
+            # buffer would draw more. Where the weaker buffer would leave its
+            # loads above the slew target, the leaf keeps its cell and gets
+            # the delay buffer.
             if {$raise && $input eq "A" && [downsize_tree_cell $inst]} {
                 incr downsized
                 continue
@@ -282,12 +300,21 @@ proc balance_branches {label round prefix raise} {
                 set buffer [insert_buffer -buffer_cell $::clock_balance_buffer -load_pins $pins \
                     -location [list [um $x] [um $y]] \
                     -buffer_name clkbuf_${prefix}_$::balance_count -net_name clknet_${prefix}_$::balance_count]
+                if {$index == 0} {
+                    set first [sta::sta_to_db_inst $buffer]
+                }
                 set pins [list [get_full_name $buffer]/A]
                 incr ::balance_count
+            }
+
+            # The first buffer takes over every load of the gate or leaf.
+            if {[load_slew [output_net $first]] > [clock_slew_target]} {
+                size_clock_driver $first
+                incr ::balance_slew_held
             }
             incr delayed
         }
     }
-    puts [format "%s %d: aim %.3f ns, registers %.3f to %.3f ns, %d branches delayed, %d leaves downsized, %d raised, %d drivers upsized" \
-        $label $round $aim [lindex $arrivals 0] [lindex $arrivals end] $delayed $downsized $raised $upsized]
+    puts [format "%s %d: aim %.3f ns, registers %.3f to %.3f ns, %d branches delayed, %d leaves downsized, %d raised, %d drivers upsized, %d steps held to the slew target" \
+        $label $round $aim [lindex $arrivals 0] [lindex $arrivals end] $delayed $downsized $raised $upsized $::balance_slew_held]
 }

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 load_corners 3_4_place
@@ -207,6 +208,12 @@ proc tree_ancestors {net} {
 # Branch balance
 # ------------------------------------------------------------------------------
 
+# The builder leaves some nets above the slew aim, which the balance then
+# sees as late or early by their slow edges.
+estimate_parasitics -placement
+repair_clock_slew "clock slew"
+detailed_placement
+
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
     balance_branches "branch balance" $round balance 1
@@ -336,6 +343,11 @@ foreach entry $sram_buffers {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# The SRAM feeds load the tree nets that they were moved to.
+repair_clock_slew "clock slew after the SRAM leads"
+detailed_placement
+estimate_parasitics -placement
 foreach macro [macro_instances] {
     set name [plain_name $macro]
     set clock_pin $name/A_CLK
@@ -367,6 +379,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners 4_cts
 check_fanout $max_fanout
+check_clock_slew 4_cts
 global_connect
 check_supply_pins
 

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 load_corners 5_2_route
@@ -391,6 +392,7 @@ foreach net [$block getNets] {
 }
 
 set limits_before [limit_violations]
+set slew_over_before [clock_nets_over_aim]
 
 set core_clock clk
 set core_registers [core_registers]
@@ -548,9 +550,9 @@ for {set round 0} {$round < $eco_resize_rounds} {incr round} {
 # ------------------------------------------------------------------------------
 
 # Each buffer and inverter of the core tree is tried one drive weaker, the
-# largest first. It is taken back where its nets' slew passes the aim or gets
-# worse above it, where a cell that it clocks loses setup or hold slack below
-# the margins, where the spread of the core registers grows, or where an
+# largest first. It is taken back where its nets' slew passes the clock slew
+# target, where a cell that it clocks loses setup or hold slack below the
+# margins, where the spread of the core registers grows, or where an
 # SRAM's lead falls below its limit, or below its value before the stage if
 # that was already short. The spread may grow up to the stage's own limits,
 # which keep a margin to the specification's, or stays where it stands if it
@@ -575,12 +577,11 @@ for {set round 0} {$round < $eco_resize_rounds} {incr round} {
             continue
         }
         set master [[$inst getMaster] getName]
-        set slew [driven_slew $inst]
         set sinks [clock_sinks $inst]
         set sink_setup [lmap cell $sinks {through_slack $cell}]
         set sink_hold [lmap cell $sinks {through_slack $cell min}]
         replace_cell [plain_name $inst] $smaller
-        set keep [expr {[driven_slew $inst] <= max($slew, $eco_clock_slew_ns)}]
+        set keep [expr {[driven_slew $inst] <= [clock_slew_target]}]
         foreach cell $sinks setup $sink_setup hold $sink_hold {
             if {!$keep} {
                 break
@@ -708,10 +709,13 @@ if {$antennas > 0} {
 # Weaker tree cells and their new wires move the branches apart again, by
 # 0.11 ns of spread on the gated RTL, so the routing stage's balance runs
 # once more on the extracted wires, its last round only delaying, and hold
-# is then repaired where an end misses the margin.
+# is then repaired where an end misses the margin. Each round first repairs
+# the clock nets that the new wires left above the slew target, so that the
+# last balance and the hold repair see the final tree.
 for {set round 0} {$round < $eco_balance_rounds} {incr round} {
     extract_for_timing 5_3_eco
     global_route -start_incremental
+    repair_clock_slew "eco clock slew $round"
     set raise [expr {$round < $eco_balance_rounds - 1}]
     balance_branches "eco branch balance" $round balance_eco $raise
     detailed_placement
@@ -758,6 +762,7 @@ set spread_slow_after [clock_spread max]
 set spread_fast_after [clock_spread min]
 set lead_after [sram_lead]
 set limits_after [limit_violations]
+set slew_over_after [clock_nets_over_aim]
 
 # ------------------------------------------------------------------------------
 # Summary
@@ -802,6 +807,7 @@ puts $summary [format "%-40s %.3f to %.3f" "core clock spread, slow (ns)" $sprea
 puts $summary [format "%-40s %.3f to %.3f" "core clock spread, fast early (ns)" $spread_fast_before $spread_fast_after]
 puts $summary [format "%-40s %.3f to %.3f" "least SRAM clock lead, fast (ns)" $lead_before $lead_after]
 puts $summary [format "%-40s %s" "slew, load, fanout limits missed" [join $limits_after ", "]]
+puts $summary [format "%-40s %d to %d" "clock nets over the slew aim" $slew_over_before $slew_over_after]
 puts $summary [format "%-40s %d" "gcells over the adjusted capacity" $overflow]
 puts $summary [format "%-40s %d" "router DRC markers" $markers]
 puts $summary [format "%-40s %d" "antenna violations" $antennas]
@@ -819,6 +825,8 @@ if {$markers > 0} {
 if {$antennas > 0} {
     fail "$antennas antenna violations after the changes"
 }
+check_clock_slew 5_eco
+
 # Where the routed design already missed a floor, the stage may lose no more
 # than the nets that it routes again can move untouched paths.
 set setup_floor [expr {min($eco_setup_floor_ns, $setup_before - $eco_reroute_drift_ns)}]

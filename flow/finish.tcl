@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 load_corners 5_3_eco
 set ::clock_tree_built 1
@@ -57,6 +58,7 @@ write_verilog -remove_cells $physical_only [file join $build_dir 6_final.v]
 
 extract_for_timing 6_final
 report_corners 6_final
+check_clock_slew 6_final
 
 # ------------------------------------------------------------------------------
 # Summary

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 load_corners 5_1_grt
@@ -55,10 +56,13 @@ if {$antennas > 0} {
 # The tree was balanced on estimated wires, which put the leaves 0.16 to
 # 0.46 ns earlier than extraction does, unevenly. The branches are balanced
 # again on the extracted clock nets, with the rules of the tree stage, and
-# the changed clock nets are routed again before any repair.
+# the changed clock nets are routed again before any repair. Extracted wires
+# also leave clock nets above the slew aim that the estimates kept within
+# it, so each round repairs those first.
 for {set round 0} {$round < $clock_routed_balance_rounds} {incr round} {
     extract_for_timing 5_2_route
     global_route -start_incremental
+    repair_clock_slew "routed clock slew $round"
     set raise [expr {$round < $clock_routed_balance_rounds - 1}]
     balance_branches "routed branch balance" $round balance_routed $raise
     detailed_placement
@@ -73,11 +77,14 @@ for {set round 0} {$round < $clock_routed_balance_rounds} {incr round} {
 
 # Hold met its margin on the estimates before routing but can fall short of
 # it on extracted wires, so it is repaired again here on extracted parasitics
-# and the touched nets are routed again.
+# and the touched nets are routed again. Clock slew is repaired first, where
+# the last balance round left a net above the target, so that the hold
+# repair sees the final tree.
 extract_for_timing 5_2_route
 report_corners 5_route_before_repair
 
 global_route -start_incremental
+repair_clock_slew "routed clock slew after the balance"
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
@@ -102,6 +109,7 @@ save_stage 5_2_route
 
 extract_for_timing 5_2_route
 report_corners 5_route
+check_clock_slew 5_route
 set summary [open [file join $reports 5_route_summary.rpt] a]
 puts $summary [format "%-24s %d" "router DRC markers" $markers]
 puts $summary [format "%-24s %d" "antenna violations" $antennas]

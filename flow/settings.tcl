@@ -213,6 +213,21 @@ set clock_balance_setup_margin_ns   0.55
 # Rounds of the same balance on extracted wires after detailed routing
 set clock_routed_balance_rounds     3
 
+# Slew aim of every clock net whose driver the flow may size, at the slow
+# corner. Every stage that changes a tree holds it. Repairs and the balance
+# aim lower by the drift of nets that are routed again afterwards. Nets of
+# clock gates, multiplexers, pads and SRAM feeds are held to sign-off's
+# limit at register clock pins instead, 150 ps at the typical corner.
+set clock_slew_aim_ns       0.15
+set clock_slew_reroute_ns   0.01
+set clock_slew_signoff_ns   0.15
+
+# Loads that no driver reaches within the aim get a buffer from halfway along
+# the route, where no more registers than these lie below them, or else a
+# copy of their driver
+set clock_slew_repeater            sg13g2_buf_8
+set clock_slew_repeater_registers  256
+
 # Each SRAM is clocked this far ahead of the mean of the registers that
 # launch into it, at the fast corner, where its hold binds. The buffer's own
 # delay is allowed for when its tree net is chosen. A strong buffer at the
@@ -290,10 +305,6 @@ set eco_balance_rounds    2
 # The specification's least lead of each SRAM's clock at the fast corner,
 # which resizing in the clock tree keeps
 set eco_sram_lead_ns      0.25
-
-# Slew aim of the clock nets that resizing makes weaker, at the slow corner.
-# Sign-off holds the registers' clock pins to 0.15 ns at the typical corner.
-set eco_clock_slew_ns     0.15
 
 # Delay cells from the slowest to the fastest, then the plain buffer, which a
 # late path may step through where its hold allows
