@@ -712,10 +712,17 @@ if {$antennas > 0} {
 # is then repaired where an end misses the margin. Each round first repairs
 # the clock nets that the new wires left above the slew target, so that the
 # last balance and the hold repair see the final tree.
+#
+# The recovery takes paths down to the setup margin on the old wires, and
+# their new wires can take them further. The statistics unit's gain update
+# went from +0.996 ns before the stage to +0.4997 ns after it, below the
+# floor, with its clock arrivals unchanged, so late paths are repaired again
+# on the extracted wires before each balance.
 for {set round 0} {$round < $eco_balance_rounds} {incr round} {
     extract_for_timing 5_3_eco
     global_route -start_incremental
     repair_clock_slew "eco clock slew $round"
+    repair_late_paths
     set raise [expr {$round < $eco_balance_rounds - 1}]
     balance_branches "eco branch balance" $round balance_eco $raise
     detailed_placement
