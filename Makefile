@@ -401,7 +401,7 @@ OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               reset-check-final reset-check-final-fault \
               check-floorplan check-floorplan-final check-floorplan-fault route-overflow-fault \
               ir-maps ir-maps-fault check-views check-outline check-outline-fault \
-              clock-report clock-power hold-buffers shift-power
+              clock-report clock-power hold-buffers shift-power clock-slew-fault
 # Sign-off's figure of one slack item as its report rounds it, which is what
 # check-views matches to. The report's figures list holds the unrounded one.
 SIGNOFF_ITEM := python3 -c 'import json, sys; \

@@ -143,6 +143,28 @@ clock-report: $(VIEWS_LIST)
 	$(call clock_report_corner,fast_1p32V_m40C,$(FAST_LIBS))
 
 # ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# The flow's clock slew check, which each stage that changes a clock tree
+# runs, on the final database with one leaf buffer made the kit's weakest.
+# It must fail on that leaf's net.
+CLOCK_SLEW_DIR ?= build/clock_slew
+
+.PHONY: clock-slew-fault
+
+clock-slew-fault: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@if CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) $(PNR_RUN) tests/clock_slew_fault.tcl > $(CLOCK_SLEW_DIR)/fault.log 2>&1; then \
+	    tail -5 $(CLOCK_SLEW_DIR)/fault.log; echo "clock-slew-fault: the weakened leaf was not caught"; exit 1; fi
+	@net=$$(sed -n 's/^clock slew fault: \([^ ]*\) from .*/\1/p' $(CLOCK_SLEW_DIR)/fault.log); \
+	test -n "$$net" || { tail -5 $(CLOCK_SLEW_DIR)/fault.log; echo "clock-slew-fault: no leaf was weakened"; exit 1; }; \
+	grep -E '^(clock slew|FLOW FAIL)' $(CLOCK_SLEW_DIR)/fault.log; \
+	grep -qF "clock slew over: $$net (" $(CLOCK_SLEW_DIR)/fault.log || \
+	    { echo "clock-slew-fault: the check failed without naming $$net"; exit 1; }; \
+	echo "clock-slew-fault: the weakened leaf $$net was caught"
+
+# ------------------------------------------------------------------------------
 # Scan shift power
 # ------------------------------------------------------------------------------
 
