@@ -298,14 +298,59 @@ Without it, the balance after the ECO stage (section 6.4) delayed the branch
 that launches the statistics unit's gain update and left that path +0.142 ns
 of setup at sign-off (Busia-ANC runs, Run 8: release 1.3, section 4.5).
 
-The weaker leaf buffer is chosen without a check of slew. In run 8 it left an
-sg13g2_buf_2 on the leaf that clocks u_core/u_seq/mem_addr[30], and
-sign-off's clocks check failed with 168.43 ps of slew at the typical corner
-against its limit of 150 ps, at 8 of the 7,506 register clock pins in func,
-shift and bist. Every other sign-off check passed. The ECO stage does not
-repair such a slew, because its clock resizing keeps a net within the slew
-that it had before where that was above the aim (section 6.4). Release 1.3 is
-therefore not signed off (Busia-ANC runs, Run 8: release 1.3, section 7).
+Every clock net whose driver the flow may size, a buffer or inverter of a
+tree, is held to the clock slew aim of 0.15 ns at the slow corner at each of
+its loads. The clock gates, the test clock multiplexers, the pads and the
+SRAM feeds keep their size. Their nets are held to sign-off's limits at
+their loads instead, which are 150 ps at the clock pins of registers and
+macros and the library's 2.51 ns at the inputs of other cells. The flow times
+only the slow and fast corners, so the slow slew stands in for the typical
+one that sign-off judges. The table below compares the two at the 7,516
+register and macro clock pins of two final layouts, run 8's and that of
+commit 8ee9994, sign-off's typical slew against the flow's slow slew at the
+same pin.
+
+=============================== ============== ==============
+Typical slew over slow slew     Run 8          Commit 8ee9994
+=============================== ============== ==============
+Least                           0.57           0.56
+Median                          0.63           0.63
+95th percentile                 0.65           0.65
+Greatest (smp_clk registers)    0.74           0.75
+=============================== ============== ==============
+
+A net that meets the aim therefore stays below 112 ps at the typical corner,
+which leaves 38 ps to sign-off's limit and 28 ps to the 140 ps that is kept
+for later metal-only changes.
+
+The tree stage repairs its clock nets before the branch balance and again
+after the SRAM leads. The routing stage and the ECO stage repair them on the
+extracted wires before every round of the balance, and the routing stage
+once more before its hold repair. A net above 0.14 ns, the aim less 0.01 ns
+for the nets that are routed again afterwards, gets the weakest stronger
+driver that brings it within that, as long as a net above it whose driver
+has a fixed size stays within sign-off's limits. Where no driver can reach
+some loads, mostly where the wire runs round a macro row, those loads get an
+sg13g2_buf_8 halfway along the net's global route, and the balance takes the
+extra stage into account. Where more than 256 registers lie below those
+loads, a copy of the driver beside it takes them instead, because one more
+stage for a large part of the tree would have the balance delay the rest.
+The balance keeps the same bound. A leaf takes the weaker buffer, a branch is
+raised and a driver takes the next drive only where the nets concerned stay
+within 0.14 ns, and a delay buffer whose loads end above it takes a stronger
+cell. The tree stage, the routing stage, the ECO stage and finishing end by
+checking every clock net against its bound, and fail with the nets that
+exceed it. ``make clock-slew-fault`` weakens one leaf buffer of the final
+layout to sg13g2_buf_1 and must see that check fail on its net.
+
+In run 8 the balance had given the leaf that clocks
+u_core/u_seq/mem_addr[30] an sg13g2_buf_2 without a check of slew (0.289 ns
+at the slow corner), and the ECO stage's resizing kept every net within the
+slew that it had before where that was above the aim. Sign-off's clocks
+check failed with 168.43 ps at 8 of the 7,506 register clock pins in func,
+shift and bist, and release 1.3 is not signed off (Busia-ANC runs, Run 8:
+release 1.3, section 7). The check above finds 42 nets of sizable drivers
+above the aim on run 8's final layout.
 
 Of the 7,328 registers, 6,601 (90.1%) are clocked behind a clock gate. The
 register unit clocks 222 of its 239 registers through the 12 gates below,
@@ -485,7 +530,7 @@ the fast one with 0.88 times, as sign-off does. Its steps are the following.
    and its nets' slew stays within the placement repair's 0.8 ns.
 3. Clock tree. Each buffer and inverter of the core tree is tried one drive
    weaker, the largest first. The change stays where its nets' slew stays
-   within the clock slew aim, the registers that it clocks keep their setup
+   within 0.14 ns (section 6.1), the registers that it clocks keep their setup
    and hold margins, the core registers' spread stays within the resizing's
    aim (or where it stood before, if that was higher), and every SRAM keeps
    its lead. The late paths are then tried again, since launch and capture
@@ -499,7 +544,11 @@ the fast one with 0.88 times, as sign-off does. Its steps are the following.
    apart again, so the branch balance of section 6.1 runs two more rounds on
    the extracted wires of the changed layout, the last only delaying, each
    branch moved only as far as its paths keep the balance's setup margin.
-   Hold is then repaired again where an end misses its margin.
+   Each round first repairs the clock nets above 0.14 ns (section 6.1), so
+   that the last balance and the hold repair see the final tree, and then
+   the late paths of step 1 on the extracted wires, because the new wires of
+   weakened cells can take a path beyond the margin that the recovery left
+   it. Hold is then repaired again where an end misses its margin.
 
 The SRAM feeds, the drivers of SRAM and pad pins, the clock gates and
 multiplexers, the pads and the macros keep their size. The logic ahead of
@@ -518,8 +567,11 @@ Drift of nets routed again      0.03 ns       untouched paths moved by up to 0.0
 Hold kept by the resizing       0.08 ns       the hold margin of 0.05 ns and the drift
 Setup margin of the balance     0.55 ns       the same, for a branch raised or delayed
                                               (section 6.1)
-Clock slew aim, slow            0.15 ns       sign-off's limit at the registers' clock pins is
-                                              150 ps at the typical corner
+Clock slew aim, slow            0.15 ns       sign-off's limit of 150 ps at the typical corner
+                                              over the greatest ratio of typical to slow slew
+                                              (0.75) would allow 0.20 ns, and the aim keeps
+                                              0.15 ns (section 6.1)
+Clock slew target of changes    0.14 ns       the aim less 0.01 ns for the nets routed again
 Spread aim of the resizing,     0.20, 0.12 ns low enough that the balance after the resizing
 slow and fast                                 can align the branches within the setup margin
                                               of the balance, where aims of 0.27 and 0.18 ns
@@ -532,9 +584,10 @@ Rounds of resizing, of balance  8, 2
 =============================== ============= ===================================================
 
 The stage fails on a DRC marker, an antenna violation or overflow, where
-setup, hold or an SRAM lead ends below its floor, and where the spread ends
-beyond its limit. Where the routed design already missed a floor or limit,
-it may lose no more than the drift. In run 8 the stage made
+setup, hold or an SRAM lead ends below its floor, where the spread ends
+beyond its limit, and where a clock net ends above its slew bound. Where the
+routed design already missed a floor or limit, it may lose no more than the
+drift. In run 8 the stage made
 3,235 cells weaker and 6 stronger or
 faster, added 168 and routed 5,955 nets
 again, in 171 s.
