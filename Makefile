@@ -96,11 +96,11 @@ KEY_FILES_3_3_scan        := $(FLOW_COMMON) flow/scan_stitch.tcl $(SDC_INPUTS)
 KEY_FILES_3_4_place       := $(FLOW_COMMON) flow/detail_place.tcl $(SDC_INPUTS)
 KEY_FILES_3_5_report      := $(FLOW_COMMON) flow/report_timing.tcl $(SDC_INPUTS)
 KEY_FILES_3_6_picture     := flow/picture.tcl
-KEY_FILES_4_1_cts         := $(FLOW_COMMON) $(CORNER_FILES) flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl tools/cts_hook.tcl $(SDC_INPUTS)
+KEY_FILES_4_1_cts         := $(FLOW_COMMON) $(CORNER_FILES) flow/cts.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/scan_reorder.tcl tools/cts_hook.tcl $(SDC_INPUTS)
 KEY_FILES_5_1_grt         := $(FLOW_COMMON) $(CORNER_FILES) flow/global_route.tcl $(ROUTE_OVERFLOW) $(SDC_INPUTS)
-KEY_FILES_5_2_route       := $(FLOW_COMMON) $(CORNER_FILES) flow/route.tcl flow/clock_balance.tcl $(SDC_INPUTS)
-KEY_FILES_5_3_eco         := $(FLOW_COMMON) $(CORNER_FILES) flow/eco.tcl flow/clock_balance.tcl tools/eco_hook.tcl $(ROUTE_OVERFLOW) $(SDC_INPUTS)
-KEY_FILES_6_1_finish      := $(FLOW_COMMON) $(CORNER_FILES) flow/finish.tcl $(SDC_INPUTS)
+KEY_FILES_5_2_route       := $(FLOW_COMMON) $(CORNER_FILES) flow/route.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(SDC_INPUTS)
+KEY_FILES_5_3_eco         := $(FLOW_COMMON) $(CORNER_FILES) flow/eco.tcl flow/clock_balance.tcl flow/clock_slew.tcl tools/eco_hook.tcl $(ROUTE_OVERFLOW) $(SDC_INPUTS)
+KEY_FILES_6_1_finish      := $(FLOW_COMMON) $(CORNER_FILES) flow/finish.tcl flow/clock_slew.tcl $(SDC_INPUTS)
 KEY_FILES_6_2_gds         := flow/stream_gds.py
 KEY_FILES_6_3_picture     := flow/picture.tcl
 KEY_FILES_7_views         := $(FLOW_COMMON) flow/views.tcl flow/chain_order.tcl flow/parasitics.tcl \
@@ -403,7 +403,7 @@ OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               reset-check-final reset-check-final-fault \
               check-floorplan check-floorplan-final check-floorplan-fault route-overflow-fault \
               ir-maps ir-maps-fault check-views check-outline check-outline-fault \
-              clock-report clock-power hold-buffers shift-power
+              clock-report clock-power hold-buffers shift-power clock-slew-fault
 # Sign-off's figure of one slack item as its report rounds it, which is what
 # check-views matches to. The report's figures list holds the unrounded one.
 SIGNOFF_ITEM := python3 -c 'import json, sys; \
