@@ -135,7 +135,9 @@ define clock_report_corner
 	done
 endef
 
-clock-report: $(VIEWS_LIST)
+# The Makefile names the views and the final DEF only after it includes this
+# file, so the rules here spell their paths out.
+clock-report: $(BUILD_DIR)/views/files.txt
 	@rm -rf $(CLOCK_REPORT_DIR)
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	$(call clock_report_corner,slow_1p08V_125C,$(SLOW_LIBS))
@@ -275,7 +277,7 @@ power-breakdown-fault:
 # Hold buffers of the final layout by the pins that they serve, with the
 # length of the scan hops and the count of lock-up latches.
 .PHONY: hold-buffers
-hold-buffers: $(FINAL_DEF)
+hold-buffers: $(BUILD_DIR)/6_final.odb
 	@HOLD_DEF=$(FINAL_DEF) HOLD_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	openroad -exit -no_init -no_splash -threads 2 scripts/hold_buffers.tcl > $(BUILD_DIR)/logs/hold_buffers.log 2>&1 || \
 	    { tail -5 $(BUILD_DIR)/logs/hold_buffers.log; echo "hold-buffers failed"; exit 1; }
@@ -288,6 +290,6 @@ hold-buffers: $(FINAL_DEF)
 # The pad list of the integration notes, with bond-pad centres, from the final
 # DEF.
 .PHONY: pad-table
-pad-table: $(FINAL_DEF)
+pad-table: $(BUILD_DIR)/6_final.odb
 	@PAD_DEF=$(FINAL_DEF) PAD_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	openroad -exit -no_init -no_splash -threads 2 scripts/pad_table.tcl
