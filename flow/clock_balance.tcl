@@ -198,6 +198,34 @@ proc raise_branch {iterm leaf upper} {
     return 1
 }
 
+# Whether every register below a tree net, through buffers, inverters and
+# clock gates, arrives later than the aim by the tolerance. A driver that is
+# made stronger for a late branch speeds up each branch below it, and one
+# that also clocks branches on time would leave them early, after the round
+# that could delay them.
+proc late_below {net aim} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register_clock $iterm]} {
+            set pin "[plain_name $inst]/[[$iterm getMTerm] getName]"
+            if {[late_arrival $pin] < $aim + $::clock_balance_tolerance_ns} {
+                return 0
+            }
+        } elseif {[tree_cell $inst] || [string match *lgcp* [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+                    ![late_below [$output getNet] $aim]} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
 # Worst setup slack of the paths that a branch's registers launch (Q) or
 # capture (D), at the slow corner
 proc sinks_slack {sinks pin_name} {
@@ -263,7 +291,7 @@ proc balance_branches {label round prefix raise} {
             if {$raise && $upper ne "" && [load_count $upper] < $::max_fanout &&
                 [raise_branch $iterm $leaf $upper]} {
                 incr raised
-            } elseif {[upsize_tree_cell [[$leaf getFirstOutput] getInst]]} {
+            } elseif {[late_below $leaf $aim] && [upsize_tree_cell [[$leaf getFirstOutput] getInst]]} {
                 incr upsized
             }
             continue

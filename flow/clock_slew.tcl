@@ -179,12 +179,12 @@ proc registers_below {net} {
 }
 
 # Loads that the strongest driver cannot reach within the target, most often
-# on the far side of a macro row, get a buffer halfway along the route to
-# them, which takes half of the wire. Their registers get one more stage,
-# which the branch balance after the repair takes into account. Where that
-# would be more registers than the setting allows, the balance would have to
-# delay most of the rest of the tree to match, so a copy of the driver at its
-# side takes those loads instead, with the same stage count. New cells are
+# on the far side of a macro row, are taken by a copy of the driver at its
+# side, with the same stage count, where more registers than the setting
+# lie below them. Where no more lie below them, or where every load is far,
+# they get a buffer halfway along the route instead, which takes half of the
+# wire and gives their registers one more stage for the branch balance to
+# match. New cells are
 # sized on estimated wires, while the timer holds the driver's old wire
 # until the next extraction, so their nets are judged there and get no
 # other change in the same repair.

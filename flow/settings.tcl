@@ -222,11 +222,16 @@ set clock_slew_aim_ns       0.15
 set clock_slew_reroute_ns   0.01
 set clock_slew_signoff_ns   0.15
 
-# Loads that no driver reaches within the aim get a buffer from halfway along
-# the route, where no more registers than these lie below them, or else a
-# copy of their driver
+# Loads that no driver reaches within the aim get a copy of their driver,
+# which keeps their stage count, where more registers than these lie below
+# them. A buffer from halfway along the route is left for a net whose loads
+# are all far. A buffer gave the registers below it one stage more, which
+# the routed balance could not take back where the setup margin or the slew
+# target held its raises: on the layout of the split statistics unit six
+# leaves stayed 0.15 to 0.23 ns late through all three rounds, and the core
+# spread ended at 0.335 ns.
 set clock_slew_repeater            sg13g2_buf_8
-set clock_slew_repeater_registers  256
+set clock_slew_repeater_registers  0
 
 # Each SRAM is clocked this far ahead of the mean of the registers that
 # launch into it, at the fast corner, where its hold binds. The buffer's own
