@@ -174,6 +174,102 @@ A step must end within 4,791 core cycles, which is one 24 kHz frame at
 the first read of the frame's words to the push of a[3]. A step takes 3,636
 cycles at LANES = 6, 3,378 at 7 and 2,602 at 8 and 9.
 
+3.8 Statistics update
+---------------------
+
+The statistics unit (``u_core/u_probe/u_stats``) makes the updates of
+section 3.6 after the step, on the core clock behind its own clock gate. It
+starts in the cycle after the push of a[3] and takes the four speakers in
+turn, 55 cycles each, so it ends 221 cycles after the step. A frame that
+arrives meanwhile waits in the input FIFO, and the next step starts 2 cycles
+after the update ends. The assertion ``a_frame_while_busy`` in ``anc_probe``
+fails if a frame is taken during an update. The phases of one speaker are
+given below.
+
+============ ====== ===========================================================
+Phase        Cycles Action
+============ ====== ===========================================================
+LOAD_E       1      e[s] into the serial multiplier, Pe[s] into the old-power
+                    register
+SQUARE_E     16     qe, one multiplier bit a cycle
+POWER_E      1      Pe[s] written, Pf[s] into the old-power register
+SQUARE_F     16     qf
+POWER_F      1      Pf[s] written
+OPERANDS     1      Pe[s], the new Pf[s] and G[s] registered
+GAIN         1      G[s] written, FLAGS[4] set where the update is held at
+                    G_MAX
+LOAD_P       1      the next raw probe value and the new G[s] into the
+                    multiplier
+PRODUCT      16     probe sample of the next frame
+PROBE        1      probe sample written
+============ ====== ===========================================================
+
+The gain is computed in GAIN from the registers of OPERANDS alone. Both
+steps, G[s] + G_STEP and G[s] - G_STEP, are formed with their bounds at once,
+and the compare of 2 Pf[s] with Pe[s] only selects among them. The old power
+of each smoothed-power update comes from the old-power register, which is
+loaded before its power is written. Neither update therefore passes through
+the multiplexers that select a speaker's Pe, Pf and G by the channel count.
+
+The operands are registered in a phase of their own after POWER_F. Pf[s] is
+written at the end of POWER_F and the compare must see the new value, so an
+operand or compare registered during POWER_F would take the previous frame's
+Pf. A compare formed from the new power inside POWER_F would see the right
+value, but its path would be as deep as the one that the split removes, and
+it is not used. FLAGS[4] must be set in the cycle in which its gain is
+written (interface, section 4.3), so the held condition (``gain_held``) is
+still formed from the limit compare in the GAIN cycle and not registered
+after it.
+
+Release 1.3 formed the gain in GAIN straight from the channel multiplexers,
+in 54 cycles a speaker. Its release run missed the setup floor of section 6.4
+on that path, with +0.4418 ns from ``channel_q[0]`` to ``gain[30]`` through
+57 logic levels and 7.18 ns of cell delay in the 8.695 ns period (Busia-ANC
+runs, Run 8: release 1.3). The table below gives the gain path of each step
+of the split after placement, as the flow times it with ideal clocks, from a
+placement of that commit's RTL with the flow of release 1.3.
+
+======================================= ========= ============ ======
+RTL                                     Commit    Slack (ns)   Levels
+======================================= ========= ============ ======
+Release 1.3                             727079f   +1.359       47
+Operands registered in OPERANDS         77cf895   +1.698       38
+Both gain steps formed at once          8fdfa07   +1.900       34
+Old power registered                    20f80d8   +2.083
+======================================= ========= ============ ======
+
+Once the gain was split, the smoothed-power update became the unit's worst
+path (+1.514 ns at commit 77cf895). With the old power registered it keeps
++1.859 ns for Pe and +1.896 ns for Pf.
+
+The update times are given below in core cycles, counted from the sample
+clock edge that takes the frame's last word. They were measured in all twelve
+testbench runs in the four-state simulator, by a monitor kept outside the
+testbench, as the largest over every step whose frame did not wait in the
+input FIFO, and they agree with the count of phases. The testbench reads
+FLAGS 4,851 cycles after the frame's last word (Busia-ANC testbench test
+plan, section 3.6).
+
+=========================================== ============== ==============
+Interval                                    Release 1.3    Release 1.4
+                                            (54 a speaker) (55 a speaker)
+=========================================== ============== ==============
+Step end to update end                      217            221
+Last word to step end                       3,645.1        3,645.1
+Last word to last gain write                3,845.1        3,849.1
+Last word to update end                     3,862.1        3,866.1
+Update end to the FLAGS read (4,851)        988.9          984.9
+Update end to the next step, workload run   939.1          935.1
+=========================================== ============== ==============
+
+The workload run sends its frames at the real rate of 4,791.7 cycles, and
+the update ends 925.6 cycles before the next frame's last word. The limit of
+section 3.7 covers the step alone. A step of more than about 4,560 cycles,
+which that limit allows, would end its update after the next frame's last
+word and delay the next step, and one of more than about 4,620 cycles would
+end it after the testbench's FLAGS read. The steps of every allowed LANES
+stay below both.
+
 4 Lanes and schedule
 ====================
 
@@ -321,27 +417,40 @@ Greatest (smp_clk registers)    0.74           0.75
 
 A net that meets the aim therefore stays below 112 ps at the typical corner,
 which leaves 38 ps to sign-off's limit and 28 ps to the 140 ps that is kept
-for later metal-only changes.
+for later metal-only changes. The ratio only shows that margin, and the aim
+was not loosened by it. Sign-off's 150 ps over the greatest ratio would allow
+0.20 ns at the slow corner, and the flow keeps 0.15 ns.
 
 The tree stage repairs its clock nets before the branch balance and again
 after the SRAM leads. The routing stage and the ECO stage repair them on the
-extracted wires before every round of the balance, and the routing stage
-once more before its hold repair. A net above 0.14 ns, the aim less 0.01 ns
-for the nets that are routed again afterwards, gets the weakest stronger
-driver that brings it within that, as long as a net above it whose driver
-has a fixed size stays within sign-off's limits. Where no driver can reach
-some loads, mostly where the wire runs round a macro row, those loads get an
-sg13g2_buf_8 halfway along the net's global route, and the balance takes the
-extra stage into account. Where more than 256 registers lie below those
-loads, a copy of the driver beside it takes them instead, because one more
-stage for a large part of the tree would have the balance delay the rest.
+extracted wires before every round of the balance, and the routing stage once
+more before its hold repair. A net above 0.14 ns, the aim less 0.01 ns for the
+nets that are routed again afterwards, gets the weakest stronger driver that
+brings it within that, as long as a net above it whose driver has a fixed size
+stays within sign-off's limits. Where no driver can reach some loads, mostly
+where the wire runs round a macro row, a copy of the driver placed beside it
+takes those loads, which keeps their registers at the same number of stages.
+An sg13g2_buf_8 halfway along the net's global route takes them only where
+every load of the net is far, or where no register lies below them (setting
+``clock_slew_repeater_registers``, 0). Such a buffer puts every register below
+it one stage later, and the routed balance could not take that back on the
+layout of the split statistics unit (section 3.8). There one buffer left six
+leaves of the sequencer 0.15 to 0.23 ns late through all three routed rounds,
+because the slew target and the setup margin held back their raises and
+stronger drivers, and the ECO stage stopped on its fast spread (Busia-ANC
+runs, Run 9: release 1.4).
+
 The balance keeps the same bound. A leaf takes the weaker buffer, a branch is
 raised and a driver takes the next drive only where the nets concerned stay
 within 0.14 ns, and a delay buffer whose loads end above it takes a stronger
-cell. The tree stage, the routing stage, the ECO stage and finishing end by
-checking every clock net against its bound, and fail with the nets that
-exceed it. ``make clock-slew-fault`` weakens one leaf buffer of the final
-layout to sg13g2_buf_1 and must see that check fail on its net.
+cell. A driver is made stronger for a late branch only where every register
+below it, through buffers, inverters and clock gates, is late as well. A
+stronger driver speeds up every branch below it, and a branch on time there
+would be left early after the round that could have delayed it. The tree
+stage, the routing stage, the ECO stage and finishing end by checking every
+clock net against its bound, and fail with the nets that exceed it. ``make
+clock-slew-fault`` weakens one leaf buffer of the final layout to sg13g2_buf_1
+and must see that check fail on its net.
 
 In run 8 the balance had given the leaf that clocks
 u_core/u_seq/mem_addr[30] an sg13g2_buf_2 without a check of slew (0.289 ns
@@ -350,16 +459,21 @@ slew that it had before where that was above the aim. Sign-off's clocks
 check failed with 168.43 ps at 8 of the 7,506 register clock pins in func,
 shift and bist, and release 1.3 is not signed off (Busia-ANC runs, Run 8:
 release 1.3, section 7). The check above finds 42 nets of sizable drivers
-above the aim on run 8's final layout.
+above the aim on run 8's final layout. On the final layout of the split
+statistics unit with the repair above (attempt I4 of Busia-ANC runs, Run 9:
+release 1.4), sign-off's clocks check gave 89.651 ps at the worst of its
+7,574 register clock pins, and none above 150 ps.
 
-Of the 7,328 registers, 6,601 (90.1%) are clocked behind a clock gate. The
-register unit clocks 222 of its 239 registers through the 12 gates below,
-since they load only on a ring command or at the end of a step, and would
-otherwise be clocked in every cycle. Each gate's enable is exactly the
-condition under which its registers load. A gate of registers with a reset
-is also open while the core reset is asserted, so that they take their reset
-value even when the reset never falls, as in a simulation that starts with
-every node at zero.
+In release 1.3, 6,601 of the 7,328 registers (90.1%) were clocked behind a
+clock gate. Release 1.4 has 7,396 registers, 68 more. The statistics unit adds
+64 of them (section 3.8), and all of these but the strobe of the operand load
+are clocked behind the unit's work gate. The register unit clocks 222 of its
+239 registers through the 12 gates below, since they load only on a ring
+command or at the end of a step, and would otherwise be clocked in every
+cycle. Each gate's enable is exactly the condition under which its registers
+load. A gate of registers with a reset is also open while the core reset is
+asserted, so that they take their reset value even when the reset never falls,
+as in a simulation that starts with every node at zero.
 
 ======================= =============================== ==============================================
 Gate                    Registers                       Enable
@@ -592,13 +706,30 @@ drift. In run 8 the stage made
 faster, added 168 and routed 5,955 nets
 again, in 171 s.
 
-Release 1.3 misses the setup floor. Sign-off gives +0.442 ns in func and
-bist at the slow corner on run 8's layout, on the statistics unit's gain
-update. The slack of that path depends on placement and moved between
-+0.14 and +0.65 ns over the layouts of the gated RTL, and neither the
-stage's repair of late paths nor the router's setup repair reaches it. A
-later metal-only change therefore starts from less setup than the floor
-keeps for its spare wires (Busia-ANC runs, Run 8: release 1.3, section 8).
+Release 1.3 missed the setup floor. Sign-off gave +0.442 ns in func and bist
+at the slow corner on run 8's layout, on the statistics unit's gain update,
+whose slack moved with placement between +0.14 and +0.65 ns over the layouts
+of the gated RTL and which neither the stage's repair of late paths nor the
+router's setup repair reached (Busia-ANC runs, Run 8: release 1.3, section
+8). Release 1.4 removes the cause in the RTL (section 3.8). The gain update's
+slack at sign-off on each finished layout of that RTL, and the worst setup of
+the design in func and bist, are given below (Busia-ANC runs, Run 9: release
+1.4).
+
+=================================== ================ ================ ==============
+Layout                              Flow             Gain update (ns) Worst (ns)
+=================================== ================ ================ ==============
+Attempt I1                          release 1.3      +1.640           +0.731
+Attempt I4                          commit cab672d   +1.713           +0.633
+=================================== ================ ================ ==============
+
+The worst setup path of the design is now a lane's, from an operand register
+to its partial sum. On the layout of attempt I4 the stage's own timing ends
+at +0.543 ns of setup against its floor of 0.50 ns. The rerouting of the last
+balance round is not followed by another repair of late paths, so a layout
+whose last round costs more than that 0.043 ns will stop the stage. Before
+the late paths were repaired at each round (step 6), the stage stopped at
++0.4997 ns on release 1.3's RTL with the slew repair in place (attempt A4).
 
 7 Test
 ======
@@ -755,7 +886,11 @@ changed it for two reasons. The function of revision 1.2 (FLAGS[4] GAIN_LIMIT,
 IRQ_EN[4] and ID 24'hA4C002), released as a metal-only change (section 12), is
 now made in all layers, and the clock gates of the register unit (section 6.1)
 recover the power that release 1.1 added. The RTL of release 1.3 is frozen at
-commit 986d580, the last RTL change of that power work. The die stays release
+commit 986d580, the last RTL change of that power work. Release 1.4 changes
+the statistics unit after that freeze, because run 8's sign-off path report
+put its gain update at +0.4418 ns, 57 logic levels, against the setup floor of
+section 6.4 (section 3.8). Its RTL is frozen at commit 20f80d8, the last
+change of that split, with 7,396 registers. The die stays release
 1.0's, so the core was not sized again. The placed cells of the RTL frozen at
 b2b7c68 take 778,877 um2 and the macros 1,274,252 um2, so the core is 1,995.84
 um on a side (66 steps of 30.24 um, the least common multiple of the site
@@ -897,7 +1032,7 @@ The power virus is the heavier of two testbench runs: the functional workload
 every frame) and the BIST march on all ten macros at once. Every grid change is
 recorded in section 11.5 with the hot spot or fault that it cleared.
 
-Releases 1.1 to 1.3 keep the die, the pads and their pin shapes, the grid and
+Releases 1.1 to 1.4 keep the die, the pads and their pin shapes, the grid and
 the macro places of release 1.0. ``make check-outline`` lists them from the
 final DEF and the abstract and compares the listing with that of release 1.0's
 final database, line by line.
@@ -1268,8 +1403,8 @@ layer stays as the revision that it starts from has them. Release 1.2 was the
 first such change, on the final database of release 1.1. Its patches, change
 stage, checks and sign-off configuration stand in release 1.2's commit
 (f34daca), from which it builds, and the next change can start from them.
-Release 1.3 makes the function of 1.2 in all layers (section 12.3), and its
-commits carry none of them.
+Releases 1.3 and 1.4 make the function of 1.2 in all layers (section 12.3),
+and their commits carry none of them.
 
 12.1 Rules
 ----------
@@ -1296,8 +1431,10 @@ base's final database and holds its ports, pins, outline, placement, base
 layers, clock tree and top layers, and the change's own targets of no cell
 added, removed, moved or resized. In release 1.2's commit the stage is
 ``eco/eco.tcl`` (``make eco-stage``, and ``make eco`` for the GDS and views),
-the configuration is ``signoff/busia_anc_eco.toml``, and ``make signoff``
-signs off the base and the change side by side.
+the configuration is ``signoff/busia_anc_eco.toml``, and its ``make signoff``
+signs off the base and the change side by side. The tree of release 1.3 and
+later holds none of these and builds only the full-layer configuration, so
+the change is built from release 1.2's commit alone.
 
 12.2 Gain limit select
 ----------------------
@@ -1389,7 +1526,9 @@ registers of the register unit like bits 3:0, reset by the core reset and in
 the scan chains, so scan reaches again the logic that revision 1.2 left
 unreached. The scan stitch of that RTL puts 7,328 registers into four chains
 of 1,832, with 166 lock-up latches at commit 0f3808a and
-178 in run 8, whose register unit is gated.
+178 in run 8, whose register unit is gated. Release 1.4 keeps the function and
+has 7,396 registers in four chains, whose lengths and lock-up latches are
+given in its run record (Busia-ANC runs, Run 9: release 1.4).
 
 12.4 Base layers and grid
 -------------------------
