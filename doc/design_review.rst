@@ -649,7 +649,8 @@ Run 8: release 1.3, section 4).
 The cases below were found while the layout of release 1.3 was made. Each
 was a fault of the flow. CL-15 to CL-18, CL-20 and CL-21 were fixed before
 the release run. Run 8 missed the setup margin of CL-19 again and failed
-sign-off on the clock slew of CL-22, and both stay open.
+sign-off on the clock slew of CL-22, and both stayed open in release 1.3.
+Release 1.4 fixes both at their causes (sections 10 and 11).
 
 .. list-table::
    :header-rows: 1
@@ -722,6 +723,8 @@ sign-off on the clock slew of CL-22, and both stay open.
        placement between +0.14 and +0.65 ns over the layouts of the gated
        RTL and which neither the ECO stage's late-path repair nor the
        router's setup repair reaches. It stays open (Busia-ANC, section 4).
+       In release 1.4 the gain update is split in the RTL (R14-7), and its
+       slack at sign-off is +1.640 and +1.713 ns on attempts I1 and I4.
    * - CL-20
      - The floorplan check of continuous integration failed at commit
        900c8db. On the placed design every one of the nine spare types lay
@@ -771,4 +774,306 @@ sign-off on the clock slew of CL-22, and both stay open.
        Not committed.
      - Sign-off's clocks check in run 8. The row
        ``busia_anc:clocks:slew/*`` of the pending list holds it (Busia-ANC,
-       section 4).
+       section 4). In release 1.4 the flow holds the slew aim at every stage
+       that changes the tree (R14-4, R14-5 and CL-24), and the row has left
+       the pending list.
+
+10 Review of release 1.4
+========================
+
+The plan of release 1.4 (the clock slew and the setup margin of release 1.3
+fixed at their causes, then a release run from an empty build) was reviewed
+against run 8's record, the statistics unit and the sequencer, the proof's
+base list and its make targets, the fault patches, the ECO stage's margins,
+the locked testbench and the earlier release runs before the work. Each
+finding below is a failing case worked through that plan, with its fix and
+the test or run that covers it. The attempts named are those of the release
+record (Busia-ANC runs, Run 9: release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-1
+     - The proof of the register unit's gating compares the RTL with a base
+       list that pins every file to its blob at the fold (commit 0f3808a),
+       the statistics unit included. After a split gain update ``make
+       equiv-rtl`` finds that unit unequal and CI fails. A base made by
+       taking the gates out of the new RTL fails as well, since the answer
+       register then loads window data whenever its gate is open, or it
+       copies the very enables that the proof checks.
+     - serious
+     - The base is the fold's files with only the statistics unit taken from
+       the commit that changes it (20f80d8). ``make equiv-rtl-list`` writes
+       that list and names both commits in its header, and the fault copy
+       stays (specification 6.1).
+     - ``make equiv-rtl``, both proofs equivalent, and ``make
+       equiv-rtl-fault``, refuted as before, at commit f73d691. Both are
+       steps of ``make test``.
+   * - R14-2
+     - The fault gain_limit_event_lost replaces the exact line that forms
+       gain_held. A split gain update moves that line, so the patch would no
+       longer apply and sign-off's faults check would fail, since a fault
+       that cannot be planted is no catch.
+     - serious
+     - The patch follows the new RTL with the same fault. Its hunk stands at
+       line 339, where it applies without offset (test plan, section 7).
+     - ``make bench`` on the patched copy, which fails the normal run with
+       register 0x03 reading 000000 against the model's 000010, as before.
+       Sign-off's bench and faults checks on the final RTL, 17 of 17 items
+       (twelve runs, five faults caught).
+   * - R14-3
+     - The statistics update starts at the step's end and took 4 x 54
+       cycles after the 3,636 of the step, the sequencer takes no frame
+       while it is busy, and the locked testbench reads FLAGS 4,851 cycles
+       after a frame's last word. The plan counted the step alone.
+     - serious
+     - The update's end is given before and after the split against that
+       read and against the next frame (specification 3.8). At 55 cycles a
+       speaker it ends 984.9 cycles before the read and 935.1 cycles before
+       the next step of the workload run. The assertion that no frame is
+       taken during an update stays.
+     - All twelve testbench runs in the four-state simulator, timed by a
+       monitor outside the testbench, and ``a_frame_while_busy`` in every
+       run of ``make bench`` and of sign-off's bench check.
+   * - R14-4
+     - A first draft derived the slow-corner slew aim from sign-off's 150 ps
+       at the typical corner over the ratio of typical to slow slew. That
+       gives an aim above the 0.15 ns that the flow keeps, and run 8's
+       failing leaf was already above 0.15 ns.
+     - serious
+     - The aim stays 0.15 ns at the slow corner. The ratio, 0.56 to 0.75 at
+       the register clock pins, only shows its margin of about 112 ps
+       against 150 ps and the 140 ps target (specification 6.1).
+     - The flow's clock slew check after every stage that changes the tree,
+       with ``make clock-slew-fault`` (commit ed71d57), which weakens a leaf
+       from 0.137 to 0.466 ns and must see the check fail on it. Sign-off's
+       clocks check of attempt I4 (89.651 ps).
+   * - R14-5
+     - A stronger leaf buffer makes its branch earlier, and hold (+0.054 ns
+       in run 8 against +0.03 ns) and the spread are set by the balance and
+       hold repair that end the ECO stage. A slew repair after them would
+       move the branches unseen.
+     - minor
+     - The ECO stage repairs the clock nets above 0.14 ns at the start of
+       each balance round, so that its last balance and hold repair see the
+       final tree (specification 6.4, commit e090d31).
+     - Sign-off hold of attempt I4 (+0.070 ns at the fast corner) and the
+       ECO stage's spread there (0.276 ns slow, 0.159 ns fast).
+   * - R14-6
+     - Run 8's verdict listed the lock as not applicable, because its fresh
+       clone stood where the lock is not found, while runs 5 to 7 compared
+       it.
+     - minor
+     - The release clone of 1.4 stands where sign-off's lock check applies.
+     - Sign-off's lock check of run 9.
+   * - R14-7
+     - Pf is written at the end of POWER_F and the gain update reads the new
+       value, so a compare or operand registered during POWER_F takes the
+       previous frame's Pf. The gain limit case drives fS or e to zero, so
+       its compare comes out the same with either Pf and would not see it.
+     - serious
+     - The phase OPERANDS after POWER_F registers Pe, the new Pf and the
+       gain, and GAIN computes from them. A compare formed from the new power
+       in POWER_F is as deep as the old path and is not used. gain_held is
+       still formed in the cycle of the gain write, where the locked
+       testbench expects FLAGS[4] to be set (specification 3.8, commit
+       77cf895).
+     - A copy with its operands loaded in POWER_F fails the normal, bist and
+       reset_min runs on case ``normal`` (slot of mark 3845, model frame 2)
+       and passes identify (test plan, section 3.7). Control mutant 91, the
+       operand load inverted, is caught by the normal run.
+   * - R14-8
+     - The gain update launches at channel_q on the free clock and captures
+       at gain behind the unit's work gate, two branches that the balance
+       and the ECO stage move apart. Run 8's record put the +0.142 ns layout
+       down to the balance delaying the launching branch, which no placement
+       guide fixes, and the plan's diagnosis left the clock side out.
+     - serious
+     - ``make gain-path`` gives both branches' arrivals with every tree
+       cell's master at each stage. On run 8 the launch arrives 0.034 ns
+       later than the capture beyond the reconvergence credit (0.004 ns in
+       release 1.2) and neither branch holds a balance buffer, so the clock
+       side does not set the slack. Logic depth and the later stages'
+       buffering set it, and the fix is in the RTL (specification 3.8).
+     - ``make gain-path`` (commit edc4d0e) on the layouts of runs 7 and 8,
+       in the release record's diagnosis.
+   * - R14-9
+     - The gain update's slack is set after detailed routing, by the
+       balance on extracted wires and the ECO stage. The trial layout of
+       commit b12f412 gave +0.653 ns and run 8 +0.442 ns with only the spare
+       groups changed, so an attempt judged at clock tree or global route
+       says nothing of this path.
+     - serious
+     - Every setup or slew attempt is judged on its finished layout after
+       the ECO stage, by sign-off's timing and clocks checks in an output
+       folder of its own and by its power check where the tree changed, and
+       the gain update's slack is recorded for each.
+     - Attempts A3, A5, I1 and I4 judged so, with the gain update at
+       +0.625, +0.668, +1.640 and +1.713 ns. A1, A2, A4, I2 and I3 stopped
+       in the flow and are recorded with the stage that stopped them.
+   * - R14-10
+     - The SRAM feeds, clock gates, multiplexers and pads keep their size
+       (specification 6.4), so the aim may not be reachable on their nets.
+     - minor
+     - The aim covers the nets whose driver the flow may size. The others
+       are held to sign-off's 150 ps at register and macro clock pins and to
+       the library's 2.51 ns elsewhere, with the slow slew standing in for
+       the typical one (specification 6.1).
+     - The flow's clock slew check (commit e090d31), which lists the nets of
+       fixed-size drivers with their bound, and sign-off's clocks check of
+       attempt I4. Their slow edges inside the tree stay open (CL-28).
+   * - R14-11
+     - The mutant draw is ranked by expression text, so new expressions of
+       the statistics unit can enter it while the testbench stays locked.
+     - minor
+     - A new survivor is listed with its cause, proved equivalent where it
+       is, and otherwise given a test in an extra testbench that does not
+       count at a release.
+     - Sign-off's mutants check on the final RTL. One new mutant enters the
+       control draw (91, the operand load inverted) and the normal run
+       catches it. The survivors stay 10, 93 and 108 (92 and 107 in run 8's
+       draw), and the control draw scores 90.0% (test plan, section 6).
+   * - R14-12
+     - The draft called 0.455 ns the ECO stage's setup floor. The floor is
+       0.50 ns, and 0.455 ns was the slack that the trial with the slew
+       guard reached in the stage's timing.
+     - minor
+     - The floor and the slack are quoted apart.
+     - Specification 6.4 and the release record: attempt A4 stopped at
+       +0.4997 ns against the floor of 0.50 ns, and attempt I4 ended at
+       +0.543 ns.
+   * - R14-13
+     - The gain update's slack ranged from +0.14 to +0.65 ns over layouts of
+       one RTL, and the plan set the bar on the release run alone, so a
+       release layout at +0.51 ns beside others at +0.3 ns would pass.
+     - serious
+     - The worst gain update slack over the final RTL's judged layouts and
+       the release run must be at least +0.50 ns, or the setup margin stays
+       in the pending list with that figure.
+     - The gain update's slack at sign-off on the final RTL: +1.640 ns
+       (attempt I1) and +1.713 ns (attempt I4) (specification 6.4). The
+       pending list is empty at commit f4b965a.
+   * - R14-14
+     - The flow times only the slow and fast corners, while sign-off reads
+       its clock slew limit at the typical corner.
+     - minor
+     - Typical figures come from sign-off's clocks report or from a
+       typical-corner session on the hand-off parasitics, and each figure
+       says which.
+     - ``make clock-slew`` (commit edc4d0e), one session with the slow and
+       typical hand-off parasitics, which gives sign-off's 168.43 ps at 8 of
+       7,506 pins on run 8. Sign-off's clocks check for the attempts.
+   * - R14-15
+     - ``make power-breakdown`` reads the steady-state step's run by
+       default, so one call in ``make signoff`` would leave the virus out.
+     - minor
+     - ``make signoff`` calls it once on sign-off's power run (the virus)
+       and once on the steady-state step's, each with its own output
+       (commit 4ad0a07).
+     - The two component tables of run 9.
+
+11 Findings of release 1.4
+==========================
+
+The cases below were found while the layout of release 1.4 was made. CL-23
+to CL-26 were fixed before the release run, and CL-27 and CL-28 stay open.
+The attempts named are those of the release record (Busia-ANC runs, Run 9:
+release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-23
+     - With the slew repair in the flow, on release 1.3's RTL (attempt A4),
+       the ECO stage stopped at its setup floor, 0.4997 ns against 0.50 ns,
+       on the gain update from channel_q[1] to gain[34]. The clock arrivals
+       had hardly moved (launch 4.340 to 4.344 ns, capture 3.912 to
+       3.917 ns). The path fell from +0.996 ns because the recovery weakened
+       its cells down to the 0.55 ns margin on the old wires, and the
+       rerouted wires then took the rest.
+     - serious
+     - The ECO stage repairs late paths again on the extracted wires at the
+       start of each balance round (specification 6.4, commit 8ee9994).
+     - Attempt A5, whose ECO stage ends at +0.563 ns, and attempt I4
+       (+0.543 ns). Sign-off setup +0.639 ns (A5) and +0.633 ns (I4).
+   * - CL-24
+     - On the split RTL with the slew flow the ECO stage stopped on its fast
+       spread, 0.214 ns in attempt I2 and 0.184 ns in I3, which added the
+       late-branch guard, against 0.18 ns. In the routing stage the slew
+       repair's buffer halfway along the route in front of
+       ``clkbuf_7_5__f`` put leaves 144 to 149, which clock the sequencer's
+       frame and address registers, one stage later. They stayed 0.23, 0.18
+       and 0.15 ns late in the three routed balance rounds, because the
+       slew target and the setup margin held back their raises and stronger
+       drivers.
+     - serious
+     - Far loads are taken by a copy of their driver, which keeps their
+       stage count, and get a buffer only where every load is far or no
+       register lies below them. A driver is made stronger for a late branch
+       only where every register below it is late (specification 6.1,
+       commit cab672d).
+     - Attempt I4, on which every stage passes and the ECO stage ends at
+       0.276 ns slow and 0.159 ns fast. Sign-off setup +0.633 ns, hold
+       +0.070 ns and clock slew 89.651 ps there.
+   * - CL-25
+     - The Makefile names the views and the final DEF only after it includes
+       the checks' make file, so ``make clock-report``, ``hold-buffers`` and
+       ``pad-table`` had no prerequisites and read whatever stood in the
+       build folder. On a new database the clock report read run 8's
+       hand-off parasitics and gave a spread of 0.416 ns slow, where the
+       rebuilt views give 0.232 ns.
+     - minor
+     - The three targets name the views' file list and the final database
+       by path, so they are rebuilt first where their keys changed (commit
+       0339990).
+     - The clock report of attempt A5 on rebuilt views, and the own checks
+       of run 9.
+   * - CL-26
+     - A buffer halfway along the route for every far-load repair (attempt
+       A3, release 1.3's RTL) passed every stage and sign-off's timing and
+       clocks checks, but the virus drew 79.378 mW against the limit of
+       79.38 mW. One buffer put 4,342 registers one stage later, and the
+       routed balance added 497 delay buffers to match, where run 8 had 73.
+     - minor
+     - Rejected for power. A copy of the driver takes far loads with the
+       same stage count, at first where more than 256 registers lie below
+       them (commit e090d31) and from commit cab672d wherever any register
+       does.
+     - Sign-off power of attempts A5 (79.018 mW) and I4 (79.159 mW).
+   * - CL-27
+     - The ECO stage treats the tree buffers of the spare clock gates, which
+       carry no clock, as data cells with the placement repair's 0.8 ns
+       slew. On run 8's final layout it made 47 of their drivers weaker, down
+       to sg13g2_inv_1 and sg13g2_buf_1, with edges of up to 0.839 ns at the
+       slow corner and 492.9 ps at the typical corner. A later metal-only
+       change that opens a spare gate would clock registers through them.
+     - minor
+     - Open. No clock reaches these nets, so neither the flow's slew check
+       nor sign-off judges them, and a change that opens a spare gate has to
+       size its branch again.
+     - ``make clock-slew`` on run 8's final layout, in the release record's
+       diagnosis. No check covers them.
+   * - CL-28
+     - The nets of fixed-size drivers are judged against sign-off's 150 ps
+       at register and macro clock pins only, and against the library's
+       2.51 ns elsewhere, which sign-off does not check. Inside the tree
+       their edges stay slow: the SRAM feed wires reach up to 0.56 ns at the
+       slow corner at the macro pin's buffer, the smp_clk multiplexer's
+       output 0.19 ns and the clk pad's 0.18 ns.
+     - minor
+     - Open. The SRAM feeds already have the kit's strongest buffer
+       (sg13g2_buf_16), so a stronger driver is no fix there.
+     - The flow's clock slew report of each stage, which lists these nets
+       with their bound.

@@ -507,22 +507,27 @@ virus by 1.07 mW but raised the steady-state step by 0.81 mW, to 47.778 mW
 
 ``make equiv-rtl`` proves the gated RTL equal to the RTL of commit 0f3808a,
 which has the same function without these gates, through the synthesized
-netlist. Each clock gate is read as the enable of its registers. Registers
-are paired by name where the names agree and matched by the equivalence
-checker elsewhere, because strict pairing stops already on the ungated RTL
-against its own netlist, at its clock gates and at four registers of the
-operand stage's dispatch delay that synthesis removes. An edge at which a
-clear ends is taken as settled, with the register still at its reset value.
-The gates of registers with a reset are open during reset, and without that
-rule the checker counts a load at such an edge and reports a difference
-through rst_n in test mode. Only a proof passes, and a run that ends without
-an answer fails. ``make equiv-rtl-fault`` runs the same proof on a copy whose
-answer register misses its load on a register command, and must see it
-refuted, which takes about a minute. Copies that drop a rarer load (a window
-command, or the write bit of a window read) ended without an answer after
-9 and 12 minutes, which fails as well but shows no refutation, so the fault
-copy is the answer register's. ``make test`` runs both, the proof in 28 s and
-its fault copy in 73 s.
+netlist. The statistics unit of that base is taken from commit 20f80d8,
+because the split of section 3.8 adds registers that the unit of 0f3808a
+lacks, and the proof against that unit ended without an answer. ``make
+equiv-rtl-list`` writes the base list and names both commits in its header. A
+base made by taking the gates out of the current RTL is not used, since it
+would copy the enables that the proof checks. Each clock gate is read as the
+enable of its registers. Registers are paired by name where the names agree
+and matched by the equivalence checker elsewhere, because strict pairing stops
+already on the ungated RTL against its own netlist, at its clock gates and at
+four registers of the operand stage's dispatch delay that synthesis removes.
+An edge at which a clear ends is taken as settled, with the register still at
+its reset value. The gates of registers with a reset are open during reset,
+and without that rule the checker counts a load at such an edge and reports a
+difference through rst_n in test mode. Only a proof passes, and a run that
+ends without an answer fails. ``make equiv-rtl-fault`` runs the same proof on
+a copy whose answer register misses its load on a register command, and must
+see it refuted, which takes about a minute. Copies that drop a rarer load (a
+window command, or the write bit of a window read) ended without an answer
+after 9 and 12 minutes, which fails as well but shows no refutation, so the
+fault copy is the answer register's. ``make test`` runs both, the proof in 28
+s and its fault copy in 73 s.
 
 Each SRAM is clocked ahead of the registers that launch into it, because its
 address and data hold times exceed their clock-to-output at the fast corner.
