@@ -378,15 +378,22 @@ host shifts 32 bits for each part while ring_sel_n is low. ring_irq is high
 while any FLAGS bit whose IRQ_EN bit is set is set.
 
 Software tells the revisions apart by the ID register. Releases 1.0 and 1.1
-read 24'hA4C001, and releases 1.2 and 1.3 read 24'hA4C002, which adds FLAGS[4]
+read 24'hA4C001, and releases 1.2 to 1.4 read 24'hA4C002, which adds FLAGS[4]
 GAIN_LIMIT and its enable IRQ_EN[4] (Busia-ANC interface, section 4.3). A
 driver for both IDs should enable bit 4 of IRQ_EN only after it has read
 24'hA4C002, although a write of that bit is ignored by 1.0 and 1.1.
 
-Releases 1.2 and 1.3 read the same ID because they have the same function,
-register map and interface. They differ only in their layout. Release
-1.2 makes the function with spare cells on the layout of 1.1, and release 1.3
-has it in all layers.
+Releases 1.2 to 1.4 read the same ID because they have the same function,
+register map and interface. Release 1.2 makes the function with spare cells
+on the layout of 1.1, and releases 1.3 and 1.4 have it in all layers. Release
+1.4 also ends the statistics update 4 core cycles later than release 1.3,
+221 cycles after the step, because its gain update takes one more phase a
+speaker (Busia-ANC interface, section 4.4). At LANES = 6 the update ends
+3,866 core cycles (33.6 us) after a frame's last word, 984.9 cycles before
+the testbench reads FLAGS. With frames at the real rate, the next step of
+the testbench's workload run starts 935.1 cycles after the update ends.
+Software that reads PE, PF, GAIN or GAIN_LIMIT once a frame must leave at
+least 33.6 us after the frame's last word to see that frame's values.
 
 7 Test
 ======
@@ -582,5 +589,10 @@ The items below are open for integration.
   leaf of the core tree that the branch balance drives with an sg13g2_buf_2.
   A fix in the balance was tried and is open (Busia-ANC runs, Run 8: release
   1.3, section 7).
+* The statistics update follows the step, outside the step's limit of 4,791
+  core cycles. A step of more than about 4,560 cycles, which that limit
+  allows, would end its update after the next frame's last word and delay
+  the next step (Busia-ANC road-noise controller, section 3.8). At LANES = 6
+  a step takes 3,636 cycles.
 * The figures of sections 2.2, 4.3 and 7.2 are those of run 4 and have not
   been measured on the layouts of releases 1.1 to 1.3.

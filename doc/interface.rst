@@ -165,16 +165,17 @@ answer of a command that the core was running is then discarded.
 
 All registers are 24 bits wide. Unused bits read as zero and ignore writes. A
 read of an undefined address, or a write to a read-only one, answers ERR.
-Revision 1.2 adds FLAGS[4] and IRQ_EN[4] and its own ID value, and revision
-1.3 has the same function in all layers. Every other bit, address and timing
-is the same in revisions 1.0 to 1.3. Revisions 1.0 and 1.1 read bit 4 of FLAGS
-and IRQ_EN as zero and ignore writes to it.
+Revision 1.2 adds FLAGS[4] and IRQ_EN[4] and its own ID value, and revisions
+1.3 and 1.4 have the same function in all layers. Every other bit and address
+is the same in revisions 1.0 to 1.4. Revisions 1.0 and 1.1 read bit 4 of FLAGS
+and IRQ_EN as zero and ignore writes to it. Release 1.4 changes only the time
+at which the statistics update ends (section 4.4).
 
 ======= ============ ======= ============================================================
 Address Name         Access  Contents
 ======= ============ ======= ============================================================
 0x00    ID           R       24'hA4C001 in revisions 1.0 and 1.1, 24'hA4C002 in revisions
-                             1.2 and 1.3
+                             1.2 to 1.4
 0x01    CTRL         RW      [0] ADAPT_W, [1] ADAPT_C, [2] ADAPT_S, [3] PROBE_EN
 0x02    STATUS       R       [0] core ready, [1] clearing, [2] BIST running, [3] step running
 0x03    FLAGS        R/W1C   [0] UNDERRUN, [1] OVERRUN, [2] FRAME_ERR, [3] BIST_DONE,
@@ -218,6 +219,19 @@ A WIN_DATA write writes only the selected 24 bits, through the macro's bit
 mask. It is refused with ERR on CF0 or CF1 while ADAPT_W is set, and on PM or
 XU while ADAPT_C or ADAPT_S is set.
 
+4.4 Statistics update
+---------------------
+
+PE, PF, GAIN and GAIN_LIMIT change after the step, in the statistics update
+(Busia-ANC road-noise controller, section 3.8). The update starts in the
+cycle after the push of a[3] and ends 221 core cycles later, 217 in release
+1.3. A speaker's GAIN and GAIN_LIMIT change in the same cycle, and the four
+speakers follow one another 55 cycles apart. At LANES = 6 the update ends
+3,866 core cycles (33.6 us) after the sample clock edge that takes the
+frame's last word, and the last gain is written 17 cycles earlier. A read of
+these registers that runs after that sees the values of the frame. STEP_MAX
+and STATUS bit 3 cover the step alone, not the update.
+
 5 Requests that meet
 ====================
 
@@ -237,6 +251,8 @@ BIST start during a step                         Core-ready drops at once. The s
                                                  FIFO are discarded, and the clear sweep follows.
 Frame mark during a step                         The frame waits in the input FIFO. The step in progress
                                                  is unaffected.
+Frame complete during the statistics update      The frame waits in the input FIFO. Its step starts 2
+                                                 cycles after the update ends.
 Ring frame while a command is pending            The frame shifts out BUSY and its command is ignored.
 rst_n during a ring command                      The command is dropped or runs once, never twice. The
                                                  ring answers NRDY until the core is ready.
