@@ -1069,11 +1069,12 @@ release 1.4).
      - The nets of fixed-size drivers are judged against sign-off's 150 ps
        at register and macro clock pins only, and against the library's
        2.51 ns elsewhere, which sign-off does not check. Inside the tree
-       their edges stay slow: the SRAM feed wires reach up to 0.56 ns at the
-       slow corner at the macro pin's buffer, the smp_clk multiplexer's
-       output 0.19 ns and the clk pad's 0.18 ns.
+       their edges stay slow. On run 9's final layout an SRAM feed wire
+       reaches 0.524 ns at the slow corner at the macro pin's buffer, the
+       ring_clk multiplexer's output 0.443 ns and the clk pad's net
+       0.305 ns.
      - minor
      - Open. The SRAM feeds already have the kit's strongest buffer
        (sg13g2_buf_16), so a stronger driver is no fix there.
      - The flow's clock slew report of each stage, which lists these nets
-       with their bound.
+       with their bound (run 9, finishing stage).

@@ -414,27 +414,30 @@ the same clock.
 
 Each chain keeps the registers of one clock branch (the registers behind one
 clock gate) together, and a lock-up latch joins every change of branch or
-clock domain. The chain lengths and lock-up latches of release 1.3 are given
-below, as the header of run 8's chain order gives them. FLAGS[4] and
-IRQ_EN[4] are in the chains, so the 7,328 registers make four chains of
-1,832.
+clock domain. The chain lengths and lock-up latches of release 1.4 are given
+below, as the header of run 9's chain order gives them, beside release 1.3's
+(run 8). FLAGS[4] and IRQ_EN[4] are in the chains, and the registers that
+release 1.4 adds to the statistics unit as well, so the 7,396 registers make
+four chains of 1,849.
 
-====== ============ ============= =========== ===============
-Chain  Input pad    Output pad    Registers   Lock-up latches
-====== ============ ============= =========== ===============
-0      scan_in[0]   scan_out[0]   1,832       46
-1      scan_in[1]   scan_out[1]   1,832       31
-2      scan_in[2]   scan_out[2]   1,832       44
-3      scan_in[3]   scan_out[3]   1,832       57
-====== ============ ============= =========== ===============
+====== ============ ============= =========== =============== ===============
+Chain  Input pad    Output pad    Registers   Lock-up latches Lock-up latches
+                                  (run 9)     (run 9)         (run 8)
+====== ============ ============= =========== =============== ===============
+0      scan_in[0]   scan_out[0]   1,849       35              46
+1      scan_in[1]   scan_out[1]   1,849       64              31
+2      scan_in[2]   scan_out[2]   1,849       38              44
+3      scan_in[3]   scan_out[3]   1,849       41              57
+====== ============ ============= =========== =============== ===============
 
-Releases 1.0 (run 4) and 1.1 (run 6) had 1,832, 1,831, 1,832 and 1,831
-registers with 4 and 166 lock-up latches, and release 1.2 has the chains of
-1.1, with its two new registers in no chain.
+Release 1.3 (run 8) had four chains of 1,832 registers. Releases 1.0 (run 4)
+and 1.1 (run 6) had 1,832, 1,831, 1,832 and 1,831 registers with 4 and 166
+lock-up latches, and release 1.2 has the chains of 1.1, with its two new
+registers in no chain.
 
 A lock-up latch is clocked by the clock of the register before it and is open
 while that clock is low. It passes the bit half a cycle later and adds no
-shift cycle, so 1,832 shift cycles load every chain. The chain order of the
+shift cycle, so 1,849 shift cycles load every chain of release 1.4. The chain order of the
 final layout is the view ``busia_anc_scan_chains.txt`` of section 8, one
 element a line in shift order with its chain, its position from the scan
 input, its kind (register or lockup), its instance and its clock domain. Its

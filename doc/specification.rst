@@ -706,10 +706,10 @@ The stage fails on a DRC marker, an antenna violation or overflow, where
 setup, hold or an SRAM lead ends below its floor, where the spread ends
 beyond its limit, and where a clock net ends above its slew bound. Where the
 routed design already missed a floor or limit, it may lose no more than the
-drift. In run 8 the stage made
-3,235 cells weaker and 6 stronger or
-faster, added 168 and routed 5,955 nets
-again, in 171 s.
+drift. In run 8 the stage made 3,235 cells weaker and 6 stronger or faster,
+added 168 and routed 5,955 nets again, in 171 s. In run 9 it made 2,447
+cells weaker and 7 stronger or faster, added 243 and routed 4,065 nets again,
+in 191 s.
 
 Release 1.3 missed the setup floor. Sign-off gave +0.442 ns in func and bist
 at the slow corner on run 8's layout, on the statistics unit's gain update,
@@ -1532,8 +1532,8 @@ the scan chains, so scan reaches again the logic that revision 1.2 left
 unreached. The scan stitch of that RTL puts 7,328 registers into four chains
 of 1,832, with 166 lock-up latches at commit 0f3808a and
 178 in run 8, whose register unit is gated. Release 1.4 keeps the function and
-has 7,396 registers in four chains, whose lengths and lock-up latches are
-given in its run record (Busia-ANC runs, Run 9: release 1.4).
+puts its 7,396 registers into four chains of 1,849, with 178 lock-up latches
+in run 9.
 
 12.4 Base layers and grid
 -------------------------
