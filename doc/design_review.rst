@@ -825,8 +825,8 @@ record (Busia-ANC runs, Run 9: release 1.4).
        line 339, where it applies without offset (test plan, section 7).
      - ``make bench`` on the patched copy, which fails the normal run with
        register 0x03 reading 000000 against the model's 000010, as before.
-       Sign-off's bench and faults checks on the final RTL, 17 of 17 items
-       (twelve runs, five faults caught).
+       Sign-off's bench check (17 of 17 items) and faults check (5 of 5) in
+       run 9.
    * - R14-3
      - The statistics update starts at the step's end and took 4 x 54
        cycles after the 3,636 of the step, the sequencer takes no frame
@@ -853,7 +853,8 @@ record (Busia-ANC runs, Run 9: release 1.4).
      - The flow's clock slew check after every stage that changes the tree,
        with ``make clock-slew-fault`` (commit ed71d57), which weakens a leaf
        from 0.137 to 0.466 ns and must see the check fail on it. Sign-off's
-       clocks check of attempt I4 (89.651 ps).
+       clocks check of attempt I4 and of run 9, 89.651 ps at the worst
+       register clock pin in func, shift and bist.
    * - R14-5
      - A stronger leaf buffer makes its branch earlier, and hold (+0.054 ns
        in run 8 against +0.03 ns) and the spread are set by the balance and
@@ -863,15 +864,17 @@ record (Busia-ANC runs, Run 9: release 1.4).
      - The ECO stage repairs the clock nets above 0.14 ns at the start of
        each balance round, so that its last balance and hold repair see the
        final tree (specification 6.4, commit e090d31).
-     - Sign-off hold of attempt I4 (+0.070 ns at the fast corner) and the
-       ECO stage's spread there (0.276 ns slow, 0.159 ns fast).
+     - Sign-off hold of attempt I4 and of run 9 (+0.070 ns at the fast
+       corner), and the ECO stage's spread on both (0.276 ns slow, 0.159 ns
+       fast).
    * - R14-6
      - Run 8's verdict listed the lock as not applicable, because its fresh
        clone stood where the lock is not found, while runs 5 to 7 compared
        it.
      - minor
      - The release clone of 1.4 stands where sign-off's lock check applies.
-     - Sign-off's lock check of run 9.
+     - Sign-off's lock check of run 9, which compared the 32 locked files
+       and the pending list and passed.
    * - R14-7
      - Pf is written at the end of POWER_F and the gain update reads the new
        value, so a compare or operand registered during POWER_F takes the
@@ -927,7 +930,8 @@ record (Busia-ANC runs, Run 9: release 1.4).
        the typical one (specification 6.1).
      - The flow's clock slew check (commit e090d31), which lists the nets of
        fixed-size drivers with their bound, and sign-off's clocks check of
-       attempt I4. Their slow edges inside the tree stay open (CL-28).
+       attempt I4 and run 9. Their slow edges inside the tree stay open
+       (CL-28).
    * - R14-11
      - The mutant draw is ranked by expression text, so new expressions of
        the statistics unit can enter it while the testbench stays locked.
@@ -935,9 +939,9 @@ record (Busia-ANC runs, Run 9: release 1.4).
      - A new survivor is listed with its cause, proved equivalent where it
        is, and otherwise given a test in an extra testbench that does not
        count at a release.
-     - Sign-off's mutants check on the final RTL. One new mutant enters the
-       control draw (91, the operand load inverted) and the normal run
-       catches it. The survivors stay 10, 93 and 108 (92 and 107 in run 8's
+     - Sign-off's mutants check on the final RTL and in run 9. One new
+       mutant enters the control draw (91, the operand load inverted) and the
+       normal run catches it. The survivors stay 10, 93 and 108 (92 and 107 in run 8's
        draw), and the control draw scores 90.0% (test plan, section 6).
    * - R14-12
      - The draft called 0.455 ns the ECO stage's setup floor. The floor is
@@ -956,9 +960,10 @@ record (Busia-ANC runs, Run 9: release 1.4).
      - The worst gain update slack over the final RTL's judged layouts and
        the release run must be at least +0.50 ns, or the setup margin stays
        in the pending list with that figure.
-     - The gain update's slack at sign-off on the final RTL: +1.640 ns
-       (attempt I1) and +1.713 ns (attempt I4) (specification 6.4). The
-       pending list is empty at commit f4b965a.
+     - The gain update's slack at sign-off on the final RTL, +1.640 ns
+       (attempt I1), +1.713 ns (attempt I4) and +1.713 ns (run 9), the worst
+       +1.640 ns (specification 6.4). The pending list is empty at commit
+       f4b965a.
    * - R14-14
      - The flow times only the slow and fast corners, while sign-off reads
        its clock slew limit at the typical corner.
@@ -968,7 +973,8 @@ record (Busia-ANC runs, Run 9: release 1.4).
        says which.
      - ``make clock-slew`` (commit edc4d0e), one session with the slow and
        typical hand-off parasitics, which gives sign-off's 168.43 ps at 8 of
-       7,506 pins on run 8. Sign-off's clocks check for the attempts.
+       7,506 pins on run 8. Sign-off's clocks check for the attempts and
+       run 9.
    * - R14-15
      - ``make power-breakdown`` reads the steady-state step's run by
        default, so one call in ``make signoff`` would leave the virus out.
@@ -1006,8 +1012,9 @@ release 1.4).
      - serious
      - The ECO stage repairs late paths again on the extracted wires at the
        start of each balance round (specification 6.4, commit 8ee9994).
-     - Attempt A5, whose ECO stage ends at +0.563 ns, and attempt I4
-       (+0.543 ns). Sign-off setup +0.639 ns (A5) and +0.633 ns (I4).
+     - Attempt A5, whose ECO stage ends at +0.563 ns, attempt I4 and run 9
+       (+0.543 ns). Sign-off setup +0.639 ns (A5) and +0.633 ns (I4 and
+       run 9).
    * - CL-24
      - On the split RTL with the slew flow the ECO stage stopped on its fast
        spread, 0.214 ns in attempt I2 and 0.184 ns in I3, which added the
@@ -1024,9 +1031,9 @@ release 1.4).
        register lies below them. A driver is made stronger for a late branch
        only where every register below it is late (specification 6.1,
        commit cab672d).
-     - Attempt I4, on which every stage passes and the ECO stage ends at
-       0.276 ns slow and 0.159 ns fast. Sign-off setup +0.633 ns, hold
-       +0.070 ns and clock slew 89.651 ps there.
+     - Attempt I4 and run 9, on which every stage passes and the ECO stage
+       ends at 0.276 ns slow and 0.159 ns fast. Sign-off setup +0.633 ns,
+       hold +0.070 ns and clock slew 89.651 ps on both.
    * - CL-25
      - The Makefile names the views and the final DEF only after it includes
        the checks' make file, so ``make clock-report``, ``hold-buffers`` and
@@ -1051,7 +1058,8 @@ release 1.4).
        same stage count, at first where more than 256 registers lie below
        them (commit e090d31) and from commit cab672d wherever any register
        does.
-     - Sign-off power of attempts A5 (79.018 mW) and I4 (79.159 mW).
+     - Sign-off power of attempts A5 (79.018 mW) and I4 (79.159 mW), and
+       of run 9 (79.159 mW).
    * - CL-27
      - The ECO stage treats the tree buffers of the spare clock gates, which
        carry no clock, as data cells with the placement repair's 0.8 ns

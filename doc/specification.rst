@@ -462,7 +462,9 @@ release 1.3, section 7). The check above finds 42 nets of sizable drivers
 above the aim on run 8's final layout. On the final layout of the split
 statistics unit with the repair above (attempt I4 of Busia-ANC runs, Run 9:
 release 1.4), sign-off's clocks check gave 89.651 ps at the worst of its
-7,574 register clock pins, and none above 150 ps.
+7,574 register clock pins, and none above 150 ps. Run 9, the release run of
+release 1.4, gives the same in func, shift and bist, at
+u_core/u_lanes/g_lane[1].u_lane/u_partial/q[20].
 
 In release 1.3, 6,601 of the 7,328 registers (90.1%) were clocked behind a
 clock gate. Release 1.4 has 7,396 registers, 68 more. The statistics unit adds
@@ -726,15 +728,20 @@ Layout                              Flow             Gain update (ns) Worst (ns)
 =================================== ================ ================ ==============
 Attempt I1                          release 1.3      +1.640           +0.731
 Attempt I4                          commit cab672d   +1.713           +0.633
+Run 9, release 1.4                  commit f4b965a   +1.713           +0.633
 =================================== ================ ================ ==============
 
+The worst gain update figure of these layouts, +1.640 ns, lies 1.140 ns
+above the floor.
+
 The worst setup path of the design is now a lane's, from an operand register
-to its partial sum. On the layout of attempt I4 the stage's own timing ends
-at +0.543 ns of setup against its floor of 0.50 ns. The rerouting of the last
-balance round is not followed by another repair of late paths, so a layout
-whose last round costs more than that 0.043 ns will stop the stage. Before
-the late paths were repaired at each round (step 6), the stage stopped at
-+0.4997 ns on release 1.3's RTL with the slew repair in place (attempt A4).
+to its partial sum. On the layouts of attempt I4 and run 9, which the flow
+made alike, the stage's own timing ends at +0.543 ns of setup against its
+floor of 0.50 ns. The rerouting of the last balance round is not followed by
+another repair of late paths, so a layout whose last round costs more than
+that 0.043 ns will stop the stage. Before the late paths were repaired at each
+round (step 6), the stage stopped at +0.4997 ns on release 1.3's RTL with the
+slew repair in place (attempt A4).
 
 7 Test
 ======
