@@ -22,6 +22,13 @@ layers, and figures marked run 8 come from its release run (Busia-ANC runs,
 Run 8: release 1.3). That run ended in SIGNOFF FAIL on clock slew at 8 of the
 7,506 register clock pins (168.43 ps against 150 ps at the typical corner),
 and every other sign-off check passed, so release 1.3 is not signed off.
+Release 1.4 (commit f4b965a) keeps the die, pads, pin shapes, grid and
+function of release 1.3, with the statistics unit's gain update split over
+one more phase and the clock tree held to its slew aim at every stage.
+Figures marked run 9 come from its release run (Busia-ANC runs, Run 9:
+release 1.4), which ended in ``SIGNOFF PASS busia_anc: 30 passed`` with the
+lock compared. The project's own checks of that run passed and the pending
+list holds no row, so release 1.4 is signed off.
 
 1 Pads
 ======
@@ -286,11 +293,11 @@ shift  scan shift run, measured by ``make           the whole run, 9,353 cycles 
 ====== ============================================ ============================ ========= ========= =====
 
 In release 1.1 the virus draws 80.58 mW (run 6), 1.20 mW more than in run 4,
-and the steady-state step 48.80 mW, 1.01 mW more. Release 1.3 draws
-78.95 mW in the virus and 46.52 mW in the
-steady-state step (run 8), within release 1.0's figures. The clock network
-takes 6.094 mW of the steady-state step in run 4 (12.8%, ``make
-clock-power``) and 7.337 mW in run 6 (15.1%).
+and the steady-state step 48.80 mW, 1.01 mW more. Release 1.3 draws 78.95 mW
+in the virus and 46.52 mW in the steady-state step (run 8), and release 1.4
+79.16 mW and 47.03 mW (run 9), both within release 1.0's figures. The clock
+network takes 6.094 mW of the steady-state step in run 4 (12.8%, ``make
+clock-power``), 7.337 mW in run 6 (15.1%) and 7.008 mW in run 9 (15.0%).
 
 Leakage is 0.014 mW of the virus figure, and the pads' core side 0.05 mW. The
 static drop of run 4 at the virus power is 5.98 mV (0.498%) on VDD and
@@ -304,30 +311,32 @@ specification's 1.6% at that power. The steady-state step drops 3.99 mV
 Each core supply net carries the whole core current, 79.38 mW at 1.20 V or
 66.1 mA at the virus power, which is 11.03 mA for each of its six pads on
 average. The pads do not share it equally. The table below gives each pad's
-current at the typical corner, from the static drop analysis of run 4 with
-ideal supplies at the pads, as ``make ir-maps`` summarised it for both
-workloads.
+current at the typical corner, from the static drop analyses of run 4 and
+run 9 with ideal supplies at the pads, as ``make ir-maps`` summarised them
+for both workloads.
 
-=================== ============ ==================
-Pad                 Virus        Steady-state step
-=================== ============ ==================
-u_pad_vdd_east_0    13.30 mA     7.04 mA
-u_pad_vdd_east_1    11.85 mA     7.11 mA
-u_pad_vdd_east_2    7.82 mA      5.08 mA
-u_pad_vdd_south_0   15.73 mA     9.39 mA
-u_pad_vdd_south_1   9.29 mA      5.95 mA
-u_pad_vdd_south_2   8.12 mA      4.75 mA
-u_pad_vss_east_0    17.58 mA     9.40 mA
-u_pad_vss_east_1    15.81 mA     10.18 mA
-u_pad_vss_east_2    8.31 mA      5.00 mA
-u_pad_vss_south_0   14.71 mA     8.77 mA
-u_pad_vss_south_1   6.41 mA      4.04 mA
-u_pad_vss_south_2   3.29 mA      1.92 mA
-=================== ============ ==================
+=================== ============ ============ ============ ============
+Pad                 Virus        Step         Virus        Step
+                    (run 4)      (run 4)      (run 9)      (run 9)
+=================== ============ ============ ============ ============
+u_pad_vdd_east_0    13.30 mA     7.04 mA      13.05 mA     7.65 mA
+u_pad_vdd_east_1    11.85 mA     7.11 mA      11.88 mA     7.26 mA
+u_pad_vdd_east_2    7.82 mA      5.08 mA      7.88 mA      4.78 mA
+u_pad_vdd_south_0   15.73 mA     9.39 mA      15.63 mA     9.34 mA
+u_pad_vdd_south_1   9.29 mA      5.95 mA      9.31 mA      5.63 mA
+u_pad_vdd_south_2   8.12 mA      4.75 mA      8.17 mA      4.46 mA
+u_pad_vss_east_0    17.58 mA     9.40 mA      17.25 mA     10.19 mA
+u_pad_vss_east_1    15.81 mA     10.18 mA     15.93 mA     9.88 mA
+u_pad_vss_east_2    8.31 mA      5.00 mA      8.36 mA      4.66 mA
+u_pad_vss_south_0   14.71 mA     8.77 mA      14.62 mA     8.73 mA
+u_pad_vss_south_1   6.41 mA      4.04 mA      6.43 mA      3.84 mA
+u_pad_vss_south_2   3.29 mA      1.92 mA      3.31 mA      1.81 mA
+=================== ============ ============ ============ ============
 
-The VDD pads add up to 66.11 mA and the VSS pads to 66.12 mA at the virus
-power, which matches the cell power of the run (66.11 mA). The most loaded
-pads are u_pad_vss_east_0 (17.58 mA) and u_pad_vdd_south_0 (15.73 mA).
+In run 4 the VDD pads add up to 66.11 mA and the VSS pads to 66.12 mA at the
+virus power, which matches the cell power of the run (66.11 mA), and in run 9
+both add up to 65.91 mA. The most loaded pads are u_pad_vss_east_0 (17.58 mA
+in run 4, 17.25 mA in run 9) and u_pad_vdd_south_0 (15.73 mA and 15.63 mA).
 
 5 Clocks, resets and start-up
 =============================
@@ -447,7 +456,9 @@ netlist. In run 4 it loaded, captured and unloaded every chain in 9,353
 cycles of 40 ns without a wrong bit (``SCAN SHIFT PASS``), and in run 6 it
 did the same on the reordered chains with their 166 lock-up latches. In run 8
 it ran on four chains of 1,832 with 178 lock-up latches,
-after the failed sign-off (Busia-ANC runs, Run 8: release 1.3, section 2).
+after the failed sign-off (Busia-ANC runs, Run 8: release 1.3, section 2). In
+run 9 it loaded, captured and unloaded the four chains of 1,849 in 9,438
+cycles of 40 ns without a wrong bit.
 
 7.2 Memory BIST
 ---------------
@@ -475,8 +486,8 @@ by CF0, CF1, FX0, FX1, FX2, FX3, PM, XU and PH at bit 9 (Busia-ANC interface,
 section 4.3). A register that reads zero means that every macro passed.
 
 The testbench's bist run prints the window that sign-off takes as the power
-virus, which lies inside the march. In run 4 it ran from 58,957 ns to
-93,737 ns of the run, or 4,000 core cycles.
+virus, which lies inside the march. In run 4, and again in run 9, it ran
+from 58,957 ns to 93,737 ns of the run, or 4,000 core cycles.
 
 8 Hand-off views
 ================
@@ -586,16 +597,22 @@ The items below are open for integration.
   shift-power``), since the sign-off power check runs the testbench, and its
   drop was not solved. Without the pads it draws 35.2 mW, below the virus.
 * The virus power of releases 1.1 and 1.2 (80.58 mW and 80.66 mW) is above
-  release 1.0's 79.38 mW. Release 1.3 brings it back to 78.95 mW.
-* Release 1.3 is not signed off. Its clock slew exceeds sign-off's 150 ps at
-  8 of the 7,506 register clock pins (168.43 ps at the typical corner), on a
-  leaf of the core tree that the branch balance drives with an sg13g2_buf_2.
-  A fix in the balance was tried and is open (Busia-ANC runs, Run 8: release
-  1.3, section 7).
+  release 1.0's 79.38 mW. Release 1.3 brings it back to 78.95 mW, and
+  release 1.4 draws 79.16 mW (run 9), 0.22 mW below the limit, about the
+  0.25 mW by which layouts of one netlist have differed.
+* Release 1.3 is not signed off, on clock slew (168.43 ps against 150 ps at
+  8 of the 7,506 register clock pins, Busia-ANC runs, Run 8: release 1.3,
+  section 7). Release 1.4 is, with 89.651 ps at the worst of 7,574 register
+  clock pins in run 9.
+* The tree buffers behind the spare clock gates carry no clock, and the ECO
+  stage makes them as weak as data cells (up to 0.839 ns of slew at the slow
+  corner on run 8's layout). A metal-only change that opens a spare gate has
+  to size that gate's branch again before it clocks registers (Busia-ANC
+  design review, CL-27).
 * The statistics update follows the step, outside the step's limit of 4,791
   core cycles. A step of more than about 4,560 cycles, which that limit
   allows, would end its update after the next frame's last word and delay
   the next step (Busia-ANC road-noise controller, section 3.8). At LANES = 6
   a step takes 3,636 cycles.
-* The figures of sections 2.2, 4.3 and 7.2 are those of run 4 and have not
-  been measured on the layouts of releases 1.1 to 1.3.
+* The figures of section 2.2 are those of run 4 and have not been measured
+  on the layouts of releases 1.1 to 1.4.

@@ -466,10 +466,10 @@ release 1.4), sign-off's clocks check gave 89.651 ps at the worst of its
 release 1.4, gives the same in func, shift and bist, at
 u_core/u_lanes/g_lane[1].u_lane/u_partial/q[20].
 
-In release 1.3, 6,601 of the 7,328 registers (90.1%) were clocked behind a
-clock gate. Release 1.4 has 7,396 registers, 68 more. The statistics unit adds
-64 of them (section 3.8), and all of these but the strobe of the operand load
-are clocked behind the unit's work gate. The register unit clocks 222 of its
+Of the 7,396 registers of release 1.4, 6,664 (90.1%) are clocked behind a
+clock gate in run 9, where release 1.3 had 6,601 of 7,328. The statistics
+unit adds 64 registers (section 3.8), and all of these but the strobe of the
+operand load are clocked behind the unit's work gate. The register unit clocks 222 of its
 239 registers through the 12 gates below, since they load only on a ring
 command or at the end of a step, and would otherwise be clocked in every
 cycle. Each gate's enable is exactly the condition under which its registers
@@ -547,22 +547,22 @@ The spread of the clk registers' arrivals in func, from the first to the
 last, is limited as given below. It is measured by ``make clock-report`` on
 the hand-off parasitics at the functional clk registers (6,894 in run 6),
 with the spare flops and the lock-up latches named out. The figures are
-those of the release runs of release 1.0 (run 4), release 1.1 (run 6) and
-release 1.3 (run 8).
+those of the release runs of release 1.0 (run 4), release 1.1 (run 6),
+release 1.3 (run 8) and release 1.4 (run 9, 6,964 registers).
 
-=========== ========== ============ ============ ============
-Corner      Limit (ns) Run 4 (ns)   Run 6 (ns)   Run 8 (ns)
-=========== ========== ============ ============ ============
-slow        0.30       0.456        0.240        0.265
-fast        0.20       0.300        0.172        0.158
-=========== ========== ============ ============ ============
+=========== ========== ============ ============ ============ ============
+Corner      Limit (ns) Run 4 (ns)   Run 6 (ns)   Run 8 (ns)   Run 9 (ns)
+=========== ========== ============ ============ ============ ============
+slow        0.30       0.456        0.240        0.265        0.274
+fast        0.20       0.300        0.172        0.158        0.175
+=========== ========== ============ ============ ============ ============
 
 In run 6 the ten SRAM clocks lead their launching registers by 0.303 ns
-(FX2) to 0.512 ns (PM) at the fast corner, and in run 8 by
-0.371 ns (FX0) at least. The sample clock must reach the 17 sample
-output registers within 2.075 ns at the slow corner, release 1.2's figure, so
-that no later release lengthens the sample output path. Run 8 gives
-1.849 to 1.975 ns. The table below gives each tree's insertion delay
+(FX2) to 0.512 ns (PM) at the fast corner, in run 8 by 0.371 ns (FX0) at
+least and in run 9 by 0.317 ns (FX2) at least. The sample clock must reach the
+17 sample output registers within 2.075 ns at the slow corner, release 1.2's
+figure, so that no later release lengthens the sample output path. Run 8
+gives 1.849 to 1.975 ns and run 9 1.666 to 1.976 ns. The table below gives each tree's insertion delay
 at its registers in run 6, in func.
 
 =========== ====================== ====================== ======================
@@ -826,18 +826,18 @@ Releases 1.1 and 1.2 repaired to 0.12 ns, because their flow left every cut
 at 0.002 ohm, which put a clock leaf at 55 ohm against 308 ohm and timed
 hold up to 0.09 ns more optimistically than sign-off at the fast corner.
 
-The scan figures of releases 1.0 (run 4), 1.1 (run 6) and 1.3 (run 8) are
-given below, as ``make hold-buffers`` counts them on the final DEF. At most
-564 hold buffers are allowed, half of release 1.0's count.
+The scan figures of releases 1.0 (run 4), 1.1 (run 6), 1.3 (run 8) and 1.4
+(run 9) are given below, as ``make hold-buffers`` counts them on the final
+DEF. At most 564 hold buffers are allowed, half of release 1.0's count.
 
-=================================== ============ ============ ============
-Figure                              Run 4        Run 6        Run 8
-=================================== ============ ============ ============
-Scan wire length, hop by hop        180,308 um   204,389 um   204,251 um
-Hold buffers on scan data inputs    587          64           26
-Hold buffers in all                 1,129        552          219
-Lock-up latches                     4            166          178
-=================================== ============ ============ ============
+=================================== ============ ============ ============ ============
+Figure                              Run 4        Run 6        Run 8        Run 9
+=================================== ============ ============ ============ ============
+Scan wire length, hop by hop        180,308 um   204,389 um   204,251 um   207,308 um
+Hold buffers on scan data inputs    587          64           26           26
+Hold buffers in all                 1,129        552          219          306
+Lock-up latches                     4            166          178          178
+=================================== ============ ============ ============ ============
 
 7.3 Memory BIST
 ---------------
@@ -915,9 +915,9 @@ core, and the final standard-cell area with the tree and repair buffers is
 833,258 um2. In run 6, the release run of revision 1.1, the placed cells take
 796,614 um2 and the spare cells of section 9.1 another 42,245 um2, so that
 cells and macros fill 52.0% of the core without the spares and 53.0% with
-them. In run 8, the release run of release 1.3, cells and macros fill
-52.0% of the same core without the spares and
-53.2% with them.
+them. In run 8, the release run of release 1.3, cells and macros fill 52.0%
+of the same core without the spares and 53.2% with them, and in run 9, the
+release run of release 1.4, 52.1% and 53.2%.
 
 The eight 512x64 macros stand in four rows of two, flush against the west and
 east core edges, which leaves a corridor of about 300 um down the middle of
@@ -1017,7 +1017,11 @@ the farthest). Run 8, on the gated RTL and with the placeable points, has
 173 groups (114 on the lattice and by density, 59 for reach) and 44 spare
 clock gates, of 46,877 um2 in all. The nearest spare of each type lies
 within 138.2 um of every placed logic cell (nand2 the farthest) and within
-140.1 um of every logic cell of the final database.
+140.1 um of every logic cell of the final database. Run 9 has the same 173
+groups, of 46,877 um2, and the nearest spare of each type lies within
+149.9 um of every placed logic cell and within 149.0 um of every logic cell
+of the final database (nand2 the farthest in both), close to the limit of
+150 um.
 
 10 Power grid and IR drop
 =========================
@@ -1059,8 +1063,8 @@ the typical corner (1.2 V, 25 C). Its activity comes from a simulation without
 cell delays, so glitch power is left out. The static drop of each rail is
 solved with ideal sources at the pin shapes of the rail's six core supply pads,
 and the pads' own current is left out. The limits are those of section 10.
-The power of releases 1.1 to 1.3 is given in sections 11.1 and 11.6 and the
-drops of releases 1.1 and 1.3 in section 11.3, from their release runs. The
+The power of releases 1.1 to 1.4 is given in sections 11.1 and 11.6 and the
+drops of releases 1.1, 1.3 and 1.4 in section 11.3, from their release runs. The
 pad currents, maps and worst instances of sections 11.2 to 11.4 are those of
 run 4.
 
@@ -1101,7 +1105,14 @@ Release Run   Virus (mW) Steady-state step (mW)
 1.1     run 6 80.58      48.80
 1.2     run 7 80.66      48.88
 1.3     run 8 78.95      46.52
+1.4     run 9 79.16      47.03
 ======= ===== ========== ======================
+
+Release 1.4 stays 0.22 mW below release 1.0 in the virus and 0.76 mW in the
+steady-state step. Layouts of one netlist have differed by about 0.25 mW, so
+the virus margin is of the same size as that scatter. The breakdown of each
+workload by component for run 9 is given in its run record (Busia-ANC runs,
+Run 9: release 1.4).
 
 The rise of release 1.1 lies in the clock network that its flow built. A
 breakdown of sign-off's power by component, made on the layout of commit
@@ -1189,16 +1200,16 @@ steady   VDD      3.99 mV   3.88 mV   4.85 mV   hold buffer, central band centre
 steady   VSS      3.14 mV   3.30 mV   4.12 mV   buffer, central band west
 ======== ======== ========= ========= ========= =================================
 
-Run 8 gives the drops of release 1.3 below.
+Runs 8 and 9 give the drops of releases 1.3 and 1.4 below.
 
-======== ======== ======== ========
-Workload Rail     Run 8    x1.25
-======== ======== ======== ========
-virus    VDD      5.87 mV  7.33 mV
-virus    VSS      5.01 mV  6.27 mV
-steady   VDD      3.61 mV  4.52 mV
-steady   VSS      3.10 mV  3.87 mV
-======== ======== ======== ========
+======== ======== ======== ======== ======== ========
+Workload Rail     Run 8    x1.25    Run 9    x1.25
+======== ======== ======== ======== ======== ========
+virus    VDD      5.87 mV  7.33 mV  5.84 mV  7.30 mV
+virus    VSS      5.01 mV  6.27 mV  5.00 mV  6.24 mV
+steady   VDD      3.61 mV  4.52 mV  4.43 mV  5.54 mV
+steady   VSS      3.10 mV  3.87 mV  3.40 mV  4.25 mV
+======== ======== ======== ======== ======== ========
 
 .. figure:: ../runs/ir_virus_VDD.png
    :width: 480
@@ -1392,8 +1403,8 @@ clock muxes, with the switching of every clock net and of the sink pins on it.
 The power that a register draws inside on a clock edge stays in the
 sequential group. OpenROAD's total from the same activity differs from
 sign-off's figure of section 11.1 (47.57 mW against 47.79 mW in run 4), so
-the share is taken against its own total. The figures of releases 1.0, 1.1
-and 1.3 are given below.
+the share is taken against its own total. The figures of releases 1.0, 1.1,
+1.3 and 1.4 are given below.
 
 ============= ========== ========== ======
 Layout        Clock (mW) Total (mW) Share
@@ -1401,7 +1412,10 @@ Layout        Clock (mW) Total (mW) Share
 run 4         6.094      47.57      12.8%
 run 6         7.337      48.59      15.1%
 run 8         6.535      46.30      14.1%
+run 9         7.008      46.82      15.0%
 ============= ========== ========== ======
+
+The clock network of run 9 draws 0.473 mW more than that of run 8.
 
 The spare clock gates of run 6 draw 0.066 mW in both workloads, and the
 spare flops and logic less than 0.001 mW.
