@@ -446,19 +446,19 @@ registers in no chain.
 
 A lock-up latch is clocked by the clock of the register before it and is open
 while that clock is low. It passes the bit half a cycle later and adds no
-shift cycle, so 1,849 shift cycles load every chain of release 1.4. The chain order of the
-final layout is the view ``busia_anc_scan_chains.txt`` of section 8, one
-element a line in shift order with its chain, its position from the scan
-input, its kind (register or lockup), its instance and its clock domain. Its
-header gives each chain's counts. ``make scan-shift`` takes the chain lengths
-from it and simulates the shift through all four chains of the routed
-netlist. In run 4 it loaded, captured and unloaded every chain in 9,353
-cycles of 40 ns without a wrong bit (``SCAN SHIFT PASS``), and in run 6 it
-did the same on the reordered chains with their 166 lock-up latches. In run 8
-it ran on four chains of 1,832 with 178 lock-up latches,
-after the failed sign-off (Busia-ANC runs, Run 8: release 1.3, section 2). In
-run 9 it loaded, captured and unloaded the four chains of 1,849 in 9,438
-cycles of 40 ns without a wrong bit.
+shift cycle, so 1,849 shift cycles load every chain of release 1.4. The chain
+order of the final layout is the view ``busia_anc_scan_chains.txt`` of section
+8, one element a line in shift order with its chain, its position from the
+scan input, its kind (register or lockup), its instance and its clock domain.
+Its header gives each chain's counts. ``make scan-shift`` takes the chain
+lengths from it and simulates the shift through all four chains of the routed
+netlist. In run 4 it loaded, captured and unloaded every chain in 9,353 cycles
+of 40 ns without a wrong bit (``SCAN SHIFT PASS``), and in run 6 it did the
+same on the reordered chains with their 166 lock-up latches. In run 8 it ran
+on four chains of 1,832 with 178 lock-up latches, after the failed sign-off
+(Busia-ANC runs, Run 8: release 1.3, section 2). In run 9 it loaded, captured
+and unloaded the four chains of 1,849 in 9,438 cycles of 40 ns without a wrong
+bit.
 
 7.2 Memory BIST
 ---------------

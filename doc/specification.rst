@@ -467,11 +467,11 @@ release 1.4, gives the same in func, shift and bist, at
 u_core/u_lanes/g_lane[1].u_lane/u_partial/q[20].
 
 Of the 7,396 registers of release 1.4, 6,664 (90.1%) are clocked behind a
-clock gate in run 9, where release 1.3 had 6,601 of 7,328. The statistics
-unit adds 64 registers (section 3.8), and all of these but the strobe of the
-operand load are clocked behind the unit's work gate. The register unit clocks 222 of its
-239 registers through the 12 gates below, since they load only on a ring
-command or at the end of a step, and would otherwise be clocked in every
+clock gate in run 9, where release 1.3 had 6,601 of 7,328. The statistics unit
+adds 64 registers (section 3.8), and all of these but the strobe of the
+operand load are clocked behind the unit's work gate. The register unit clocks
+222 of its 239 registers through the 12 gates below, since they load only on a
+ring command or at the end of a step, and would otherwise be clocked in every
 cycle. Each gate's enable is exactly the condition under which its registers
 load. A gate of registers with a reset is also open while the core reset is
 asserted, so that they take their reset value even when the reset never falls,
@@ -557,13 +557,13 @@ slow        0.30       0.456        0.240        0.265        0.274
 fast        0.20       0.300        0.172        0.158        0.175
 =========== ========== ============ ============ ============ ============
 
-In run 6 the ten SRAM clocks lead their launching registers by 0.303 ns
-(FX2) to 0.512 ns (PM) at the fast corner, in run 8 by 0.371 ns (FX0) at
-least and in run 9 by 0.317 ns (FX2) at least. The sample clock must reach the
-17 sample output registers within 2.075 ns at the slow corner, release 1.2's
-figure, so that no later release lengthens the sample output path. Run 8
-gives 1.849 to 1.975 ns and run 9 1.666 to 1.976 ns. The table below gives each tree's insertion delay
-at its registers in run 6, in func.
+In run 6 the ten SRAM clocks lead their launching registers by 0.303 ns (FX2)
+to 0.512 ns (PM) at the fast corner, in run 8 by 0.371 ns (FX0) at least and
+in run 9 by 0.317 ns (FX2) at least. The sample clock must reach the 17 sample
+output registers within 2.075 ns at the slow corner, release 1.2's figure, so
+that no later release lengthens the sample output path. Run 8 gives 1.849 to
+1.975 ns and run 9 1.666 to 1.976 ns. The table below gives each tree's
+insertion delay at its registers in run 6, in func.
 
 =========== ====================== ====================== ======================
 Clock       Slow corner (ns)       Typical corner (ns)    Fast corner (ns)
