@@ -12,7 +12,248 @@ the die, pads, pin shapes, grid and macro places unchanged. It splits the
 statistics unit's gain update over one more phase, so that the gain no longer
 computes through the channel multiplexers, and holds a clock slew aim of
 0.15 ns at the slow corner at every stage of the flow that changes a clock
-tree.
+tree. The run made synthesis to GDS, the hand-off views, the whole sign-off
+run with the five faults of the gain limit flag, the steady-state step's
+power and drop, the project's own checks and the power breakdown of both
+workloads, in 118 minutes.
+
+1 Verdict
+=========
+
+Sign-off ended in SIGNOFF PASS on busia_anc, with every check passing or not
+applicable, and compared the lock. Its lock check found none of the 32
+locked files missing or changed, no pending row off the locked list and every
+locked limits file included. ``make signoff`` then ran the steady-state step
+and the project's own checks, which all passed, and exited with 0 after
+7,065 s. The lines below are from the end of the sign-off run and from its
+report.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  clocks       21 of 21 items passed, 576 s
+   PASS  slack        63 of 63 items passed, 369 s
+   SIGNOFF PASS busia_anc: 30 passed; not applicable: frozen, rebuilt, levels, record
+   setup/func/slow_1p08V_125C  pass  0.63327 ns (at least 0),
+       u_core/u_lanes/g_lane[4].u_lane/u_operands/q[15]$_DFF_PN0_/Q to
+       u_core/u_lanes/g_lane[4].u_lane/u_partial/q[62]$_DFF_PN0_/D
+   slew/func/typ_1p20V_25C     pass  89.651 ps (at most 150),
+       u_core/u_lanes/g_lane[1].u_lane/u_partial/q[20]$_DFF_PN0_/CLK; 0 of 7574 pins over
+
+``tb/pending`` holds no row at f4b965a, and every target of section 2 is met.
+Release 1.4 (f4b965a) is therefore signed off. The layout of run 9 equals that
+of attempt I4 (section 6) in every figure that both report, from the flow's
+stage summaries to sign-off's slack, slew and virus power.
+
+2 Figures
+=========
+
+Each target of release 1.4 is given below with run 9's figure beside release
+1.3's (run 8, commit 727079f) and release 1.0's (run 4, commit eaf0dc8). Slack
+and power are sign-off's, setup at the slow corner and hold at the fast one.
+Port slack, spread, insertion and SRAM leads are those of the clock report on
+the final database with the hand-off parasitics, in func unless the row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Figure
+     - Limit
+     - Run 4 (1.0)
+     - Run 8 (1.3)
+     - Run 9 (1.4)
+   * - Setup, func and bist (slow)
+     - +0.50 ns
+     - +1.336 ns
+     - +0.442 ns
+     - +0.633 ns
+   * - Gain update, worst over the layouts of the final RTL (slow)
+     - +0.50 ns
+     - not listed
+     - +0.442 ns
+     - +1.640 ns (I1)
+   * - Setup in shift with its port paths (slow)
+     - port budgets
+     - +15.645 ns
+     - +1.215 ns
+     - +1.579 ns
+   * - Hold, every mode (fast)
+     - +0.03 ns
+     - +0.081 ns
+     - +0.054 ns
+     - +0.070 ns
+   * - Sample inputs, setup and hold
+     - 26.4 ns, 2 ns
+     - +10.267, +2.692 ns
+     - +9.880, +2.538 ns
+     - +9.608, +2.600 ns
+   * - Sample outputs, setup and hold
+     - 26.4 ns, 10 pF
+     - +6.795, +2.283 ns
+     - +6.649, +2.273 ns
+     - +6.799, +2.287 ns
+   * - Ring ports, setup and hold
+     - 40 ns
+     - +19.108, +0.526 ns
+     - +18.896, +0.635 ns
+     - +19.095, +0.601 ns
+   * - Every port in shift, setup and hold
+     - 40% of 40 ns
+     - +12.706, +0.210 ns
+     - +1.215, +0.310 ns
+     - +1.579, +0.271 ns
+   * - smp_clk insertion at the 17 sample output registers (slow)
+     - 2.075 ns
+     - 2.002 to 2.054 ns
+     - 1.849 to 1.975 ns
+     - 1.666 to 1.976 ns
+   * - clk spread at the functional registers, slow and fast
+     - 0.30 and 0.20 ns
+     - 0.456 and 0.300 ns
+     - 0.265 and 0.158 ns
+     - 0.274 and 0.175 ns
+   * - Clock slew at the register clock pins, every mode (typical)
+     - 150 ps, 140 ps for 1.4
+     - met
+     - 168.43 ps, 8 of 7,506 pins over
+     - 89.651 ps, 0 of 7,574 pins over
+   * - Sign-off's clocks check, every mode
+     - pass
+     - pass
+     - fail (slew)
+     - pass
+   * - SRAM clock lead, least of the ten (fast)
+     - 0.25 ns
+     - 0.12 ns (tree-stage estimate)
+     - 0.371 ns (FX0)
+     - 0.317 ns (FX2)
+   * - Hold buffers, all and on scan data inputs
+     - 564
+     - 1,129 and 587
+     - 219 and 26
+     - 306 and 26
+   * - Virus power (BIST march, typical)
+     - 79.38 mW
+     - 79.38 mW
+     - 78.95 mW
+     - 79.16 mW
+   * - Steady-state step (typical)
+     - 47.79 mW
+     - 47.79 mW
+     - 46.52 mW
+     - 47.03 mW
+   * - Drop of the virus, VDD and VSS, at 1 times
+     - 19.2 mV
+     - 5.98 and 5.05 mV
+     - 5.87 and 5.01 mV
+     - 5.84 and 5.00 mV
+   * - Drop of the virus, VDD and VSS, at 1.25 times
+     - 24 mV
+     - 7.47 and 6.31 mV
+     - 7.33 and 6.27 mV
+     - 7.30 and 6.24 mV
+   * - Drop of the steady-state step, VDD and VSS, at 1 times
+     - 19.2 mV
+     - 3.99 and 3.14 mV
+     - 3.61 and 3.10 mV
+     - 4.43 and 3.40 mV
+   * - Drop of the steady-state step, VDD and VSS, at 1.25 times
+     - 24 mV
+     - 4.98 and 3.92 mV
+     - 4.52 and 3.87 mV
+     - 5.54 and 4.25 mV
+   * - Global route overflow, adjusted and physical
+     - 0 physical
+     - 4 and 0
+     - 9 and 0
+     - 22 and 0
+   * - DRC (863 rules), LVS, antennas, density
+     - clean
+     - clean
+     - clean
+     - clean
+   * - Die, pads, pin shapes, grid and macro places
+     - equal to 1.0's
+     - reference
+     - equal (832 lines)
+     - equal (832 lines)
+   * - Cells (synthesis, without buffers and ties), outline goal
+     - 66,000, 7,407,107 um2
+     - 33,989, 7,407,107 um2
+     - 33,831, 7,407,107 um2
+     - 34,076, 7,407,107 um2
+   * - Utilization, placed, without and with the spares
+     - 52%
+     - 51.8%
+     - 52.0% and 53.2%
+     - 52.1% and 53.2%
+   * - Farthest logic cell from a spare of each type, placed and final
+     - 150 um
+     - no spares
+     - 140.1 um
+     - 149.9 and 149.0 um (nand2)
+   * - Scan chains and lock-up latches
+     - four, within one register
+     - 1,832, 1,831, 1,832, 1,831 and 4
+     - 1,832 each and 178
+     - 1,849 each and 178
+   * - Faults of the gain limit flag caught by the bench
+     - every one
+     - none listed
+     - 5 of 5
+     - 5 of 5
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - 96.7% and 90%
+     - 96.7% and 90%
+     - 96.7% (29 of 30, 1 equivalent) and 90% (18 of 20)
+   * - Code coverage, lines and branches
+     - 90% and 90%
+     - 99.7% and 98.7%
+     - 99.7% and 98.9%
+     - 99.7% and 99.0%
+   * - Step length, for 24 kHz
+     - 4,791 cycles
+     - 3,636 cycles
+     - 3,636 cycles
+     - 3,636 cycles
+   * - Clock network in the steady-state step (``make clock-power``)
+     - stated
+     - 6.094 of 47.57 mW (12.8%)
+     - 6.535 of 46.30 mW (14.1%)
+     - 7.008 of 46.82 mW (15.0%)
+
+The shift row gives the scan_out port path of the clock report, as run 8's
+record did. Sign-off's own worst setup item in shift runs from rst_n into the
+frame gate of the probe unit, +13.748 ns. The spread of the sample clock is
+0.339 ns at the slow corner and that of the ring clock 0.024 ns, and the
+spread of clk in shift, where every register is clocked, 0.380 and 0.194 ns.
+On the final database the cells and macros fill 53.0% of the core and 54.2%
+with the spares, which the floorplan check notes and does not judge. The
+clock-power figure comes from OpenROAD's power report on the steady-state
+step's activity, which gives 46.82 mW where sign-off gives 47.03 mW.
+
+The gain update's slack was read on every layout of the final RTL. Sign-off's
+report of run 9 lists it in func and bist at the slow corner
+(``signoff/timing/func/slow_1p08V_125C/sta.tsv``, the setup ends at
+``u_stats/gain``), and the attempts were judged in the same way (section 6).
+
+=========== ==================================================== ============
+Layout      Worst path into ``u_core/u_probe/u_stats/gain``        Slack (ns)
+=========== ==================================================== ============
+I1          ``g_step_q[1]`` to ``gain[32]``                      +1.640
+I4          ``g_step_q[0]`` to ``gain[0]``                       +1.713
+Run 9       ``g_step_q[0]`` to ``gain[0]``                       +1.713
+=========== ==================================================== ============
+
+The worst of them, +1.640 ns on I1, keeps 1.14 ns above the +0.50 ns target,
+so the margin no longer rests on one placement. The gain update is no longer
+the worst path of the statistics unit, which is the Pf update from
+``high_q[0]`` to ``pf[63]`` at +1.240 ns in run 9, nor of the block. The
+worst path of run 9 lies in lane 4, from its operand register to its partial
+sum, at +0.633 ns.
 
 3 Diagnosis
 ===========
@@ -411,8 +652,8 @@ finished layout, beside run 8's in the first row.
      - Verdict
    * - Run 8 (727079f)
      - release 1.3
-     - 3,235 cells weaker, 168 added, spread 0.265 and 0.158 (clock
-       report)
+     - setup 0.332 to 0.388, hold 0.109 to 0.051, spread 0.207 to 0.279
+       and 0.093 to 0.147
      - setup +0.442, gain path +0.442, hold +0.054, slew 168.43 ps (8 of
        7,506 over), virus 78.952 mW
      - reference
@@ -472,8 +713,8 @@ finished layout, beside run 8's in the first row.
        7,574 over), virus 79.159 mW
      - kept, released as f4b965a
 
-Slack and spread (slow, then fast) are in ns. Run 8's ECO stage figures are
-its own summary, and its spread is the clock report's.
+Slack and spread (slow, then fast) are in ns, and the ECO stage's figures are
+those of its own summary.
 
 A1 moved a far load's buffer halfway towards its driver, which on two nets
 carried the driver across a macro row and left them above the aim after
@@ -512,21 +753,213 @@ against its floor of 0.50 ns, so the floor did not bind on the split RTL.
 I4's sign-off figures gave the release commit, which adds only the empty
 pending list.
 
+7 Power breakdown
+=================
+
+``make signoff`` now breaks down both power runs of the release layout by
+component with ``make power-breakdown``, sign-off's virus run into
+``build/power_breakdown/virus.tsv`` and the steady-state step into
+``steady.tsv``. The rows are those of run 8's record, section 3, and each
+column adds up to sign-off's power_mw of its run. Run 8's virus column comes
+from the same target run after run 8 on its release build, whose make signoff
+did not yet call it. The table gives the rows in mW, with the cells of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 9 10 10 10 10
+
+   * - Component
+     - Cells run 8
+     - Cells run 9
+     - Virus run 8
+     - Virus run 9
+     - Virus change
+     - Step run 9
+   * - Clock pads, roots and trees above the gates
+     - 267
+     - 246
+     - 3.321
+     - 3.326
+     - +0.005
+     - 3.327
+   * - SRAM clock feeds
+     - 20
+     - 20
+     - 0.456
+     - 0.514
+     - +0.058
+     - 0.514
+   * - Clock gates and gate copies
+     - 216
+     - 221
+     - 0.466
+     - 0.469
+     - +0.003
+     - 0.537
+   * - Spare clock gates and their trees
+     - 146
+     - 158
+     - 0.129
+     - 0.130
+     - +0.001
+     - 0.130
+   * - Balance buffers
+     - 347
+     - 579
+     - 0.276
+     - 0.423
+     - +0.146
+     - 0.558
+   * - Lock-up latches
+     - 178
+     - 178
+     - 0.025
+     - 0.026
+     - +0.001
+     - 0.151
+   * - Clock trees below the gates
+     - 1,745
+     - 1,745
+     - 0.440
+     - 0.481
+     - +0.041
+     - 1.974
+   * - Hold buffers
+     - 219
+     - 306
+     - 0.002
+     - 0.005
+     - +0.003
+     - 0.002
+   * - Scan path
+     - 164
+     - 19
+     - 0.026
+     - 0.023
+     - -0.003
+     - 0.014
+   * - Signal pads
+     - 52
+     - 52
+     - 0.032
+     - 0.032
+     - 0.000
+     - 0.062
+   * - Free-running registers
+     - 727
+     - 732
+     - 2.941
+     - 2.980
+     - +0.039
+     - 3.438
+   * - Registers behind a gate
+     - 6,601
+     - 6,664
+     - 1.273
+     - 1.279
+     - +0.005
+     - 11.987
+   * - Data logic
+     - 32,825
+     - 32,442
+     - 1.706
+     - 1.613
+     - -0.093
+     - 9.617
+   * - SRAM macros
+     - 10
+     - 10
+     - 67.858
+     - 67.858
+     - +0.000
+     - 14.720
+   * - All other rows
+     - 136,018
+     - 136,039
+     - 0.001
+     - 0.001
+     - +0.000
+     - 0.001
+   * - Total, equal to sign-off's power_mw
+     - 179,535
+     - 179,411
+     - 78.952
+     - 79.159
+     - +0.207
+     - 47.032
+
+The virus rose by 0.207 mW from run 8 and stays 0.22 mW below release 1.0's
+79.38 mW. The balance buffers carry most of the rise (579 against 347 cells,
++0.146 mW), followed by the SRAM clock feeds (+0.058 mW) and the clock trees
+below the gates (+0.041 mW), while the data logic fell by 0.093 mW. Of the
+68 new registers, 63 stand behind a clock gate, and the registers of both
+kinds together add 0.045 mW. The steady-state step
+drew 47.03 mW, 0.51 mW more than run 8's 46.52 mW and 0.76 mW below release
+1.0's 47.79 mW. Its breakdown for run 8 was not made, so the step's rise is
+not split by component here.
+
+8 Stage wall times
+==================
+
+The stages took the wall times below, from each stage's own timer and, for
+the sign-off part, from the times of the files that each step wrote.
+
+====================== ============ ============
+Stage                  Run 8        Run 9
+====================== ============ ============
+Synthesis              8 s          7 s
+Floorplan to placement 12 s         13 s
+Clock trees            18 s         24 s
+Global route           6 s          9 s
+Detailed route         54 s         77 s
+ECO stage              171 s        191 s
+Finishing              10 s         10 s
+GDS                    881 s        1,036 s
+Views                  29 s         44 s
+Sign-off               50 min       64 min
+Steady-state IR        20 min       23 min
+Own checks             6 min        7 min
+Power breakdown        none         1 min
+All                    96 min       118 min
+====================== ============ ============
+
+Most steps of run 9 took longer than in run 8 on the same machine, which
+was shared during the run (the continuous integration steps ran beside it in
+its first ten minutes), and sign-off's DRC alone took 3,708 s against 2,925
+s. The layout from synthesis to the final database took 5.5
+minutes.
+
+The time of ``make test`` at the landing commit is not yet measured.
+
 9 Not met or not checked
 ========================
+
+Run 9 met every target of release 1.4 and left no row for ``tb/pending``.
+Setup in func and bist keeps +0.633 ns at the slow corner, the worst register
+clock-pin slew is 89.651 ps at the typical corner, and the virus and the
+steady-state step stay below release 1.0's power. On the final database the
+floorplan check measures the spare reach from every placed core cell, the
+clock trees' cells included, so the root cells of the trees lie within 149.0
+um of a spare of each type.
 
 9.1 Weak points
 ---------------
 
-The items below hold on release 1.4 whatever its verdict.
+The items below hold on release 1.4 although its run passed.
 
-* The ECO stage's setup floor has little room. On I4 the flow's own register
-  setup ended at 0.543 ns against the stage's floor of 0.50 ns, and the
-  rerouting after the last balance round is not followed by another late-path
-  repair.
-* The virus power of I4 (79.159 mW) leaves 0.22 mW to release 1.0's 79.38
-  mW, and layouts of one flow and netlist scatter by about 0.25 mW from build
-  to build.
+* The spare reach has almost no room left. The farthest cell lies 149.9 um
+  from a spare nand2 on the placed design and 149.0 um on the final one,
+  against 150 um (run 8: 140.1 um), at the placement repair's buffer
+  rebuffer4670 and at ``_53186_``, both near (1553, 1925). A later layout can
+  fail the floorplan check in continuous integration through placement alone.
+* The ECO stage's setup floor has little room. In run 9, as on I4, the flow's
+  own register setup ended at 0.543 ns against the stage's floor of 0.50 ns,
+  and the rerouting after the last balance round is not followed by another
+  late-path repair.
+* The virus power of run 9 (79.159 mW) leaves 0.22 mW to release 1.0's
+  79.38 mW, and layouts of one flow and netlist scatter by about 0.25 mW from
+  build to build. The routed balance's buffers carry most of run 9's rise
+  (section 7).
 * New clock buffers and driver copies are sized on estimated or earlier
   wires and judged only at the next extraction. The copies and their nets do
   not carry the tree's non-default routing rule.
@@ -549,6 +982,8 @@ The items below hold on release 1.4 whatever its verdict.
 9.2 Not checked
 ---------------
 
+* The time of ``make test`` at the landing commit is not yet measured
+  (section 8).
 * The fold's own routed layout (0f3808a) is not kept, so the loss of about
   0.8 ns at the fold that run 8's record gives could not be measured on it.
   The fold's stage figures after placement come from a build on the flow of
@@ -558,4 +993,9 @@ The items below hold on release 1.4 whatever its verdict.
 * The clock slew diagnosis read func alone. Sign-off had found the same 8
   pins in shift and bist.
 * The attempts I2 and I3 stopped in the ECO stage and were not judged by
-  sign-off. A1 to A4 and I1 to I3 were not run through the steady-state step.
+  sign-off. Of the attempts, only A5 was run through the steady-state step.
+* Sign-off's proof of the RTL against the netlist rests on 20,000 random
+  cycles at 336 of its 24,586 compare points, the lanes' partial sums, as its
+  note gives. It compares only with scan_en at 0.
+* The steady-state step of run 8 was not broken down by component, so the
+  rise of the step from run 8 to run 9 is not split (section 7).
