@@ -26,6 +26,7 @@ Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC     A
 7     f34daca   sign-off       +1.451    0        +0.133    6 / 0      0       887,741
 7e    f34daca   sign-off       +1.393    0        +0.133    8 / 0      0       887,741
 8     727079f   sign-off       +0.442    0        +0.054    9 / 0      0       881,851
+9     f4b965a   sign-off       +0.633    0        +0.070    22 / 0     0       885,679
 ===== ========= ============== ========= ======== ========= ========== ======= ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the
@@ -33,7 +34,7 @@ minimum width (run 3, section 2).
 
 Run 1 had LANES = 8 and ideal clocks. Run 2 has LANES = 6, and its layout
 was built from the working tree of that commit with the clock-tree, routing
-and finishing stages that the next commit adds. Runs 4a, 4, 5, 6, 7 and 8
+and finishing stages that the next commit adds. Runs 4a, 4, 5, 6, 7, 8 and 9
 were made by ``make signoff`` from a fresh clone with an empty build folder. Run 4a has
 the layout of run 3 with the corrected fill. Six trial layouts between runs 4a
 and 4 were judged by sign-off's slack check alone (run 4, section 2).
@@ -49,7 +50,12 @@ It reached sign-off and ended in SIGNOFF FAIL, because clock slew exceeded
 Its power attempts and their layouts are given in its record (run 8,
 section 4). A first start of run 8 from commit 6cb7494 was stopped in its
 GDS stage, after continuous integration had found a spare type beyond reach
-on the placed design of that commit (run 8, section 4.6).
+on the placed design of that commit (run 8, section 4.6). Run 9 has the split
+statistics unit and the clock slew aim held at every stage of the flow. Its
+clone stood where sign-off's lock check applies, which run 8's did not, and
+it ended in SIGNOFF PASS with the lock compared (run 9, section 1). Nine
+attempts (A1 to A5 on the RTL of release 1.3, I1 to I4 on the split unit)
+preceded it (run 9, section 6).
 
 2 Records
 =========
@@ -73,7 +79,13 @@ on the placed design of that commit (run 8, section 4.6).
   figures beside runs 4 and 7, the power diagnosis of release 1.0 and the
   fold, every power attempt with its figures before and after, and the clock
   slew on which sign-off failed.
+* Run 9: release 1.4. The release run, signed off, its figures beside runs 4
+  and 8, the diagnosis of run 8's gain update and clock slew, the split of
+  the statistics unit, the clock slew fix, every attempt with its figures
+  before and after, and the power breakdown of both workloads.
 
 The figures of the last whole run are in ``signoff.csv``, written by the
-sign-off command's --record option, with the rows of each configuration
-under its name (busia_anc and busia_anc-eco).
+sign-off command's --record option. It holds only the rows of busia_anc, the
+one configuration that the tree builds. The rows of the retired metal-only
+configuration (busia_anc-eco) left it with release 1.4, and run 7's record
+keeps their figures.
