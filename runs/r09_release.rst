@@ -931,6 +931,11 @@ minutes.
 
 The time of ``make test`` at the landing commit is not yet measured.
 
+``make signoff`` does not draw the layout picture, so the README's picture was
+drawn after the run from run 9's final DEF with the flow's picture script,
+as ``make picture`` draws it. The drop maps are those of ``make ir-maps`` in
+the run.
+
 9 Not met or not checked
 ========================
 
