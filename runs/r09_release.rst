@@ -929,7 +929,13 @@ its first ten minutes), and sign-off's DRC alone took 3,708 s against 2,925
 s. The layout from synthesis to the final database took 5.5
 minutes.
 
-The time of ``make test`` at the landing commit is not yet measured.
+``make test`` (the README's test command, run by the continuous
+integration script) passed 16 of 16 steps in 536 s from a fresh clone of
+a805933 with an empty home folder, on the idle machine after run 9. That
+commit's tree differs from the landing commit only in this record, its
+pictures, signoff.csv and the README. From a fresh clone of f4b965a, pinned
+to seven cores beside run 9's first ten minutes, it passed 16 of 16 steps in
+606 s. The aim is 20 minutes.
 
 ``make signoff`` does not draw the layout picture, so the README's picture was
 drawn after the run from run 9's final DEF with the flow's picture script,
@@ -987,8 +993,6 @@ The items below hold on release 1.4 although its run passed.
 9.2 Not checked
 ---------------
 
-* The time of ``make test`` at the landing commit is not yet measured
-  (section 8).
 * The fold's own routed layout (0f3808a) is not kept, so the loss of about
   0.8 ns at the fold that run 8's record gives could not be measured on it.
   The fold's stage figures after placement come from a build on the flow of
