@@ -2,6 +2,9 @@
 # busia_anc.sdc   Implementation constraints for every mode at once
 # ------------------------------------------------------------------------------
 
+# The one layout of both grades is closed at the fast grade's core period.
+set ::env(CORE_PERIOD_NS) 7.692
+
 set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir functional.sdc]
 source [file join $constraints_dir environment.sdc]
@@ -25,12 +28,13 @@ set_output_delay -clock clk -max 16.0 $shift_outputs
 set_output_delay -clock clk -min 0.0  $shift_outputs
 
 # The ports keep their 16 ns budget of the 40 ns shift clock. Against the
-# 8.695 ns clock they get four cycles for setup, with hold left at the launch
-# edge.
-set_multicycle_path -setup 4 -from $shift_inputs -to [get_clocks clk]
-set_multicycle_path -hold  3 -from $shift_inputs -to [get_clocks clk]
-set_multicycle_path -setup 4 -to   $shift_outputs
-set_multicycle_path -hold  3 -to   $shift_outputs
+# core clock they get the most whole cycles within the shift period for
+# setup (five of 7.692 ns, 38.46 ns), with hold left at the launch edge.
+set shift_cycles [expr {int(floor(40.0 / $core_period_ns))}]
+set_multicycle_path -setup $shift_cycles       -from $shift_inputs -to [get_clocks clk]
+set_multicycle_path -hold  [expr {$shift_cycles - 1}] -from $shift_inputs -to [get_clocks clk]
+set_multicycle_path -setup $shift_cycles       -to   $shift_outputs
+set_multicycle_path -hold  [expr {$shift_cycles - 1}] -to   $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Port pairs of no mode

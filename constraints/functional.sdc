@@ -6,7 +6,16 @@
 # Core clock
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 8.695 [get_ports clk]
+# The core period is the grade's: 8.695 ns (115 MHz) for the standard grade
+# and 7.692 ns (130 MHz) for the fast grade. Each sign-off configuration
+# gives it to its modes as CORE_PERIOD_NS, and the layout's constraints set
+# the fast grade's, at which the one layout is closed.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+    error "functional.sdc: CORE_PERIOD_NS, the grade's core period, is not set"
+}
+set core_period_ns $::env(CORE_PERIOD_NS)
+
+create_clock -name clk -period $core_period_ns [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
@@ -49,13 +58,13 @@ set_output_delay -clock ring_clk -min 0.0  $ring_outputs
 
 # The three clocks are asynchronous. Every crossing ends in a synchronizer or
 # in a word that a synchronized pointer or toggle qualifies. Its data path is
-# bounded to one core period, so a Gray pointer and the words that it releases
-# settle within one cycle of the fastest clock. Hold between unrelated clocks
-# has no meaning and is not checked.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks smp_clk]  -to [get_clocks clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks smp_clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+# bounded to one core period of the grade, so a Gray pointer and the words
+# that it releases settle within one cycle of the fastest clock. Hold
+# between unrelated clocks has no meaning and is not checked.
+set_max_delay $core_period_ns -ignore_clock_latency -from [get_clocks smp_clk]  -to [get_clocks clk]
+set_max_delay $core_period_ns -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks smp_clk]
+set_max_delay $core_period_ns -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period_ns -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks smp_clk]  -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
