@@ -37,6 +37,42 @@ set_multicycle_path -setup $shift_cycles       -to   $shift_outputs
 set_multicycle_path -hold  [expr {$shift_cycles - 1}] -to   $shift_outputs
 
 # ------------------------------------------------------------------------------
+# Scan shift paths
+# ------------------------------------------------------------------------------
+
+# A scan flop's SCD pin and a lock-up latch take data only while scan_en is
+# high, which is the shift mode at 40 ns. They get the ports' shift cycles, so
+# that the half-cycle paths through the lock-up latches do not hold the clock
+# tree's balance to the core period. The functional modes hold scan_en low by
+# case analysis, and the shift mode's own constraints time these paths at the
+# shift clock. Scan flops and latches exist from the scan swap and the
+# stitching on, so both lists are empty before.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"] \
+                        -filter "lib_pin_name == SCD"]
+set lockup_pins    [get_pins -quiet -of_objects [get_cells -quiet scan_lockup_*] -filter "lib_pin_name == D"]
+set shift_ends     [concat $scan_data_pins $lockup_pins]
+if {[llength $shift_ends] > 0} {
+    set_multicycle_path -setup $shift_cycles                -to $shift_ends
+    set_multicycle_path -hold  [expr {$shift_cycles - 1}] -to $shift_ends
+}
+
+# In test mode clk also clocks the sample and ring registers through the test
+# clock muxes, and only then are their paths to and from the core registers
+# timed against clk. Test mode shifts and captures at 40 ns, so these paths
+# get the same shift cycles. The functional crossings between the domains
+# keep their one-period bound, since a maximum delay outranks a multicycle.
+# Synthesis keeps them at one core period, as release 1.4 built them: with
+# them relaxed, its build of the ring port changed and four unread dispatch
+# registers went.
+set domain_registers [all_registers -clock {smp_clk ring_clk}]
+if {[llength $domain_registers] > 0 && ![info exists ::synthesis_margin_ns]} {
+    set_multicycle_path -setup $shift_cycles                -from $domain_registers -to [get_clocks clk]
+    set_multicycle_path -hold  [expr {$shift_cycles - 1}] -from $domain_registers -to [get_clocks clk]
+    set_multicycle_path -setup $shift_cycles                -from [get_clocks clk] -to $domain_registers
+    set_multicycle_path -hold  [expr {$shift_cycles - 1}] -from [get_clocks clk] -to $domain_registers
+}
+
+# ------------------------------------------------------------------------------
 # Port pairs of no mode
 # ------------------------------------------------------------------------------
 
