@@ -121,6 +121,9 @@ set spare_cell_area_um2    20000.0
 set spare_place_reach_um   130.0
 set spare_sample_um        20.0
 
+# Rounds that move the group points towards the centres of their cells
+set spare_refine_rounds    6
+
 # Cells of one group: type, master and count
 set spare_logic {
     nand2 sg13g2_nand2_1 2

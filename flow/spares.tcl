@@ -243,6 +243,71 @@ proc block_centre {place} {
     return [list [expr {$x + $::block_width / 2}] [expr {$y + $::row_height}]]
 }
 
+# Each group point moves to the centre of the diamond that holds the cells
+# nearest to it, which shortens the farthest reach without adding groups.
+# Run 9's farthest cell lay 149.9 um from its spare after placement, since
+# the lattice points keep the reach only where legal places and dense tiles
+# fall on them. The rounds keep the points with the shortest farthest reach.
+proc farthest_reach {points cells} {
+    set farthest 0
+    set nearest {}
+    foreach point $cells {
+        set best ""
+        set index 0
+        foreach centre $points {
+            set distance [manhattan $point $centre]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set owner $index
+            }
+            incr index
+        }
+        lappend nearest $owner
+        set farthest [expr {max($farthest, $best)}]
+    }
+    return [list $farthest $nearest]
+}
+
+lassign [farthest_reach $points $cells] best_reach nearest
+set start_reach $best_reach
+set best_points $points
+for {set round 0} {$round < $spare_refine_rounds} {incr round} {
+    array unset bounds
+    foreach point $cells owner $nearest {
+        lassign $point x y
+        set u [expr {$x + $y}]
+        set v [expr {$x - $y}]
+        if {[info exists bounds($owner)]} {
+            lassign $bounds($owner) u0 u1 v0 v1
+            set bounds($owner) [list [expr {min($u0, $u)}] [expr {max($u1, $u)}] \
+                                     [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
+        } else {
+            set bounds($owner) [list $u $u $v $v]
+        }
+    }
+    set moved {}
+    set index 0
+    foreach point $points {
+        if {[info exists bounds($index)]} {
+            lassign $bounds($index) u0 u1 v0 v1
+            set u [expr {($u0 + $u1) / 2.0}]
+            set v [expr {($v0 + $v1) / 2.0}]
+            set point [list [expr {round(($u + $v) / 2)}] [expr {round(($u - $v) / 2)}]]
+        }
+        lappend moved $point
+        incr index
+    }
+    set points $moved
+    lassign [farthest_reach $points $cells] reach_now nearest
+    if {$reach_now < $best_reach} {
+        set best_reach $reach_now
+        set best_points $points
+    }
+}
+set points $best_points
+puts [format "spares: group points moved, farthest reach %.1f um before, %.1f um after" \
+    [um $start_reach] [um $best_reach]]
+
 set places [lmap point $points {find_place $point $block_width}]
 set distances {}
 foreach point $cells {
