@@ -13,8 +13,24 @@ THREADS     := 8
 json         = $(if $(wildcard design.json),$(shell python3 -c 'import json; value = json.load(open("design.json"))$1; print(" ".join(value) if isinstance(value, list) else value)'))
 RTL_SOURCES ?= $(call json,["files"])
 SDC_FILE    ?= constraints/$(DESIGN).sdc
+SYNTH_SDC   ?= constraints/synthesis.sdc
 SDC_INPUTS   = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 SIGNOFF     := signoff/$(DESIGN).toml
+
+# One layout is signed off at two core clocks, the standard grade and the
+# fast grade, each with its own configuration.
+GRADES      := $(DESIGN) $(DESIGN)_130
+grade_period = $(shell python3 -c 'import tomllib; modes = tomllib.load(open("signoff/$1.toml", "rb"))["mode"]; \
+    print([mode for mode in modes if mode["name"] == "func"][0]["vars"]["CORE_PERIOD_NS"])')
+$(foreach grade,$(GRADES),$(eval PERIOD_NS_$(grade) := $(call grade_period,$(grade))))
+
+# The functional constraints take the core period from CORE_PERIOD_NS. A
+# check that gives one figure reads them at the standard grade's period.
+CORE_PERIOD_NS ?= $(PERIOD_NS_$(DESIGN))
+period_note     = $(CORE_PERIOD_NS) ns$(foreach grade,$(GRADES),$(if $(filter $(PERIOD_NS_$(grade)),$(CORE_PERIOD_NS)), ($(grade))))
+
+# Both grades' sign-off runs go side by side, each on half of the cores.
+SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 2 > 1 ? $$(nproc) / 2 : 1 )))
 
 .PHONY: all synth floorplan place report cts route eco finish gds views check-views signoff picture equiv early bench bench-four-state bench-fault test clean FORCE
 all: place
@@ -65,7 +81,10 @@ include checks.mk
 include tools/scan_shift.mk
 
 # Comparison and timing of the two memory mutants that the bench cannot see.
+# They are timed in bist at the standard grade's period, whose half the
+# capture edge must move by.
 include tools/memory_mutants.mk
+mutant-timing: export CORE_PERIOD_NS := $(PERIOD_NS_$(DESIGN))
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -104,7 +123,7 @@ KEY_FILES_6_1_finish      := $(FLOW_COMMON) $(CORNER_FILES) flow/finish.tcl flow
 KEY_FILES_6_2_gds         := flow/stream_gds.py
 KEY_FILES_6_3_picture     := flow/picture.tcl
 KEY_FILES_7_views         := $(FLOW_COMMON) flow/views.tcl flow/chain_order.tcl flow/parasitics.tcl \
-                             flow/timing_model.tcl $(SDC_INPUTS) $(SIGNOFF)
+                             flow/timing_model.tcl $(SDC_INPUTS) $(foreach grade,$(GRADES),signoff/$(grade).toml)
 PNR_VALUES                := $(KIT_VALUES) $(shell $(PNR) --version 2>&1)
 $(foreach stage,2_1_floorplan 2_2_macros 2_3_scan_swap 2_4_grid 3_1_global 3_2_spares 3_3_scan 3_4_place 3_5_report, \
     $(eval KEY_VALUES_$(stage) := $(PNR_VALUES)))
@@ -142,7 +161,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(KEYS)/1_synth.key
 	@rm -rf $(BUILD_DIR)/1_synth
 	@mkdir -p $(BUILD_DIR)/1_synth
-	$(call run_stage,1_synth,SYNTH_DIR=$(BUILD_DIR)/1_synth SYNTH_NETLIST=$@.tmp $(SYNTH_RUN))
+	$(call run_stage,1_synth,SDC_FILE=$(SYNTH_SDC) SYNTH_DIR=$(BUILD_DIR)/1_synth SYNTH_NETLIST=$@.tmp $(SYNTH_RUN))
 	@mv $@.tmp $@
 	@cat $(BUILD_DIR)/1_synth/cells.rpt
 
@@ -276,15 +295,38 @@ VIEWS_DIR     := $(BUILD_DIR)/views
 VIEWS_LIST    := $(VIEWS_DIR)/files.txt
 MODEL_SDC_DIR := $(BUILD_DIR)/model_constraints
 
-# Each mode of the sign-off configuration as name:file,file.
-VIEW_MODES = $(shell python3 -c 'import tomllib; \
-    [print(mode["name"] + ":" + ",".join(mode["sdc"])) for mode in tomllib.load(open("$(SIGNOFF)", "rb"))["mode"]]')
+# Each mode of each grade as grade:mode:file,file:NAME=VALUE,NAME=VALUE, with
+# the files and variables that the grade's configuration gives the mode.
+VIEW_MODES = $(shell python3 -c 'import sys, tomllib; \
+    [print(grade, mode["name"], ",".join(mode["sdc"]), \
+           ",".join(f"{name}={value}" for name, value in mode.get("vars", {}).items()), sep=":") \
+     for grade in sys.argv[1:] for mode in tomllib.load(open(f"signoff/{grade}.toml", "rb"))["mode"]]' $(GRADES))
+
+# $(call timing_model,grade,corner,libraries)
+timing_model = MODEL_NAME=$1 MODEL_CORNER=$2 MODEL_LIBS="$3" MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc \
+               CORE_PERIOD_NS=$(PERIOD_NS_$1) $(PNR_RUN) flow/timing_model.tcl
+
+# Compares the models of both grades at one corner, all but their library
+# names, and prints how many values differ and by how much.
+MODEL_COMPARE := python3 -c 'import re, sys; \
+    number = r"-?[0-9.]+(?:e-?[0-9]+)?"; \
+    corner, standard, fast = sys.argv[1:]; \
+    standard, fast = ([line for line in open(path) if not line.startswith("library (")] for path in (standard, fast)); \
+    pairs = [pair for pair in zip(standard, fast) if pair[0] != pair[1]]; \
+    other = len(standard) != len(fast) or any(re.sub(number, "", one) != re.sub(number, "", two) for one, two in pairs); \
+    changes = [abs(float(one) - float(two)) for pair in pairs \
+               for one, two in zip(*(re.findall(number, line) for line in pair)) if one != two]; \
+    print(f"timing model {corner}: " + ("differs in more than its values between the grades" if other else \
+          (f"{len(changes)} values differ" if len(changes) > 1 else "1 value differs") + \
+          f" between the grades, by at most {max(changes):.2g}" if changes else \
+          "equal at both grades but for the library name"))'
 
 views: $(VIEWS_LIST)
 
 # The timing models are written from the functional constraints without
 # set_driving_cell, because the timer counts an input's driving cell into
-# every arc of the model, and the level above sets its own drive.
+# every arc of the model, and the level above sets its own drive. Each grade
+# gets its own constraints and models, named after its configuration.
 $(VIEWS_LIST): $(KEYS)/7_views.key $(BUILD_DIR)/6_final.odb $(FINAL_GDS)
 	@rm -rf $(VIEWS_DIR) $(MODEL_SDC_DIR)
 	@mkdir -p $(VIEWS_DIR) $(MODEL_SDC_DIR)
@@ -292,37 +334,46 @@ $(VIEWS_LIST): $(KEYS)/7_views.key $(BUILD_DIR)/6_final.odb $(FINAL_GDS)
 	$(call run_stage,7_2_views,VIEW_MODES="$(VIEW_MODES)" $(PNR_RUN) flow/views.tcl)
 	$(call run_stage,7_3_parasitics,$(EXTRACT_RUN) flow/parasitics.tcl)
 	@for file in $(SDC_INPUTS); do grep -v '^ *set_driving_cell' $$file > $(MODEL_SDC_DIR)/$$(basename $$file); done
-	$(call run_stage,7_4_model_slow,MODEL_CORNER=slow_1p08V_125C MODEL_LIBS="$(SLOW_LIBS)" \
-	    MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc $(PNR_RUN) flow/timing_model.tcl)
-	$(call run_stage,7_5_model_typ,MODEL_CORNER=typ_1p20V_25C MODEL_LIBS="$(TYP_LIBS)" \
-	    MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc $(PNR_RUN) flow/timing_model.tcl)
-	$(call run_stage,7_6_model_fast,MODEL_CORNER=fast_1p32V_m40C MODEL_LIBS="$(FAST_LIBS)" \
-	    MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc $(PNR_RUN) flow/timing_model.tcl)
-	$(call run_stage,7_7_scan_chains,$(PNR_RUN) flow/chain_order.tcl)
-	@grep -h '^timing model:' $(BUILD_DIR)/logs/7_[456]_model_*.log
+	$(call run_stage,7_4_model_slow,$(call timing_model,$(DESIGN),slow_1p08V_125C,$(SLOW_LIBS)))
+	$(call run_stage,7_5_model_typ,$(call timing_model,$(DESIGN),typ_1p20V_25C,$(TYP_LIBS)))
+	$(call run_stage,7_6_model_fast,$(call timing_model,$(DESIGN),fast_1p32V_m40C,$(FAST_LIBS)))
+	$(call run_stage,7_7_model_slow_130,$(call timing_model,$(DESIGN)_130,slow_1p08V_125C,$(SLOW_LIBS)))
+	$(call run_stage,7_8_model_typ_130,$(call timing_model,$(DESIGN)_130,typ_1p20V_25C,$(TYP_LIBS)))
+	$(call run_stage,7_9_model_fast_130,$(call timing_model,$(DESIGN)_130,fast_1p32V_m40C,$(FAST_LIBS)))
+	$(call run_stage,7_10_scan_chains,$(PNR_RUN) flow/chain_order.tcl)
+	@grep -h '^constraints:' $(BUILD_DIR)/logs/7_2_views.log
+	@grep -h '^timing model:' $(BUILD_DIR)/logs/7_[4-9]_model_*.log
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    $(MODEL_COMPARE) $$corner $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(VIEWS_DIR)/$(DESIGN)_130_$$corner.lib; done
 	@grep -h '^spares:' $(BUILD_DIR)/logs/7_2_views.log
-	@grep -h '^chain [0-9]*:' $(BUILD_DIR)/logs/7_7_scan_chains.log
+	@grep -h '^chain [0-9]*:' $(BUILD_DIR)/logs/7_10_scan_chains.log
 	@cd $(VIEWS_DIR) && stat -c '%12s  %n' $(DESIGN)* > files.txt && cat files.txt
 
-# The views are read back as the level above reads them. SIGNOFF_WNS is
-# sign-off's setup WNS of func at the slow corner in ns, as its report rounds
-# it, and the timer must match it to that rounding.
-SIGNOFF_WNS ?=
-CHECK_LEF   ?= $(VIEWS_DIR)/$(DESIGN).lef
+# The views are read back as the level above reads them, at each grade.
+# SIGNOFF_WNS and SIGNOFF_WNS_130 are the grades' sign-off setup WNS of func
+# at the slow corner in ns, as the reports round them, and the timer must
+# match each to that rounding.
+SIGNOFF_WNS     ?=
+SIGNOFF_WNS_130 ?=
+CHECK_LEF       ?= $(VIEWS_DIR)/$(DESIGN).lef
 
 check-views: $(VIEWS_LIST)
-	@test -n "$(SIGNOFF_WNS)" || { echo "check-views: give sign-off's setup WNS as SIGNOFF_WNS=<ns>"; exit 1; }
+	@test -n "$(SIGNOFF_WNS)" -a -n "$(SIGNOFF_WNS_130)" || \
+	    { echo "check-views: give the sign-off setup WNS of both grades as SIGNOFF_WNS=<ns> SIGNOFF_WNS_130=<ns>"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/logs
 	@status=0; \
-	VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_WNS=$(SIGNOFF_WNS) sta -no_splash -exit flow/check_views.tcl \
-	    > $(BUILD_DIR)/logs/check_views.log 2>&1 || status=1; \
-	grep -E '^(views:|CHECK VIEWS|Error)' $(BUILD_DIR)/logs/check_views.log; \
+	for entry in $(DESIGN):$(SIGNOFF_WNS) $(DESIGN)_130:$(SIGNOFF_WNS_130); do \
+	    grade=$${entry%%:*}; log=$(BUILD_DIR)/logs/check_views$${grade#$(DESIGN)}.log; \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_GRADE=$$grade SIGNOFF_WNS=$${entry#*:} sta -no_splash -exit flow/check_views.tcl \
+	        > $$log 2>&1 || status=1; \
+	    grep -E '^(views:|CHECK VIEWS|Error)' $$log; \
+	    grep -q '^CHECK VIEWS PASS: timing' $$log || status=1; \
+	done; \
 	CHECK_LEF=$(CHECK_LEF) openroad -no_init -no_splash -exit flow/check_abstract.tcl \
 	    > $(BUILD_DIR)/logs/check_abstract.log 2>&1 || status=1; \
 	grep -E '^(abstract:|    |CHECK VIEWS|Error)' $(BUILD_DIR)/logs/check_abstract.log; \
-	grep -q '^CHECK VIEWS PASS: timing' $(BUILD_DIR)/logs/check_views.log || status=1; \
 	grep -q '^CHECK VIEWS PASS: abstract' $(BUILD_DIR)/logs/check_abstract.log || status=1; \
-	if [ $$status -ne 0 ]; then echo "check-views failed, logs in $(BUILD_DIR)/logs/check_views.log and check_abstract.log"; fi; \
+	if [ $$status -ne 0 ]; then echo "check-views failed, logs in $(BUILD_DIR)/logs/check_views*.log and check_abstract.log"; fi; \
 	exit $$status
 
 # The die, pad ring, bond pads, macros, the abstract's pin shapes and the
@@ -391,32 +442,78 @@ check-outline-fault: $(VIEWS_LIST)
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole sign-off reads the final DEF and GDS named in its configuration.
-# The steady-state step of the functional workload then gets its own power
-# and drop run, and the project's own checks run whatever the verdicts. The
-# views are read back against sign-off's setup figure, and each of the two
-# power runs, the virus of sign-off's and the steady-state step, is broken
-# down by component into a table of its own. The target fails if any of them
-# fails. SIGNOFF_ARGS adds options such as --record.
-SIGNOFF_ARGS ?=
+# The whole sign-off of both grades reads the final DEF and GDS that die.toml
+# names. The steady-state step of the functional workload then gets its own
+# power and drop run at each grade, and the project's own checks run once on
+# the layout whatever the verdicts. The views are read back against each
+# grade's setup figure, and the virus and the steady-state step of each grade
+# are broken down by component beside run 9's. The target fails if any of
+# them fails. SIGNOFF_ARGS adds options such as --record to both runs.
+SIGNOFF_ARGS    ?=
+SIGNOFF_RUN     := build/signoff
+SIGNOFF_RUN_130 := build/signoff_130
+SIGNOFF_RECORD  := runs/signoff.csv
 OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               reset-check-final reset-check-final-fault \
               check-floorplan check-floorplan-final check-floorplan-fault route-overflow-fault \
               ir-maps ir-maps-fault check-views check-outline check-outline-fault \
               clock-report clock-power hold-buffers shift-power clock-slew-fault
+GRADE_RUNS := IR_RUN=$(SIGNOFF_RUN) IR_RUN_130=$(SIGNOFF_RUN_130) \
+              IR_STEADY_RUN=build/ir_steady IR_STEADY_RUN_130=build/ir_steady_130
 # Sign-off's figure of one slack item as its report rounds it, which is what
 # check-views matches to. The report's figures list holds the unrounded one.
 SIGNOFF_ITEM := python3 -c 'import json, sys; \
     items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]; \
     print([item["text"].split()[0] for item in items if item["name"] == sys.argv[2]][0])'
+SETUP_ITEM   := setup/func/slow_1p08V_125C
+
+comma := ,
+
+# $(call signoff_grades,options,grade:folder grade:folder): sign-off runs of
+# the grades side by side, SIGNOFF_JOBS cores each, which sets status to 1
+# when any of them fails. Every run goes on to its end. Its lines are printed
+# with the grade in front and kept in folder.log, since sign-off empties the
+# folder itself.
+define signoff_grades
+	echo "sign-off of $(foreach entry,$2,$(firstword $(subst :, ,$(entry)))) side by side, -j $(SIGNOFF_JOBS) each"; \
+	pids=; \
+	for entry in $2; do \
+	    grade=$${entry%%:*}; out=$${entry#*:}; mkdir -p $$(dirname $$out); \
+	    ( set -o pipefail; signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) $1 --out $$out 2>&1 | \
+	          tee $$out.log | sed -u "s/^/$$grade: /" ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done
+endef
+
+.PHONY: signoff-grades
 
 signoff: $(FINAL_GDS) $(VIEWS_LIST)
-	status=0; signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff || status=$$?; \
-	$(MAKE) -j 1 ir-steady IR_STEADY_RUN=build/ir_steady || status=1; \
-	$(MAKE) -j 1 -k $(OWN_CHECKS) IR_RUN=build/signoff IR_STEADY_RUN=build/ir_steady \
-	    SIGNOFF_WNS="$$($(SIGNOFF_ITEM) build/signoff/report.json setup/func/slow_1p08V_125C 2>/dev/null)" || status=1; \
-	$(MAKE) -j 1 power-breakdown BREAKDOWN_RUN=build/signoff BREAKDOWN_OUT=build/power_breakdown/virus.tsv || status=1; \
-	$(MAKE) -j 1 power-breakdown BREAKDOWN_RUN=build/ir_steady BREAKDOWN_OUT=build/power_breakdown/steady.tsv || status=1; \
+	status=0; \
+	$(MAKE) -j 1 signoff-grades || status=1; \
+	$(MAKE) -j 1 ir-steady $(GRADE_RUNS) || status=1; \
+	$(MAKE) -j 1 -k $(OWN_CHECKS) $(GRADE_RUNS) \
+	    SIGNOFF_WNS="$$($(SIGNOFF_ITEM) $(SIGNOFF_RUN)/report.json $(SETUP_ITEM) 2>/dev/null)" \
+	    SIGNOFF_WNS_130="$$($(SIGNOFF_ITEM) $(SIGNOFF_RUN_130)/report.json $(SETUP_ITEM) 2>/dev/null)" || status=1; \
+	$(MAKE) -j 1 power-breakdown $(GRADE_RUNS) || status=1; \
+	exit $$status
+
+# Sign-off's --record replaces the rows of its own configuration in the
+# record and keeps all others, so rows of any other configuration, such as a
+# trial one, are removed once both grades have written theirs.
+signoff-grades:
+	@status=0; \
+	$(call signoff_grades,$(SIGNOFF_ARGS),$(DESIGN):$(SIGNOFF_RUN) $(DESIGN)_130:$(SIGNOFF_RUN_130)); \
+	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
+	    awk -F , -v grades=" $(GRADES) " 'NR == 1 || index(grades, " " $$1 " ")' $(SIGNOFF_RECORD) \
+	        > $(SIGNOFF_RECORD).new || { rm -f $(SIGNOFF_RECORD).new; exit 1; }; \
+	    echo "signoff-grades: $$(( $$(wc -l < $(SIGNOFF_RECORD)) - $$(wc -l < $(SIGNOFF_RECORD).new) )) rows of other" \
+	        "configurations removed from $(SIGNOFF_RECORD)"; \
+	    mv $(SIGNOFF_RECORD).new $(SIGNOFF_RECORD); \
+	    for grade in $(GRADES); do \
+	        echo "signoff-grades: $$(grep -c "^$$grade," $(SIGNOFF_RECORD)) rows of $$grade in $(SIGNOFF_RECORD)"; \
+	        grep -q "^$$grade," $(SIGNOFF_RECORD) || status=1; \
+	    done; \
+	fi; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -533,7 +630,7 @@ equiv-rtl-fault:
 	@test $$(diff rtl/anc_registers.sv $(EQUIV_RTL_FAULT_DIR)/copy/rtl/anc_registers.sv | grep -c '^>') -eq 1 || \
 	    { echo "equiv-rtl-fault: the fault was not planted in rtl/anc_registers.sv"; exit 1; }
 	$(call run_stage,4_9_fault_synth,RTL_SOURCES="$(addprefix $(EQUIV_RTL_FAULT_DIR)/copy/,$(RTL_SOURCES))" \
-	    SYNTH_DIR=$(EQUIV_RTL_FAULT_DIR)/synth SYNTH_NETLIST=$(EQUIV_RTL_FAULT_DIR)/synth.v $(SYNTH_RUN))
+	    SDC_FILE=$(SYNTH_SDC) SYNTH_DIR=$(EQUIV_RTL_FAULT_DIR)/synth SYNTH_NETLIST=$(EQUIV_RTL_FAULT_DIR)/synth.v $(SYNTH_RUN))
 	$(call run_stage,4_10_fault_reference,$(SYNTH_REF) -o $(EQUIV_RTL_FAULT_DIR)/in/base.v \
 	    $(addprefix $(EQUIV_RTL_FAULT_DIR)/base/,$(RTL_SOURCES)))
 	$(call run_stage,4_11_fault_prepare,EQUIV_WALL_S=$(EQUIV_WALL_S) tclsh tools/equiv_prepare.tcl \
@@ -616,9 +713,12 @@ bench-four-state:
 	echo "bench-four-state: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# The fault bench of BIST, an extra bench of the sign-off configuration, in
-# the four-state simulator.
-FAULT_BENCH = $(shell python3 -c 'import tomllib; value = tomllib.load(open("$(SIGNOFF)", "rb"))["extra_bench"][0]["$1"]; \
+# The fault bench of BIST, an extra bench of the sign-off configuration or of
+# a file that it includes, in the four-state simulator.
+FAULT_BENCH = $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(SIGNOFF)", "rb")); \
+    includes = config.get("include", []); includes = [includes] if isinstance(includes, str) else includes; \
+    benches = [bench for path in includes for bench in tomllib.load(open(path, "rb")).get("extra_bench", [])]; \
+    value = (config.get("extra_bench", []) + benches)[0]["$1"]; \
     print(value if isinstance(value, str) else " ".join(value))')
 FAULT_LOG   := $(FOUR_STATE_DIR)/bist_fault.log
 
@@ -638,10 +738,10 @@ bench-fault:
 # ------------------------------------------------------------------------------
 
 # The test command of the README and of continuous integration: the sign-off
-# checks that need no layout, the bench in both simulators, the memory
-# mutants, placement with its equivalence and floorplan checks, the proof
-# against the base RTL, the reset check and every project check on a planted
-# bad input. Each step is counted.
+# checks that need no layout at both grades, the bench in both simulators,
+# the memory mutants, placement with its equivalence and floorplan checks,
+# the proof against the base RTL, the reset check and every project check on
+# a planted bad input. Each step is counted.
 test:
 	scripts/test_steps.sh
 

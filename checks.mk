@@ -66,32 +66,42 @@ include tools/reset_check.mk
 # IR drop maps
 # ------------------------------------------------------------------------------
 
-# Maps, worst instances, power and pad currents of both workloads, each from a
-# sign-off run of the power and drop checks on the final DEF. IR_RUN holds the
-# power virus (the configuration's own workload, the BIST march) and
-# IR_STEADY_RUN one steady-state step of the functional workload.
-IR_RUN         ?= build/signoff
-IR_STEADY_RUN  ?= build/ir_steady
-IR_MAPS        ?= build/ir_maps
-IR_DEF         ?= build/busia_anc/6_final.def
-IR_STEADY_VARS := -D "power_run=workload +case=steady" -D power_mode=func -D power_window=window
-IR_MAP          = python3 scripts/ir_map.py --def $(IR_DEF) --lef $(CELL_LEFS) --spec doc/specification.rst
+# Maps, worst instances, power and pad currents of both workloads at each
+# grade, each from a sign-off run of the power and drop checks on the final
+# DEF. IR_RUN holds the power virus (the configuration's own workload, the
+# BIST march) and IR_STEADY_RUN one steady-state step of the functional
+# workload, and the _130 runs hold the same at the fast grade.
+IR_RUN            ?= build/signoff
+IR_RUN_130        ?= build/signoff_130
+IR_STEADY_RUN     ?= build/ir_steady
+IR_STEADY_RUN_130 ?= build/ir_steady_130
+IR_MAPS           ?= build/ir_maps
+IR_MAPS_130       ?= build/ir_maps_130
+IR_DEF            ?= build/busia_anc/6_final.def
+IR_STEADY_VARS    := -D "power_run=workload +case=steady" -D power_mode=func -D power_window=window
+IR_MAP             = python3 scripts/ir_map.py --def $(IR_DEF) --lef $(CELL_LEFS) --spec doc/specification.rst
 
 .PHONY: ir-maps ir-maps-fault ir-steady
 
 # The steady-state case simulates 140 frames on the final netlist, and the run
 # takes about 17 minutes on two cores, so make signoff draws the virus alone.
+# Both grades run side by side.
 ir-steady:
-	signoff run $(SIGNOFF) -j $(THREADS) --only power,ir $(IR_STEADY_VARS) --out $(IR_STEADY_RUN)
+	@status=0; \
+	$(call signoff_grades,--only power$(comma)ir $(IR_STEADY_VARS),$(DESIGN):$(IR_STEADY_RUN) $(DESIGN)_130:$(IR_STEADY_RUN_130)); \
+	exit $$status
 
 # The maps are drawn with matplotlib, which a new machine's Python lacks.
 ir-maps:
 	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install --quiet matplotlib
 	$(IR_MAP) $(IR_RUN) --label "Power virus (BIST march)" --out $(IR_MAPS)/virus
+	$(IR_MAP) $(IR_RUN_130) --label "Power virus (BIST march), 130 MHz" --out $(IR_MAPS_130)/virus
 ifeq ($(strip $(IR_STEADY_RUN)),)
 	@echo "ir-maps: the steady-state step is not drawn, since IR_STEADY_RUN is empty"
 else
 	$(IR_MAP) $(IR_STEADY_RUN) --label "Steady-state step" --virus-run $(IR_RUN) --out $(IR_MAPS)/steady
+	$(IR_MAP) $(IR_STEADY_RUN_130) --label "Steady-state step, 130 MHz" --virus-run $(IR_RUN_130) \
+	    --out $(IR_MAPS_130)/steady
 endif
 
 # Copies of the virus run without the VSS voltages, and without the drop
@@ -121,25 +131,31 @@ ir-maps-fault:
 # Insertion delay and skew of each clock, SRAM clock arrivals, the sample
 # clock at the output registers, port slack and the share of gated registers,
 # one corner and mode to a session, on the final database with the hand-off
-# parasitics.
-CLOCK_REPORT_DIR ?= build/clock_report
+# parasitics. Each grade's figures go to a folder of their own, read with the
+# core period of that grade.
+CLOCK_REPORT_DIR     ?= build/clock_report
+CLOCK_REPORT_DIR_130 ?= build/clock_report_130
 
+# $(call clock_report_corner,corner,libraries)
 define clock_report_corner
-	@for mode in func shift bist; do \
-	    REPORT_DB=$(BUILD_DIR)/6_final.odb REPORT_SPEF=$(VIEWS_DIR)/$(DESIGN)_$1.spef \
-	    REPORT_LIBS="$2" REPORT_CORNER=$1 REPORT_MODE=$$mode \
-	    REPORT_OUT=$(CLOCK_REPORT_DIR)/$${mode}_$1.txt \
-	    $(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$${mode}_$1.log 2>&1 || \
-	        { tail -5 $(CLOCK_REPORT_DIR)/$${mode}_$1.log; echo "clock-report: $$mode $1 failed"; exit 1; }; \
-	    cat $(CLOCK_REPORT_DIR)/$${mode}_$1.txt; \
+	@for entry in $(CLOCK_REPORT_DIR):$(PERIOD_NS_$(DESIGN)) $(CLOCK_REPORT_DIR_130):$(PERIOD_NS_$(DESIGN)_130); do \
+	    folder=$${entry%%:*}; \
+	    for mode in func shift bist; do \
+	        CORE_PERIOD_NS=$${entry#*:} REPORT_DB=$(BUILD_DIR)/6_final.odb REPORT_SPEF=$(VIEWS_DIR)/$(DESIGN)_$1.spef \
+	        REPORT_LIBS="$2" REPORT_CORNER=$1 REPORT_MODE=$$mode \
+	        REPORT_OUT=$$folder/$${mode}_$1.txt \
+	        $(PNR_RUN) scripts/clock_report.tcl > $$folder/$${mode}_$1.log 2>&1 || \
+	            { tail -5 $$folder/$${mode}_$1.log; echo "clock-report: $$mode $1 in $$folder failed"; exit 1; }; \
+	        cat $$folder/$${mode}_$1.txt; \
+	    done; \
 	done
 endef
 
 # The Makefile names the views and the final DEF only after it includes this
 # file, so the rules here spell their paths out.
 clock-report: $(BUILD_DIR)/views/files.txt
-	@rm -rf $(CLOCK_REPORT_DIR)
-	@mkdir -p $(CLOCK_REPORT_DIR)
+	@rm -rf $(CLOCK_REPORT_DIR) $(CLOCK_REPORT_DIR_130)
+	@mkdir -p $(CLOCK_REPORT_DIR) $(CLOCK_REPORT_DIR_130)
 	$(call clock_report_corner,slow_1p08V_125C,$(SLOW_LIBS))
 	$(call clock_report_corner,typ_1p20V_25C,$(TYP_LIBS))
 	$(call clock_report_corner,fast_1p32V_m40C,$(FAST_LIBS))
@@ -151,18 +167,20 @@ clock-report: $(BUILD_DIR)/views/files.txt
 # The flow's clock slew check, which each stage that changes a clock tree
 # runs, on the final database with one leaf buffer made the kit's weakest.
 # It must fail on that leaf's net.
-CLOCK_SLEW_DIR ?= build/clock_slew
+# CLOCK_SLEW_DIR of the clock-slew target below names the build to read, so
+# the fault's own folder has a name of its own.
+CLOCK_SLEW_FAULT_DIR ?= build/clock_slew
 
 .PHONY: clock-slew-fault
 
 clock-slew-fault: $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(CLOCK_SLEW_DIR)
-	@if CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) $(PNR_RUN) tests/clock_slew_fault.tcl > $(CLOCK_SLEW_DIR)/fault.log 2>&1; then \
-	    tail -5 $(CLOCK_SLEW_DIR)/fault.log; echo "clock-slew-fault: the weakened leaf was not caught"; exit 1; fi
-	@net=$$(sed -n 's/^clock slew fault: \([^ ]*\) from .*/\1/p' $(CLOCK_SLEW_DIR)/fault.log); \
-	test -n "$$net" || { tail -5 $(CLOCK_SLEW_DIR)/fault.log; echo "clock-slew-fault: no leaf was weakened"; exit 1; }; \
-	grep -E '^(clock slew|FLOW FAIL)' $(CLOCK_SLEW_DIR)/fault.log; \
-	grep -qF "clock slew over: $$net (" $(CLOCK_SLEW_DIR)/fault.log || \
+	@mkdir -p $(CLOCK_SLEW_FAULT_DIR)
+	@if CLOCK_SLEW_DIR=$(CLOCK_SLEW_FAULT_DIR) $(PNR_RUN) tests/clock_slew_fault.tcl > $(CLOCK_SLEW_FAULT_DIR)/fault.log 2>&1; then \
+	    tail -5 $(CLOCK_SLEW_FAULT_DIR)/fault.log; echo "clock-slew-fault: the weakened leaf was not caught"; exit 1; fi
+	@net=$$(sed -n 's/^clock slew fault: \([^ ]*\) from .*/\1/p' $(CLOCK_SLEW_FAULT_DIR)/fault.log); \
+	test -n "$$net" || { tail -5 $(CLOCK_SLEW_FAULT_DIR)/fault.log; echo "clock-slew-fault: no leaf was weakened"; exit 1; }; \
+	grep -E '^(clock slew|FLOW FAIL)' $(CLOCK_SLEW_FAULT_DIR)/fault.log; \
+	grep -qF "clock slew over: $$net (" $(CLOCK_SLEW_FAULT_DIR)/fault.log || \
 	    { echo "clock-slew-fault: the check failed without naming $$net"; exit 1; }; \
 	echo "clock-slew-fault: the weakened leaf $$net was caught"
 
@@ -210,7 +228,10 @@ shift-power: scan-shift
 # needs both runs made first and fails when an input is missing. Where the
 # activity was counted on another layout of the same netlist, such as the one
 # before the ECO stage, CLOCK_POWER_ACTIVITY_DEF names that layout's DEF, and
-# the cells that it lacks take the activity of their nets.
+# the cells that it lacks take the activity of their nets. The clock runs at
+# the standard grade's period unless CORE_PERIOD_NS names another, and the
+# fast grade's figure takes CORE_PERIOD_NS=7.692 with its own steady-state run
+# (IR_STEADY_RUN=build/ir_steady_130).
 CLOCK_POWER_DIR          ?= build/clock_power
 CLOCK_POWER_ACTIVITY_DEF ?=
 
@@ -218,9 +239,10 @@ CLOCK_POWER_ACTIVITY_DEF ?=
 
 clock-power:
 	@mkdir -p $(CLOCK_POWER_DIR)
+	@echo "clock-power: func with clk at $(period_note), activity of $(IR_STEADY_RUN)"
 	@status=0; \
 	POWER_LEFS="$(TECH_LEF) $(CELL_LEFS)" POWER_LIBS="$(TYP_LIBS)" POWER_DEF=$(FINAL_DEF) \
-	POWER_SDC=constraints/func.sdc POWER_SPEF=$(VIEWS_DIR)/$(DESIGN)_typ_1p20V_25C.spef \
+	CORE_PERIOD_NS=$(CORE_PERIOD_NS) POWER_SDC=constraints/func.sdc POWER_SPEF=$(VIEWS_DIR)/$(DESIGN)_typ_1p20V_25C.spef \
 	POWER_ACTIVITY=$(IR_STEADY_RUN)/activity/activity.tcl POWER_ACTIVITY_DEF=$(CLOCK_POWER_ACTIVITY_DEF) \
 	openroad -no_init -no_splash -threads 2 -exit scripts/clock_power.tcl > $(CLOCK_POWER_DIR)/power.log 2>&1 || status=1; \
 	grep -q '^clock power:' $(CLOCK_POWER_DIR)/power.log || status=1; \
@@ -232,25 +254,37 @@ clock-power:
 # Power breakdown
 # ------------------------------------------------------------------------------
 
-# Sign-off's power of one power run by component of the layout, from its own
-# figure for each instance, on the DEF that the run read. The steady-state
-# step of make ir-steady is the default run.
-BREAKDOWN_DEF    ?= $(FINAL_DEF)
-BREAKDOWN_RUN    ?= $(IR_STEADY_RUN)
-BREAKDOWN_OUT    ?= build/power_breakdown/steady.tsv
-BREAKDOWN_FAULTS ?= build/power_breakdown/faults
+# Sign-off's power of each power run by component of the layout, from its own
+# figure for each instance, on the DEF that the run read: the virus and the
+# steady-state step of both grades, each beside the same workload of run 9,
+# release 1.4's sign-off at 115 MHz, with the difference of each component.
+BREAKDOWN_DEF       ?= $(FINAL_DEF)
+BREAKDOWN_DIR       ?= build/power_breakdown
+BREAKDOWN_REFERENCE ?= runs/r09_power_breakdown.tsv
+BREAKDOWN_RUN       ?= $(IR_STEADY_RUN)
+BREAKDOWN_FAULTS    ?= $(BREAKDOWN_DIR)/faults
 
 POWER_BREAKDOWN = POWER_LEFS="$(TECH_LEF) $(CELL_LEFS)" POWER_LIBS="$(TYP_LIBS)" \
                   openroad -no_init -no_splash -threads 1 -exit scripts/power_breakdown.tcl
 
 .PHONY: power-breakdown power-breakdown-fault
 
+# Each entry is run:table:column of the reference.
 power-breakdown:
-	@mkdir -p $(dir $(BREAKDOWN_OUT))
-	@POWER_DEF=$(BREAKDOWN_DEF) POWER_RUN=$(BREAKDOWN_RUN) POWER_OUT=$(BREAKDOWN_OUT) \
-	$(POWER_BREAKDOWN) > $(BREAKDOWN_OUT:.tsv=.log) 2>&1 || \
-	    { tail -5 $(BREAKDOWN_OUT:.tsv=.log); echo "power-breakdown failed, log in $(BREAKDOWN_OUT:.tsv=.log)"; exit 1; }
-	@sed -n '/^row /,$$p' $(BREAKDOWN_OUT:.tsv=.log)
+	@mkdir -p $(BREAKDOWN_DIR)
+	@status=0; \
+	for entry in $(IR_RUN):virus:virus_mw $(IR_STEADY_RUN):steady:steady_mw \
+	             $(IR_RUN_130):virus_130:virus_mw $(IR_STEADY_RUN_130):steady_130:steady_mw; do \
+	    IFS=: read -r run table column <<< "$$entry"; \
+	    echo "=== power-breakdown $$table: $$run"; \
+	    POWER_DEF=$(BREAKDOWN_DEF) POWER_RUN=$$run POWER_OUT=$(BREAKDOWN_DIR)/$$table.tsv \
+	    POWER_REFERENCE=$(BREAKDOWN_REFERENCE) POWER_REFERENCE_COLUMN=$$column \
+	    $(POWER_BREAKDOWN) > $(BREAKDOWN_DIR)/$$table.log 2>&1 || \
+	        { tail -5 $(BREAKDOWN_DIR)/$$table.log; \
+	          echo "power-breakdown $$table failed, log in $(BREAKDOWN_DIR)/$$table.log"; status=1; continue; }; \
+	    sed -n '/^row /,$$p' $(BREAKDOWN_DIR)/$$table.log; \
+	done; \
+	exit $$status
 
 # Copies of the run with one instance's line removed, and with one line cut
 # short, must both fail.
@@ -302,8 +336,9 @@ pad-table: $(BUILD_DIR)/6_final.odb
 # in func, on the final DEF with the hand-off parasitics: its depth, cell and
 # wire delay, the fanout of the select and of the selected operands, the
 # unit's placement, and the launch and capture clock branches with each tree
-# cell's master at every stage. GAIN_DIR may name another build to read and
-# GAIN_TO one register of gain, such as gain[30].
+# cell's master at every stage. GAIN_DIR may name another build to read,
+# GAIN_TO one register of gain, such as gain[30], and CORE_PERIOD_NS another
+# grade's period than the standard one.
 GAIN_DIR         ?= $(BUILD_DIR)
 GAIN_TO          ?=
 GAIN_STAGE_NAMES ?= 4_1_cts 5_1_grt 5_2_route 5_3_eco
@@ -313,7 +348,8 @@ GAIN_PATH_OUT    ?= build/gain_path/gain_path.txt
 
 gain-path:
 	@mkdir -p $(dir $(GAIN_PATH_OUT))
-	@GAIN_LEFS="$(TECH_LEF) $(CELL_LEFS)" GAIN_LIBS="$(SLOW_LIBS)" GAIN_SDC=constraints/func.sdc \
+	@echo "gain-path: func with clk at $(period_note)"
+	@CORE_PERIOD_NS=$(CORE_PERIOD_NS) GAIN_LEFS="$(TECH_LEF) $(CELL_LEFS)" GAIN_LIBS="$(SLOW_LIBS)" GAIN_SDC=constraints/func.sdc \
 	GAIN_DEF=$(GAIN_DIR)/6_final.def GAIN_SPEF=$(GAIN_DIR)/views/$(DESIGN)_slow_1p08V_125C.spef \
 	GAIN_STAGES="$(foreach stage,$(GAIN_STAGE_NAMES),$(stage) $(GAIN_DIR)/$(stage).def)" \
 	GAIN_TO="$(GAIN_TO)" GAIN_OUT=$(GAIN_PATH_OUT) \
@@ -339,7 +375,9 @@ CLOCK_SLEW_LIMIT_PS := 150
 
 clock-slew:
 	@mkdir -p $(dir $(CLOCK_SLEW_OUT))
-	@SLEW_LEFS="$(TECH_LEF) $(CELL_LEFS)" SLEW_DEF=$(CLOCK_SLEW_DIR)/6_final.def SLEW_SDC=constraints/func.sdc \
+	@echo "clock-slew: func with clk at $(period_note)"
+	@CORE_PERIOD_NS=$(CORE_PERIOD_NS) \
+	SLEW_LEFS="$(TECH_LEF) $(CELL_LEFS)" SLEW_DEF=$(CLOCK_SLEW_DIR)/6_final.def SLEW_SDC=constraints/func.sdc \
 	SLEW_SLOW_LIBS="$(SLOW_LIBS)" SLEW_SLOW_SPEF=$(CLOCK_SLEW_DIR)/views/$(DESIGN)_slow_1p08V_125C.spef \
 	SLEW_TYP_LIBS="$(TYP_LIBS)" SLEW_TYP_SPEF=$(CLOCK_SLEW_DIR)/views/$(DESIGN)_typ_1p20V_25C.spef \
 	SLEW_STAGES="$(foreach stage,$(CLOCK_SLEW_STAGES),$(stage) $(CLOCK_SLEW_DIR)/$(stage).def)" \
@@ -347,3 +385,9 @@ clock-slew:
 	openroad -no_init -no_splash -threads 2 -exit scripts/clock_slew.tcl > $(CLOCK_SLEW_OUT:.txt=.log) 2>&1 || \
 	    { tail -5 $(CLOCK_SLEW_OUT:.txt=.log); echo "clock-slew failed, log in $(CLOCK_SLEW_OUT:.txt=.log)"; exit 1; }
 	@cat $(CLOCK_SLEW_OUT)
+
+# ------------------------------------------------------------------------------
+# Setup paths by group
+# ------------------------------------------------------------------------------
+
+include scripts/grade_paths.mk

@@ -18,6 +18,9 @@ read_spef [file join $views ${design}_$corner.spef]
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-    [file join $views ${design}_$corner.lib]
-puts "timing model: $corner, setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3f [worst_slack -min]] ns"
+# The model is named after the grade, whose core period the constraints take.
+set grade $::env(MODEL_NAME)
+write_timing_model -library_name ${grade}_$corner -cell_name $design \
+    [file join $views ${grade}_$corner.lib]
+puts [format "timing model: %s %s, clk %.3f ns, setup WNS %.3f ns, hold WNS %.3f ns" $grade $corner \
+    [get_property [get_clocks clk] period] [worst_slack -max] [worst_slack -min]]

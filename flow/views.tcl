@@ -163,14 +163,30 @@ close $channel
 # Constraints by mode
 # ------------------------------------------------------------------------------
 
-# Each mode is read into a mode of its own, on the built clock tree, as
-# sign-off reads it, and written out flat.
+# Each mode of each grade is read into a mode of its own, on the built clock
+# tree, as sign-off reads it, and written out flat as <grade>_<mode>.sdc. A
+# mode sees only the variables that its grade gives it, so that none takes the
+# core period of another.
 set ::clock_tree_built 1
+set mode_variables {}
 foreach entry $::env(VIEW_MODES) {
-    lassign [split $entry :] mode files
-    foreach sdc [split $files ,] {
-        read_sdc -mode $mode $sdc
+    foreach setting [split [lindex [split $entry :] 3] ,] {
+        lappend mode_variables [lindex [split $setting =] 0]
     }
-    write_sdc -mode $mode [file join $views ${design}_$mode.sdc]
-    puts "constraints: mode $mode from $files"
+}
+
+foreach entry $::env(VIEW_MODES) {
+    lassign [split $entry :] grade mode files settings
+    foreach name [lsort -unique $mode_variables] {
+        unset -nocomplain ::env($name)
+    }
+    foreach setting [split $settings ,] {
+        lassign [split $setting =] name value
+        set ::env($name) $value
+    }
+    foreach sdc [split $files ,] {
+        read_sdc -mode ${grade}_$mode $sdc
+    }
+    write_sdc -mode ${grade}_$mode [file join $views ${grade}_$mode.sdc]
+    puts "constraints: $grade mode $mode from $files[expr {$settings eq "" ? "" : " with $settings"}]"
 }

@@ -4,7 +4,8 @@
 
 # Reads the final database with the extracted parasitics of one corner and the
 # constraints of one mode, and writes the clock figures of that corner and
-# mode. Each runs in a session of its own.
+# mode. Each runs in a session of its own. The functional constraints take
+# the core period of the grade from CORE_PERIOD_NS.
 foreach name {REPORT_DB REPORT_SPEF REPORT_LIBS REPORT_CORNER REPORT_MODE REPORT_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "CLOCK REPORT FAIL: $name is not set"
@@ -98,7 +99,7 @@ foreach inst [$block getInsts] {
 # Insertion delay and skew
 # ------------------------------------------------------------------------------
 
-puts $out "mode $mode, corner $corner"
+puts $out [format "mode %s, corner %s, clk period %.3f ns" $mode $corner [get_property [get_clocks clk] period]]
 puts $out [format "%-10s %6s %9s %9s %9s %9s %12s" clock sinks "min (ns)" "mean" "max" "skew" "p5 to p95"]
 foreach clock {clk smp_clk ring_clk} {
     set arrivals {}

@@ -968,3 +968,99 @@ close $out
 puts [format "\nclock gates: %d on %d enables, balance buffers: %d, written to %s" \
     $gate_count [dict size $enables] [dict size $balance] $::env(POWER_OUT)]
 puts $left_over
+
+# ------------------------------------------------------------------------------
+# Reference
+# ------------------------------------------------------------------------------
+
+# A reference breakdown gives components, each the sum of the rows that its
+# patterns match first, and one column of power for the workload at hand.
+if {![info exists ::env(POWER_REFERENCE)] || $::env(POWER_REFERENCE) eq ""} {
+    exit 0
+}
+set reference_file $::env(POWER_REFERENCE)
+set column $::env(POWER_REFERENCE_COLUMN)
+if {![file readable $reference_file]} {
+    fail "cannot read $reference_file"
+}
+set file [open $reference_file]
+set title ""
+set header {}
+set components {}
+while {[gets $file line] >= 0} {
+    if {[string match #* $line]} {
+        if {$title eq ""} {
+            set title [string trim [string range $line 1 end]]
+        }
+        continue
+    }
+    set fields [split $line \t]
+    if {$header eq ""} {
+        set header $fields
+        set index [lsearch -exact $header $column]
+        if {[lrange $header 0 2] ne {component rows cells} || $index < 3} {
+            fail "$reference_file has not the columns component, rows, cells and $column"
+        }
+        continue
+    }
+    lassign $fields component patterns cells
+    set value [lindex $fields $index]
+    if {![string is integer -strict $cells] || ![string is double -strict $value]} {
+        fail "unparsed line in $reference_file: $line"
+    }
+    if {$component eq "total"} {
+        set reference_total [list $cells $value]
+    } else {
+        lappend components [list $component [split $patterns ";"] $cells $value]
+    }
+}
+close $file
+if {[llength $components] == 0 || ![info exists reference_total]} {
+    fail "$reference_file holds no components or no total"
+}
+
+# Sums of this run by component
+set component_sums [dict create]
+foreach row $ordered {
+    set found ""
+    foreach entry $components {
+        foreach pattern [lindex $entry 1] {
+            if {[string match $pattern $row]} {
+                set found [lindex $entry 0]
+                break
+            }
+        }
+        if {$found ne ""} {
+            break
+        }
+    }
+    if {$found eq ""} {
+        fail "the row '$row' belongs to no component of $reference_file"
+    }
+    lassign [dict get $rows $row] count internal switching leakage sum
+    dict lappend component_sums $found [list $count $sum]
+}
+
+set out [open $::env(POWER_OUT) a]
+puts $out "\n# beside $title, column $column\ncomponent\tcells\treference_cells\ttotal_mw\treference_mw\tchange_mw"
+puts "\nbeside $title, column $column"
+puts [format "%-44s %9s %9s %10s %10s %10s" component cells reference mW reference change]
+set listed [concat $components [list [list total {} {*}$reference_total]]]
+foreach entry $listed {
+    lassign $entry component patterns reference_cells reference_mw
+    set count 0
+    set sum 0.0
+    if {$component eq "total"} {
+        set count [dict size $instance_power]
+        set sum $total
+    } elseif {[dict exists $component_sums $component]} {
+        foreach pair [dict get $component_sums $component] {
+            incr count [lindex $pair 0]
+            set sum [expr {$sum + [lindex $pair 1]}]
+        }
+    }
+    set change [expr {$sum - $reference_mw}]
+    puts $out [format "%s\t%d\t%d\t%.6f\t%.3f\t%+.6f" $component $count $reference_cells $sum $reference_mw $change]
+    puts [format "%-44s %9d %9d %10.3f %10.3f %+10.3f" $component $count $reference_cells $sum $reference_mw $change]
+}
+close $out

@@ -35,6 +35,7 @@ unrun() {
 
 step tools make tools-check
 step signoff signoff run signoff/busia_anc.toml --only lock,design,bench,coverage,mutants --out build/signoff_test
+step signoff-130 signoff run signoff/busia_anc_130.toml --only lock,design,bench,coverage,mutants --out build/signoff_test_130
 step bench-four-state make bench-four-state
 step bench-fault make bench-fault
 step memory-mutants make memory-mutants
