@@ -126,13 +126,40 @@ set blockages $blocked
 # left empty, so every placeable point of the core needs reach as well. The
 # rows are sampled on a grid of the 20 um that the reach leaves below the
 # target, since a grid of half the reach left a repair buffer 151.7 um from
-# its nearest xor2, and a point counts where a row holds it clear of
-# blockages.
+# its nearest xor2. Each free stretch of a row between blockages counts at
+# its middle when no grid point falls in it: the channels between the halos
+# of two macros in a row are only a few microns wide, and run 9's farthest
+# cell, like the placement of the first 1.5 layout's (151.0 um), stood in one.
 array set row_spans {}
 foreach row $rows {
     lassign $row row_y row_x0 row_x1
     lappend row_spans($row_y) $row_x0 $row_x1
 }
+
+# Free stretches of a span at height y, outside every blockage
+proc free_stretches {y x0 x1} {
+    set cuts {}
+    foreach box $::blockages {
+        lassign $box a0 b0 a1 b1
+        if {$b0 <= $y && $y <= $b1 && $a0 < $x1 && $x0 < $a1} {
+            lappend cuts [list $a0 $a1]
+        }
+    }
+    set stretches {}
+    set start $x0
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut a0 a1
+        if {$a0 > $start} {
+            lappend stretches [list $start $a0]
+        }
+        set start [expr {max($start, $a1)}]
+    }
+    if {$start < $x1} {
+        lappend stretches [list $start $x1]
+    }
+    return $stretches
+}
+
 set step [dbu $spare_sample_um]
 set placeable 0
 for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
@@ -140,22 +167,18 @@ for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step}
     if {![info exists row_spans($row_y)]} {
         continue
     }
-    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
-        foreach {x0 x1} $row_spans($row_y) {
-            if {$x0 <= $x && $x <= $x1} {
-                set inside 0
-                foreach box $blockages {
-                    lassign $box a0 b0 a1 b1
-                    if {$a0 <= $x && $x <= $a1 && $b0 <= $y && $y <= $b1} {
-                        set inside 1
-                        break
-                    }
-                }
-                if {!$inside} {
-                    lappend cells [list $x $y]
-                    incr placeable
-                }
-                break
+    foreach {x0 x1} $row_spans($row_y) {
+        foreach stretch [free_stretches $y $x0 $x1] {
+            lassign $stretch a0 a1
+            set first [expr {[$core xMin] + $step / 2 + $step * int(ceil(double($a0 - [$core xMin] - $step / 2) / $step))}]
+            if {$first > $a1} {
+                lappend cells [list [expr {($a0 + $a1) / 2}] $y]
+                incr placeable
+                continue
+            }
+            for {set x $first} {$x <= $a1} {incr x $step} {
+                lappend cells [list $x $y]
+                incr placeable
             }
         }
     }
@@ -243,18 +266,68 @@ proc block_centre {place} {
     return [list [expr {$x + $::block_width / 2}] [expr {$y + $::row_height}]]
 }
 
-# Each group point moves to the centre of the diamond that holds the cells
-# nearest to it, which shortens the farthest reach without adding groups.
-# Run 9's farthest cell lay 149.9 um from its spare after placement, since
-# the lattice points keep the reach only where legal places and dense tiles
-# fall on them. The rounds keep the points with the shortest farthest reach.
-proc farthest_reach {points cells} {
+# Global placement leaves some cells in blockages, which legalization moves
+# out. Such a cell, or one that the nearest free place cannot reach, is left
+# to the floorplan check on the final design.
+proc cover {places} {
+    set distances {}
+    foreach point $::cells {
+        set best ""
+        foreach place $places {
+            set distance [manhattan $point [block_centre $place]]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+            }
+        }
+        lappend distances $best
+    }
+    set ::unreached 0
+    while {1} {
+        set far {}
+        foreach point $::cells distance $distances {
+            if {$distance > $::reach} {
+                lappend far $point
+            }
+        }
+        if {[llength $far] == 0} {
+            break
+        }
+        set seed [lindex $far 0]
+        set near {}
+        foreach point $far {
+            if {[manhattan $point $seed] <= $::reach} {
+                lappend near [list $point 1.0]
+            }
+        }
+        if {[overlaps [concat $seed $seed] $::blockages]} {
+            set added ""
+        } else {
+            set added [find_place [area_centre $near] $::block_width]
+            lappend places $added
+        }
+        set distances [lmap point $::cells distance $distances {
+            if {$added ne ""} {
+                set distance [expr {min($distance, [manhattan $point [block_centre $added]])}]
+            }
+            if {$point eq $seed && $distance > $::reach} {
+                set distance 0
+                incr ::unreached
+            }
+            set distance
+        }]
+    }
+    return $places
+}
+
+# Farthest cell outside the blockages from its nearest group centre, and the
+# nearest group of each
+proc farthest_reach {centres} {
     set farthest 0
     set nearest {}
-    foreach point $cells {
+    foreach point $::open_cells {
         set best ""
         set index 0
-        foreach centre $points {
+        foreach centre $centres {
             set distance [manhattan $point $centre]
             if {$best eq "" || $distance < $best} {
                 set best $distance
@@ -268,100 +341,92 @@ proc farthest_reach {points cells} {
     return [list $farthest $nearest]
 }
 
-lassign [farthest_reach $points $cells] best_reach nearest
-set start_reach $best_reach
-set best_points $points
-for {set round 0} {$round < $spare_refine_rounds} {incr round} {
-    array unset bounds
-    foreach point $cells owner $nearest {
-        lassign $point x y
-        set u [expr {$x + $y}]
-        set v [expr {$x - $y}]
-        if {[info exists bounds($owner)]} {
-            lassign $bounds($owner) u0 u1 v0 v1
-            set bounds($owner) [list [expr {min($u0, $u)}] [expr {max($u1, $u)}] \
-                                     [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
-        } else {
-            set bounds($owner) [list $u $u $v $v]
+# Each group moves to the centre of the diamond that holds the cells nearest
+# to it, over some rounds, and the centres with the shortest farthest reach
+# are kept.
+proc refine {centres rounds} {
+    lassign [farthest_reach $centres] best_reach nearest
+    set best_centres $centres
+    for {set round 0} {$round < $rounds} {incr round} {
+        array unset bounds
+        foreach point $::open_cells owner $nearest {
+            lassign $point x y
+            set u [expr {$x + $y}]
+            set v [expr {$x - $y}]
+            if {[info exists bounds($owner)]} {
+                lassign $bounds($owner) u0 u1 v0 v1
+                set bounds($owner) [list [expr {min($u0, $u)}] [expr {max($u1, $u)}] \
+                                         [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
+            } else {
+                set bounds($owner) [list $u $u $v $v]
+            }
+        }
+        set moved {}
+        set index 0
+        foreach centre $centres {
+            if {[info exists bounds($index)]} {
+                lassign $bounds($index) u0 u1 v0 v1
+                set u [expr {($u0 + $u1) / 2.0}]
+                set v [expr {($v0 + $v1) / 2.0}]
+                set centre [list [expr {round(($u + $v) / 2)}] [expr {round(($u - $v) / 2)}]]
+            }
+            lappend moved $centre
+            incr index
+        }
+        set centres $moved
+        lassign [farthest_reach $centres] reach_now nearest
+        if {$reach_now < $best_reach} {
+            set best_reach $reach_now
+            set best_centres $centres
         }
     }
-    set moved {}
-    set index 0
-    foreach point $points {
-        if {[info exists bounds($index)]} {
-            lassign $bounds($index) u0 u1 v0 v1
-            set u [expr {($u0 + $u1) / 2.0}]
-            set v [expr {($v0 + $v1) / 2.0}]
-            set point [list [expr {round(($u + $v) / 2)}] [expr {round(($u - $v) / 2)}]]
-        }
-        lappend moved $point
-        incr index
-    }
-    set points $moved
-    lassign [farthest_reach $points $cells] reach_now nearest
-    if {$reach_now < $best_reach} {
-        set best_reach $reach_now
-        set best_points $points
-    }
+    return $best_centres
 }
-set points $best_points
-puts [format "spares: group points moved, farthest reach %.1f um before, %.1f um after" \
-    [um $start_reach] [um $best_reach]]
 
-set places [lmap point $points {find_place $point $block_width}]
-set distances {}
+# Cells that global placement left over a macro or its halo, or in a
+# blockage, are moved out by legalization, so the reach is shortened for the
+# others only.
+set macro_boxes $blockages
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [dbu $macro_halo_um]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                  [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+set open_cells {}
 foreach point $cells {
-    set best ""
-    foreach place $places {
-        set distance [manhattan $point [block_centre $place]]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-        }
+    if {![overlaps [concat $point $point] $macro_boxes]} {
+        lappend open_cells $point
     }
-    lappend distances $best
 }
-# Global placement leaves some cells in blockages, which legalization moves
-# out. Such a cell, or one that the nearest free place cannot reach, is left
-# to the floorplan check on the final design.
-set unreached 0
-while {1} {
-    set far {}
-    foreach point $cells distance $distances {
-        if {$distance > $reach} {
-            lappend far $point
-        }
-    }
-    if {[llength $far] == 0} {
-        break
-    }
-    set seed [lindex $far 0]
-    set near {}
-    foreach point $far {
-        if {[manhattan $point $seed] <= $reach} {
-            lappend near [list $point 1.0]
-        }
-    }
-    if {[overlaps [concat $seed $seed] $blockages]} {
-        set added ""
-    } else {
-        set added [find_place [area_centre $near] $block_width]
-        lappend places $added
-    }
-    set distances [lmap point $cells distance $distances {
-        if {$added ne ""} {
-            set distance [expr {min($distance, [manhattan $point [block_centre $added]])}]
-        }
-        if {$point eq $seed && $distance > $reach} {
-            set distance 0
-            incr unreached
-        }
-        set distance
-    }]
+
+# The lattice points move first, which leaves fewer cells for the groups
+# added for reach. Then every group moves once more and the groups take
+# legal places again. That shortens the farthest reach without adding
+# groups, and leaves room for the spread of the types inside a group: run 9
+# and the first 1.5 layout had cells 149.9 and 151.0 um from a nand2 after
+# placement, with every cell within 130 um of a group's centre.
+set start_reach [lindex [farthest_reach $points] 0]
+set places [cover [lmap point [refine $points $spare_refine_rounds] {find_place $point $block_width}]]
+set covered_groups [llength $places]
+set covered_reach [lindex [farthest_reach [lmap place $places {block_centre $place}]] 0]
+set best_centres [refine [lmap place $places {block_centre $place}] $spare_refine_rounds]
+set blocked $blockages
+set places {}
+foreach centre $best_centres {
+    lassign $centre x y
+    lappend places [find_place [list $x [expr {$y - $row_height}]] $block_width]
 }
+set places [cover $places]
+lassign [farthest_reach [lmap place $places {block_centre $place}]] placed_reach
+puts [format "spares: farthest open cell %.1f um from a lattice point, %.1f um from a group placed for reach, %.1f um after the groups moved" \
+    [um $start_reach] [um $covered_reach] [um $placed_reach]]
 if {$unreached > 0} {
     puts "spares: $unreached cells out of reach at global placement"
 }
-puts "spares: $density_groups groups on the lattice and by density, [expr {[llength $places] - $density_groups}] more for reach"
+puts "spares: $density_groups groups on the lattice and by density, [expr {$covered_groups - $density_groups}] more for reach, [expr {[llength $places] - $covered_groups}] more after the groups moved"
 
 # ------------------------------------------------------------------------------
 # Groups
