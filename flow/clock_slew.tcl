@@ -188,6 +188,46 @@ proc registers_below {net} {
 # sized on estimated wires, while the timer holds the driver's old wire
 # until the next extraction, so their nets are judged there and get no
 # other change in the same repair.
+# The net that a copy of a tree buffer or inverter takes its clock from: the
+# net above it where that net has room for one more load, or else the output
+# of a new copy of the cell above, beside it, whose own input net has room.
+# Both keep the copy's stage count. NULL where neither has room.
+proc copy_input {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return NULL
+    }
+    set upper [$input getNet]
+    if {[load_count $upper] < $::max_fanout} {
+        return $upper
+    }
+    set above [$upper getFirstOutput]
+    if {$above eq "NULL"} {
+        return NULL
+    }
+    set above_inst [$above getInst]
+    set above_input [$above_inst findITerm A]
+    if {$above_input eq "NULL" || [$above_input getNet] eq "NULL" ||
+        [load_count [$above_input getNet]] >= $::max_fanout} {
+        return NULL
+    }
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst [$above_inst getName]_copy$index] ne "NULL"} {
+        incr index
+    }
+    set copy [odb::dbInst_create $block [$above_inst getMaster] [$above_inst getName]_copy$index]
+    set copy_net [odb::dbNet_create $block [$upper getName]_copy$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [$above_input getNet]
+    [$copy findITerm [[$above getMTerm] getName]] connect $copy_net
+    lassign [$above_inst getOrigin] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set ::clock_slew_changed($copy_net) 1
+    return $copy_net
+}
+
 proc split_far_loads {net} {
     set driver [$net getFirstOutput]
     set far {}
@@ -213,8 +253,10 @@ proc split_far_loads {net} {
         return none
     }
 
-    # Copy of the driver
-    if {$registers > $::clock_slew_repeater_registers && [llength $far] < [load_count $net]} {
+    # Copy of the driver, on the net above it where that net takes one more
+    # load within the kit's fanout limit, else on a copy of the driver above
+    if {$registers > $::clock_slew_repeater_registers && [llength $far] < [load_count $net] &&
+        [set upper [copy_input [$driver getInst]]] ne "NULL"} {
         set inst [$driver getInst]
         set block [ord::get_db_block]
         set index 0
@@ -224,7 +266,7 @@ proc split_far_loads {net} {
         set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
         set copy_net [odb::dbNet_create $block [$net getName]_copy$index]
         $copy_net setSigType CLOCK
-        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm A] connect $upper
         [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
         foreach iterm $far {
             $iterm disconnect
