@@ -215,10 +215,14 @@ proc driven_cells {inst} {
 # Paths from or to ports are left out: with test_mode and scan_en free the
 # combined constraints time scan_en to scan_out against the functional clock,
 # a pair that no mode has, and sign-off holds the ports to their budgets.
-proc late_paths {margin} {
+proc late_paths {margin {from {}}} {
     set paths {}
+    set options {}
+    if {[llength $from] > 0} {
+        set options [list -from [get_cells $from]]
+    }
     foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
-                      -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+                      -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack {*}$options] {
         if {[get_property [get_property $path startpoint] is_port] ||
             [get_property [get_property $path endpoint] is_port]} {
             continue
@@ -448,10 +452,13 @@ global_route -start_incremental
 # one step faster. It stays where the path gains and neither its own hold nor
 # the other loads of its input nets lose slack below the margins. This runs
 # again after the recovery in the clock tree, which moves launch and capture.
-proc repair_late_paths {} {
+proc repair_late_paths {{margin ""} {from {}} {label "setup"}} {
+    if {$margin eq ""} {
+        set margin $::eco_setup_margin_ns
+    }
     for {set round 0} {$round < $::eco_resize_rounds} {incr round} {
         set gained 0
-        set paths [late_paths $::eco_setup_margin_ns]
+        set paths [late_paths $margin $from]
         foreach entry $paths {
             lassign $entry endpoint insts
             foreach inst $insts {
@@ -460,7 +467,7 @@ proc repair_late_paths {} {
                 }
                 set master [[$inst getMaster] getName]
                 set end_before [get_property $endpoint slack_max]
-                if {$end_before >= $::eco_setup_margin_ns} {
+                if {$end_before >= $margin} {
                     break
                 }
                 set sides [side_loads $inst]
@@ -481,11 +488,45 @@ proc repair_late_paths {} {
                 }
             }
         }
-        puts [format "setup round %d: %d late paths, %d cells made faster" $round [llength $paths] $gained]
+        puts [format "%s round %d: %d late paths, %d cells made faster" $label $round [llength $paths] $gained]
         if {$gained == 0} {
             break
         }
     }
+}
+
+# A branch that arrives early and launches a path without the room for one
+# delay buffer above the balance's margin stays early, which at 7.692 ns held
+# the lane operand branches 0.14 to 0.31 ns before the aim and the core
+# spread at 0.36 ns. The paths that such a branch launches are repaired up to
+# that room first, so that the balance can delay it. The paths into its
+# registers gain what the delay gives.
+proc repair_early_launches {} {
+    set arrivals {}
+    set branches [clock_branches]
+    foreach branch $branches {
+        foreach pin [lindex $branch 2] {
+            lappend arrivals [late_arrival $pin]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set aim [lindex $arrivals [expr {int($::clock_balance_aim * ([llength $arrivals] - 1))}]]
+    set held 0
+    foreach branch $branches {
+        set sinks [lindex $branch 2]
+        set offset [expr {[branch_mean $sinks max] - $aim}]
+        if {$offset >= -$::clock_balance_tolerance_ns} {
+            continue
+        }
+        set buffers [expr {max(1, round(-$offset / $::clock_balance_buffer_ns))}]
+        set room [expr {$::clock_balance_setup_margin_ns + $buffers * $::clock_balance_buffer_ns}]
+        if {[sinks_slack $sinks Q] >= $room} {
+            continue
+        }
+        incr held
+        repair_late_paths $room [lmap pin $sinks {file dirname $pin}] "early launch"
+    }
+    puts "early launches: $held branches held before the repair"
 }
 
 repair_late_paths
@@ -723,6 +764,7 @@ for {set round 0} {$round < $eco_balance_rounds} {incr round} {
     global_route -start_incremental
     repair_clock_slew "eco clock slew $round"
     repair_late_paths
+    repair_early_launches
     set raise [expr {$round < $eco_balance_rounds - 1}]
     balance_branches "eco branch balance" $round balance_eco $raise
     detailed_placement
