@@ -599,57 +599,63 @@ for {set round 0} {$round < $eco_resize_rounds} {incr round} {
 # which keep a margin to the specification's, or stays where it stands if it
 # was already above them.
 set lead_bound [expr {min($lead_before, $eco_sram_lead_ns)}]
-set tree_candidates {}
-foreach inst [$block getInsts] {
-    if {[core_tree_cell $inst] && [next_drive $inst -1] ne ""} {
-        lappend tree_candidates [list [[$inst getMaster] getArea] $inst]
+
+proc recover_tree {slow_ceiling fast_ceiling label} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[core_tree_cell $inst] && [next_drive $inst -1] ne ""} {
+            lappend candidates [list [[$inst getMaster] getArea] $inst]
+        }
     }
-}
-set tree_candidates [lmap entry [lsort -integer -decreasing -index 0 $tree_candidates] {lindex $entry 1}]
-for {set round 0} {$round < $eco_resize_rounds} {incr round} {
-    set kept 0
-    foreach inst $tree_candidates {
-        if {[info exists tree_settled($inst)]} {
-            continue
-        }
-        set smaller [next_drive $inst -1]
-        if {$smaller eq ""} {
-            set tree_settled($inst) 1
-            continue
-        }
-        set master [[$inst getMaster] getName]
-        set sinks [clock_sinks $inst]
-        set sink_setup [lmap cell $sinks {through_slack $cell}]
-        set sink_hold [lmap cell $sinks {through_slack $cell min}]
-        replace_cell [plain_name $inst] $smaller
-        set keep [expr {[driven_slew $inst] <= [clock_slew_target]}]
-        foreach cell $sinks setup $sink_setup hold $sink_hold {
-            if {!$keep} {
-                break
+    set candidates [lmap entry [lsort -integer -decreasing -index 0 $candidates] {lindex $entry 1}]
+    array set settled {}
+    for {set round 0} {$round < $::eco_resize_rounds} {incr round} {
+        set kept 0
+        foreach inst $candidates {
+            if {[info exists settled($inst)]} {
+                continue
             }
-            if {[through_slack $cell] < min($setup, $eco_setup_margin_ns) ||
-                [through_slack $cell min] < min($hold, $eco_hold_margin_ns)} {
+            set smaller [next_drive $inst -1]
+            if {$smaller eq ""} {
+                set settled($inst) 1
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set sinks [clock_sinks $inst]
+            set sink_setup [lmap cell $sinks {through_slack $cell}]
+            set sink_hold [lmap cell $sinks {through_slack $cell min}]
+            replace_cell [plain_name $inst] $smaller
+            set keep [expr {[driven_slew $inst] <= [clock_slew_target]}]
+            foreach cell $sinks setup $sink_setup hold $sink_hold {
+                if {!$keep} {
+                    break
+                }
+                if {[through_slack $cell] < min($setup, $::eco_setup_margin_ns) ||
+                    [through_slack $cell min] < min($hold, $::eco_hold_margin_ns)} {
+                    set keep 0
+                }
+            }
+            if {$keep && ([clock_spread max] > $slow_ceiling || [clock_spread min] > $fast_ceiling ||
+                          [sram_lead] < $::lead_bound)} {
                 set keep 0
             }
+            if {!$keep} {
+                replace_cell [plain_name $inst] $master
+                set settled($inst) 1
+                continue
+            }
+            incr kept
         }
-        if {$keep && ([clock_spread max] > max($spread_slow_before, $eco_spread_slow_ns) ||
-                      [clock_spread min] > max($spread_fast_before, $eco_spread_fast_ns) ||
-                      [sram_lead] < $lead_bound)} {
-            set keep 0
+        puts [format "%s round %d: %d cells one drive weaker, spread %.3f and %.3f ns, least SRAM lead %.3f ns" \
+            $label $round $kept [clock_spread max] [clock_spread min] [sram_lead]]
+        if {$kept == 0} {
+            break
         }
-        if {!$keep} {
-            replace_cell [plain_name $inst] $master
-            set tree_settled($inst) 1
-            continue
-        }
-        incr kept
-    }
-    puts [format "clock tree round %d: %d cells one drive weaker, spread %.3f and %.3f ns, least SRAM lead %.3f ns" \
-        $round $kept [clock_spread max] [clock_spread min] [sram_lead]]
-    if {$kept == 0} {
-        break
     }
 }
+
+recover_tree [expr {max($spread_slow_before, $eco_spread_slow_ns)}] \
+    [expr {max($spread_fast_before, $eco_spread_fast_ns)}] "clock tree"
 
 repair_late_paths
 
@@ -772,6 +778,22 @@ for {set round 0} {$round < $eco_balance_rounds} {incr round} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer -verbose 1
 }
+# The balance leaves the spread well below the recovery's bound of 0.20 ns
+# where the early launches could be delayed (trial A5: 0.198 ns from 0.381),
+# and the balance buffers it added clock the virus. The tree is tried one
+# drive weaker once more, up to the bounds that keep 0.05 ns to the
+# specification's spread, or within the spread that the balance left.
+extract_for_timing 5_3_eco
+global_route -start_incremental
+repair_clock_slew "eco clock slew after the balance"
+recover_tree [expr {max([clock_spread max], $eco_spread_recovery_slow_ns)}] \
+    [expr {max([clock_spread min], $eco_spread_recovery_fast_ns)}] "clock tree after the balance"
+repair_late_paths
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+
 extract_for_timing 5_3_eco
 if {[worst_slack -min -corner fast] < $hold_margin_ns} {
     global_route -start_incremental

@@ -307,6 +307,11 @@ set eco_spread_fast_ns        0.12
 set eco_spread_slow_limit_ns  0.28
 set eco_spread_fast_limit_ns  0.18
 
+# Spread bounds of the clock tree's power recovery after the last balance,
+# 0.05 ns inside the specification's 0.30 and 0.20 ns
+set eco_spread_recovery_slow_ns  0.25
+set eco_spread_recovery_fast_ns  0.15
+
 # Rounds of the branch balance after the changes
 set eco_balance_rounds    2
 
