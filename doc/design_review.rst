@@ -1086,3 +1086,230 @@ release 1.4).
        (sg13g2_buf_16), so a stronger driver is no fix there.
      - The flow's clock slew report of each stage, which lists these nets
        with their bound (run 9, finishing stage).
+
+12 Review of release 1.5
+========================
+
+The plan of release 1.5 (a fast grade at 130 MHz of the same die, with one
+RTL, one layout and one GDS signed off at 115 MHz and at 130 MHz) was
+reviewed against the requirements, both locked limits files, release 1.4's
+record, RTL, constraints and flow settings, and the SRAM Liberty files
+before the work. The plan's arithmetic (the lane at about -0.37 ns, the
+statistics unit at about +0.24 and +0.71 ns, 5,416 cycles a frame and about
+89 mW in the fast grade's virus) was checked and held. Each finding below is
+a failing case worked through that plan, with its fix and the test or run
+that covers it. Run 10 is the release run of release 1.5 (Busia-ANC runs,
+Run 10: release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-1
+     - The ECO stage's floor of 0.50 ns comes from the delay of long spare
+       wires, which does not shrink with the period. With a margin of
+       +0.20 ns at 130 MHz the Pf update (+1.240 ns at 115 MHz, about
+       +0.24 ns at 130 MHz) would pass, and a metal-only change would find
+       no slack left, or the ECO stage would stop at its floor.
+     - serious
+     - Setup at 7.692 ns must keep at least +0.50 ns in func and bist, and
+       the floor (0.50 ns) and margins (0.55 ns) of the ECO stage stay in
+       ns (specification 6.5). Scaled from run 9, the lane would need about
+       0.87 ns more and the Pf update about 0.26 ns. Synthesis at 7.692 ns
+       built both faster, +0.823 and +0.837 ns on trial D0, so no RTL
+       changed (specification 6.7).
+     - Sign-off's setup of the fast grade in run 10,
+       +0.575 ns against +0.50 ns, and the ECO
+       stage, which fails below its floor of 0.50 ns (specification 6.4).
+   * - R15-2
+     - The functional constraints bound each asynchronous crossing to
+       8.695 ns, so that a Gray pointer settles within one core cycle. At
+       7.692 ns a core-side pointer can move on two consecutive edges while
+       its bits are still skewed by up to 8.695 ns, and the sample clock's
+       synchronizer can take a value that is not Gray. Sign-off checks only
+       that a bound exists.
+     - serious
+     - The bound is the grade's core period, 7.692 ns in the layout's and
+       the fast grade's constraints and 8.695 ns in the standard grade's,
+       and the shift multicycle is restated as five cycles of 7.692 ns
+       (specification 6.5).
+     - The bounds in each configuration's constraints, as the hand-off
+       views write them (``busia_anc_func.sdc`` and
+       ``busia_anc_130_func.sdc``), shown in the record of run 10.
+   * - R15-3
+     - The virus is the BIST march with the lanes gated. The macros draw a
+       fixed 67.86 mW and the data logic 1.61 mW, so a layout closed 1 ns
+       tighter moves the clock network, its balance and lead buffers.
+       Release 1.4's attempt A3, with 497 delay buffers, reached 79.378 mW
+       against 79.38 mW. A carry-save lane with 64 more registers in each
+       lane would also take the step's 0.76 mW of room.
+     - serious
+     - The cells that closure adds to the clock tree are budgeted within
+       the virus's room, and both grades' power is judged on every attempt
+       by component against run 9's (specification 11.1). A lane is not
+       widened unless the step's room is shown to hold. Release 1.5 changes
+       no RTL.
+     - Sign-off's power of both grades by component beside run 9's on
+       every finished trial, which found A4 and A5 over the limit (CL-33),
+       and ``make power-breakdown`` in run 10, whose standard grade draws
+       79.21 mW and 46.86 mW against
+       79.38 mW and 47.79 mW.
+   * - R15-4
+     - The macros' input setup was given as -0.20 to -1.27 ns at the slow
+       corner, which holds for A_ADDR, A_DIN and A_BM only. A_MEN needs
+       +0.32 to +0.97 ns, A_WEN up to +0.97 ns and A_REN up to +0.65 ns.
+       The enables come from the sequencer's registers through the
+       unregistered wrapper and from BIST registers that reach all ten
+       macros, and each of those paths loses whatever lead the SRAM clock
+       gains.
+     - serious
+     - The figure is corrected, and the lead is budgeted against the enable
+       paths at 7.692 ns and against hold into the read registers. The BIST
+       compare reads the wrapper's read register, so the lead does not
+       shorten it (specification 6.6).
+     - The enable-path table of ``make grade-paths`` on trial D0 and on
+       run 10, whose enables keep
+       +3.119 ns (A_MEN of FX3) from the sequencer
+       and +0.954 ns (A_BIST_MEN of FX2) from the BIST engine
+       at a lead of 0.923 ns (CF0).
+   * - R15-5
+     - Run 9's spares reach 149.0 um of the 150 um limit (149.9 um after
+       placement), at a repair buffer near the die's north centre. A layout
+       closed 1 ns tighter adds repair buffers, and the floorplan check can
+       fail on placement alone.
+     - serious
+     - Every spare group, those added for reach included, moves to the
+       centre of its nearest open cells in six rounds, of which the best is
+       kept, and is placed again. Free stretches of a row between blockages
+       are sampled at their middle. This shortens the farthest reach
+       without adding spares, which would cost virus power (specification
+       9.1). Moving the lattice points alone left 151.0 um (CL-31).
+     - The spare reach of the floorplan check on the placed and final
+       databases of run 10, 133.1 um on the placed design and 135.3 um on the final one, nand2 the farthest in both.
+
+13 Findings of release 1.5
+==========================
+
+The cases below were found on the trials that closed the layout at
+7.692 ns (specification 6.7, and Busia-ANC runs, Run 10: release 1.5), and
+were fixed before the release run, but for CL-34, which the release run
+found. CL-29 was found on trial D0, release 1.4's RTL laid out with release
+1.4's flow at that period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-29
+     - The layout's constraints, which time every mode at once, timed the
+       half-cycle scan paths through the lock-up latches into the SCD pins
+       against the 7.692 ns core clock and left them 0.58 to 0.72 ns. The
+       branch balance could then not delay the branches of the lane
+       operands, the coefficients and the register unit, which the tree
+       builder had clocked 0.09 to 0.26 ns early, and the flow stopped on
+       the core clock's spread, 0.380 ns after routing and 0.435 ns after
+       the ECO stage against 0.30 ns. With the scan paths relaxed, a path
+       from the ring command register to the register unit's answer, which
+       clk clocks only in test mode through the test clock mux, had
+       -0.055 ns against one core period and stopped the ECO stage on its
+       setup floor.
+     - serious
+     - In the layout's constraints the SCD pins of scan flops, the D pins
+       of lock-up latches and the paths between the sample or ring
+       registers and the core registers against clk get the shift cycles,
+       since they carry data only in the 40 ns shift or in test mode. The
+       functional crossings keep their bound of one core period, which
+       outranks a multicycle (specification 6.5).
+     - The layout's constraints, and sign-off's shift mode, which times
+       these paths at 40 ns while func and bist hold scan_en and test_mode
+       low. The clock spread of run 10, 0.254 ns.
+   * - CL-30
+     - The slew repair's copy of a tree driver took its clock from the
+       driver's own input net, whatever that net already drove. On trial A4
+       the routing stage stopped with clknet_2_0__f__00613_ driving 9 loads
+       against the kit's fanout limit of 8, which sign-off's electrical
+       check would fail as well.
+     - serious
+     - The copy takes its clock from the net above only where that net has
+       room for one more load, or else from a copy of the cell above,
+       placed beside it. Both keep the stage count, and where neither net
+       has room the loads take a buffer halfway along the route
+       (specification 6.1, commit 093421f).
+     - The flow's fanout check at the end of the routing and ECO stages,
+       which passed on A4 after the fix, and sign-off's electrical check of
+       both grades in run 10.
+   * - CL-31
+     - Continuous integration's floorplan check failed on the placed design
+       of trial A3. The repair buffer rebuffer1359 at (1551.8, 2186.7) um,
+       in the channel beside FX1, lay 151.0 um from its nearest nand2,
+       although every cell lay within 130 um of a group's centre, because
+       the cells of one type stand up to about 15 um from their group's
+       centre. Only the lattice points had been moved, and a channel between
+       macro halos was sampled only where a point of the 20 um grid fell in
+       it.
+     - serious
+     - Every group, those added for reach included, moves to the centre of
+       its nearest open cells and is placed again, cells over a macro, its
+       halo or a blockage are left out of that measure, and a free stretch
+       of a row between blockages counts at its middle (specification 9.1,
+       commit f6a66d1).
+     - The floorplan check on the placed and final databases. On trial A4
+       every placed cell lies within 133.1 um of a spare of each type, with
+       166 groups, and run 10 gives
+       133.1 um on the placed design and 135.3 um on the final one, nand2 the farthest in both.
+   * - CL-32
+     - With the scan and test-mode paths given the shift cycles, the tree
+       still left the lane operand branches 0.14 to 0.31 ns early. Their
+       multiply paths kept 0.50 to 0.62 ns of setup at launch, less than the
+       balance's margin of 0.55 ns and 0.10 ns for each delay buffer, so
+       the balance could not delay them. On trial A4 the ECO stage took the
+       core spread only from 0.381 to 0.360 ns at the slow corner, against
+       the limit of 0.30 ns.
+     - serious
+     - Before each balance round of the ECO stage, the paths launched by
+       such a branch are repaired, cells one drive stronger, up to the room
+       for its delay buffers, so that the balance can delay it
+       (specification 6.4, commit 8af51ae).
+     - The ECO stage's spread check and ``make clock-report``. Trial A5
+       ended at 0.198 ns slow and 0.121 ns fast, and run 10 gives
+       0.254 ns.
+   * - CL-33
+     - The balance buffers and the deeper tree of the new placement took
+       the standard grade's virus to 79.432 mW on trial A4 and 79.452 mW on
+       A5, against release 1.0's 79.38 mW, with the clock tree 0.24 to
+       0.26 mW above run 9's. The repair of CL-32 left the spread at
+       0.198 ns, well inside its limit, with the balance buffers in place.
+     - serious
+     - After the last balance round the ECO stage tries the core tree one
+       drive weaker once more, within the slew target, the setup and hold
+       margins and the SRAM leads, up to a spread of 0.25 ns slow and
+       0.15 ns fast (specification 6.4 and 11.1, commit 38fb8d3).
+     - Sign-off's power of the standard grade's virus against 79.38 mW,
+       and ``make power-breakdown``. Trial A6 made 271 tree cells weaker and
+       drew 79.210 mW (89.537 mW at 130 MHz), with setup +0.575 ns at
+       7.692 ns, and run 10 draws 79.21 mW.
+   * - CL-34
+     - The clock report of run 10 gives the sample clock's insertion at
+       the 17 sample output registers as 2.045 to 2.157 ns at the slow
+       corner, against release 1.2's 2.075 ns (R13-4). The tree builder
+       gave the net from the sample clock pad to its multiplexer a leaf
+       buffer 227 um east of the multiplexer, and the routing stage's
+       clock slew repair buffered the long wire to it, so the path from
+       the pad to the multiplexer takes 0.85 ns. No project check judges
+       the figure, and it was found when the run's figures were read.
+     - serious
+     - Open in release 1.5, whose pending list holds the row, so release
+       1.5 is not signed off. A leaf at the multiplexer or no tree on that
+       net is the next change to try (Busia-ANC runs, Run 10: release 1.5,
+       section 8).
+     - The clock report of the release run.

@@ -28,7 +28,15 @@ one more phase and the clock tree held to its slew aim at every stage.
 Figures marked run 9 come from its release run (Busia-ANC runs, Run 9:
 release 1.4), which ended in ``SIGNOFF PASS busia_anc: 30 passed`` with the
 lock compared. The project's own checks of that run passed and the pending
-list holds no row, so release 1.4 is signed off.
+list holds no row, so release 1.4 is signed off. Release 1.5 sells the same
+die in two speed grades, the standard grade with the core clock at 115 MHz
+and the fast grade at 130 MHz. Release 1.4's RTL, one layout and one GDS
+pass the sign-off command at both clocks. Figures marked run 10 come from
+its release run (Busia-ANC runs, Run 10: release 1.5), which ended in
+SIGNOFF PASS on both grades. The sample clock's insertion at the sample
+output registers missed its target there, and the pending list holds that
+row, so release 1.5 is not signed off and release 1.4 stays the signed-off
+release (Busia-ANC runs, Run 10: release 1.5, section 8).
 
 1 Pads
 ======
@@ -145,10 +153,22 @@ The table is made again from the final DEF by ``make pad-table``.
 ----------
 
 The three clocks are independent, and the board may derive them from
-unrelated sources. clk must run at 115 MHz or less, and it is the only clock
-in scan test. smp_clk runs at 24.576 MHz, 1,024 clocks to a 24 kHz frame, and
-ring_clk at 10 MHz or less. Every input is sampled, and every output launched,
-on the rising edge of its clock.
+unrelated sources. clk must run no faster than the core clock of the part's
+grade, given below, and it is the only clock in scan test. smp_clk runs at
+24.576 MHz, 1,024 clocks to a 24 kHz frame, and ring_clk at 10 MHz or less.
+Every input is sampled, and every output launched, on the rising edge of its
+clock.
+
+The core clock of each grade is given below. The two grades are one die, with
+the same pads, pin timing and supplies, and they differ only in the core
+clock at which the part is signed off and tested.
+
+========= ============== ========= ======== ================= ================
+Grade     Configuration  Frequency Period   Setup uncertainty Hold uncertainty
+========= ============== ========= ======== ================= ================
+standard  busia_anc      115 MHz   8.695 ns 0.26 ns           0.05 ns
+fast      busia_anc_130  130 MHz   7.692 ns 0.26 ns           0.05 ns
+========= ============== ========= ======== ================= ================
 
 2.2 Pin timing
 --------------
@@ -299,6 +319,22 @@ in the virus and 46.52 mW in the steady-state step (run 8), and release 1.4
 network takes 6.094 mW of the steady-state step in run 4 (12.8%, ``make
 clock-power``), 7.337 mW in run 6 (15.1%) and 7.008 mW in run 9 (15.0%).
 
+The power of each grade of release 1.5 at the typical corner is given below,
+from run 10. The fast grade's figures are measured with the testbench's
+clock at 7.692 ns.
+
+========= ======= ============================ ============================
+Grade     clk     Virus                        Steady-state step
+========= ======= ============================ ============================
+standard  115 MHz 79.21 mW      46.86 mW
+fast      130 MHz 89.54 mW          52.93 mW
+========= ======= ============================ ============================
+
+The standard grade must stay within release 1.0's 79.38 mW and 47.79 mW.
+The fast grade's virus had been estimated at about 89 mW before the layout
+was made, and its static drop is held to the specification's limit at its
+own virus power. A board for fast parts must supply that grade's current.
+
 Leakage is 0.014 mW of the virus figure, and the pads' core side 0.05 mW. The
 static drop of run 4 at the virus power is 5.98 mV (0.498%) on VDD and
 5.05 mV (0.421%) on VSS, both at FX0 in the northwest, against the
@@ -360,9 +396,9 @@ The order below gives a controller that adapts from its first frame.
 1. Hold rst_n, smp_rst_n and ring_rst_n low for at least 500 ns with all three
    clocks running, then release them in any order.
 2. Poll STATUS through the ring until an answer without NRDY shows core ready
-   (bit 0) set. The clear sweep takes 512 core cycles (4.5 us at 115 MHz)
-   after rst_n is released, and until it ends the ring answers NRDY to every
-   command.
+   (bit 0) set. The clear sweep takes 512 core cycles (4.5 us at 115 MHz,
+   3.9 us at 130 MHz) after rst_n is released, and until it ends the ring
+   answers NRDY to every command.
 3. Write MU_W, MU_C, MU_X, G_MIN, G_MAX, G_STEP and LAMBDA. A path model may
    be loaded into PM and XU through WIN_ADDR and WIN_DATA while CTRL is zero.
 4. Write CTRL to enable adaptation and the probe.
@@ -387,12 +423,12 @@ host shifts 32 bits for each part while ring_sel_n is low. ring_irq is high
 while any FLAGS bit whose IRQ_EN bit is set is set.
 
 Software tells the revisions apart by the ID register. Releases 1.0 and 1.1
-read 24'hA4C001, and releases 1.2 to 1.4 read 24'hA4C002, which adds FLAGS[4]
+read 24'hA4C001, and releases 1.2 to 1.5 read 24'hA4C002, which adds FLAGS[4]
 GAIN_LIMIT and its enable IRQ_EN[4] (Busia-ANC interface, section 4.3). A
 driver for both IDs should enable bit 4 of IRQ_EN only after it has read
 24'hA4C002, although a write of that bit is ignored by 1.0 and 1.1.
 
-Releases 1.2 to 1.4 read the same ID because they have the same function,
+Releases 1.2 to 1.5 read the same ID because they have the same function,
 register map and interface. Release 1.2 makes the function with spare cells
 on the layout of 1.1, and releases 1.3 and 1.4 have it in all layers. Release
 1.4 also ends the statistics update 4 core cycles later than release 1.3,
@@ -402,7 +438,9 @@ speaker (Busia-ANC interface, section 4.4). At LANES = 6 the update ends
 the testbench reads FLAGS. With frames at the real rate, the next step of
 the testbench's workload run starts 935.1 cycles after the update ends.
 Software that reads PE, PF, GAIN or GAIN_LIMIT once a frame must leave at
-least 33.6 us after the frame's last word to see that frame's values.
+least 33.6 us after the frame's last word to see that frame's values, which
+covers the 29.7 us of the fast grade as well. Both grades of release 1.5 are
+one die and read the same ID, so software cannot tell them apart by it.
 
 7 Test
 ======
@@ -418,8 +456,8 @@ directly, bypassing the reset synchronizers. scan_en = 1 selects shift and
 also enables every clock gate, the 12 gates of the register unit that release
 1.3 adds included (Busia-ANC road-noise controller, section 6.1), so every
 register shifts on clk. Chains are shifted on the rising edge of clk at
-the shift mode's 40 ns period (25 MHz), and capture runs with scan_en low on
-the same clock.
+the shift mode's 40 ns period (25 MHz) at both grades, and capture runs with
+scan_en low on the same clock.
 
 Each chain keeps the registers of one clock branch (the registers behind one
 clock gate) together, and a lock-up latch joins every change of branch or
@@ -463,17 +501,20 @@ bit.
 7.2 Memory BIST
 ---------------
 
-The memory BIST runs March C- on all ten macros at once at 115 MHz. It is
-started by writing 1 to bit 0 of the BIST register (0x0C) through the ring,
-and the start takes effect as described below (Busia-ANC interface, section
-5).
+A part is tested with the scan chains at 25 MHz whatever its grade, and
+with the memory BIST at speed in the bist mode, at 130 MHz for the fast grade
+and at 115 MHz for the standard grade. The memory BIST runs March C- on all
+ten macros at once at that clock. It is started by writing 1 to bit 0 of the
+BIST register (0x0C) through the ring, and the start takes effect as
+described below (Busia-ANC interface, section 5).
 
 * Core-ready drops at once. A step that is running completes and its output
   is pushed. Frames in the input FIFO, and frames that arrive during the run,
   are discarded, and their slots send zero.
 * The march takes 5,120 core cycles and is followed by the clear sweep of 512
-  cycles, about 49 us in all at 115 MHz. The testbench reads NRDY 5,120
-  cycles after the start frame and core ready 5,832 cycles after it.
+  cycles, about 49 us in all at 115 MHz and 43 us at 130 MHz. The testbench
+  reads NRDY 5,120 cycles after the start frame and core ready 5,832 cycles
+  after it.
 * The ring answers NRDY to every command until the sweep ends.
 * The sweep clears every memory, so a path model must be loaded again, and the
   next accepted frame is frame 0 with the probe and statistics in their reset
@@ -493,36 +534,50 @@ from 58,957 ns to 93,737 ns of the run, or 4,000 core cycles.
 ================
 
 ``make views`` writes the views below from the final layout into
-``build/busia_anc/views/``, and ``make check-views SIGNOFF_WNS=<ns>`` reads
-them back. The timing models are of the func mode, made with the constraints'
+``build/busia_anc/views/``. The layout, netlists and parasitics serve both
+grades, and the constraints and timing models are written for each, named
+after its sign-off configuration. ``make check-views SIGNOFF_WNS=<ns>
+SIGNOFF_WNS_130=<ns>`` reads them back against each grade's setup figure at
+sign-off. The timing models are of the func mode, made with the constraints'
 10 pF output load and without a driving cell on the inputs, so that the level
 above sets its own drive.
 
-=================================== ====================================== =====================
-File                                Content                                Corner or mode
-=================================== ====================================== =====================
-``busia_anc.gds``                   layout with seal ring and metal fill
-``busia_anc.lef``                   abstract with the die outline, the 77
-                                    bond-pad pins and obstructions
-``busia_anc_slow_1p08V_125C.lib``   timing model                           slow, 1.08 V, 125 C
-``busia_anc_typ_1p20V_25C.lib``     timing model                           typical, 1.20 V, 25 C
-``busia_anc_fast_1p32V_m40C.lib``   timing model                           fast, 1.32 V, -40 C
-``busia_anc.v``                     netlist for simulation, without
-                                    supply pins and physical cells
-``busia_anc_lvs.v``                 netlist with supply pins and physical
-                                    cells, for LVS
-``busia_anc_slow_1p08V_125C.spef``  parasitics, capacitance times 1.12     slow
-``busia_anc_typ_1p20V_25C.spef``    parasitics, nominal                    typical
-``busia_anc_fast_1p32V_m40C.spef``  parasitics, capacitance times 0.88     fast
-``busia_anc_func.sdc``              constraints                            func
-``busia_anc_shift.sdc``             constraints                            shift
-``busia_anc_bist.sdc``              constraints                            bist
-``busia_anc_spares.txt``            spare map, from 1.1
-``busia_anc_scan_chains.txt``       scan chain order, from 1.1
-``files.txt``                       size of every view
-=================================== ====================================== =====================
+======================================= ====================================== =====================
+File                                    Content                                Corner or mode
+======================================= ====================================== =====================
+``busia_anc.gds``                       layout with seal ring and metal fill
+``busia_anc.lef``                       abstract with the die outline, the 77
+                                        bond-pad pins and obstructions
+``busia_anc_slow_1p08V_125C.lib``       timing model, standard grade           slow, 1.08 V, 125 C
+``busia_anc_typ_1p20V_25C.lib``         timing model, standard grade           typical, 1.20 V, 25 C
+``busia_anc_fast_1p32V_m40C.lib``       timing model, standard grade           fast, 1.32 V, -40 C
+``busia_anc_130_slow_1p08V_125C.lib``   timing model, fast grade               slow, 1.08 V, 125 C
+``busia_anc_130_typ_1p20V_25C.lib``     timing model, fast grade               typical, 1.20 V, 25 C
+``busia_anc_130_fast_1p32V_m40C.lib``   timing model, fast grade               fast, 1.32 V, -40 C
+``busia_anc.v``                         netlist for simulation, without
+                                        supply pins and physical cells
+``busia_anc_lvs.v``                     netlist with supply pins and physical
+                                        cells, for LVS
+``busia_anc_slow_1p08V_125C.spef``      parasitics, capacitance times 1.12     slow
+``busia_anc_typ_1p20V_25C.spef``        parasitics, nominal                    typical
+``busia_anc_fast_1p32V_m40C.spef``      parasitics, capacitance times 0.88     fast
+``busia_anc_func.sdc``                  constraints, standard grade            func
+``busia_anc_shift.sdc``                 constraints, standard grade            shift
+``busia_anc_bist.sdc``                  constraints, standard grade            bist
+``busia_anc_130_func.sdc``              constraints, fast grade                func
+``busia_anc_130_shift.sdc``             constraints, fast grade                shift
+``busia_anc_130_bist.sdc``              constraints, fast grade                bist
+``busia_anc_spares.txt``                spare map, from 1.1
+``busia_anc_scan_chains.txt``           scan chain order, from 1.1
+``files.txt``                           size of every view
+======================================= ====================================== =====================
 
-Run 6 wrote every view of the table. Its GDS takes 120.7 MB, each SPEF about
+The fast grade's constraints differ from the standard grade's in the period
+of clk and in the bound of the crossings, which is one core period
+(Busia-ANC road-noise controller, section 6.5). The shift constraints of
+the two grades are the same.
+
+Run 6 wrote every view of the standard grade. Its GDS takes 120.7 MB, each SPEF about
 57 MB, the spare map 0.3 MB and the chain order 0.8 MB.
 
 The spare map lists every spare cell of the final database, found by its
@@ -600,6 +655,8 @@ The items below are open for integration.
   release 1.0's 79.38 mW. Release 1.3 brings it back to 78.95 mW, and
   release 1.4 draws 79.16 mW (run 9), 0.22 mW below the limit, about the
   0.25 mW by which layouts of one netlist have differed.
+  The standard grade of release 1.5 draws 79.21 mW on a
+  layout closed at 7.692 ns (run 10).
 * Release 1.3 is not signed off, on clock slew (168.43 ps against 150 ps at
   8 of the 7,506 register clock pins, Busia-ANC runs, Run 8: release 1.3,
   section 7). Release 1.4 is, with 89.651 ps at the worst of 7,574 register
@@ -615,4 +672,5 @@ The items below are open for integration.
   the next step (Busia-ANC road-noise controller, section 3.8). At LANES = 6
   a step takes 3,636 cycles.
 * The figures of section 2.2 are those of run 4 and have not been measured
-  on the layouts of releases 1.1 to 1.4.
+  on the layouts of releases 1.1 to 1.5. The port budgets are the same at
+  both grades of release 1.5.

@@ -14,8 +14,9 @@ probe on each speaker and a cross-updated pair of 64-tap path banks identify the
 speaker-to-microphone paths while the controller runs.
 
 The chip is one flat level, ``busia_anc``, with 77 pads around the core module
-``busia_core``. The core clock is 115 MHz. All memories are single-port SRAM
-macros of the PDK. The ports and registers are specified in the interface
+``busia_core``. The die is sold in two speed grades, the standard grade with
+the core clock at 115 MHz and the fast grade at 130 MHz (section 6.5). All
+memories are single-port SRAM macros of the PDK. The ports and registers are specified in the interface
 description (Busia-ANC interface, all sections). This document gives the
 processing, the clocking, the memories, the floorplan and the power plan.
 
@@ -170,7 +171,8 @@ gain, while a good model lowers it toward G_MIN.
 ---------------
 
 A step must end within 4,791 core cycles, which is one 24 kHz frame at
-115 MHz. The register STEP_MAX holds the longest step since reset, counted from
+115 MHz. The fast grade's frame holds 5,416 cycles at 130 MHz, so the
+standard grade's limit binds the one RTL of both. The register STEP_MAX holds the longest step since reset, counted from
 the first read of the frame's words to the push of a[3]. A step takes 3,636
 cycles at LANES = 6, 3,378 at 7 and 2,602 at 8 and 9.
 
@@ -333,12 +335,16 @@ each other.
 =========== ======== ================================ =====================================
 Clock       Pad edge Period                           Domain
 =========== ======== ================================ =====================================
-clk         east     8.695 ns, 40 ns in scan shift    everything but the two below
+clk         east     8.695 ns or 7.692 ns by grade,   everything but the two below
+                     40 ns in scan shift
 smp_clk     west     40.69 ns                         sample receiver and transmitter
 ring_clk    east     100 ns                           ring shift register and handshake
 =========== ======== ================================ =====================================
 
-Every crossing uses one scheme of the table below.
+Every crossing uses one scheme of the table below. The data path of each
+crossing is bounded to one core period of the grade, so that a Gray pointer
+and the words that it releases settle within one cycle of the fastest clock
+(section 6.5).
 
 =========== =========== =======================================================
 From        To          Scheme
@@ -430,9 +436,16 @@ brings it within that, as long as a net above it whose driver has a fixed size
 stays within sign-off's limits. Where no driver can reach some loads, mostly
 where the wire runs round a macro row, a copy of the driver placed beside it
 takes those loads, which keeps their registers at the same number of stages.
-An sg13g2_buf_8 halfway along the net's global route takes them only where
-every load of the net is far, or where no register lies below them (setting
-``clock_slew_repeater_registers``, 0). Such a buffer puts every register below
+The copy takes its clock from the net above the driver only where that net
+can take one more load within the kit's fanout limit of 8. Otherwise a copy
+of the cell above, placed beside that cell and fed from its input net, drives
+the new copy, so both keep their stage count. Trial A4 of release 1.5 stopped
+in the routing stage because a copy had left clknet_2_0__f__00613_ with 9
+loads (Busia-ANC runs, Run 10: release 1.5). An sg13g2_buf_8 halfway along
+the net's global route takes the loads only where every load of the net is
+far, where no register lies below them (setting
+``clock_slew_repeater_registers``, 0), or where neither net above has room
+for a copy. Such a buffer puts every register below
 it one stage later, and the routed balance could not take that back on the
 layout of the split statistics unit (section 3.8). There one buffer left six
 leaves of the sequencer 0.15 to 0.23 ns late through all three routed rounds,
@@ -535,7 +548,8 @@ Each SRAM is clocked ahead of the registers that launch into it, because its
 address and data hold times exceed their clock-to-output at the fast corner.
 The lead must be at least 0.25 ns at the fast corner against the mean
 arrival of those registers, on the hand-off parasitics, and the flow aims at
-0.3 ns on estimated wires. The macro's clock is moved up its branch to the
+0.3 ns on estimated wires. At 130 MHz the read at the slow corner needs a
+lead as well (section 6.6). The macro's clock is moved up its branch to the
 first tree net that arrives early enough, which may be the clock pad's own
 net. A strong buffer (sg13g2_buf_16) at that net's driver drives the long
 wire to the macro, so the tree above sees one pin more and no wire, and a
@@ -548,21 +562,26 @@ last, is limited as given below. It is measured by ``make clock-report`` on
 the hand-off parasitics at the functional clk registers (6,894 in run 6),
 with the spare flops and the lock-up latches named out. The figures are
 those of the release runs of release 1.0 (run 4), release 1.1 (run 6),
-release 1.3 (run 8) and release 1.4 (run 9, 6,964 registers).
+release 1.3 (run 8), release 1.4 (run 9, 6,964 registers) and release 1.5
+(run 10, 6,964 registers, the same at both grades).
 
-=========== ========== ============ ============ ============ ============
-Corner      Limit (ns) Run 4 (ns)   Run 6 (ns)   Run 8 (ns)   Run 9 (ns)
-=========== ========== ============ ============ ============ ============
-slow        0.30       0.456        0.240        0.265        0.274
-fast        0.20       0.300        0.172        0.158        0.175
-=========== ========== ============ ============ ============ ============
+=========== ========== ============ ============ ============ ============ ============
+Corner      Limit (ns) Run 4 (ns)   Run 6 (ns)   Run 8 (ns)   Run 9 (ns)   Run 10 (ns)
+=========== ========== ============ ============ ============ ============ ============
+slow        0.30       0.456        0.240        0.265        0.274        0.254
+fast        0.20       0.300        0.172        0.158        0.175        0.136
+=========== ========== ============ ============ ============ ============ ============
 
 In run 6 the ten SRAM clocks lead their launching registers by 0.303 ns (FX2)
 to 0.512 ns (PM) at the fast corner, in run 8 by 0.371 ns (FX0) at least and
-in run 9 by 0.317 ns (FX2) at least. The sample clock must reach the 17 sample
+in run 9 by 0.317 ns (FX2) at least, and in run 10 by 0.364 ns (FX0) at
+least. The sample clock must reach the 17 sample
 output registers within 2.075 ns at the slow corner, release 1.2's figure, so
 that no later release lengthens the sample output path. Run 8 gives 1.849 to
-1.975 ns and run 9 1.666 to 1.976 ns. The table below gives each tree's
+1.975 ns and run 9 1.666 to 1.976 ns. Run 10 gives 2.045 to 2.157 ns, beyond
+the limit, because the net from the sample clock pad to its multiplexer
+takes a detour and a slew repeater (Busia-ANC runs, Run 10: release 1.5,
+section 8). Release 1.5 leaves that row open. The table below gives each tree's
 insertion delay at its registers in run 6, in func.
 
 =========== ====================== ====================== ======================
@@ -616,13 +635,13 @@ ring_rst_n      The ring shift register and handshake return to idle. A frame
 Three timing modes are signed off. The names are used in the constraints and
 the sign-off configuration.
 
-====== ========= ======= ==============================================================
+====== ========= ======= =====================================================================
 Mode   test_mode scan_en Clocks
-====== ========= ======= ==============================================================
-func   0         0       clk 8.695 ns, smp_clk 40.69 ns, ring_clk 100 ns
+====== ========= ======= =====================================================================
+func   0         0       clk 8.695 ns or 7.692 ns by grade, smp_clk 40.69 ns, ring_clk 100 ns
 shift  1         free    clk 40 ns drives every register through the test clock muxes
 bist   0         0       as func, with the macros' BIST ports selected
-====== ========= ======= ==============================================================
+====== ========= ======= =====================================================================
 
 In shift, scan_en is left free in the timing, so that the 40 ns clk times the
 capture paths between all domains as well as the shift paths. In test mode the
@@ -669,7 +688,21 @@ the fast one with 0.88 times, as sign-off does. Its steps are the following.
    that the last balance and the hold repair see the final tree, and then
    the late paths of step 1 on the extracted wires, because the new wires of
    weakened cells can take a path beyond the margin that the recovery left
-   it. Hold is then repaired again where an end misses its margin.
+   it. It then repairs the early launches. A branch whose mean arrival lies
+   more than 0.06 ns before the 0.75 quantile of section 6.1 needs room for its delay buffers in the
+   paths that its registers launch, which is the balance's margin of 0.55 ns
+   and 0.10 ns for each buffer. Where a launched path has less, the cells of
+   those paths are tried one drive stronger as in step 1, up to that room,
+   so that the balance can delay the branch. The paths into its registers
+   gain what the delay gives.
+7. Clock tree after the balance. After the last round the clock nets are
+   repaired once more, and each buffer and inverter of the core tree is
+   tried one drive weaker again as in step 3. The change stays within the
+   slew target, the setup and hold margins and the SRAM leads, and within a
+   spread of 0.25 ns slow and 0.15 ns fast, or within the spread that the
+   balance left where that is larger. The late paths of step 1 are repaired
+   again, and the changed nets are routed. Hold is then repaired again where
+   an end misses its margin.
 
 The SRAM feeds, the drivers of SRAM and pad pins, the clock gates and
 multiplexers, the pads and the macros keep their size. The logic ahead of
@@ -681,7 +714,8 @@ net. The margins of the stage are derived in the table below.
 Margin                          Value         Derivation
 =============================== ============= ===================================================
 Setup floor, slow               0.50 ns       slack kept for later metal-only changes, whose
-                                              spare wires are long
+                                              spare wires are long, in ns at both grades
+                                              (section 6.5)
 Setup margin of the resizing    0.55 ns       the floor and 0.05 ns for the nets routed again
 Drift of nets routed again      0.03 ns       untouched paths moved by up to 0.02 ns on the
                                               layout of commit 0f3808a
@@ -693,13 +727,20 @@ Clock slew aim, slow            0.15 ns       sign-off's limit of 150 ps at the 
                                               (0.75) would allow 0.20 ns, and the aim keeps
                                               0.15 ns (section 6.1)
 Clock slew target of changes    0.14 ns       the aim less 0.01 ns for the nets routed again
-Spread aim of the resizing,     0.20, 0.12 ns low enough that the balance after the resizing
-slow and fast                                 can align the branches within the setup margin
-                                              of the balance, where aims of 0.27 and 0.18 ns
-                                              left the stage beyond its limit
+Spread aim of the resizing      0.20, 0.12 ns slow and fast, low enough that the balance after
+                                              the resizing can align the branches within the
+                                              setup margin of the balance, where aims of 0.27
+                                              and 0.18 ns left the stage beyond its limit
 Spread limit, slow and fast     0.28, 0.18 ns the limits of section 6.1 less 0.02 ns, by which
                                               the flow's timing and the clock report differ
                                               (section 7.2)
+Spread bound of step 7          0.25, 0.15 ns slow and fast, the limits of section 6.1 less
+                                              0.05 ns, inside the spread limits above
+                                              (settings ``eco_spread_recovery_slow_ns`` and
+                                              ``eco_spread_recovery_fast_ns``)
+Room of an early branch         0.55 ns and   the setup margin of the balance and the delay of
+                                0.10 ns a     each sg13g2_buf_2 that the branch needs
+                                buffer
 SRAM clock lead, fast           0.25 ns       the limit of section 6.1
 Rounds of resizing, of balance  8, 2
 =============================== ============= ===================================================
@@ -711,7 +752,23 @@ routed design already missed a floor or limit, it may lose no more than the
 drift. In run 8 the stage made 3,235 cells weaker and 6 stronger or faster,
 added 168 and routed 5,955 nets again, in 171 s. In run 9 it made 2,447
 cells weaker and 7 stronger or faster, added 243 and routed 4,065 nets again,
-in 191 s.
+in 191 s. In run 10 it made
+2,047 cells weaker and 65 stronger or faster, added 209 and routed 3,327 nets again, in 429 s.
+
+Step 7 and the repair of early launches in step 6 were added for release
+1.5, whose layout is closed at 7.692 ns (section 6.7). There the tree left
+the lane operand branches 0.14 to 0.31 ns early, and their multiply paths,
+with 0.50 to 0.62 ns of setup at launch, kept the balance from delaying
+them. On trial A4 of release 1.5 the stage took the core spread only from
+0.381 to 0.360 ns at the slow corner. With the repair, trial A5 made 2 to 6
+cells faster in each of 10 branches, and the spread went from 0.381 to
+0.198 ns slow (0.121 ns fast), with setup +0.598 ns at 7.692 ns at
+sign-off. On both trials the balance buffers and the deeper tree of the new
+placement took the standard grade's virus above its limit (section 11.1).
+Step 7 made 271 tree cells one drive weaker on trial A6 and left the spread
+at 0.256 ns slow and 0.123 ns fast, with setup +0.575 ns at 7.692 ns and
++1.578 ns at 8.695 ns, and hold +0.067 ns (Busia-ANC runs, Run 10: release
+1.5).
 
 Release 1.3 missed the setup floor. Sign-off gave +0.442 ns in func and bist
 at the slow corner on run 8's layout, on the statistics unit's gain update,
@@ -737,11 +794,243 @@ above the floor.
 The worst setup path of the design is now a lane's, from an operand register
 to its partial sum. On the layouts of attempt I4 and run 9, which the flow
 made alike, the stage's own timing ends at +0.543 ns of setup against its
-floor of 0.50 ns. The rerouting of the last balance round is not followed by
-another repair of late paths, so a layout whose last round costs more than
-that 0.043 ns will stop the stage. Before the late paths were repaired at each
-round (step 6), the stage stopped at +0.4997 ns on release 1.3's RTL with the
+floor of 0.50 ns. The routing that ends the stage is not followed by another
+repair of late paths, so a layout whose last routing costs more than its
+slack above the floor will stop the stage. In release 1.4 that routing was
+the last balance round's, and a cost above 0.043 ns would have stopped run
+9. From release 1.5 it is the routing of step 7. Before the late paths were
+repaired at each round (step 6), the stage stopped at +0.4997 ns on release 1.3's RTL with the
 slew repair in place (attempt A4).
+
+6.5 Speed grades
+----------------
+
+One RTL, one layout and one GDS are signed off at two core clocks. The
+grades differ only in the period of clk in func and bist, and each has a
+sign-off configuration of its own, as given below. The frame budget is the
+limit of section 3.7 at the grade's clock.
+
+========= ============== ========================== ================== ============
+Grade     Configuration  Design file                clk, func and bist Frame budget
+========= ============== ========================== ================== ============
+standard  busia_anc      design.json                8.695 ns (115 MHz) 4,791 cycles
+fast      busia_anc_130  designs/busia_anc_130.json 7.692 ns (130 MHz) 5,416 cycles
+========= ============== ========================== ================== ============
+
+Each configuration includes its own locked limits and ``signoff/die.toml``,
+which holds what the grades share. The fast grade's design file equals
+``design.json`` except for the period of the core clock. Sign-off adds the
+period of the first clock to every testbench run (``+period_ns``), so the
+fast grade's testbench runs, and the power and activity taken from them, are
+at 7.692 ns. Both grades keep the setup uncertainty of 0.26 ns, the hold
+uncertainty of 0.05 ns, the 5% OCV and the three corners. Scan shift at
+25 MHz, smp_clk, ring_clk, every port budget, the pads, the outline and the
+grid are the same at both. The layout is closed at 7.692 ns, and the
+standard grade's figures are those of the same layout timed at 8.695 ns.
+
+Setup must keep +0.50 ns at the slow corner in func and bist at 7.692 ns,
+and hold +0.03 ns at the fast corner. The setup margin is kept in ns and not
+as a share of the period, because it is set by the delay of a long spare
+wire in a metal-only change, which does not shrink with the period. The
+floor and margins of the ECO stage (section 6.4) therefore stay as they are.
+
+The functional constraints take the core period from the variable
+``CORE_PERIOD_NS``, which each configuration gives its func and bist modes.
+The layout's constraints, which time every mode at once, set 7.692 ns. The
+data path of each of the three asynchronous crossings is bounded to one core
+period of the grade, which is 7.692 ns in the layout's and the fast grade's
+constraints and 8.695 ns in the standard grade's. A bound left at 8.695 ns
+would let a core-side pointer of the fast grade move on two consecutive
+edges while its bits were still skewed by up to 8.695 ns, and the sample
+clock's synchronizer could then take a value that is not Gray.
+
+The layout's constraints leave test_mode and scan_en free, so they time the
+shift and test-mode paths against clk as well. The paths of the table below
+carry data only in test mode, which shifts and captures at 40 ns. They get
+the most whole core cycles within the shift period for setup, five of
+7.692 ns (38.46 ns), with hold at the launch edge. Release 1.4 gave the test
+ports four cycles of 8.695 ns and the other two rows no multicycle.
+
+========================================= ==================================================
+Paths against clk                         Reason
+========================================= ==================================================
+Test ports to and from the core registers the ports' budget of 16 ns is one of the 40 ns
+                                          shift clock
+Into SCD pins and lock-up latch D pins    data is taken only while scan_en is high, which
+                                          is the shift
+Sample or ring registers and the core     clk reaches the sample and ring registers only
+                                          through the test clock muxes, in test mode
+========================================= ==================================================
+
+The functional crossings between the same registers keep their bound of one
+core period, since a maximum delay outranks a multicycle. Sign-off times all
+of these paths in its own modes, func and bist with scan_en and test_mode
+held low, and shift at 40 ns.
+
+Synthesis reads the layout's constraints with 0.30 ns more setup
+uncertainty on clk (0.56 ns in all). It builds each adder and product
+only as fast as its clock asks, while the layout must keep 0.50 ns for
+metal-only changes. Without the margin, the lane multiply left 0.13 ns of
+setup in synthesis at 7.692 ns and 0.31 ns on the routed layout. A margin
+of 0.40 ns made synthesis remove four more unread registers of the operand
+stage's dispatch delay, which left 7,392 of release 1.4's 7,396 registers and
+which sign-off's RTL check cannot follow, so 0.30 ns is used. Synthesis
+keeps the test-mode paths of the sample and ring registers at one core
+period, as release 1.4 built them, because with those paths relaxed it
+removed the same registers at 0.30 ns as well.
+
+6.6 SRAM clock lead at 130 MHz
+------------------------------
+
+Every read register takes A_DOUT with no logic in front of it and stands
+beside the macro's pins. A 512x64 macro gives A_DOUT 6.42 to 6.60 ns after
+its clock at the slow corner, depending on the load, and 6.74 to 6.93 ns
+with the 5% late derate. The read register (sg13g2_sdfrbpq_1) needs up to
+0.39 ns of setup on D at the slow corner, at the 0.23 ns edge of A_DOUT into
+its heaviest load and a sharp clock edge (0.30 to 0.34 ns at sharp edges on
+both pins). With the setup uncertainty of 0.26 ns and the setup margin of
+0.50 ns, a read at 7.692 ns needs the macro's clock to lead its read
+registers at the slow corner by at least
+
+   6.93 + 0.39 + 0.26 + 0.50 - 7.692 = 0.39 ns.
+
+At 8.695 ns the same sum is -0.62 ns, so the standard grade needs no lead
+for its reads. The 512x16 and 256x16 macros are faster and need less. The
+derate of the two clock branches below their common point takes a further
+part of the lead, so sign-off judges the read path's slack and not the lead
+alone.
+
+The flow keeps its lead of 0.30 ns at the fast corner on estimated wires and
+the floor of 0.25 ns on the hand-off parasitics (section 6.1). The lead at
+the slow corner is larger, because every delay of the tree is. A lead is
+taken from every path that launches into the macro. The address, data and
+mask inputs (A_ADDR, A_DIN, A_BM) have negative setup at the slow corner
+(-0.20 to -1.27 ns) and do not bind. The enables have positive setup, A_MEN
++0.32 to +0.97 ns, A_WEN up to +0.97 ns and A_REN up to +0.65 ns, and the
+BIST port's enables have the same. The functional enables come from the
+sequencer's registers through the wrapper, which does not register them, and
+each BIST enable from one register of the BIST engine that drives all ten
+macros. Hold into the read registers loses the lead as well, but A_DOUT
+takes at least 2.32 ns at the fast corner (2.20 ns with the 5% early
+derate), so hold allows a lead of about 2.1 ns. The BIST compare reads the
+wrapper's read register, so it is a path between registers that the lead
+does not shorten. The budget at 7.692 ns is given below, at the slow corner
+with the 5% derate, with the figures of run 10 (Busia-ANC runs, Run 10:
+release 1.5).
+
+================================= ================== ================== ==================================================
+Path                              Setup or hold time Need               Run 10
+================================= ================== ================== ==================================================
+512x64 A_DOUT to read register    up to 0.39 ns      lead of 0.39 ns    0.923 ns (CF0)
+Sequencer to A_MEN, A_WEN, A_REN  up to +0.97 ns     slack of 0.50 ns   +3.119 ns (A_MEN of FX3)
+BIST engine to the BIST enables   up to +0.97 ns     slack of 0.50 ns   +0.954 ns (A_BIST_MEN of FX2)
+A_DOUT to read register, hold     about 0 ns         lead below 2.1 ns
+================================= ================== ================== ==================================================
+
+6.7 Closure at 130 MHz
+----------------------
+
+The layout of release 1.5 was reached in the trials below (Busia-ANC runs,
+Run 10: release 1.5). The first, trial D0, was release 1.4's RTL,
+synthesized, placed and routed at 7.692 ns with release 1.4's flow, and its
+routed layout was timed by sign-off. Its paths are given below against run
+9's slack scaled to the shorter period, which is run 9's slack less
+1.003 ns.
+
+================================================ ============ ============ ============
+Path, slow corner                                Run 9        Run 9 less   Trial D0
+                                                 (8.695 ns)   1.003 ns     (7.692 ns)
+================================================ ============ ============ ============
+Lane 4, operand register to partial products     +0.633 ns    -0.370 ns    +0.823 ns
+Statistics unit, Pf update                       +1.240 ns    +0.237 ns    +0.837 ns
+FX2 read, A_DOUT to read register                                          +0.882 ns
+Worst of the design, func and bist               +0.633 ns    -0.370 ns    +0.681 ns
+================================================ ============ ============ ============
+
+The scaled figures did not occur, because synthesis builds the lane for the
+period that it is given. The worst of the design was a recovery check, from
+the core reset synchronizer to a lane register. Hold kept +0.096 ns at the
+fast corner, and the clock slew was 82.98 ps at the typical corner. The flow
+stopped on the core clock's spread, 0.380 ns after routing and 0.435 ns
+after the ECO stage, against the limit of 0.30 ns (section 6.1).
+
+The tree builder had clocked the branches of the lane operands, the
+coefficients and the register unit 0.09 to 0.26 ns early, and the branch
+balance could not delay them. The layout's constraints timed the half-cycle
+scan paths through the lock-up latches into the SCD pins against the
+7.692 ns clock, which left those paths 0.58 to 0.72 ns of slack. A branch is
+delayed only as far as the paths that it launches keep the balance's margin
+of 0.55 ns, in steps of about 0.10 ns a buffer, so they left room for one
+buffer at most. The later trials removed this and the limits that it
+uncovered one at a time. Each ran the whole flow at 8 threads, except A5
+and A6, which ran the ECO stage again on A4's routed layout. The spread is
+the flow's own after the ECO stage at the slow corner, and the virus is
+sign-off's power of the BIST march at 115 MHz.
+
+===== ============================================ =============================================
+Trial Change                                       Result
+===== ============================================ =============================================
+D0    release 1.4's RTL and flow at 7.692 ns       ECO stage stopped on the spread, 0.380 ns
+      (commit 3e1d6ee)                             routed and 0.435 ns after the stage
+A1    shift cycles for the SCD pins and the        ECO stage stopped on its setup floor, at
+      lock-up latches                              -0.055 ns from u_ring/command[25] to
+                                                   u_regs/answer[2] in test mode
+A2    shift cycles for the test-mode paths of the  synthesis removed 4 registers (7,392), and
+      sample and ring registers, in synthesis      the ECO stage stopped on a leaf net that a
+      too, synthesis margin 0.30 ns, spare         raised branch left with 9 loads
+      lattice points moved
+A3    synthesis keeps those test-mode paths at     setup +0.530 ns at 7.692 ns, hold
+      one core period (commit 1fdaf1a)             +0.062 ns, spread 0.304 ns, virus
+                                                   79.287 mW, placed spare reach 151.0 um
+A4    spare groups moved as a whole (commit        spare reach 133.1 um with 166 groups, spread
+      f6a66d1), driver copies within the fanout    0.381 to 0.360 ns, virus 79.432 mW
+      limit (commit 093421f)
+A5    repair of early launches in the ECO stage    setup +0.598 ns, hold +0.061 ns, spread
+      (commit 8af51ae)                             0.198 ns, virus 79.452 mW
+A6    tree one drive weaker after the last         setup +0.575 ns, hold +0.067 ns, spread
+      balance (commit 38fb8d3)                     0.256 ns, virus 79.210 mW
+===== ============================================ =============================================
+
+Trial A3 was the first to finish, but continuous integration's floorplan
+check failed on its placed design, with a repair buffer 151.0 um from its
+nearest nand2 (section 9.1), and the release run started from it was
+stopped. On A4 the lane multiply paths held the operand branches early
+(section 6.4), and A4 and A5 drew more than release 1.0 in the standard
+grade's virus (section 11.1). A synthesis at high effort met 7.692 ns with
+0.007 ns to spare on its 0.56 ns uncertainty and removed eight registers,
+and a second copy of the lane's a operand for the high partial product
+gained 0.04 ns in synthesis's estimate and removed four. Neither was taken,
+and the RTL stays release 1.4's.
+
+Release 1.5 closes the layout with the changes below.
+
+* The layout's constraints give the shift cycles to the scan data pins, the
+  lock-up latches and the test-mode paths of the sample and ring registers
+  (section 6.5).
+* Synthesis keeps a setup margin of 0.30 ns on clk (section 6.5).
+* A copy of a tree driver made for far loads keeps the fanout limit of the
+  net that clocks it (section 6.1).
+* The ECO stage keeps its floor and margins in ns, repairs the paths that
+  hold an early branch before each balance round and tries the tree one
+  drive weaker after the last (section 6.4).
+* Every spare group moves to the centre of its nearest open cells and is
+  placed again (section 9.1).
+
+Run 10, the release run, rebuilt trial A6's flow from synthesis
+(its layout repeats A6's, with the same ECO stage summary and sign-off figures). Its figures are given below beside those of
+trials D0 and A6. The spread of the trials is the flow's own, and that of
+run 10 is the clock report's (section 6.1).
+
+========================= ========= ========= ==========================================
+Figure                    Trial D0  Trial A6  Run 10
+========================= ========= ========= ==========================================
+Setup at 7.692 ns, slow   +0.681 ns +0.575 ns +0.575 ns
+Setup at 8.695 ns, slow             +1.578 ns +1.578 ns
+Hold, fast                +0.096 ns +0.067 ns +0.067 ns
+clk spread, slow          0.435 ns  0.256 ns  0.254 ns
+Virus at 115 MHz                    79.210 mW 79.21 mW
+Virus at 130 MHz                    89.537 mW 89.54 mW
+========================= ========= ========= ==========================================
 
 7 Test
 ======
@@ -781,7 +1070,8 @@ order of the final database, which ``make scan-shift`` and the integration
 notes take (Busia-ANC integration notes, section 7.1).
 
 In test mode the test clock muxes drive the sample and ring domains from clk
-and the reset synchronizers are bypassed. Scan shift runs at 25 MHz. The scan
+and the reset synchronizers are bypassed. Scan shift runs at 25 MHz at both
+grades. The scan
 ports stand in the RTL, with outputs tied low until the chains are stitched.
 Each chain's last element then reaches its scan_out pad through an AND gate
 (sg13g2_and2_1, named scan_out_gate_<n>) whose other input is scan_en, so the
@@ -842,13 +1132,16 @@ Lock-up latches                     4            166          178          178
 7.3 Memory BIST
 ---------------
 
-The memory BIST runs March C- on all ten macros at once at 115 MHz through each
-macro's own BIST port. It is started through the register ring and reports
-pass or fail for each macro. A start first drops core-ready and waits until the
-sequencer is idle, and frames already in the input FIFO are discarded. A_MEN
-and A_BIST_MEN are held low for one cycle on each side of every change of
-A_BIST_EN. BIST ends with the clear sweep, so the first frame after it starts
-from cleared memories and from the reset state of the probe and statistics.
+The memory BIST runs March C- on all ten macros at once at the core clock of
+the grade, 115 MHz in the standard grade and 130 MHz in the fast grade,
+through each macro's own BIST port. A part of either grade is tested with scan
+at 25 MHz and with the march at speed in bist at the clock of its grade. It is
+started through the register ring and reports pass or fail for each macro. A
+start first drops core-ready and waits until the sequencer is idle, and frames
+already in the input FIFO are discarded. A_MEN and A_BIST_MEN are held low for
+one cycle on each side of every change of A_BIST_EN. BIST ends with the clear
+sweep, so the first frame after it starts from cleared memories and from the
+reset state of the probe and statistics.
 
 March C- uses the elements below, with an all-zero and an all-one word as the
 backgrounds. Every bit of every word is tested, bits 63 to 48 included.
@@ -902,8 +1195,9 @@ commit 986d580, the last RTL change of that power work. Release 1.4 changes
 the statistics unit after that freeze, because run 8's sign-off path report
 put its gain update at +0.4418 ns, 57 logic levels, against the setup floor of
 section 6.4 (section 3.8). Its RTL is frozen at commit 20f80d8, the last
-change of that split, with 7,396 registers. The die stays release
-1.0's, so the core was not sized again. The placed cells of the RTL frozen at
+change of that split, with 7,396 registers. Release 1.5 changes no RTL, and
+its freeze stays at commit 20f80d8. The die stays release 1.0's, so the
+core was not sized again. The placed cells of the RTL frozen at
 b2b7c68 take 778,877 um2 and the macros 1,274,252 um2, so the core is 1,995.84
 um on a side (66 steps of 30.24 um, the least common multiple of the site
 width and the row height). The die adds 362.88 um on each side for the seal
@@ -968,13 +1262,24 @@ From every placed logic cell (fill excluded), the nearest spare of each type
 lies within 150 um (Manhattan distance between cell centres), wherever logic
 cells may be placed and outside the macro halos. The floorplan check measures
 this on the final database. Groups are placed with a reach of 130 um, which
-leaves 20 um for the group's own width and legalization. A group stands at each point of a
-lattice whose diamonds of that reach cover the core, wherever the diamond
-holds logic cells. A diamond gets one more group for every 20,000 um2 of its
-cell area, at the centres of equal slices of its cells, and a cell that no
-group reaches after that gets a group at the centre of its unreached
+leaves 20 um for the group's own width and legalization. A group stands at
+each point of a lattice whose diamonds of that reach cover the core, wherever
+the diamond holds logic cells. A diamond gets one more group for every 20,000
+um2 of its cell area, at the centres of equal slices of its cells, and a cell
+that no group reaches after that gets a group at the centre of its unreached
 neighbours. Each group takes the nearest pair of rows that holds it whole,
 clear of placement blockages and of other groups.
+
+The groups are moved to shorten the farthest reach without adding groups.
+Each moves to the centre of the cells nearest to it, the point of least
+Manhattan distance to the farthest of them, in six rounds (setting
+``spare_refine_rounds``), and the round with the shortest farthest reach is
+kept. Only open cells count, and a cell over a macro, its halo or a
+placement blockage is left out, because legalization moves it out. The
+lattice points are
+moved before the groups for reach are added. Every group, those for reach
+included, is then moved once more and placed again, and a cell that is left
+out of reach gets a group as before.
 
 Two kinds of point are reached like a logic cell, because cells are placed
 there after the spares. The core edge beside each clock pad (u_pad_clk,
@@ -990,7 +1295,10 @@ worst. The grid (setting ``spare_sample_um``) is the 20 um that the reach
 leaves below the limit, so a point between samples stays within 150 um of a
 group that reaches the nearest sample. A grid of half the reach (65 um) left
 a repair buffer 151.7 um from its nearest xor2 on the placed design of
-commit 6cb7494.
+commit 6cb7494. A free stretch of a row between blockages that holds no grid
+point counts at its middle, because the channels between the halos of two
+macros in a row are only a few microns wide and still receive repair
+buffers.
 
 Every input of a spare is tied low, through tie cells of at most eight loads
 each, and every output is open. A spare flop's reset is therefore held
@@ -1021,7 +1329,20 @@ within 138.2 um of every placed logic cell (nand2 the farthest) and within
 groups, of 46,877 um2, and the nearest spare of each type lies within
 149.9 um of every placed logic cell and within 149.0 um of every logic cell
 of the final database (nand2 the farthest in both), close to the limit of
-150 um.
+150 um. A layout closed at 7.692 ns adds repair buffers, and the groups are
+moved rather than spares added, which would cost virus power. Moving the
+lattice points alone was not enough. On the placed design of trial A3 of
+release 1.5, the repair buffer rebuffer1359 at (1551.8, 2186.7) um, in the
+channel beside FX1, lay 151.0 um from its nearest nand2, where run 9's
+farthest cell, near (1553, 1925) um, lay 149.9 um from one. Every cell of A3
+lay within 130 um of a group's centre, but the cells of one type stand up to
+about 15 um from the centre of their group. With every group moved and the
+channels sampled, the farthest open cell of trial A4 lies 126.4 um from a
+group's centre, down from 130.0 um, and every placed logic cell lies within
+133.1 um of a spare of each type (nand2 the farthest), with 166 groups
+against run 9's 173 (Busia-ANC runs, Run 10: release 1.5). In run 10 the
+nearest spare of each type lies within
+133.1 um on the placed design and 135.3 um on the final one, nand2 the farthest in both.
 
 10 Power grid and IR drop
 =========================
@@ -1029,7 +1350,8 @@ of the final database (nand2 the farthest in both), close to the limit of
 The static drop limit is 2% of the 1.2 V supply (24 mV) per rail at 1.25 times
 the power-virus power. Static drop scales with current, so the limit at the
 virus power itself is 1.6%. The block is one level, so the whole budget
-belongs to it.
+belongs to it. Each grade is held to these limits at its own virus power,
+which sign-off measures at the grade's core clock.
 
 Core VDD and VSS each enter through six pads, three on the east edge and three
 on the south. A core ring on TopMetal1 and TopMetal2 joins them. The ring
@@ -1048,7 +1370,7 @@ The power virus is the heavier of two testbench runs: the functional workload
 every frame) and the BIST march on all ten macros at once. Every grid change is
 recorded in section 11.5 with the hot spot or fault that it cleared.
 
-Releases 1.1 to 1.4 keep the die, the pads and their pin shapes, the grid and
+Releases 1.1 to 1.5 keep the die, the pads and their pin shapes, the grid and
 the macro places of release 1.0. ``make check-outline`` lists them from the
 final DEF and the abstract and compares the listing with that of release 1.0's
 final database, line by line.
@@ -1063,10 +1385,10 @@ the typical corner (1.2 V, 25 C). Its activity comes from a simulation without
 cell delays, so glitch power is left out. The static drop of each rail is
 solved with ideal sources at the pin shapes of the rail's six core supply pads,
 and the pads' own current is left out. The limits are those of section 10.
-The power of releases 1.1 to 1.4 is given in sections 11.1 and 11.6 and the
-drops of releases 1.1, 1.3 and 1.4 in section 11.3, from their release runs. The
-pad currents, maps and worst instances of sections 11.2 to 11.4 are those of
-run 4.
+The power of releases 1.1 to 1.5 is given in section 11.1, that of releases
+1.1 to 1.4 in section 11.6, and the drops of releases 1.1, 1.3 and 1.4 in
+section 11.3, from their release runs. The pad currents, maps and worst
+instances of sections 11.2 to 11.4 are those of run 4.
 
 11.1 Power
 ----------
@@ -1094,25 +1416,62 @@ frames, so its last step draws less than a steady-state one. Run 4 did not
 measure it, and its figure is that of run 2 (Busia-ANC runs, Run 2: first full
 pass and sign-off, section 2).
 
-Every later release must draw no more than release 1.0 in either workload.
-The table below gives both workloads of each release at the typical corner,
-from its release run.
+Every later release must draw no more than release 1.0 in either workload
+at 115 MHz, which in release 1.5 is the standard grade. The table below
+gives both workloads of each release at the typical corner, from its release
+run.
 
-======= ===== ========== ======================
-Release Run   Virus (mW) Steady-state step (mW)
-======= ===== ========== ======================
-1.0     run 4 79.38      47.79
-1.1     run 6 80.58      48.80
-1.2     run 7 80.66      48.88
-1.3     run 8 78.95      46.52
-1.4     run 9 79.16      47.03
-======= ===== ========== ======================
+======= ====== =============================== ===============================
+Release Run    Virus (mW)                      Steady-state step (mW)
+======= ====== =============================== ===============================
+1.0     run 4  79.38                           47.79
+1.1     run 6  80.58                           48.80
+1.2     run 7  80.66                           48.88
+1.3     run 8  78.95                           46.52
+1.4     run 9  79.16                           47.03
+1.5     run 10 79.21 mW         46.86 mW
+======= ====== =============================== ===============================
 
 Release 1.4 stays 0.22 mW below release 1.0 in the virus and 0.76 mW in the
 steady-state step. Layouts of one netlist have differed by about 0.25 mW, so
 the virus margin is of the same size as that scatter. The breakdown of each
 workload by component for run 9 is given in its run record (Busia-ANC runs,
 Run 9: release 1.4).
+
+The virus is the BIST march with the lanes gated, so at one clock its macros
+(67.86 mW in run 4) and its data logic are set by the march, and a new
+layout moves mainly the clock network, its balance and lead buffers and the
+SRAM feeds. The cells that closure at 7.692 ns adds to the tree therefore
+come out of release 1.4's margin of 0.22 mW in the standard grade. Every
+finished trial of release 1.5 was judged by component against run 9, from
+sign-off's power of each instance, and ``make power-breakdown`` gives the
+same split of both workloads of both grades for the release run. The virus
+of those trials is given below, with the share of the clock tree's buffers
+and inverters at 115 MHz (Busia-ANC runs, Run 10: release 1.5).
+
+====== ================= ================= =================
+Layout Clock tree (mW)   Virus, 115 MHz    Virus, 130 MHz
+                         (mW)              (mW)
+====== ================= ================= =================
+run 9  4.762             79.159
+A3     4.834             79.287            89.621
+A4     5.001             79.432            89.787
+A5     5.021             79.452            89.810
+A6     4.781             79.210            89.537
+====== ================= ================= =================
+
+The macros draw 67.858 mW on every one of these layouts. On trials A4 and
+A5 the balance buffers and the deeper tree of the new placement put the
+tree 0.24 to 0.26 mW above run 9's, and the virus over release 1.0's
+79.38 mW. The ECO stage therefore tries the tree one drive weaker once more
+after its last balance, within a spread of 0.25 ns slow and 0.15 ns fast
+(section 6.4, step 7). On trial A6 this made 271 tree cells weaker and
+brought the virus to 79.210 mW, 0.17 mW below the limit.
+
+The fast grade has no power limit of its own. Its testbench runs at
+7.692 ns, and run 10 gives 89.54 mW for its virus and
+52.93 mW for its steady-state step. The virus had been
+estimated at about 89 mW before the layout was made.
 
 The rise of release 1.1 lies in the clock network that its flow built. A
 breakdown of sign-off's power by component, made on the layout of commit
