@@ -126,6 +126,44 @@ set_cts_config -skip_nets $mux_nets
 clock_tree_synthesis {*}$tree_options
 report_cts -out_file [file join $build_dir reports 4_cts_tree.rpt]
 
+# A tree buffer whose only load is an input of a clock multiplexer is moved
+# beside that multiplexer. The builder places such a one-sink leaf at the
+# centre of its cluster and legalization may push it far off: in run 10 the
+# sample clock's leaf stood 227 um east of its multiplexer, the wire from the
+# pad ran past the multiplexer and back, and the routing stage's slew repair
+# buffered it, which took the sample clock's insertion at its output
+# registers beyond its limit. The next detailed placement legalizes the
+# buffer where it now stands.
+set mux_feeds 0
+foreach mux $clock_muxes {
+    set mux_inst [$block findInst $mux]
+    if {$mux_inst eq "NULL"} {
+        fail "clock multiplexer $mux is not in the design"
+    }
+    set box [$mux_inst getBBox]
+    foreach iterm [$mux_inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set feed [$driver getInst]
+        if {![string match clkbuf_* [$feed getName]] || [$feed isFixed]} {
+            continue
+        }
+        $feed setLocation [expr {[$box xMin] - [[$feed getMaster] getWidth]}] [$box yMin]
+        $feed setPlacementStatus PLACED
+        incr mux_feeds
+    }
+}
+puts "clock multiplexers: $mux_feeds one-sink tree buffers moved beside them"
+
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
