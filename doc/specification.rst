@@ -581,7 +581,11 @@ that no later release lengthens the sample output path. Run 8 gives 1.849 to
 1.975 ns and run 9 1.666 to 1.976 ns. Run 10 gives 2.045 to 2.157 ns, beyond
 the limit, because the net from the sample clock pad to its multiplexer
 takes a detour and a slew repeater (Busia-ANC runs, Run 10: release 1.5,
-section 8). Release 1.5 leaves that row open. The table below gives each tree's
+section 8). Release 1.5 leaves that row open. From commit 82216b0 the clock
+tree stage moves a tree buffer whose only load is an input of a clock
+multiplexer beside that multiplexer, so that the wire from the pad no
+longer runs past it; trial A7 of that commit gives 1.770 to 1.865 ns, and
+it waits for a release run. The table below gives each tree's
 insertion delay at its registers in run 6, in func.
 
 =========== ====================== ====================== ======================
