@@ -27,6 +27,8 @@ Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC     A
 7e    f34daca   sign-off       +1.393    0        +0.133    8 / 0      0       887,741
 8     727079f   sign-off       +0.442    0        +0.054    9 / 0      0       881,851
 9     f4b965a   sign-off       +0.633    0        +0.070    22 / 0     0       885,679
+10    38fb8d3   sign-off       +1.578    0        +0.067    18 / 0     0       887,233
+10f   38fb8d3   sign-off       +0.575    0        +0.067    18 / 0     0       887,233
 ===== ========= ============== ========= ======== ========= ========== ======= ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the
@@ -55,7 +57,11 @@ statistics unit and the clock slew aim held at every stage of the flow. Its
 clone stood where sign-off's lock check applies, which run 8's did not, and
 it ended in SIGNOFF PASS with the lock compared (run 9, section 1). Nine
 attempts (A1 to A5 on the RTL of release 1.3, I1 to I4 on the split unit)
-preceded it (run 9, section 6).
+preceded it (run 9, section 6). Run 10 signed off one layout at two core
+clocks: row 10 is the standard grade (busia_anc, 8.695 ns) and row 10f the
+fast grade (busia_anc_130, 7.692 ns), from the same sign-off command side by
+side. Trial D0 and six attempts (A1 to A6) at 7.692 ns preceded it (run 10,
+section 6).
 
 2 Records
 =========
@@ -83,9 +89,14 @@ preceded it (run 9, section 6).
   and 8, the diagnosis of run 8's gain update and clock slew, the split of
   the statistics unit, the clock slew fix, every attempt with its figures
   before and after, and the power breakdown of both workloads.
+* Run 10: release 1.5. The release run of both grades, signed off, their
+  figures beside run 9's, the diagnosis of release 1.4's RTL and flow at
+  7.692 ns, the fixes in the constraints, the ECO stage and the spares,
+  every attempt with its figures before and after, and the power of both
+  grades by component.
 
 The figures of the last whole run are in ``signoff.csv``, written by the
-sign-off command's --record option. It holds only the rows of busia_anc, the
-one configuration that the tree builds. The rows of the retired metal-only
-configuration (busia_anc-eco) left it with release 1.4, and run 7's record
-keeps their figures.
+sign-off command's --record option. It holds the rows of busia_anc and
+busia_anc_130, the two configurations that the tree builds and signs off.
+The rows of the retired metal-only configuration (busia_anc-eco) left it
+with release 1.4, and run 7's record keeps their figures.
