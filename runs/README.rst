@@ -60,8 +60,8 @@ attempts (A1 to A5 on the RTL of release 1.3, I1 to I4 on the split unit)
 preceded it (run 9, section 6). Run 10 signed off one layout at two core
 clocks: row 10 is the standard grade (busia_anc, 8.695 ns) and row 10f the
 fast grade (busia_anc_130, 7.692 ns), from the same sign-off command side by
-side. Trial D0 and six attempts (A1 to A6) at 7.692 ns preceded it (run 10,
-section 6).
+side. Trial D0 and six attempts (A1 to A6) at 7.692 ns preceded it, and
+trial A7 followed it (run 10, section 6).
 
 2 Records
 =========

@@ -5,7 +5,7 @@ Run 10: release 1.5
 Release 1.5 of Busia-ANC is commit 38fb8d3. It adds a fast grade of the
 same die: one RTL, one layout and one GDS go through sign-off at 130 MHz
 (busia_anc_130, core clock 7.692 ns) and at 115 MHz (busia_anc, 8.695 ns).
-Both passed, but one target of the release was missed, so release 1.5 is
+Both passed, but two targets of the release were missed, so release 1.5 is
 not signed off (section 1).
 The layout is closed at 7.692 ns, and the standard grade's figures are those
 of the same layout timed at 8.695 ns. The RTL is release 1.4's, unchanged,
@@ -54,15 +54,18 @@ sign-off runs and from their reports.
    busia_anc_130 total   89.54 mW on the run test=bist, mode bist, corner typ_1p20V_25C
    busia_anc total       79.21 mW on the run test=bist, mode bist, corner typ_1p20V_25C
 
-Every target of release 1.5 (section 2) is met but one. The clock report
+Every target of release 1.5 (section 2) is met but two: the sample clock's
+insertion below, and the time of ``make test``, which misses its aim on this
+machine (section 7). The clock report
 gives the sample clock's insertion at the 17 sample output registers as
 2.045 to 2.157 ns at the slow corner, against the 2.075 ns that release 1.2
 set and that no later release may exceed (run 9: 1.666 to 1.976 ns). The
 project's own checks do not judge that figure, and it was found when the
-run's figures were read. It now stands in ``tb/pending`` with its cause
-(section 8), so release 1.5 (38fb8d3) is not signed off, and release 1.4
-stays the signed-off release of the standard grade. The worst setup path is the same in both grades and in func and
-bist, the BIST compare from ``u_core/u_bist/check_one_q[2]`` to
+run's figures were read. ``tb/pending`` held no row at 38fb8d3, and the row
+was added after the run with its cause (section 8), so release 1.5
+(38fb8d3) is not signed off, and release 1.4 stays the signed-off release
+of the standard grade. The worst setup path is the same in both grades and
+in func and bist, the BIST compare from ``u_core/u_bist/check_one_q[2]`` to
 ``mismatch_q[2]``, and the three next groups lie within 0.025 ns of it: the
 operands unit's frame register from a lane result (+0.590 ns at 7.692 ns),
 the sequencer's address (+0.591 ns) and lane 1's partial sum (+0.600 ns).
@@ -692,7 +695,13 @@ integration script) passed 17 of 17 steps in 726 s from a fresh clone of
 38fb8d3 with an empty home folder, beside the first start of run 10. From a
 fresh clone of 82216b0 it passed 17 of 17 steps in 1,648 s, beside the four
 sign-off runs of trial A7 on 12 of the 15 cores, its two sign-off steps
-taking 502 s and 459 s. The aim is 20 minutes.
+taking 502 s and 459 s. From a fresh clone of 4e58f8a, on the idle machine
+after the trial, it passed 17 of 17 steps in 1,478 s, its two sign-off
+steps taking 408 s and 442 s. That commit's tree differs from the landing
+commit only in this record, the README, the runs table and the pending
+list. The aim is 20 minutes, which this machine misses by 278 s, while the
+same steps took 726 s on the machine of the first start, where run 10 took
+119 minutes against 232. The item stands in ``tb/pending``.
 
 ``make signoff`` does not draw the layout picture, so the README's picture
 was drawn after the run from run 10's final DEF with the flow's picture
@@ -703,7 +712,9 @@ script, as ``make picture`` draws it. The drop maps are those of
 ========================
 
 Run 10 met every target of release 1.5 but the sample clock's insertion,
-and ``tb/pending`` holds that row, so release 1.5 is not signed off.
+and ``tb/pending`` holds that row, so release 1.5 is not signed off. The
+time of ``make test`` at the landing commit, 1,478 s on this machine, misses
+its aim of 20 minutes as well (section 7), and stands in ``tb/pending`` too.
 
 8.1 Sample clock insertion
 --------------------------
