@@ -681,7 +681,7 @@ Power breakdown        1 min        3 min
 All                    118 min      232 min
 ====================== ============ ============
 
-The first start of run 10, on the machine of the session before, took 119
+The first start of run 10, on the machine that held it, took 119
 minutes from its start to make's exit, and the second 232 minutes, on a
 machine started anew with the same 15 cores. Both built the same layout at
 the same thread counts, so the difference lies in the machines and was not
