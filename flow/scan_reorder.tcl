@@ -194,7 +194,7 @@ proc scan_reorder {} {
             if {[llength $segment] == 0} {
                 continue
             }
-            if {[string match scan_lockup_* [[lindex $segment 0] getName]]} {
+            if {[string match scan_lockup_* [[lindex $segment 0 0] getName]]} {
                 lappend order $segment
                 set from [scan_centre [lindex $segment 0]]
                 continue
