@@ -233,8 +233,7 @@ proc split_far_loads {net} {
     set far {}
     set pins {}
     set registers 0
-    set sum_x 0
-    set sum_y 0
+    set points {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [get_property [slew_pin $iterm] slew_max] > [clock_slew_target]} {
             lappend far $iterm
@@ -245,8 +244,7 @@ proc split_far_loads {net} {
                 incr registers [registers_below [output_net [$iterm getInst]]]
             }
             lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
+            lappend points [list [lindex $pins end] $x $y]
         }
     }
     if {[llength $far] == 0} {
@@ -279,19 +277,57 @@ proc split_far_loads {net} {
         return copied
     }
 
-    # Buffer halfway along the route
-    set count [llength $far]
+    # Far loads on both sides of the driver gain nothing from one buffer,
+    # which would stand beside the driver and see the same wire, so each side
+    # gets a buffer of its own. The side is taken along the wider spread.
     lassign [$driver getAvgXY] found x0 y0
-    lassign [route_midpoint $net [list $x0 $y0] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]] x y
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::clock_slew_repeater -load_pins $pins \
-        -location [list [um $x] [um $y]] -buffer_name clkbuf_slew -net_name clknet_slew]]
-    set new_net [output_net $buffer]
-    set ::clock_slew_changed($new_net) 1
-    foreach stronger [stronger_masters $buffer] {
-        if {[load_slew $new_net] <= [clock_slew_target]} {
-            break
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+        set axis 1
+        set middle $x0
+    } else {
+        set axis 2
+        set middle $y0
+    }
+    set low {}
+    set high {}
+    foreach point $points {
+        if {[lindex $point $axis] < $middle} {
+            lappend low $point
+        } else {
+            lappend high $point
         }
-        replace_cell [plain_name $buffer] $stronger
+    }
+    if {[llength $low] > 0 && [llength $high] > 0} {
+        set groups [list $low $high]
+    } else {
+        set groups [list $points]
+    }
+
+    # Buffer halfway along the route to each group, placed before any
+    # buffer changes the net
+    set sites {}
+    foreach group $groups {
+        set count [llength $group]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / $count}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / $count}]
+        lappend sites [route_midpoint $net [list $x0 $y0] [list $x $y]]
+    }
+    foreach group $groups site $sites {
+        lassign $site x y
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::clock_slew_repeater \
+            -load_pins [lmap point $group {lindex $point 0}] \
+            -location [list [um $x] [um $y]] -buffer_name clkbuf_slew -net_name clknet_slew]]
+        set new_net [output_net $buffer]
+        set ::clock_slew_changed($new_net) 1
+        foreach stronger [stronger_masters $buffer] {
+            if {[load_slew $new_net] <= [clock_slew_target]} {
+                break
+            }
+            replace_cell [plain_name $buffer] $stronger
+        }
     }
     return buffered
 }
