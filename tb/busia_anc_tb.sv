@@ -89,6 +89,25 @@ module busia_anc_tb;
   localparam int          LIMIT_G_STEP = 'h0800;
   localparam int          LIMIT_FRAMES = 8;
 
+  // CTRL case: W[1][0][0] and two path words, S[1][1][0] fixed at C and
+  // S[2][2][0] moving toward C, with x[0] and e[1] the only inputs
+  localparam logic [15:0] SWITCH_X       = 16'h2000;
+  localparam logic [15:0] SWITCH_E       = 16'h4000;
+  localparam logic [23:0] SWITCH_MU_W    = 24'h010000;
+  localparam logic [23:0] SWITCH_MU_X    = 24'h000400;
+  localparam int          SWITCH_GAIN    = 'h4000;
+  localparam logic [23:0] SWITCH_W       = 24'h040000;
+  localparam logic [23:0] SWITCH_FIXED   = 24'h100000;
+  localparam logic [23:0] SWITCH_S       = 24'h080000;
+  localparam logic [23:0] SWITCH_C       = 24'h200000;
+  localparam int          SWITCH_SPAN    = 14;
+  localparam int          SWITCH_WINDOW  = 12;
+  localparam int          SWITCH_CHOICES = 10;
+  // A STATUS read whose ring frame ends this long after the last word is
+  // the first to see the step running, so a write ending there lands at the
+  // step start. The sweep checks that it straddles the start.
+  localparam real         SWITCH_LAND_NS = 47.0;
+
   localparam logic [30:0] LFSR_SEED [4] = '{31'h12345678, 31'h2468ACE1, 31'h3C3C3C3D, 31'h5A5A5A5B};
 
   // window selectors {memory, half}
@@ -1520,6 +1539,7 @@ module busia_anc_tb;
     run_window_ring_reset();
     send_closing_mark(spaced(SPACING));
     check_flags(24'h0);
+    run_ctrl_at_step_start();
   endtask
 
   // STATUS bit 3 is read near the start and near the end of a step. A
@@ -1641,6 +1661,192 @@ module busia_anc_tb;
         fail($sformatf("write of %h after a ring reset answered %s", value, show(answer)));
       reg_expect(A_MU_W, value);
     end
+  endtask
+
+  // ==========================================================================
+  // CTRL written at a step start
+  // ==========================================================================
+
+  // CTRL alternates between PROBE_EN alone and ADAPT_W with ADAPT_S, each
+  // write landing from SWITCH_SPAN cycles before to SWITCH_SPAN after a step
+  // start. A step with ADAPT_S moves S[2][2][0] once toward C[2][2][0], which
+  // the window read after the step shows, and that decides the value that
+  // the step used. Its slot must then carry the probe only for PROBE_EN, and
+  // the next slot the W update only for ADAPT_W. Only W[1][0][k] adapts, and
+  // by the same amount D for every tap k <= n-2, since x' is constant from
+  // frame 2 on.
+  task automatic run_ctrl_at_step_start();
+    logic [31:0] first_answer;
+    logic [31:0] answer;
+    logic [23:0] value;
+    longint      weight [128];
+    longint      path;
+    longint      path_next;
+    longint      step_down;
+    longint      y;
+    int          probe;
+    int          polls;
+    int          steps;
+    int          first;
+    int          mark;
+    real         target;
+    real         offset;
+    real         best_error;
+    real         word_time;
+    real         end_edge;
+    real         latest_new;
+    real         earliest_old;
+    real         lowest;
+    real         highest;
+    real         start;
+    bit          used_adapt;
+    watchdog_ns += 3.0e6;
+    assert_reset(RESET_CORE);
+    #(RESET_MIN_NS);
+    release_reset(RESET_CORE);
+    wait_ready(READY_POLLS, first_answer, polls);
+    for (int s = 0; s < 4; s++)
+      probe_state[s] = LFSR_SEED[s];
+    for (int k = 0; k < 128; k++)
+      weight[k] = 0;
+    weight[0] = longint'(SWITCH_W);
+    path      = longint'(SWITCH_S);
+    step_down = round_shift(sat24(round_shift(longint'(SWITCH_MU_W) * longint'($signed(SWITCH_E)), 15)) *
+                            longint'($signed(sat16(round_shift(longint'(SWITCH_FIXED) * longint'($signed(SWITCH_X)), 20)))),
+                            18);
+
+    batch_clear();
+    batch_add(cmd_write(A_MU_W, SWITCH_MU_W));
+    batch_add(cmd_write(A_MU_X, SWITCH_MU_X));
+    batch_add(cmd_write(A_G_MIN, 24'(SWITCH_GAIN)));
+    batch_add(cmd_write(A_G_MAX, 24'(SWITCH_GAIN)));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF0 | 24'd0));
+    batch_add(cmd_write(A_WIN_DATA, SWITCH_W));
+    batch_add(cmd_write(A_WIN_ADDR, path_select(1)));
+    batch_add(cmd_write(A_WIN_DATA, SWITCH_FIXED));
+    batch_add(cmd_write(A_WIN_ADDR, path_select(1) | WIN_XU));
+    batch_add(cmd_write(A_WIN_DATA, SWITCH_FIXED));
+    batch_add(cmd_write(A_WIN_ADDR, path_select(2) | WIN_XU));
+    batch_add(cmd_write(A_WIN_DATA, SWITCH_C));
+    batch_add(cmd_write(A_WIN_ADDR, path_select(2)));
+    batch_add(cmd_write(A_WIN_DATA, SWITCH_S));
+    batch_add(cmd_write(A_CTRL, CTRL_ADAPT_W | CTRL_ADAPT_S));
+    run_batch();
+    for (int i = 0; i < batch_count; i++)
+      expect_done(batch_reply[i], $sformatf("CTRL case set-up write %h", batch_command[i]));
+
+    steps        = 2 * (2 * SWITCH_SPAN + 1);
+    latest_new   = -1.0e9;
+    earliest_old = 1.0e9;
+    lowest       = 1.0e9;
+    highest      = -1.0e9;
+    for (int n = 0; n < steps; n++) begin
+      // PROBE_EN on even steps, the two ADAPT bits on odd ones, the odd ones
+      // half a cycle later so that both directions cover the window finely
+      value  = n % 2 == 0 ? CTRL_PROBE_EN : CTRL_ADAPT_W | CTRL_ADAPT_S;
+      target = SWITCH_LAND_NS + (n / 2 - SWITCH_SPAN) * clk_period + (n % 2) * clk_period / 2.0;
+
+      // mark whose ring phase puts the write's frame end nearest the target
+      first = spaced(FULL_SPACING);
+      if (first < smp_edge + 90)
+        first = smp_edge + 90;
+      mark       = first;
+      best_error = 1.0e9;
+      for (int candidate = first; candidate < first + SWITCH_CHOICES; candidate++) begin
+        word_time = smp_edge_time(candidate + 7);
+        end_edge  = ring_edge_after(word_time + target - RING_PERIOD / 2.0);
+        offset    = end_edge - word_time - target;
+        if (offset * offset < best_error) begin
+          best_error = offset * offset;
+          mark       = candidate;
+        end
+      end
+      word_time = smp_edge_time(mark + 7);
+
+      for (int i = 0; i < 8; i++)
+        frame_word[i] = 16'h0000;
+      frame_word[0] = SWITCH_X;
+      frame_word[5] = SWITCH_E;
+      for (int s = 0; s < 4; s++)
+        frame_out[s] = 16'h0000;
+      frame_index = -1;
+      fork
+        begin
+          pace_to(mark);
+          drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+        end
+        ring_frame_ending(word_time + target - RING_PERIOD / 2.0, cmd_write(A_CTRL, value), answer, end_edge);
+      join
+      offset = end_edge - word_time;
+      ring_xfer(cmd_read(A_WIN_DATA), answer);
+      expect_done(answer, "CTRL write at a step start");
+      if (answer[23:0] !== value)
+        fail($sformatf("CTRL write of %h at a step start answered %s", value, show(answer)));
+
+      // the window read waits for the step to end
+      wait_until(word_time + (step_cycles + 30) * clk_period);
+      answer = ANSWER_BUSY;
+      for (int tries = 0; answer === ANSWER_BUSY; tries++) begin
+        if (tries > WINDOW_POLLS)
+          fail("CTRL case: window read of S[2][2][0] not answered within a step");
+        ring_xfer(NOP, answer);
+      end
+      expect_done(answer, "window read of S[2][2][0]");
+      path_next = sat24(path + round_shift(sat24(longint'(SWITCH_C) - path) * longint'(SWITCH_MU_X), 15));
+      if (answer[23:0] === 24'(path))
+        used_adapt = 1'b0;
+      else if (answer[23:0] === 24'(path_next))
+        used_adapt = 1'b1;
+      else
+        fail($sformatf("CTRL case step %0d: S[2][2][0] reads %h, expected %h without ADAPT_S or %h with it",
+                       n, answer[23:0], 24'(path), 24'(path_next)));
+      if (used_adapt == (value != CTRL_PROBE_EN)) begin
+        latest_new = offset > latest_new ? offset : latest_new;
+      end else begin
+        earliest_old = offset < earliest_old ? offset : earliest_old;
+      end
+      lowest  = offset < lowest ? offset : lowest;
+      highest = offset > highest ? offset : highest;
+      if (trace)
+        $display("CTRL case step %0d: write of %h ends %0.1f ns after the last word, step used %s",
+                 n, value, offset, used_adapt ? "ADAPT_W and ADAPT_S" : "PROBE_EN");
+
+      // this step's slot, with the probe only where the step had no ADAPT bits
+      y = 0;
+      for (int k = 0; k < 128 && k <= n; k++)
+        y += weight[k] * longint'($signed(SWITCH_X));
+      for (int s = 0; s < 4; s++) begin
+        repeat (16)
+          probe_state[s] = {probe_state[s][29:0], probe_state[s][30] ^ probe_state[s][27]};
+        probe = int'((longint'($signed(probe_state[s][15:0])) * longint'(n == 0 ? 0 : SWITCH_GAIN)) >>> 15);
+        due_word[s] = sat16((s == 1 ? round_shift(y, 20) : 0) + (used_adapt ? 0 : probe));
+      end
+      if (used_adapt) begin
+        for (int k = 0; k < 128 && k <= n - 2; k++)
+          weight[k] = sat24(weight[k] - step_down);
+        path = path_next;
+      end
+    end
+    send_closing_mark(spaced(FULL_SPACING));
+
+    $display("CTRL case: writes ending %0.1f to %0.1f ns after the last word; the new value is used up to %0.1f ns and the old from %0.1f ns",
+             lowest, highest, latest_new, earliest_old);
+    if (latest_new < -1.0e8 || earliest_old > 1.0e8)
+      fail("CTRL case: the writes did not straddle the step start");
+    // The step start and the write's landing each move by a core cycle with
+    // the phase of their crossings, so the two outcomes may overlap a little.
+    if (latest_new > earliest_old + 3.0 * clk_period)
+      fail($sformatf("CTRL case: a write ending %0.1f ns after the last word was used at once, one ending %0.1f ns was not",
+                     latest_new, earliest_old));
+    start = (latest_new + earliest_old) / 2.0;
+    if (lowest > start - SWITCH_WINDOW * clk_period || highest < start + SWITCH_WINDOW * clk_period)
+      fail($sformatf("CTRL case: the writes do not reach %0d cycles either side of the step start", SWITCH_WINDOW));
+
+    // W after the last update, with adaptation off
+    reg_write(A_CTRL, 24'h0);
+    win_expect(WIN_CF0 | 24'd0, 24'(weight[0]));
+    win_expect(WIN_CF0 | 24'd1, 24'(weight[1]));
+    check_flags(24'h0);
   endtask
 
   // ==========================================================================
@@ -1820,6 +2026,153 @@ module busia_anc_tb;
     #(RING_PERIOD * 90);
     check_flags(FLAG_GAIN_LIMIT);
     reg_write(A_FLAGS, FLAG_GAIN_LIMIT);
+    check_flags(24'h0);
+    run_reset_at_step_start();
+  endtask
+
+  // Frame number of the sample reset case: x[r] = 16 number + r and
+  // e[m] = 0x4000 + 16 number + m
+  task automatic load_numbered_frame(input int number);
+    for (int r = 0; r < 4; r++)
+      frame_word[r] = 16'(16 * number + r);
+    for (int m = 0; m < 4; m++)
+      frame_word[4 + m] = 16'h4000 + 16'(16 * number + m);
+    frame_index = -1;
+  endtask
+
+  // W[s][s][1] = 1.0 is the only coefficient and LAMBDA is 0, so the slot of
+  // a frame carries the x words of the frame accepted before it, and PE[m] is
+  // e[m]^2 >> 15 of the last step. A sample reset 4 to 20 core cycles after a
+  // frame's last word may drop that frame or let its step run, and FRAMES
+  // tells which. The step's words then show in PE and in the slot of the
+  // frame after it, since the step's own output is discarded.
+  task automatic run_reset_at_step_start();
+    logic [15:0] taken_word [16];
+    logic [15:0] cut_word   [16];
+    logic [15:0] source     [16];
+    logic [23:0] frames;
+    logic [23:0] count;
+    int          number;
+    int          mark;
+    int          square;
+    real         cut;
+    real         cut_after;
+    real         word_time;
+    string       outcome;
+    watchdog_ns += 4.0e6;
+    reg_write(A_LAMBDA, 24'h0);
+
+    // One frame on the pass-through coefficients, then W[s][s][1] alone.
+    // The closing mark before it makes its mark an early one.
+    number = 1;
+    pace_to(spaced(FULL_SPACING));
+    load_numbered_frame(number);
+    for (int s = 0; s < 4; s++)
+      frame_out[s] = pass_word(s, frame_word[s]);
+    drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+    taken_word = frame_word;
+    wait_step_end();
+    check_flags(FLAG_FRAME_ERR);
+    reg_write(A_FLAGS, FLAG_FRAME_ERR);
+    batch_clear();
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF0 | WIN_HI | 24'd0));
+    batch_add(cmd_write(A_WIN_DATA, 24'h0));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF0 | 24'd128));
+    batch_add(cmd_write(A_WIN_DATA, 24'h0));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF1 | WIN_HI | 24'd256));
+    batch_add(cmd_write(A_WIN_DATA, 24'h0));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF1 | 24'd384));
+    batch_add(cmd_write(A_WIN_DATA, 24'h0));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF0 | WIN_HI | 24'd1));
+    batch_add(cmd_write(A_WIN_DATA, 24'h100000));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF0 | 24'd129));
+    batch_add(cmd_write(A_WIN_DATA, 24'h100000));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF1 | WIN_HI | 24'd257));
+    batch_add(cmd_write(A_WIN_DATA, 24'h100000));
+    batch_add(cmd_write(A_WIN_ADDR, WIN_CF1 | 24'd385));
+    batch_add(cmd_write(A_WIN_DATA, 24'h100000));
+    run_batch();
+    for (int i = 0; i < batch_count; i++)
+      expect_done(batch_reply[i], $sformatf("sample reset case write %h", batch_command[i]));
+    number++;
+    pace_to(spaced(FULL_SPACING));
+    load_numbered_frame(number);
+    for (int s = 0; s < 4; s++)
+      frame_out[s] = taken_word[s];
+    drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+    taken_word = frame_word;
+    wait_step_end();
+    reg_read(A_FRAMES, frames);
+
+    // Frames at the real rate, the reset every third frame, about half a
+    // core cycle later each time
+    for (int round = 0; round <= 32; round++) begin
+      cut_after = (4.05 + 0.495 * round) * clk_period;
+      number++;
+      mark = spaced(FULL_SPACING);
+      pace_to(mark);
+      load_numbered_frame(number);
+      cut = smp_edge_time(mark + 7) + cut_after;
+      fork
+        begin
+          wait_until(cut);
+          assert_reset(RESET_SMP);
+        end
+        drive_frame(8, 1'b1, 1'b1, MAYBE, -1, 0);
+      join
+      word_time = last_word_time;
+      cut_word  = frame_word;
+      wait_until(cut + RESET_MIN_NS);
+      release_reset(RESET_SMP);
+
+      // the next frame, with FRAMES and PE read after the cut step
+      number++;
+      load_numbered_frame(number);
+      fork
+        begin
+          pace_to(spaced(FULL_SPACING));
+          drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+        end
+        // after the statistics update and before the next frame's
+        begin
+          wait_until(word_time + (step_cycles + 260) * clk_period);
+          batch_clear();
+          batch_add(cmd_read(A_FRAMES));
+          for (int m = 0; m < 4; m++)
+            batch_add(cmd_read(A_PE + 7'(m)));
+          run_batch();
+        end
+      join
+      for (int i = 0; i < batch_count; i++)
+        expect_done(batch_reply[i], "read after a sample reset at a step start");
+      count = batch_reply[0][23:0];
+      if (count !== frames && count !== frames + 24'd1)
+        fail($sformatf("sample reset %0.1f cycles after the last word: FRAMES %0d, expected %0d or %0d",
+                       cut_after / clk_period, count, frames, frames + 24'd1));
+      source  = count == frames ? taken_word : cut_word;
+      outcome = count == frames ? "dropped" : "taken";
+      for (int m = 0; m < 4; m++) begin
+        square = (int'($signed(source[4 + m])) * int'($signed(source[4 + m]))) >>> 15;
+        if (batch_reply[1 + m][23:0] !== 24'(square))
+          fail($sformatf("sample reset %0.1f cycles after the last word, frame %s: PE[%0d] reads %h, expected %h from e[%0d] = %h",
+                         cut_after / clk_period, outcome, m, batch_reply[1 + m][23:0], 24'(square), m, source[4 + m]));
+      end
+      for (int s = 0; s < 4; s++)
+        due_word[s] = source[s];
+      taken_word = frame_word;
+
+      // a third frame, whose mark opens that slot before the next cut
+      number++;
+      pace_to(spaced(FULL_SPACING));
+      load_numbered_frame(number);
+      for (int s = 0; s < 4; s++)
+        frame_out[s] = taken_word[s];
+      drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+      taken_word = frame_word;
+      frames     = count + 24'd2;
+    end
+    send_closing_mark(spaced(FULL_SPACING));
+    reg_expect(A_FRAMES, frames);
     check_flags(24'h0);
   endtask
 
