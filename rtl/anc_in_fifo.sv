@@ -17,6 +17,7 @@ module anc_in_fifo (
   input  logic        core_rst_n,
   input  logic        core_clear,
   output logic        frame_avail,
+  input  logic        claim,
   input  logic        pop,
   output logic        pop_first,
   output logic [15:0] rd_data,
@@ -113,7 +114,6 @@ module anc_in_fifo (
   logic       flushing;
   logic [1:0] flush_frame;
   logic       frames_waiting;
-  logic       pop_accept;
 
   anc_sync #(
     .STAGES (3),
@@ -128,20 +128,27 @@ module anc_in_fifo (
   assign rd_frame       = to_binary(rd_gray);
   assign frames_waiting = wr_gray_seen != rd_gray;
   assign frame_avail    = frames_waiting && rd_word == 3'd0 && !flushing && !core_clear;
-  assign pop_accept     = pop && frames_waiting && !flushing && !core_clear;
-  assign pop_first      = pop_accept && rd_word == 3'd0;
+  assign pop_first      = pop && rd_word == 3'd0;
   assign rd_data        = words[{rd_frame[0], rd_word}];
   assign rd_tag         = tags[rd_frame[0]];
 
-  // A flush steps the read pointer one frame a cycle, so that its Gray code
-  // never changes in more than one bit.
+  // A step claims its frame one cycle before eight pops in a row. A sample
+  // reset clears the read pointer only after the last pop, so that the step
+  // loads its own frame, whose words stay stored during the reset. A flush
+  // steps the read pointer one frame a cycle, so that its Gray code never
+  // changes in more than one bit.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rd_gray     <= '0;
       rd_word     <= '0;
       flushing    <= 1'b0;
       flush_frame <= '0;
-    end else if (core_clear) begin
+    end else if (pop) begin
+      rd_word <= rd_word + 3'd1;
+      if (rd_word == 3'd7) begin
+        rd_gray <= to_gray(rd_frame + 2'd1);
+      end
+    end else if (core_clear && !claim) begin
       rd_gray     <= '0;
       rd_word     <= '0;
       flushing    <= 1'b0;
@@ -154,11 +161,6 @@ module anc_in_fifo (
       if (rd_frame == flush_frame) begin
         flushing <= 1'b0;
       end else begin
-        rd_gray <= to_gray(rd_frame + 2'd1);
-      end
-    end else if (pop_accept) begin
-      rd_word <= rd_word + 3'd1;
-      if (rd_word == 3'd7) begin
         rd_gray <= to_gray(rd_frame + 2'd1);
       end
     end

@@ -27,6 +27,7 @@ module anc_sequencer
   input  logic        adapt_w,
   input  logic        adapt_c,
   input  logic        adapt_s,
+  input  logic        probe_en,
   output logic        clearing,
   output logic        bist_running,
   output logic        step_running,
@@ -64,6 +65,7 @@ module anc_sequencer
   output logic        step_adapt_w,
   output logic        step_adapt_c,
   output logic        step_adapt_s,
+  output logic        step_probe_en,
   output logic        load_config,
   output logic        load_input,
   output logic [2:0]  input_index,
@@ -177,6 +179,7 @@ module anc_sequencer
   logic               adapt_w_q;
   logic               adapt_c_q;
   logic               adapt_s_q;
+  logic               probe_en_q;
 
   // Decoded outputs, registered below
   logic               men_d [MEMORIES];
@@ -665,22 +668,25 @@ module anc_sequencer
     end
   end
 
-  // Adaptation flags are held from step start to step end
+  // CTRL is held whole from step start to step end
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      adapt_w_q <= 1'b0;
-      adapt_c_q <= 1'b0;
-      adapt_s_q <= 1'b0;
+      adapt_w_q  <= 1'b0;
+      adapt_c_q  <= 1'b0;
+      adapt_s_q  <= 1'b0;
+      probe_en_q <= 1'b0;
     end else if (start_step) begin
-      adapt_w_q <= adapt_w;
-      adapt_c_q <= adapt_c;
-      adapt_s_q <= adapt_s;
+      adapt_w_q  <= adapt_w;
+      adapt_c_q  <= adapt_c;
+      adapt_s_q  <= adapt_s;
+      probe_en_q <= probe_en;
     end
   end
 
-  assign step_adapt_w = adapt_w_q;
-  assign step_adapt_c = adapt_c_q;
-  assign step_adapt_s = adapt_s_q;
+  assign step_adapt_w  = adapt_w_q;
+  assign step_adapt_c  = adapt_c_q;
+  assign step_adapt_s  = adapt_s_q;
+  assign step_probe_en = probe_en_q;
 
   // ---------------------------------------------------------------------------
   // Output registers

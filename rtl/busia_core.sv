@@ -62,6 +62,7 @@ module busia_core
 
   logic        core_ready;
   logic        in_frame_avail;
+  logic        load_config;
   logic        in_pop;
   logic [15:0] in_data;
   logic [3:0]  in_tag;
@@ -89,6 +90,7 @@ module busia_core
     .smp_out_data   (smp_out_data),
     .core_ready     (core_ready),
     .in_frame_avail (in_frame_avail),
+    .in_claim       (load_config),
     .in_pop         (in_pop),
     .in_data        (in_data),
     .in_tag         (in_tag),
@@ -230,7 +232,7 @@ module busia_core
     .test_en      (scan_en),
     .restart      (probe_restart),
     .frame_start  (frame_start),
-    .probe_en     (probe_en),
+    .probe_en     (step_probe_en),
     .v_now        (v_now),
     .v_prev1      (v_prev1),
     .v_prev2      (v_prev2),
@@ -296,7 +298,7 @@ module busia_core
   logic        step_adapt_w;
   logic        step_adapt_c;
   logic        step_adapt_s;
-  logic        load_config;
+  logic        step_probe_en;
   logic        load_input;
   logic [2:0]  input_index;
   logic [1:0]  load_coef;
@@ -333,6 +335,7 @@ module busia_core
     .adapt_w           (adapt_w),
     .adapt_c           (adapt_c),
     .adapt_s           (adapt_s),
+    .probe_en          (probe_en),
     .clearing          (clearing),
     .bist_running      (bist_running),
     .step_running      (step_running),
@@ -362,6 +365,7 @@ module busia_core
     .step_adapt_w      (step_adapt_w),
     .step_adapt_c      (step_adapt_c),
     .step_adapt_s      (step_adapt_s),
+    .step_probe_en     (step_probe_en),
     .load_config       (load_config),
     .load_input        (load_input),
     .input_index       (input_index),
