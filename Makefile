@@ -562,7 +562,9 @@ equiv: $(BUILD_DIR)/3_4_place.odb
 # equal to the base RTL, the files of commit 0f3808a, which holds revision
 # 1.2's function and none of these gates, with the statistics unit of commit
 # 20f80d8, which splits the gain and power updates and keeps the clock gates
-# of 0f3808a.
+# of 0f3808a, and with the RTL change of each commit of EQUIV_RTL_MENDS
+# applied in order, each a later change of function that the gates leave
+# alone.
 # Both are compared with the synthesized netlist: the RTL as in equiv, and the
 # base RTL with each clock gate of the netlist standing for the enable of its
 # registers. Registers are matched by name, or by behaviour where synthesis
@@ -572,6 +574,7 @@ equiv: $(BUILD_DIR)/3_4_place.odb
 EQUIV_RTL_COMMIT     := 0f3808a
 EQUIV_RTL_STATS      := 20f80d8
 EQUIV_RTL_STATS_FILE := rtl/anc_probe_stats.sv
+EQUIV_RTL_MENDS      := 84a9236
 EQUIV_RTL_LIST       := tests/base_rtl.txt
 EQUIV_RTL_DIR        := $(BUILD_DIR)/equiv_rtl
 
@@ -586,6 +589,12 @@ define base_rtl
 	        { echo "equiv-rtl: blob $$blob ($$file of $(EQUIV_RTL_LIST)) is not in this clone, fetch its history"; exit 1; }; \
 	    mkdir -p $1/$$(dirname $$file); \
 	    git cat-file blob $$blob > $1/$$file; \
+	done; \
+	for commit in $(EQUIV_RTL_MENDS); do \
+	    git cat-file -e $$commit^{commit} 2>/dev/null || \
+	        { echo "equiv-rtl: commit $$commit is not in this clone, fetch its history"; exit 1; }; \
+	    git diff $$commit^ $$commit -- $(RTL_SOURCES) | patch -s -p1 -d $1 || \
+	        { echo "equiv-rtl: the RTL change of commit $$commit does not apply to the base"; exit 1; }; \
 	done
 endef
 
