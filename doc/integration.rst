@@ -152,12 +152,12 @@ The table is made again from the final DEF by ``make pad-table``.
 2.1 Clocks
 ----------
 
-The three clocks are independent, and the board may derive them from
-unrelated sources. clk must run no faster than the core clock of the part's
-grade, given below, and it is the only clock in scan test. smp_clk runs at
-24.576 MHz, 1,024 clocks to a 24 kHz frame, and ring_clk at 10 MHz or less.
-Every input is sampled, and every output launched, on the rising edge of its
-clock.
+The three clocks are independent, and the board may derive them from unrelated
+sources. clk must run at no less than 10 MHz and no faster than the core clock
+of the part's grade, given below, and at 93 MHz or more for a step in every
+24 kHz frame. It is the only clock in scan test. smp_clk runs at 24.576 MHz,
+1,024 clocks to a 24 kHz frame, and ring_clk at 10 MHz or less. Every input is
+sampled, and every output launched, on the rising edge of its clock.
 
 The core clock of each grade is given below. The two grades are one die, with
 the same pads, pin timing and supplies, and they differ only in the core
@@ -382,19 +382,21 @@ in run 4, 17.25 mA in run 9) and u_pad_vdd_south_0 (15.73 mA and 15.63 mA).
 
 Each clock domain has its own active-low reset pin (rst_n, smp_rst_n and
 ring_rst_n), which is asserted asynchronously and released through a
-synchronizer in its own domain. A reset must be held low for at least 500 ns,
-alone or together with the others, with all three clocks running, because
-every crossing is cleared through the synchronizers of both of its domains
-(Busia-ANC road-noise controller, section 6.2). A reset of one domain alone
-leaves the other domains running.
+synchronizer in its own domain. A reset must be held low for at least 500 ns
+and for at least five ring_clk periods, and smp_rst_n for at least 16 clk
+periods, alone or together with the others, with all three clocks running,
+because every crossing is cleared through the synchronizers of both of its
+domains (Busia-ANC road-noise controller, section 6.2). A reset of one domain
+alone leaves the other domains running.
 
 5.2 Start-up
 ------------
 
 The order below gives a controller that adapts from its first frame.
 
-1. Hold rst_n, smp_rst_n and ring_rst_n low for at least 500 ns with all three
-   clocks running, then release them in any order.
+1. Hold rst_n, smp_rst_n and ring_rst_n low for at least 500 ns and for at
+   least five ring_clk periods, and smp_rst_n for at least 16 clk periods,
+   with all three clocks running, then release them in any order.
 2. Poll STATUS through the ring until an answer without NRDY shows core ready
    (bit 0) set. The clear sweep takes 512 core cycles (4.5 us at 115 MHz,
    3.9 us at 130 MHz) after rst_n is released, and until it ends the ring
@@ -409,14 +411,14 @@ The order below gives a controller that adapts from its first frame.
 6 Register ring use
 ===================
 
-The answer to a command is shifted out during the next ring frame. Leave at
-least 8 ring clock cycles between the end of one ring frame and the start of
-the next, so that a register access has completed. A memory-window access can
-wait for up to one step (about 24 us). A frame that starts before its
-predecessor's command has completed returns BUSY, and its own command is
-ignored and must be sent again. While the core is in reset, clearing its
-memories or running BIST, the ring answers NRDY to every command and passes
-none of them on.
+The answer to a command is shifted out during the next ring frame. Start the
+next frame's first shift edge on the eighth ring_clk edge after the edge that
+ended the frame, or later, so that a register access has completed. A
+memory-window access can wait for up to one step (3,636 core cycles, 31.6 us
+at 115 MHz). A frame that starts before its predecessor's command has completed
+returns BUSY, and its own command is ignored and must be sent again. While the
+core is in reset, clearing its memories or running BIST, the ring answers NRDY
+to every command and passes none of them on.
 
 In a chain of parts, ring_dout of one part feeds ring_din of the next, and the
 host shifts 32 bits for each part while ring_sel_n is low. ring_irq is high

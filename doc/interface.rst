@@ -80,7 +80,10 @@ More than eight words before a mark      Words after the eighth are ignored, and
 (late mark)                              set once.
 Words without any mark since reset       Ignored.
 FIFO without room for eight words        The whole frame is discarded and OVERRUN is set.
-Core not ready                           Every word is discarded; no flag is set.
+                                         It sets no FRAME_ERR.
+Core not ready                           Every word is discarded; no flag is set. A frame
+                                         whose mark was discarded is dropped whole, without
+                                         a flag.
 ======================================== ====================================================
 
 The core takes a frame when it is ready and the sequencer is idle, reads its
@@ -93,19 +96,24 @@ Each frame mark opens one output slot. With the mark on edge 0, smp_out_valid
 is driven high after edge 32 and low after edge 36, and smp_out_data carries
 a[0], a[1], a[2] and a[3] after edges 32, 33, 34 and 35, so the DSP samples
 them on edges 33 to 36. Outside a slot smp_out_valid is low and smp_out_data is
-zero. A mark during a slot ends that slot and opens a new one.
+zero. A mark during a slot ends that slot after the word launched on the mark's
+own edge, and opens a new one.
 
 The core pushes the four words of frame n into the 8-word output FIFO, each
 with frame n's tag and with a first-word mark on a[0], and publishes its write
-pointer only after a[3]. At the slot of the mark with tag t, the transmitter
-discards every complete frame whose tag is not t-1 (modulo 16), and then sends
-frame t-1 if the FIFO holds it. Otherwise the slot sends zero on every speaker.
-In that case UNDERRUN is set if frame t-1 had been received whole and passed to
-the core, and is not set otherwise (after a reset, or for a dropped frame).
-A complete frame that arrives after its slot is discarded at the next slot.
+pointer only after a[3]. An output pushed while the FIFO holds two frames is
+discarded. When the slot of the mark with tag t launches its first word (edge
+32), the transmitter discards every complete frame whose tag is not t-1 (modulo
+16), and then sends frame t-1 if the FIFO holds it. Otherwise the slot sends
+zero on every speaker. In that case UNDERRUN is set if frame t-1 had been
+received whole and passed to the core, and is not set otherwise (after a reset,
+or for a dropped frame). A frame that a BIST start discards from the input FIFO
+counts as passed. A complete frame that arrives after its slot is discarded at
+the next slot.
 
 A step that was running when a sample reset started has its output discarded
-by the core.
+by the core. It runs on the eight words of its own frame, also when the core
+was still reading them as the reset started.
 
 4 Register ring
 ===============
@@ -137,28 +145,32 @@ Bits      Field   Meaning
 31        DONE    the command completed
 30        BUSY    the previous command was still running when this frame started
 29        NRDY    the core was in reset, clearing its memories or running BIST
-28        ERR     the address is not defined, or the write was refused
+28        ERR     the address is not defined, or the write was refused. DONE is
+                  set with it, and DATA is zero
 27 to 24           zero
-23 to 0   DATA    read data, or the value written
+23 to 0   DATA    read data, or the DATA field of the write as sent
 ========= ======= ===============================================================
 
 4.2 Handshake
 -------------
 
-At the end of a frame the ring side starts the command if none is pending,
-and loads the shift register with an answer of BUSY alone. When the core
+At the end of a frame the ring side starts the command if none is pending, and
+loads the shift register with an answer of BUSY alone. When the core
 acknowledges, the ring side loads the real answer, at once if ring_sel_n is
 high, or else at the end of the frame being shifted. A frame that starts while
 a command is pending shifts out BUSY, and its own command is ignored. Its
 answer is the one loaded when the pending command completes. A register access
-completes within 8 ring clock cycles of the frame's end. A memory-window
+completes in time for a next frame whose first shift edge is the eighth
+ring_clk edge after the edge that ended the frame, or later. A memory-window
 access waits for the sequencer to be idle, which takes at most one step
-(about 24 us).
+(3,636 core cycles, 31.6 us at 115 MHz).
 
 While the core is in reset, clearing its memories or running BIST, the ring
 side answers every command with NRDY and passes nothing to the core. A ring
 reset drops the frame being shifted and returns the handshake to idle. The
-answer of a command that the core was running is then discarded.
+answer of a command that the core was running is then discarded. A command sent
+after the reset runs once that command has ended, and frames shift out BUSY
+until then.
 
 4.3 Registers
 -------------
@@ -189,9 +201,11 @@ Address Name         Access  Contents
 0x09    G_MAX        RW      [14:0] highest probe gain
 0x0A    G_STEP       RW      [14:0] probe gain change per frame
 0x0B    LAMBDA       RW      [2:0] smoothing shift, reset value 4
-0x0C    BIST         R/W     write [0] = 1 starts BIST. Read: [9:0] failed macros in the
-                             order REF, CF0, CF1, FX0, FX1, FX2, FX3, PM, XU, PH
-0x0D    FRAMES       R       accepted frames since core reset (BIST runs included), modulo 2^24
+0x0C    BIST         R/W     write [0] = 1 starts BIST (answered DONE). Read: [9:0]
+                             failed macros in the order REF, CF0, CF1, FX0, FX1, FX2,
+                             FX3, PM, XU, PH
+0x0D    FRAMES       R       frames whose step has ended since core reset, counted on over
+                             BIST runs, modulo 2^24
 0x0E    STEP_MAX     R/W     longest step in core cycles since reset; any write clears it
 0x10+m  PE           R       Pe[m], m = 0 to 3
 0x14+m  PF           R       Pf[m]
@@ -201,10 +215,11 @@ Address Name         Access  Contents
 0x21    WIN_DATA     RW      the coefficient that WIN_ADDR selects
 ======= ============ ======= ============================================================
 
-All registers reset to zero except LAMBDA. FLAGS bits are set by events and
-cleared by writing 1. ring_irq is high while any FLAGS bit is set whose IRQ_EN
-bit is set. BIST_DONE is set when a BIST run and its clear sweep end. Writing
-BIST while a run is in progress has no effect.
+All registers reset to zero except LAMBDA. A BIST run leaves FRAMES, STEP_MAX,
+CTRL, IRQ_EN, MU_*, G_*, LAMBDA and WIN_ADDR as they are. FLAGS bits are set by
+events and cleared by writing 1. ring_irq is high while any FLAGS bit is set
+whose IRQ_EN bit is set. BIST_DONE is set when a BIST run and its clear sweep
+end. Writing BIST while a run is in progress has no effect.
 
 GAIN_LIMIT is set by a step in which the probe gain update of any speaker is
 held at G_MAX, that is, where ``max(G[s] +- G_STEP, G_MIN)`` exceeds G_MAX and
@@ -245,7 +260,9 @@ Memory-window access while a step runs           The access waits until the step
 Frame accepted in the same cycle as a window     The window access runs first. The step starts when it
 access is ready                                  ends.
 Register write to MU_*, G_*, LAMBDA or CTRL      Takes effect at the next step start. A step uses the
-during a step                                    values that it read at its start.
+during a step                                    values that it read at its start. The same holds for a
+                                                 write during the statistics update after the step,
+                                                 which uses the values of its step's start.
 BIST start during a step                         Core-ready drops at once. The step completes and its
                                                  output is pushed. BIST then runs, frames in the input
                                                  FIFO are discarded, and the clear sweep follows.

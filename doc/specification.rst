@@ -165,7 +165,8 @@ uses the statistics of microphone m = s. Its gain moves by one step a frame.
 The sums are formed without overflow, G[s] - G_STEP may go below zero before
 the limits are applied, and G[s], Pe[m] and Pf[m] are 0 after reset. A probe
 that is poorly modelled leaves the residual fS close to e, which raises the
-gain, while a good model lowers it toward G_MIN.
+gain, while with a good model it settles where the probe's power at the
+microphone equals the residual's, within G_MIN and G_MAX.
 
 3.7 Step timing
 ---------------
@@ -601,9 +602,11 @@ ring_clk    1.62 to 1.68           1.01 to 1.05           0.66 to 0.68
 
 Each clock domain has its own active-low reset pin (rst_n, smp_rst_n,
 ring_rst_n), asserted asynchronously and released through a two-stage
-synchronizer in its own domain. A reset must be held for at least 500 ns. That
-covers five ring clock periods, which every synchronizer and handshake that it
-must clear needs, with margin.
+synchronizer in its own domain. A reset must be held for at least 500 ns and
+for at least five ring_clk periods, with all three clocks running. smp_rst_n
+must also be held for at least 16 clk periods. The core sees it within 3
+cycles, and a step that has taken its frame then reads its words for up to 10
+cycles more before the read pointer is cleared.
 
 A reset of one domain alone leaves the other domains running. Each crossing
 (both FIFOs and the ring handshake) is reset as a whole by the reset of either
@@ -611,10 +614,11 @@ of its domains. The side in the running domain sees the other domain's reset
 through a two-stage synchronizer, on assertion as well as release, and clears
 itself synchronously, so no running flop is cleared asynchronously by a foreign
 reset. Pointers and toggles that cross get one stage more than that reset
-synchronizer, so the clear always masks their change. A side accepts no
-transfer while its own reset, or the other side's reset as it sees it, is
-active. The command and answer holding registers of the ring handshake are
-not reset, so a reset can never leave a half-cleared command that looks valid.
+synchronizer, so the clear always masks their change. A side starts no transfer
+while its own reset, or the other side's reset as it sees it, is active, and
+the core finishes reading a frame that it has taken before it clears its read
+pointer. The command and answer holding registers of the ring handshake are not
+reset, so a reset can never leave a half-cleared command that looks valid.
 
 The effect of each reset is given in the table below.
 
@@ -624,13 +628,20 @@ Reset           Effect
 rst_n           The core, its registers and both crossings are cleared. After
                 release the memories are cleared (512 cycles). Until then the
                 sample port drops every input word and sends zero anti-noise,
-                and the ring answers NOT_READY.
+                and the ring answers NOT_READY. A slot under way may send zero
+                for its remaining words.
 smp_rst_n       The sample receiver, transmitter and both FIFOs are cleared. A
-                step that is running completes, but its output is discarded.
-                The receiver waits for the next frame mark.
+                step that is running completes, but its output is discarded. A
+                step that has taken its frame reads that frame's eight words
+                before the read pointer is cleared. The receiver waits for the
+                next frame mark. The first mark taken comes on the fourth
+                smp_clk edge after the release or later, and a frame marked
+                earlier is dropped without a flag.
 ring_rst_n      The ring shift register and handshake return to idle. A frame
-                being shifted is dropped. A command already passed to the core
-                completes, and its answer is discarded.
+                being shifted is dropped. The first frame taken has its first
+                shift edge on the fourth ring_clk edge after the release or
+                later. A command already passed to the core completes, and its
+                answer is discarded.
 =============== ================================================================
 
 6.3 Modes
