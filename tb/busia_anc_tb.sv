@@ -2046,6 +2046,12 @@ module busia_anc_tb;
   // frame's last word may drop that frame or let its step run, and FRAMES
   // tells which. The step's words then show in PE and in the slot of the
   // frame after it, since the step's own output is discarded.
+  //
+  // The first frame after a sample reset goes to the first slot of the input
+  // FIFO. The cut frame lies in the second slot when one frame comes between
+  // the resets, and in the first when two do. A one-word mark before a
+  // second-slot cut opens the slot that shows the last cut's words, at the
+  // cost of FRAME_ERR.
   task automatic run_reset_at_step_start();
     logic [15:0] taken_word [16];
     logic [15:0] cut_word   [16];
@@ -2059,7 +2065,9 @@ module busia_anc_tb;
     real         cut_after;
     real         word_time;
     string       outcome;
-    watchdog_ns += 4.0e6;
+    bit          second_slot;
+    bit          early;
+    watchdog_ns += 7.0e6;
     reg_write(A_LAMBDA, 24'h0);
 
     // One frame on the pass-through coefficients, then W[s][s][1] alone.
@@ -2104,12 +2112,15 @@ module busia_anc_tb;
     wait_step_end();
     reg_read(A_FRAMES, frames);
 
-    // Frames at the real rate, the reset every third frame, about half a
-    // core cycle later each time
-    for (int round = 0; round <= 32; round++) begin
-      cut_after = (4.05 + 0.495 * round) * clk_period;
+    // Frames at the real rate, the reset every second and every third frame
+    // in turn, each slot's reset about half a core cycle later each time.
+    // The resets before the loop leave its first cut in the second slot.
+    early = 1'b0;
+    for (int round = 0; round <= 65; round++) begin
+      second_slot = round % 2 == 0;
+      cut_after   = (4.05 + 0.495 * (round / 2)) * clk_period;
       number++;
-      mark = spaced(FULL_SPACING);
+      mark = early ? spaced(SLOT_LAST + 4) : spaced(FULL_SPACING);
       pace_to(mark);
       load_numbered_frame(number);
       cut = smp_edge_time(mark + 7) + cut_after;
@@ -2140,36 +2151,54 @@ module busia_anc_tb;
           batch_add(cmd_read(A_FRAMES));
           for (int m = 0; m < 4; m++)
             batch_add(cmd_read(A_PE + 7'(m)));
+          if (early) begin
+            batch_add(cmd_read(A_FLAGS));
+            batch_add(cmd_write(A_FLAGS, FLAG_FRAME_ERR));
+          end
           run_batch();
         end
       join
       for (int i = 0; i < batch_count; i++)
         expect_done(batch_reply[i], "read after a sample reset at a step start");
+      if (early && batch_reply[5][23:0] !== FLAG_FRAME_ERR)
+        fail($sformatf("FLAGS reads %h after an early mark and a sample reset, expected %h",
+                       batch_reply[5][23:0], FLAG_FRAME_ERR));
       count = batch_reply[0][23:0];
       if (count !== frames && count !== frames + 24'd1)
-        fail($sformatf("sample reset %0.1f cycles after the last word: FRAMES %0d, expected %0d or %0d",
-                       cut_after / clk_period, count, frames, frames + 24'd1));
+        fail($sformatf("sample reset %0.1f cycles after the last word, %s slot: FRAMES %0d, expected %0d or %0d",
+                       cut_after / clk_period, second_slot ? "second" : "first", count, frames, frames + 24'd1));
       source  = count == frames ? taken_word : cut_word;
       outcome = count == frames ? "dropped" : "taken";
       for (int m = 0; m < 4; m++) begin
         square = (int'($signed(source[4 + m])) * int'($signed(source[4 + m]))) >>> 15;
         if (batch_reply[1 + m][23:0] !== 24'(square))
-          fail($sformatf("sample reset %0.1f cycles after the last word, frame %s: PE[%0d] reads %h, expected %h from e[%0d] = %h",
-                         cut_after / clk_period, outcome, m, batch_reply[1 + m][23:0], 24'(square), m, source[4 + m]));
+          fail($sformatf("sample reset %0.1f cycles after the last word, %s slot, frame %s: PE[%0d] reads %h, expected %h from e[%0d] = %h",
+                         cut_after / clk_period, second_slot ? "second" : "first", outcome, m,
+                         batch_reply[1 + m][23:0], 24'(square), m, source[4 + m]));
       end
       for (int s = 0; s < 4; s++)
         due_word[s] = source[s];
       taken_word = frame_word;
 
-      // a third frame, whose mark opens that slot before the next cut
-      number++;
-      pace_to(spaced(FULL_SPACING));
-      load_numbered_frame(number);
-      for (int s = 0; s < 4; s++)
-        frame_out[s] = taken_word[s];
-      drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
-      taken_word = frame_word;
-      frames     = count + 24'd2;
+      // A third frame opens that slot before a first-slot cut, and a mark
+      // with one word before a second-slot cut. That mark comes just ahead of
+      // the cut frame, whose own mark then ends the partial frame.
+      early = !second_slot && round < 65;
+      if (early) begin
+        pace_to(spaced(FULL_SPACING) - SLOT_LAST - 4);
+        frame_word[0] = 16'h0000;
+        drive_frame(1, 1'b1, 1'b1, DROPPED, -1, 0);
+        frames = count + 24'd1;
+      end else begin
+        number++;
+        pace_to(spaced(FULL_SPACING));
+        load_numbered_frame(number);
+        for (int s = 0; s < 4; s++)
+          frame_out[s] = taken_word[s];
+        drive_frame(8, 1'b1, 1'b1, TAKEN, -1, 0);
+        taken_word = frame_word;
+        frames     = count + 24'd2;
+      end
     end
     send_closing_mark(spaced(FULL_SPACING));
     reg_expect(A_FRAMES, frames);
