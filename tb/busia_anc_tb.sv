@@ -2042,7 +2042,7 @@ module busia_anc_tb;
 
   // W[s][s][1] = 1.0 is the only coefficient and LAMBDA is 0, so the slot of
   // a frame carries the x words of the frame accepted before it, and PE[m] is
-  // e[m]^2 >> 15 of the last step. A sample reset 4 to 20 core cycles after a
+  // e[m]^2 >> 15 of the last step. A sample reset 4 to 21 core cycles after a
   // frame's last word may drop that frame or let its step run, and FRAMES
   // tells which. The step's words then show in PE and in the slot of the
   // frame after it, since the step's own output is discarded.
@@ -2061,13 +2061,15 @@ module busia_anc_tb;
     int          number;
     int          mark;
     int          square;
+    int          cut_cycle;
+    real         commit;
     real         cut;
     real         cut_after;
     real         word_time;
     string       outcome;
     bit          second_slot;
     bit          early;
-    watchdog_ns += 7.0e6;
+    watchdog_ns += 4.0e6;
     reg_write(A_LAMBDA, 24'h0);
 
     // One frame on the pass-through coefficients, then W[s][s][1] alone.
@@ -2113,24 +2115,38 @@ module busia_anc_tb;
     reg_read(A_FRAMES, frames);
 
     // Frames at the real rate, the reset every second and every third frame
-    // in turn, each slot's reset about half a core cycle later each time.
-    // The resets before the loop leave its first cut in the second slot.
+    // in turn. The sample edge after the one that takes the last word
+    // commits the frame. Each slot gets one reset before the commit edge and
+    // one after it, both in the core cycle that holds that edge, and then
+    // one in the middle of each of the next 15 core cycles. The times are
+    // taken from the core clock's own edges, so that no core cycle is hit
+    // twice or missed at any phase of the two clocks. The resets before the
+    // loop leave its first cut in the second slot.
     early = 1'b0;
-    for (int round = 0; round <= 65; round++) begin
+    for (int round = 0; round <= 33; round++) begin
       second_slot = round % 2 == 0;
-      cut_after   = (4.05 + 0.495 * (round / 2)) * clk_period;
+      cut_cycle   = round / 2 - 1;
       number++;
       mark = early ? spaced(SLOT_LAST + 4) : spaced(FULL_SPACING);
       pace_to(mark);
       load_numbered_frame(number);
-      cut = smp_edge_time(mark + 7) + cut_after;
+      commit = smp_edge_time(mark + 8);
       fork
         begin
+          wait_until(commit - clk_period);
+          @(posedge clk);
+          if (cut_cycle < 0)
+            cut = ($realtime + commit) / 2.0;
+          else if (cut_cycle == 0)
+            cut = ($realtime + clk_period + commit) / 2.0;
+          else
+            cut = $realtime + (cut_cycle + 0.5) * clk_period;
           wait_until(cut);
           assert_reset(RESET_SMP);
         end
         drive_frame(8, 1'b1, 1'b1, MAYBE, -1, 0);
       join
+      cut_after = cut - smp_edge_time(mark + 7);
       word_time = last_word_time;
       cut_word  = frame_word;
       wait_until(cut + RESET_MIN_NS);
@@ -2183,7 +2199,7 @@ module busia_anc_tb;
       // A third frame opens that slot before a first-slot cut, and a mark
       // with one word before a second-slot cut. That mark comes just ahead of
       // the cut frame, whose own mark then ends the partial frame.
-      early = !second_slot && round < 65;
+      early = !second_slot && round < 33;
       if (early) begin
         pace_to(spaced(FULL_SPACING) - SLOT_LAST - 4);
         frame_word[0] = 16'h0000;
