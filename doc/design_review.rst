@@ -1308,8 +1308,87 @@ found. CL-29 was found on trial D0, release 1.4's RTL laid out with release
        the pad to the multiplexer takes 0.85 ns. No project check judges
        the figure, and it was found when the run's figures were read.
      - serious
-     - Open in release 1.5, whose pending list holds the row, so release
-       1.5 is not signed off. A leaf at the multiplexer or no tree on that
-       net is the next change to try (Busia-ANC runs, Run 10: release 1.5,
-       section 8).
+     - Open in releases 1.5 and 1.6, whose pending lists hold the row, so
+       neither is signed off. The one-sink leaf moves beside the
+       multiplexer from commit 82216b0, and run 11 still gives 2.228 to
+       2.260 ns, because the output registers hang below the sample tree
+       near the centre of the sample domain (CL-39).
      - The clock report of the release run.
+
+14 Findings of release 1.6
+==========================
+
+Release 1.6 mends two defects at the start of a step in the RTL of release
+1.5, which each fail a directed case on that RTL, and lays the mended RTL
+out anew. CL-35 and CL-36 are those defects, CL-37 and CL-38 stopped the
+first layouts of the mended RTL, and CL-39 stays open. Run 11 is the
+release run of release 1.6 (Busia-ANC runs, Run 11: release 1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-35
+     - A sample reset seen by the core between the step's commit and its
+       last input pop cleared the input FIFO's read pointer and refused the
+       remaining pops, so the step loaded words of the cleared slot. The
+       slot two marks later sent 02c0 02c1 02c2 02b0 for a frame of
+       x[r] = 02c0 + r, and the wrong words entered the reference history.
+     - serious
+     - The sequencer's registered step start claims the frame, and the
+       input FIFO clears its read pointer only once no claim or pop is
+       under way, so a taken frame is read whole (specification 6.2,
+       commit 84a9236). smp_rst_n is held for at least 16 clk periods.
+     - The run reset_sample, with sample resets in each core cycle from the
+       frame's commit to 16 cycles after it, for a frame in each FIFO
+       slot. A copy of the RTL that clears the pointer in the claim cycle
+       fails it.
+   * - CL-36
+     - The sequencer took ADAPT_W, ADAPT_C and ADAPT_S at the step start,
+       and the probe took PROBE_EN on the frame clock two edges later, so
+       a CTRL write between them gave a step parts of two values.
+     - serious
+     - PROBE_EN is taken with the ADAPT bits at the step start and held to
+       the step's end (commit 84a9236). The other registers that a step
+       reads are each taken in one cycle.
+     - The run ring, with CTRL written with 8 and 5 in turn from 14 cycles
+       before to 14.5 cycles after the step start.
+   * - CL-37
+     - The scan reorder took a segment that begins with a synchronizer
+       group after a lock-up latch for a latch, and the clock tree stage
+       stopped on the group's three registers read as one command name.
+     - moderate
+     - The latch test reads the segment's first register (commit e8b115f).
+     - The clock tree stage of run 11, whose chains keep 1,849 registers
+       each.
+   * - CL-38
+     - Where every load of a clock net lay beyond the slew target and on
+       both sides of the driver, the slew repair put one buffer beside the
+       driver, and each later round another in series. The sample clock's
+       net above seven of its tree buffers ended behind six sg13g2_buf_16
+       in series at 0.201 ns against 0.15 ns, and the routing stage
+       stopped.
+     - serious
+     - The far loads are split at the driver along their wider spread, and
+       each side gets a buffer of its own (commit 9f03d25).
+     - The flow's clock slew check after every stage of run 11, with no
+       clock net over 0.140 ns after routing.
+   * - CL-39
+     - The sample clock reaches its 17 output registers in 2.228 to
+       2.260 ns in run 11, against 2.075 ns (CL-34). The registers stand
+       near their pads along the die's north edge, while the sample clock
+       multiplexer and the root of its tree stand near the centre of the
+       sample domain, 650 um from the clock pad. Trial layouts that gave
+       the registers a branch of their own and moved the multiplexer beside
+       its pad reached 1.38 to 1.67 ns, but each left the core clock's
+       spread at 0.305 to 0.38 ns against 0.30 ns.
+     - serious
+     - Open. The trials are given in the run record (Busia-ANC runs,
+       Run 11: release 1.6, section 5).
+     - The clock report of the release run.
+

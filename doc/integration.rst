@@ -425,24 +425,28 @@ host shifts 32 bits for each part while ring_sel_n is low. ring_irq is high
 while any FLAGS bit whose IRQ_EN bit is set is set.
 
 Software tells the revisions apart by the ID register. Releases 1.0 and 1.1
-read 24'hA4C001, and releases 1.2 to 1.5 read 24'hA4C002, which adds FLAGS[4]
+read 24'hA4C001, and releases 1.2 to 1.6 read 24'hA4C002, which adds FLAGS[4]
 GAIN_LIMIT and its enable IRQ_EN[4] (Busia-ANC interface, section 4.3). A
 driver for both IDs should enable bit 4 of IRQ_EN only after it has read
 24'hA4C002, although a write of that bit is ignored by 1.0 and 1.1.
 
-Releases 1.2 to 1.5 read the same ID because they have the same function,
-register map and interface. Release 1.2 makes the function with spare cells
-on the layout of 1.1, and releases 1.3 and 1.4 have it in all layers. Release
-1.4 also ends the statistics update 4 core cycles later than release 1.3,
-221 cycles after the step, because its gain update takes one more phase a
-speaker (Busia-ANC interface, section 4.4). At LANES = 6 the update ends
-3,866 core cycles (33.6 us) after a frame's last word, 984.9 cycles before
-the testbench reads FLAGS. With frames at the real rate, the next step of
-the testbench's workload run starts 935.1 cycles after the update ends.
-Software that reads PE, PF, GAIN or GAIN_LIMIT once a frame must leave at
-least 33.6 us after the frame's last word to see that frame's values, which
-covers the 29.7 us of the fast grade as well. Both grades of release 1.5 are
-one die and read the same ID, so software cannot tell them apart by it.
+Releases 1.2 to 1.6 read the same ID because they have the same register map
+and interface. Release 1.2 makes the function with spare cells on the layout of
+1.1, and releases 1.3 and 1.4 have it in all layers. Release 1.4 also ends the
+statistics update 4 core cycles later than release 1.3, 221 cycles after the
+step, because its gain update takes one more phase a speaker (Busia-ANC
+interface, section 4.4). At LANES = 6 the update ends 3,866 core cycles (33.6
+us) after a frame's last word, 984.9 cycles before the testbench reads FLAGS.
+With frames at the real rate, the next step of the testbench's workload run
+starts 935.1 cycles after the update ends. Software that reads PE, PF, GAIN or
+GAIN_LIMIT once a frame must leave at least 33.6 us after the frame's last word
+to see that frame's values, which covers the 29.7 us of the fast grade as well.
+Release 1.6 also mends two outcomes at a step start: a step whose frame is
+being read when a sample reset starts runs on that frame's words, and a step
+takes CTRL whole (Busia-ANC interface, sections 3 and 5). Software that writes
+CTRL while frames run need not wait for a step's end on release 1.6. Both
+grades of a release are one die and read the same ID, so software cannot tell
+them apart by it, nor release 1.6 from 1.5.
 
 7 Test
 ======
