@@ -33,10 +33,13 @@ die in two speed grades, the standard grade with the core clock at 115 MHz
 and the fast grade at 130 MHz. Release 1.4's RTL, one layout and one GDS
 pass the sign-off command at both clocks. Figures marked run 10 come from
 its release run (Busia-ANC runs, Run 10: release 1.5), which ended in
-SIGNOFF PASS on both grades. The sample clock's insertion at the sample
-output registers missed its target there, and the pending list holds that
-row, so release 1.5 is not signed off and release 1.4 stays the signed-off
-release (Busia-ANC runs, Run 10: release 1.5, section 8).
+SIGNOFF PASS on both grades. Release 1.6 (commit eb6d695) mends two
+outcomes at a step start in the RTL and keeps the grades, die and register
+map. Figures marked run 11 come from its release run (Busia-ANC runs, Run
+11: release 1.6), which ended in SIGNOFF PASS on both grades. The sample
+clock's insertion at the sample output registers missed its target in both
+runs, and the pending list holds that row, so neither release is signed off
+and release 1.4 stays the signed-off release.
 
 1 Pads
 ======
@@ -319,15 +322,15 @@ in the virus and 46.52 mW in the steady-state step (run 8), and release 1.4
 network takes 6.094 mW of the steady-state step in run 4 (12.8%, ``make
 clock-power``), 7.337 mW in run 6 (15.1%) and 7.008 mW in run 9 (15.0%).
 
-The power of each grade of release 1.5 at the typical corner is given below,
-from run 10. The fast grade's figures are measured with the testbench's
+The power of each grade of release 1.6 at the typical corner is given below,
+from run 11. The fast grade's figures are measured with the testbench's
 clock at 7.692 ns.
 
 ========= ======= ============================ ============================
 Grade     clk     Virus                        Steady-state step
 ========= ======= ============================ ============================
-standard  115 MHz 79.21 mW      46.86 mW
-fast      130 MHz 89.54 mW          52.93 mW
+standard  115 MHz 79.07 mW                     46.77 mW
+fast      130 MHz 89.37 mW                     52.82 mW
 ========= ======= ============================ ============================
 
 The standard grade must stay within release 1.0's 79.38 mW and 47.79 mW.
@@ -661,8 +664,8 @@ The items below are open for integration.
   release 1.0's 79.38 mW. Release 1.3 brings it back to 78.95 mW, and
   release 1.4 draws 79.16 mW (run 9), 0.22 mW below the limit, about the
   0.25 mW by which layouts of one netlist have differed.
-  The standard grade of release 1.5 draws 79.21 mW on a
-  layout closed at 7.692 ns (run 10).
+  The standard grade draws 79.21 mW in release 1.5 (run 10) and 79.07 mW
+  in release 1.6 (run 11), on layouts closed at 7.692 ns.
 * Release 1.3 is not signed off, on clock slew (168.43 ps against 150 ps at
   8 of the 7,506 register clock pins, Busia-ANC runs, Run 8: release 1.3,
   section 7). Release 1.4 is, with 89.651 ps at the worst of 7,574 register
@@ -678,5 +681,5 @@ The items below are open for integration.
   the next step (Busia-ANC road-noise controller, section 3.8). At LANES = 6
   a step takes 3,636 cycles.
 * The figures of section 2.2 are those of run 4 and have not been measured
-  on the layouts of releases 1.1 to 1.5. The port budgets are the same at
-  both grades of release 1.5.
+  on the layouts of releases 1.1 to 1.6. The port budgets are the same at
+  both grades.

@@ -428,8 +428,8 @@ for later metal-only changes. The ratio only shows that margin, and the aim
 was not loosened by it. Sign-off's 150 ps over the greatest ratio would allow
 0.20 ns at the slow corner, and the flow keeps 0.15 ns.
 
-The tree stage repairs its clock nets before the branch balance and again
-after the SRAM leads. The routing stage and the ECO stage repair them on the
+The tree stage repairs its clock nets before the branch balance and again after
+the SRAM leads. The routing stage and the ECO stage repair them on the
 extracted wires before every round of the balance, and the routing stage once
 more before its hold repair. A net above 0.14 ns, the aim less 0.01 ns for the
 nets that are routed again afterwards, gets the weakest stronger driver that
@@ -437,22 +437,23 @@ brings it within that, as long as a net above it whose driver has a fixed size
 stays within sign-off's limits. Where no driver can reach some loads, mostly
 where the wire runs round a macro row, a copy of the driver placed beside it
 takes those loads, which keeps their registers at the same number of stages.
-The copy takes its clock from the net above the driver only where that net
-can take one more load within the kit's fanout limit of 8. Otherwise a copy
-of the cell above, placed beside that cell and fed from its input net, drives
-the new copy, so both keep their stage count. Trial A4 of release 1.5 stopped
-in the routing stage because a copy had left clknet_2_0__f__00613_ with 9
-loads (Busia-ANC runs, Run 10: release 1.5). An sg13g2_buf_8 halfway along
-the net's global route takes the loads only where every load of the net is
-far, where no register lies below them (setting
-``clock_slew_repeater_registers``, 0), or where neither net above has room
-for a copy. Such a buffer puts every register below
-it one stage later, and the routed balance could not take that back on the
-layout of the split statistics unit (section 3.8). There one buffer left six
-leaves of the sequencer 0.15 to 0.23 ns late through all three routed rounds,
-because the slew target and the setup margin held back their raises and
-stronger drivers, and the ECO stage stopped on its fast spread (Busia-ANC
-runs, Run 9: release 1.4).
+The copy takes its clock from the net above the driver only where that net can
+take one more load within the kit's fanout limit of 8. Otherwise a copy of the
+cell above, placed beside that cell and fed from its input net, drives the new
+copy, so both keep their stage count. Trial A4 of release 1.5 stopped in the
+routing stage because a copy had left clknet_2_0__f__00613_ with 9 loads
+(Busia-ANC runs, Run 10: release 1.5). An sg13g2_buf_8 halfway along the net's
+global route takes the loads only where every load of the net is far, where no
+register lies below them (setting ``clock_slew_repeater_registers``, 0), or
+where neither net above has room for a copy. Far loads that lie on both sides
+of the driver, along their wider spread, get one such buffer for each side,
+since one buffer would stand beside the driver and see the same wire. Such a
+buffer puts every register below it one stage later, and the routed balance
+could not take that back on the layout of the split statistics unit (section
+3.8). There one buffer left six leaves of the sequencer 0.15 to 0.23 ns late
+through all three routed rounds, because the slew target and the setup margin
+held back their raises and stronger drivers, and the ECO stage stopped on its
+fast spread (Busia-ANC runs, Run 9: release 1.4).
 
 The balance keeps the same bound. A leaf takes the weaker buffer, a branch is
 raised and a driver takes the next drive only where the nets concerned stay
@@ -563,31 +564,32 @@ last, is limited as given below. It is measured by ``make clock-report`` on
 the hand-off parasitics at the functional clk registers (6,894 in run 6),
 with the spare flops and the lock-up latches named out. The figures are
 those of the release runs of release 1.0 (run 4), release 1.1 (run 6),
-release 1.3 (run 8), release 1.4 (run 9, 6,964 registers) and release 1.5
-(run 10, 6,964 registers, the same at both grades).
+release 1.3 (run 8), release 1.4 (run 9, 6,964 registers), release 1.5
+(run 10, 6,964 registers, the same at both grades) and release 1.6 (run 11,
+6,965 registers).
 
-=========== ========== ============ ============ ============ ============ ============
-Corner      Limit (ns) Run 4 (ns)   Run 6 (ns)   Run 8 (ns)   Run 9 (ns)   Run 10 (ns)
-=========== ========== ============ ============ ============ ============ ============
-slow        0.30       0.456        0.240        0.265        0.274        0.254
-fast        0.20       0.300        0.172        0.158        0.175        0.136
-=========== ========== ============ ============ ============ ============ ============
+=========== ========== ========== ========== ========== ========== =========== ===========
+Corner      Limit (ns) Run 4 (ns) Run 6 (ns) Run 8 (ns) Run 9 (ns) Run 10 (ns) Run 11 (ns)
+=========== ========== ========== ========== ========== ========== =========== ===========
+slow        0.30       0.456      0.240      0.265      0.274      0.254       0.257
+fast        0.20       0.300      0.172      0.158      0.175      0.136       0.149
+=========== ========== ========== ========== ========== ========== =========== ===========
 
 In run 6 the ten SRAM clocks lead their launching registers by 0.303 ns (FX2)
-to 0.512 ns (PM) at the fast corner, in run 8 by 0.371 ns (FX0) at least and
-in run 9 by 0.317 ns (FX2) at least, and in run 10 by 0.364 ns (FX0) at
-least. The sample clock must reach the 17 sample
-output registers within 2.075 ns at the slow corner, release 1.2's figure, so
-that no later release lengthens the sample output path. Run 8 gives 1.849 to
-1.975 ns and run 9 1.666 to 1.976 ns. Run 10 gives 2.045 to 2.157 ns, beyond
-the limit, because the net from the sample clock pad to its multiplexer
-takes a detour and a slew repeater (Busia-ANC runs, Run 10: release 1.5,
-section 8). Release 1.5 leaves that row open. From commit 82216b0 the clock
-tree stage moves a tree buffer whose only load is an input of a clock
-multiplexer beside that multiplexer, so that the wire from the pad no
-longer runs past it; trial A7 of that commit gives 1.770 to 1.865 ns, and
-it waits for a release run. The table below gives each tree's
-insertion delay at its registers in run 6, in func.
+to 0.512 ns (PM) at the fast corner, in run 8 by 0.371 ns (FX0) at least, in
+run 9 by 0.317 ns (FX2), in run 10 by 0.364 ns (FX0) and in run 11 by 0.367 ns
+(PM) at least. The sample clock must reach the 17 sample output registers
+within 2.075 ns at the slow corner, release 1.2's figure, so that no later
+release lengthens the sample output path. Run 8 gives 1.849 to 1.975 ns and run
+9 1.666 to 1.976 ns. Run 10 gives 2.045 to 2.157 ns, because the net from the
+sample clock pad to its multiplexer took a detour and a slew repeater, which
+the clock tree stage avoids since commit 82216b0 by moving a tree buffer whose
+only load is an input of a clock multiplexer beside that multiplexer. Run 11
+gives 2.228 to 2.260 ns, beyond the limit, because the output registers hang
+below the sample tree near the centre of the sample domain, where its
+multiplexer stands (Busia-ANC runs, Run 11: release 1.6, section 5). Release
+1.6 leaves that row open. The table below gives each tree's insertion delay at
+its registers in run 6, in func.
 
 =========== ====================== ====================== ======================
 Clock       Slow corner (ns)       Typical corner (ns)    Fast corner (ns)
@@ -767,8 +769,9 @@ routed design already missed a floor or limit, it may lose no more than the
 drift. In run 8 the stage made 3,235 cells weaker and 6 stronger or faster,
 added 168 and routed 5,955 nets again, in 171 s. In run 9 it made 2,447
 cells weaker and 7 stronger or faster, added 243 and routed 4,065 nets again,
-in 191 s. In run 10 it made
-2,047 cells weaker and 65 stronger or faster, added 209 and routed 3,327 nets again, in 429 s.
+in 191 s. In run 10 it made 2,047 cells weaker and 65 stronger or faster,
+added 209 and routed 3,327 nets again, in 429 s, and in run 11 2,439, 161,
+219 and 3,771, in 213 s.
 
 Step 7 and the repair of early launches in step 6 were added for release
 1.5, whose layout is closed at 7.692 ns (section 6.7). There the tree left
@@ -931,16 +934,16 @@ derate), so hold allows a lead of about 2.1 ns. The BIST compare reads the
 wrapper's read register, so it is a path between registers that the lead
 does not shorten. The budget at 7.692 ns is given below, at the slow corner
 with the 5% derate, with the figures of run 10 (Busia-ANC runs, Run 10:
-release 1.5).
+release 1.5) and run 11 (Busia-ANC runs, Run 11: release 1.6).
 
-================================= ================== ================== ==================================================
-Path                              Setup or hold time Need               Run 10
-================================= ================== ================== ==================================================
-512x64 A_DOUT to read register    up to 0.39 ns      lead of 0.39 ns    0.923 ns (CF0)
-Sequencer to A_MEN, A_WEN, A_REN  up to +0.97 ns     slack of 0.50 ns   +3.119 ns (A_MEN of FX3)
-BIST engine to the BIST enables   up to +0.97 ns     slack of 0.50 ns   +0.954 ns (A_BIST_MEN of FX2)
+================================= ================== ================== ============================= =============================
+Path                              Setup or hold time Need               Run 10                        Run 11
+================================= ================== ================== ============================= =============================
+512x64 A_DOUT to read register    up to 0.39 ns      lead of 0.39 ns    0.923 ns (CF0)                0.878 ns (PM)
+Sequencer to A_MEN, A_WEN, A_REN  up to +0.97 ns     slack of 0.50 ns   +3.119 ns (A_MEN of FX3)      +3.102 ns (A_MEN of FX0)
+BIST engine to the BIST enables   up to +0.97 ns     slack of 0.50 ns   +0.954 ns (A_BIST_MEN of FX2) +2.253 ns (A_BIST_WEN of CF0)
 A_DOUT to read register, hold     about 0 ns         lead below 2.1 ns
-================================= ================== ================== ==================================================
+================================= ================== ================== ============================= =============================
 
 6.7 Closure at 130 MHz
 ----------------------
@@ -1200,33 +1203,33 @@ NAME is one of ref, cf0, cf1, fx0, fx1, fx2, fx3, pm, xu and ph.
 ===========
 
 The die is square. The core is sized at RTL freeze so that standard cells
-(placed, with scan flops, before the clock tree) and macros fill 52% of it.
-The RTL of releases 1.0 to 1.2 was frozen at commit b2b7c68. Release 1.3
-changed it for two reasons. The function of revision 1.2 (FLAGS[4] GAIN_LIMIT,
-IRQ_EN[4] and ID 24'hA4C002), released as a metal-only change (section 12), is
-now made in all layers, and the clock gates of the register unit (section 6.1)
-recover the power that release 1.1 added. The RTL of release 1.3 is frozen at
-commit 986d580, the last RTL change of that power work. Release 1.4 changes
-the statistics unit after that freeze, because run 8's sign-off path report
-put its gain update at +0.4418 ns, 57 logic levels, against the setup floor of
-section 6.4 (section 3.8). Its RTL is frozen at commit 20f80d8, the last
-change of that split, with 7,396 registers. Release 1.5 changes no RTL, and
-its freeze stays at commit 20f80d8. The die stays release 1.0's, so the
-core was not sized again. The placed cells of the RTL frozen at
-b2b7c68 take 778,877 um2 and the macros 1,274,252 um2, so the core is 1,995.84
-um on a side (66 steps of 30.24 um, the least common multiple of the site
-width and the row height). The die adds 362.88 um on each side for the seal
-ring (70 um), the bond pads (70 um), the pad cells (180 um) and the gap that
-holds the core ring, rounded up to whole steps, and is 2,721.6 um on a side
-(7.41 mm2). The pad ring of 23 pads on a side does not bound it. In run 4 the
-placed cells take 788,798 um2, so that cells and macros fill 51.8% of the
-core, and the final standard-cell area with the tree and repair buffers is
-833,258 um2. In run 6, the release run of revision 1.1, the placed cells take
-796,614 um2 and the spare cells of section 9.1 another 42,245 um2, so that
-cells and macros fill 52.0% of the core without the spares and 53.0% with
-them. In run 8, the release run of release 1.3, cells and macros fill 52.0%
-of the same core without the spares and 53.2% with them, and in run 9, the
-release run of release 1.4, 52.1% and 53.2%.
+(placed, with scan flops, before the clock tree) and macros fill 52% of it. The
+RTL of releases 1.0 to 1.2 was frozen at commit b2b7c68. Release 1.3 changed it
+for two reasons. The function of revision 1.2 (FLAGS[4] GAIN_LIMIT, IRQ_EN[4]
+and ID 24'hA4C002), released as a metal-only change (section 12), is now made
+in all layers, and the clock gates of the register unit (section 6.1) recover
+the power that release 1.1 added. The RTL of release 1.3 is frozen at commit
+986d580, the last RTL change of that power work. Release 1.4 changes the
+statistics unit after that freeze, because run 8's sign-off path report put its
+gain update at +0.4418 ns, 57 logic levels, against the setup floor of section
+6.4 (section 3.8). Its RTL is frozen at commit 20f80d8, the last change of that
+split, with 7,396 registers. Release 1.5 changes no RTL. Release 1.6 mends the
+step start (sections 3.1 and 6.2), and its RTL is frozen at commit 84a9236,
+with 7,397 registers. The die stays release 1.0's, so the core was not sized
+again. The placed cells of the RTL frozen at b2b7c68 take 778,877 um2 and the
+macros 1,274,252 um2, so the core is 1,995.84 um on a side (66 steps of 30.24
+um, the least common multiple of the site width and the row height). The die
+adds 362.88 um on each side for the seal ring (70 um), the bond pads (70 um),
+the pad cells (180 um) and the gap that holds the core ring, rounded up to
+whole steps, and is 2,721.6 um on a side (7.41 mm2). The pad ring of 23 pads on
+a side does not bound it. In run 4 the placed cells take 788,798 um2, so that
+cells and macros fill 51.8% of the core, and the final standard-cell area with
+the tree and repair buffers is 833,258 um2. In run 6, the release run of
+revision 1.1, the placed cells take 796,614 um2 and the spare cells of section
+9.1 another 42,245 um2, so that cells and macros fill 52.0% of the core without
+the spares and 53.0% with them. In run 8, the release run of release 1.3, cells
+and macros fill 52.0% of the same core without the spares and 53.2% with them,
+and in run 9, the release run of release 1.4, 52.1% and 53.2%.
 
 The eight 512x64 macros stand in four rows of two, flush against the west and
 east core edges, which leaves a corridor of about 300 um down the middle of
@@ -1356,8 +1359,9 @@ channels sampled, the farthest open cell of trial A4 lies 126.4 um from a
 group's centre, down from 130.0 um, and every placed logic cell lies within
 133.1 um of a spare of each type (nand2 the farthest), with 166 groups
 against run 9's 173 (Busia-ANC runs, Run 10: release 1.5). In run 10 the
-nearest spare of each type lies within
-133.1 um on the placed design and 135.3 um on the final one, nand2 the farthest in both.
+nearest spare of each type lies within 133.1 um on the placed design and
+135.3 um on the final one, and in run 11 within 138.7 um on both, nand2 the
+farthest in both runs.
 
 10 Power grid and IR drop
 =========================
@@ -1432,7 +1436,7 @@ measure it, and its figure is that of run 2 (Busia-ANC runs, Run 2: first full
 pass and sign-off, section 2).
 
 Every later release must draw no more than release 1.0 in either workload
-at 115 MHz, which in release 1.5 is the standard grade. The table below
+at 115 MHz, which from release 1.5 is the standard grade. The table below
 gives both workloads of each release at the typical corner, from its release
 run.
 
@@ -1444,7 +1448,8 @@ Release Run    Virus (mW)                      Steady-state step (mW)
 1.2     run 7  80.66                           48.88
 1.3     run 8  78.95                           46.52
 1.4     run 9  79.16                           47.03
-1.5     run 10 79.21 mW         46.86 mW
+1.5     run 10 79.21                           46.86
+1.6     run 11 79.07                           46.77
 ======= ====== =============================== ===============================
 
 Release 1.4 stays 0.22 mW below release 1.0 in the virus and 0.76 mW in the
@@ -1484,8 +1489,8 @@ after its last balance, within a spread of 0.25 ns slow and 0.15 ns fast
 brought the virus to 79.210 mW, 0.17 mW below the limit.
 
 The fast grade has no power limit of its own. Its testbench runs at
-7.692 ns, and run 10 gives 89.54 mW for its virus and
-52.93 mW for its steady-state step. The virus had been
+7.692 ns. Run 10 gives 89.54 mW for its virus and 52.93 mW for its
+steady-state step, and run 11 89.37 mW and 52.82 mW. The virus had been
 estimated at about 89 mW before the layout was made.
 
 The rise of release 1.1 lies in the clock network that its flow built. A

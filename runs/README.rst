@@ -29,6 +29,8 @@ Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC     A
 9     f4b965a   sign-off       +0.633    0        +0.070    22 / 0     0       885,679
 10    38fb8d3   sign-off       +1.578    0        +0.067    18 / 0     0       887,233
 10f   38fb8d3   sign-off       +0.575    0        +0.067    18 / 0     0       887,233
+11    18a47cc   sign-off       +1.598    0        +0.059    13 / 0     0       884,183
+11f   18a47cc   sign-off       +0.595    0        +0.059    13 / 0     0       884,183
 ===== ========= ============== ========= ======== ========= ========== ======= ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the
@@ -61,7 +63,10 @@ preceded it (run 9, section 6). Run 10 signed off one layout at two core
 clocks: row 10 is the standard grade (busia_anc, 8.695 ns) and row 10f the
 fast grade (busia_anc_130, 7.692 ns), from the same sign-off command side by
 side. Trial D0 and six attempts (A1 to A6) at 7.692 ns preceded it, and
-trial A7 followed it (run 10, section 6).
+trial A7 followed it (run 10, section 6). Run 11 is the release run of the
+mended RTL, rows 11 and 11f as for run 10, from a fresh clone of 18a47cc.
+Two layouts of the mended RTL stopped in the flow before it, and seven trial
+layouts of the sample clock followed it (run 11, sections 4 and 5).
 
 2 Records
 =========
@@ -89,11 +94,16 @@ trial A7 followed it (run 10, section 6).
   and 8, the diagnosis of run 8's gain update and clock slew, the split of
   the statistics unit, the clock slew fix, every attempt with its figures
   before and after, and the power breakdown of both workloads.
-* Run 10: release 1.5. The release run of both grades, signed off, their
-  figures beside run 9's, the diagnosis of release 1.4's RTL and flow at
-  7.692 ns, the fixes in the constraints, the ECO stage and the spares,
-  every attempt with its figures before and after, and the power of both
-  grades by component.
+* Run 10: release 1.5. The release run of both grades, with SIGNOFF PASS
+  on both, their figures beside run 9's, the diagnosis of release 1.4's RTL
+  and flow at 7.692 ns, the fixes in the constraints, the ECO stage and the
+  spares, every attempt with its figures before and after, and the power of
+  both grades by component.
+* Run 11: release 1.6. The release run of the mended RTL, with SIGNOFF PASS
+  on both grades, its figures beside run 10's, the two step-start defects
+  and their tests, the two flow defects that stopped the first layouts, the
+  trials of a branch of its own for the sample output registers, and the
+  view check that failed on its own tolerance.
 
 The figures of the last whole run are in ``signoff.csv``, written by the
 sign-off command's --record option. It holds the rows of busia_anc and
