@@ -101,6 +101,66 @@ detailed_placement
 puts "clock gates: [llength $gates] placed at their registers, $copies of them copies"
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# The registers that launch a domain's output ports stand at their pads,
+# while the domain's tree has its root at the centre of all its sinks, so
+# their clock would run from the pad in to that root and out again. They
+# take their clock from a copy of the domain's clock multiplexer instead,
+# beside the domain's clock pad, with a tree of their own. The copy's test
+# clock input is connected once the trees stand, so that the core tree does
+# not take it for one of its sinks.
+set core_area [$block getCoreArea]
+set port_muxes {}
+foreach {mux ports} $port_clock_groups {
+    set mux_inst [$block findInst $mux]
+    if {$mux_inst eq "NULL"} {
+        fail "clock multiplexer $mux is not in the design"
+    }
+    set mux_net [[$mux_inst findITerm X] getNet]
+    set registers {}
+    foreach start [get_fanin -to [get_ports $ports] -startpoints_only -only_cells] {
+        set inst [sta::sta_to_db_inst $start]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL"} {
+            continue
+        }
+        if {[$clock getNet] ne $mux_net} {
+            fail "[plain_name $inst] launches $ports but is not clocked by $mux"
+        }
+        lappend registers $clock
+    }
+    if {[llength $registers] == 0} {
+        fail "no register of $mux launches $ports"
+    }
+    set copy [odb::dbInst_create $block [$mux_inst getMaster] [$mux_inst getName]_ports]
+    foreach pin {A0 S} {
+        [$copy findITerm $pin] connect [[$mux_inst findITerm $pin] getNet]
+    }
+    set port_net [odb::dbNet_create $block [$mux_net getName]_ports]
+    [$copy findITerm X] connect $port_net
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    # Beside the clock pad's core pin, inside the core
+    set pad [[[$mux_inst findITerm A0] getNet] getFirstOutput]
+    if {$pad eq "NULL"} {
+        fail "the clock input of $mux has no driver"
+    }
+    lassign [$pad getAvgXY] found x y
+    set x [expr {min(max($x, [$core_area xMin]), [$core_area xMax] - [[$copy getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core_area yMin]), [$core_area yMax] - [[$copy getMaster] getHeight])}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend port_muxes [list $mux_inst $copy]
+    puts [format "port registers: %d registers of %s on a copy of its multiplexer at %.1f, %.1f um" \
+        [llength $registers] $ports [um $x] [um $y]]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -111,6 +171,9 @@ puts "clock gates: [llength $gates] placed at their registers, $copies of them c
 set mux_nets {}
 foreach mux $clock_muxes {
     lappend mux_nets [get_full_name [get_nets -of_objects [get_pins $mux/X]]]
+}
+foreach entry $port_muxes {
+    lappend mux_nets [[[[lindex $entry 1] findITerm X] getNet] getName]
 }
 
 set_cts_config -sink_clustering_size $clock_cluster_size
@@ -126,20 +189,25 @@ set_cts_config -skip_nets $mux_nets
 clock_tree_synthesis {*}$tree_options
 report_cts -out_file [file join $build_dir reports 4_cts_tree.rpt]
 
-# A tree buffer whose only load is an input of a clock multiplexer is moved
-# beside that multiplexer. The builder places such a one-sink leaf at the
-# centre of its cluster and legalization may push it far off: in run 10 the
-# sample clock's leaf stood 227 um east of its multiplexer, the wire from the
-# pad ran past the multiplexer and back, and the routing stage's slew repair
-# buffered it, which took the sample clock's insertion at its output
-# registers beyond its limit. The next detailed placement legalizes the
-# buffer where it now stands.
-set mux_feeds 0
+# A tree buffer whose only load is an input of a clock multiplexer, or of a
+# port multiplexer, is moved beside that multiplexer. The builder places
+# such a one-sink leaf at the centre of its cluster and legalization may
+# push it far off, so that the wire from the pad runs past the multiplexer
+# and back and the routing stage's slew repair buffers it. The next detailed
+# placement legalizes the buffer where it now stands.
+set feed_muxes {}
 foreach mux $clock_muxes {
     set mux_inst [$block findInst $mux]
     if {$mux_inst eq "NULL"} {
         fail "clock multiplexer $mux is not in the design"
     }
+    lappend feed_muxes $mux_inst
+}
+foreach entry $port_muxes {
+    lappend feed_muxes [lindex $entry 1]
+}
+set mux_feeds 0
+foreach mux_inst $feed_muxes {
     set box [$mux_inst getBBox]
     foreach iterm [$mux_inst getITerms] {
         if {![$iterm isInputSignal]} {
@@ -163,6 +231,26 @@ foreach mux $clock_muxes {
     }
 }
 puts "clock multiplexers: $mux_feeds one-sink tree buffers moved beside them"
+
+# The test clock reaches a port multiplexer from the output of the
+# multiplexer that it copies, through a buffer beside that output, so that
+# in shift its registers are clocked with the rest of their domain and the
+# core tree above sees no new load.
+set port_feeds 0
+foreach entry $port_muxes {
+    lassign $entry mux_inst copy
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $port_feed_buffer] clkbuf_port_feed_$port_feeds]
+    [$feed findITerm A] connect [[$mux_inst findITerm X] getNet]
+    set feed_net [odb::dbNet_create $block clknet_port_feed_$port_feeds]
+    $feed_net setSigType CLOCK
+    [$feed findITerm X] connect $feed_net
+    [$copy findITerm A1] connect $feed_net
+    lassign [$mux_inst getLocation] x y
+    $feed setLocation [expr {$x + [[$mux_inst getMaster] getWidth]}] $y
+    $feed setPlacementStatus PLACED
+    incr port_feeds
+}
+puts "port multiplexers: $port_feeds test clock feeds"
 
 set ::clock_tree_built 1
 read_constraints

@@ -193,6 +193,11 @@ set clock_max_skew_ns     0.25
 set clock_muxes           {u_core/u_clk_rst/u_smp_clk_mux/u_cell
                            u_core/u_clk_rst/u_ring_clk_mux/u_cell}
 
+# Registers that launch these ports take their clock from a copy of their
+# domain's clock multiplexer beside its clock pad: multiplexer, then ports.
+set port_clock_groups     {u_core/u_clk_rst/u_smp_clk_mux/u_cell smp_out_*}
+set port_feed_buffer      sg13g2_buf_8
+
 # A clock gate whose registers span more than this is split by region.
 set clock_gate_span_um    400.0
 
