@@ -136,13 +136,18 @@ ir-maps-fault:
 CLOCK_REPORT_DIR     ?= build/clock_report
 CLOCK_REPORT_DIR_130 ?= build/clock_report_130
 
-# $(call clock_report_corner,corner,libraries)
+# The sample clock reaches the 17 sample output registers within this at the
+# slow corner (specification, section 6.1). The report of that corner fails
+# above it in func and bist.
+SMP_OUT_INSERTION_NS ?= 2.075
+
+# $(call clock_report_corner,corner,libraries[,insertion limit])
 define clock_report_corner
 	@for entry in $(CLOCK_REPORT_DIR):$(PERIOD_NS_$(DESIGN)) $(CLOCK_REPORT_DIR_130):$(PERIOD_NS_$(DESIGN)_130); do \
 	    folder=$${entry%%:*}; \
 	    for mode in func shift bist; do \
 	        CORE_PERIOD_NS=$${entry#*:} REPORT_DB=$(BUILD_DIR)/6_final.odb REPORT_SPEF=$(VIEWS_DIR)/$(DESIGN)_$1.spef \
-	        REPORT_LIBS="$2" REPORT_CORNER=$1 REPORT_MODE=$$mode \
+	        REPORT_LIBS="$2" REPORT_CORNER=$1 REPORT_MODE=$$mode REPORT_INSERTION_LIMIT_NS="$3" \
 	        REPORT_OUT=$$folder/$${mode}_$1.txt \
 	        $(PNR_RUN) scripts/clock_report.tcl > $$folder/$${mode}_$1.log 2>&1 || \
 	            { tail -5 $$folder/$${mode}_$1.log; echo "clock-report: $$mode $1 in $$folder failed"; exit 1; }; \
@@ -156,7 +161,7 @@ endef
 clock-report: $(BUILD_DIR)/views/files.txt
 	@rm -rf $(CLOCK_REPORT_DIR) $(CLOCK_REPORT_DIR_130)
 	@mkdir -p $(CLOCK_REPORT_DIR) $(CLOCK_REPORT_DIR_130)
-	$(call clock_report_corner,slow_1p08V_125C,$(SLOW_LIBS))
+	$(call clock_report_corner,slow_1p08V_125C,$(SLOW_LIBS),$(SMP_OUT_INSERTION_NS))
 	$(call clock_report_corner,typ_1p20V_25C,$(TYP_LIBS))
 	$(call clock_report_corner,fast_1p32V_m40C,$(FAST_LIBS))
 

@@ -124,6 +124,7 @@ foreach clock {clk smp_clk ring_clk} {
         continue
     }
     lassign [stats $arrivals] count low mean high p5 p95
+    set domain($clock) [list $low $high]
     puts $out [format "%-10s %6d %9.3f %9.3f %9.3f %9.3f %12.3f" $clock $count $low $mean $high \
         [expr {$high - $low}] [expr {$p95 - $p5}]]
 }
@@ -190,6 +191,42 @@ lassign [stats $launch] count low mean high
 puts $out ""
 puts $out [format "smp_clk insertion at the %d output registers: %.3f to %.3f ns, against 14.3 ns" \
     $count $low $high]
+set insertion_high $high
+
+# The registers of each port group, those that launch an output group or
+# capture an input group, with their clock arrival beside that of their
+# domain's registers. A group at its pads that arrives late in its domain
+# shows a tree that runs in to the domain's root and back out to them.
+puts $out ""
+puts $out [format "%-30s %5s %-8s %9s %9s %10s %9s" "registers at ports" count clock "min (ns)" "max" \
+    "domain min" "max"]
+foreach {group direction} {smp_out_* launch smp_in_* capture {ring_dout ring_irq} launch
+                           {ring_din ring_sel_n} capture} {
+    if {$direction eq "launch"} {
+        set cells [get_fanin -to [get_ports $group] -startpoints_only -only_cells]
+    } else {
+        set cells [get_fanout -from [get_ports $group] -endpoints_only -only_cells]
+    }
+    set pins {}
+    foreach cell $cells {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $pin] == 1} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] == 0} {
+        puts "CLOCK REPORT FAIL: no register [expr {$direction eq {launch} ? {launches} : {captures}}] $group"
+        exit 1
+    }
+    set clocks [lsort -unique [concat {*}[lmap pin $pins {lmap item [get_property $pin clocks] {get_full_name $item}}]]]
+    if {[llength $clocks] != 1} {
+        puts "CLOCK REPORT FAIL: the registers at $group have the clocks {$clocks}, not one"
+        exit 1
+    }
+    lassign [stats [lmap pin $pins {get_property $pin arrival_max_rise}]] count low mean high
+    puts $out [format "%-30s %5d %-8s %9.3f %9.3f %10.3f %9.3f" "[join $group { }] ($direction)" $count $clocks \
+        $low $high {*}$domain($clocks)]
+}
 
 puts $out [format "%-12s %10s %10s" ports "setup (ns)" "hold (ns)"]
 set groups {smp_out_* smp_in_* ring_*}
@@ -221,3 +258,17 @@ puts $out [format "registers behind a clock gate: %d of %d (%.1f%%)" $gated $reg
     [expr {100.0 * $gated / $registers}]]
 close $out
 puts [exec cat $::env(REPORT_OUT)]
+
+# The specification's limit on the sample clock at the output registers
+# (section 6.1), judged where the caller gives it and the registers run on
+# the sample clock
+if {[info exists ::env(REPORT_INSERTION_LIMIT_NS)] && $::env(REPORT_INSERTION_LIMIT_NS) ne "" &&
+    $mode ne "shift"} {
+    if {$insertion_high > $::env(REPORT_INSERTION_LIMIT_NS)} {
+        puts [format "CLOCK REPORT FAIL: smp_clk insertion at the output registers %.3f ns in %s at %s, above %.3f ns" \
+            $insertion_high $mode $corner $::env(REPORT_INSERTION_LIMIT_NS)]
+        exit 1
+    }
+    puts [format "clock report: smp_clk insertion at the output registers %.3f ns in %s at %s, within %.3f ns" \
+        $insertion_high $mode $corner $::env(REPORT_INSERTION_LIMIT_NS)]
+}
