@@ -189,6 +189,54 @@ set_cts_config -skip_nets $mux_nets
 clock_tree_synthesis {*}$tree_options
 report_cts -out_file [file join $build_dir reports 4_cts_tree.rpt]
 
+# The tree builder takes the clock inputs of a multiplexer and of its port
+# copy as two sinks of one tree from the clock pad, and branches between
+# them, so the copy's clock would run from the pad in to the branch and back
+# out beside the pad. The copy's clock input moves up to the highest net of
+# that tree with its polarity, the one nearest the pad, and the tree cells
+# that this leaves without loads are removed.
+foreach entry $port_muxes {
+    lassign $entry mux_inst copy
+    set input [$copy findITerm A0]
+    set net [$input getNet]
+    set chosen ""
+    set inverted 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match *inv* [[$inst getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$inst findITerm A] getNet]
+        set upper [$net getFirstOutput]
+        if {$upper eq "NULL" || ![tree_cell [$upper getInst]]} {
+            break
+        }
+        if {!$inverted && [load_count $net] < $max_fanout} {
+            set chosen $net
+        }
+    }
+    if {$chosen eq ""} {
+        continue
+    }
+    set leaf [$input getNet]
+    $input disconnect
+    $input connect $chosen
+    set removed 0
+    while {[load_count $leaf] == 0 && [tree_cell [[$leaf getFirstOutput] getInst]]} {
+        set driver [[$leaf getFirstOutput] getInst]
+        set upper [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf
+        set leaf $upper
+        incr removed
+    }
+    puts "port multiplexers: the clock input of [$copy getName] moved to [$chosen getName], $removed tree cells removed"
+}
+
 # A tree buffer whose only load is an input of a clock multiplexer, or of a
 # port multiplexer, is moved beside that multiplexer. The builder places
 # such a one-sink leaf at the centre of its cluster and legalization may
