@@ -31,6 +31,8 @@ Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC     A
 10f   38fb8d3   sign-off       +0.575    0        +0.067    18 / 0     0       887,233
 11    18a47cc   sign-off       +1.598    0        +0.059    13 / 0     0       884,183
 11f   18a47cc   sign-off       +0.595    0        +0.059    13 / 0     0       884,183
+12    fc4da4f   sign-off       +1.581    0        +0.044    10 / 0     0       883,979
+12f   fc4da4f   sign-off       +0.578    0        +0.044    10 / 0     0       883,979
 ===== ========= ============== ========= ======== ========= ========== ======= ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the
@@ -67,6 +69,10 @@ trial A7 followed it (run 10, section 6). Run 11 is the release run of the
 mended RTL, rows 11 and 11f as for run 10, from a fresh clone of 18a47cc.
 Two layouts of the mended RTL stopped in the flow before it, and seven trial
 layouts of the sample clock followed it (run 11, sections 4 and 5).
+Run 12 is the release run of release 1.7, rows 12 and 12f as for run 10,
+from a fresh clone of fc4da4f. Five trial layouts (T0 to T4) and a first
+start from commit d23602b, which passed sign-off on a layout that was not
+released, came before it (run 12, section 3.2).
 
 2 Records
 =========
@@ -104,6 +110,11 @@ layouts of the sample clock followed it (run 11, sections 4 and 5).
   and their tests, the two flow defects that stopped the first layouts, the
   trials of a branch of its own for the sample output registers, and the
   view check that failed on its own tolerance.
+* Run 12: release 1.7. The release run with the sample output registers on
+  a clock of their own, with SIGNOFF PASS on both grades, its figures beside
+  run 11's, the mend and its trials, the first start that was not
+  released, the clock report's new limit and port groups, and the power of
+  both grades by component.
 
 The figures of the last whole run are in ``signoff.csv``, written by the
 sign-off command's --record option. It holds the rows of busia_anc and
