@@ -1388,7 +1388,66 @@ release run of release 1.6 (Busia-ANC runs, Run 11: release 1.6).
        its pad reached 1.38 to 1.67 ns, but each left the core clock's
        spread at 0.305 to 0.38 ns against 0.30 ns.
      - serious
-     - Open. The trials are given in the run record (Busia-ANC runs,
-       Run 11: release 1.6, section 5).
-     - The clock report of the release run.
+     - The clock tree stage gives the 17 registers a copy of the sample
+       clock multiplexer beside the sample clock pad, with a tree of their
+       own, whose clock input takes the pad's tree at its root and whose
+       test clock input is fed from the multiplexer's output once the
+       trees stand (commits 7890db6 and fc4da4f, release 1.7, CL-40).
+     - The clock report, which fails above 2.075 ns at the slow corner
+       (CL-41).
 
+15 Findings of release 1.7
+==========================
+
+Release 1.7 lays out release 1.6's RTL with the sample output registers on
+a clock of their own, which mends CL-39. CL-40 kept the layout of the
+first release start of that change from release, CL-41 is the check that
+the target lacked, and CL-42 stays open. Run 12 is the release run of release 1.7 (Busia-ANC runs,
+Run 12: release 1.7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-40
+     - The tree builder took the sample clock multiplexer's input and its
+       port copy's as two sinks of one tree from the sample clock pad and
+       branched between them beside the multiplexer. On the layout of
+       d23602b the copy's clock ran from the pad through two
+       sg13g2_inv_16 about 900 um away and back to the copy beside the pad,
+       and the 17 registers took 1.790 to 1.815 ns, within the limit
+       but with the detour that the copy was made to remove.
+     - moderate
+     - The copy's clock input moves up to the highest net of the pad's tree
+       with its polarity, the root buffer's output beside the pad, and the
+       tree cells left without loads are removed (commit fc4da4f).
+     - The clock report's insertion limit and its port groups, which give
+       the 17 at 1.559 to 1.607 ns in run 12. The path itself was read from
+       the database, since no check follows it.
+   * - CL-41
+     - No project check judged the sample clock's insertion at the output
+       registers: releases 1.5 and 1.6 were run to the end before the miss
+       was read from the clock report.
+     - moderate
+     - The clock report fails at the slow corner in func and bist when the
+       sample clock reaches an output register later than 2.075 ns, and
+       lists the registers of each port group beside their domain (commit
+       d78be5d).
+     - ``make clock-report`` in ``make signoff``. On run 11's build it fails
+       with 2.260 ns.
+   * - CL-42
+     - The ring clock pad faces the FX1 and PM macros, which reach the
+       core's east edge, so the root of its path to the ring multiplexer
+       stands in the north band about 245 um north of the pad, and the
+       route to the multiplexer depends on the router: on the layout of
+       d23602b it ran west round the macros and the ring domain took 1.836
+       to 1.885 ns, against 1.623 to 1.673 ns in run 12.
+     - minor
+     - Open. No limit applies to the ring clock, and the ring ports keep
+       +19.372 and +0.624 ns of setup and hold.
+     - The clock report's ring groups.

@@ -369,7 +369,18 @@ reset synchronizers behind ``anc_reset_sync`` and the test clock muxes behind
 
 Each clock has a tree of its own. The sample and ring trees are built first,
 behind their test clock muxes, so that smp_clk is not balanced against the
-core tree and its output registers keep a short insertion delay.
+core tree. The 17 sample output registers stand at their pads along the
+north edge, far from the centre of the sample domain where its mux and the
+root of its tree stand, so they take smp_clk from a copy of the sample clock
+mux beside the sample clock pad, whose tree balances the 17 among
+themselves alone. The copy shares the mux's select. Its clock input takes
+the sample clock pad's tree at the root buffer beside the pad, so that the
+clock does not run from the pad in to the tree's branch near the mux and
+back. Its test clock input is fed, once the trees stand, by a buffer at the
+mux's output, so that in shift the 17 are clocked after the same mux as the
+rest of the sample domain and the core tree has no sink more. The settings name the mux
+and the ports (``port_clock_groups``), and the stage finds the registers
+that launch those ports.
 
 The core tree is shaped around its clock gates. A gate whose registers span
 more than 400 um is split into copies, one for the registers of each region,
@@ -565,31 +576,26 @@ the hand-off parasitics at the functional clk registers (6,894 in run 6),
 with the spare flops and the lock-up latches named out. The figures are
 those of the release runs of release 1.0 (run 4), release 1.1 (run 6),
 release 1.3 (run 8), release 1.4 (run 9, 6,964 registers), release 1.5
-(run 10, 6,964 registers, the same at both grades) and release 1.6 (run 11,
-6,965 registers).
+(run 10, 6,964 registers, the same at both grades), release 1.6 (run 11,
+6,965 registers) and release 1.7 (run 12, 6,965 registers).
 
-=========== ========== ========== ========== ========== ========== =========== ===========
-Corner      Limit (ns) Run 4 (ns) Run 6 (ns) Run 8 (ns) Run 9 (ns) Run 10 (ns) Run 11 (ns)
-=========== ========== ========== ========== ========== ========== =========== ===========
-slow        0.30       0.456      0.240      0.265      0.274      0.254       0.257
-fast        0.20       0.300      0.172      0.158      0.175      0.136       0.149
-=========== ========== ========== ========== ========== ========== =========== ===========
+=========== ========== ========== ========== ========== ========== =========== =========== ===========
+Corner      Limit (ns) Run 4 (ns) Run 6 (ns) Run 8 (ns) Run 9 (ns) Run 10 (ns) Run 11 (ns) Run 12 (ns)
+=========== ========== ========== ========== ========== ========== =========== =========== ===========
+slow        0.30       0.456      0.240      0.265      0.274      0.254       0.257       0.259
+fast        0.20       0.300      0.172      0.158      0.175      0.136       0.149       0.138
+=========== ========== ========== ========== ========== ========== =========== =========== ===========
 
 In run 6 the ten SRAM clocks lead their launching registers by 0.303 ns (FX2)
 to 0.512 ns (PM) at the fast corner, in run 8 by 0.371 ns (FX0) at least, in
 run 9 by 0.317 ns (FX2), in run 10 by 0.364 ns (FX0) and in run 11 by 0.367 ns
-(PM) at least. The sample clock must reach the 17 sample output registers
-within 2.075 ns at the slow corner, release 1.2's figure, so that no later
-release lengthens the sample output path. Run 8 gives 1.849 to 1.975 ns and run
-9 1.666 to 1.976 ns. Run 10 gives 2.045 to 2.157 ns, because the net from the
-sample clock pad to its multiplexer took a detour and a slew repeater, which
-the clock tree stage avoids since commit 82216b0 by moving a tree buffer whose
-only load is an input of a clock multiplexer beside that multiplexer. Run 11
-gives 2.228 to 2.260 ns, beyond the limit, because the output registers hang
-below the sample tree near the centre of the sample domain, where its
-multiplexer stands (Busia-ANC runs, Run 11: release 1.6, section 5). Release
-1.6 leaves that row open. The table below gives each tree's insertion delay at
-its registers in run 6, in func.
+(PM) at least, and in run 12 by 0.327 ns (FX2) at least. The sample clock
+must reach the 17 sample output registers within 2.075 ns at the slow
+corner, release 1.2's figure, so that no later release lengthens the sample
+output path, and the clock report fails above it. The release runs gave
+1.849 to 1.975 ns (run 8), 1.666 to 1.976 ns (run 9), 2.045 to 2.157 ns
+(run 10), 2.228 to 2.260 ns (run 11) and 1.559 to 1.607 ns (run 12). The
+table below gives each tree's insertion delay at its registers in run 6, in func.
 
 =========== ====================== ====================== ======================
 Clock       Slow corner (ns)       Typical corner (ns)    Fast corner (ns)
@@ -770,8 +776,9 @@ drift. In run 8 the stage made 3,235 cells weaker and 6 stronger or faster,
 added 168 and routed 5,955 nets again, in 171 s. In run 9 it made 2,447
 cells weaker and 7 stronger or faster, added 243 and routed 4,065 nets again,
 in 191 s. In run 10 it made 2,047 cells weaker and 65 stronger or faster,
-added 209 and routed 3,327 nets again, in 429 s, and in run 11 2,439, 161,
-219 and 3,771, in 213 s.
+added 209 and routed 3,327 nets again, in 429 s, in run 11 2,439, 161,
+219 and 3,771, in 213 s, and in run 12 2,479, 121, 194 and 3,950, in
+223 s.
 
 Step 7 and the repair of early launches in step 6 were added for release
 1.5, whose layout is closed at 7.692 ns (section 6.7). There the tree left
@@ -934,16 +941,17 @@ derate), so hold allows a lead of about 2.1 ns. The BIST compare reads the
 wrapper's read register, so it is a path between registers that the lead
 does not shorten. The budget at 7.692 ns is given below, at the slow corner
 with the 5% derate, with the figures of run 10 (Busia-ANC runs, Run 10:
-release 1.5) and run 11 (Busia-ANC runs, Run 11: release 1.6).
+release 1.5), run 11 (Busia-ANC runs, Run 11: release 1.6) and run 12
+(Busia-ANC runs, Run 12: release 1.7).
 
-================================= ================== ================== ============================= =============================
-Path                              Setup or hold time Need               Run 10                        Run 11
-================================= ================== ================== ============================= =============================
-512x64 A_DOUT to read register    up to 0.39 ns      lead of 0.39 ns    0.923 ns (CF0)                0.878 ns (PM)
-Sequencer to A_MEN, A_WEN, A_REN  up to +0.97 ns     slack of 0.50 ns   +3.119 ns (A_MEN of FX3)      +3.102 ns (A_MEN of FX0)
-BIST engine to the BIST enables   up to +0.97 ns     slack of 0.50 ns   +0.954 ns (A_BIST_MEN of FX2) +2.253 ns (A_BIST_WEN of CF0)
+================================= ================== ================== ============================= ============================= =============================
+Path                              Setup or hold time Need               Run 10                        Run 11                        Run 12
+================================= ================== ================== ============================= ============================= =============================
+512x64 A_DOUT to read register    up to 0.39 ns      lead of 0.39 ns    0.923 ns (CF0)                0.878 ns (PM)                 0.919 ns (FX2)
+Sequencer to A_MEN, A_WEN, A_REN  up to +0.97 ns     slack of 0.50 ns   +3.119 ns (A_MEN of FX3)      +3.102 ns (A_MEN of FX0)      +3.180 ns (A_WEN of CF1)
+BIST engine to the BIST enables   up to +0.97 ns     slack of 0.50 ns   +0.954 ns (A_BIST_MEN of FX2) +2.253 ns (A_BIST_WEN of CF0) +1.228 ns (A_BIST_REN of FX0)
 A_DOUT to read register, hold     about 0 ns         lead below 2.1 ns
-================================= ================== ================== ============================= =============================
+================================= ================== ================== ============================= ============================= =============================
 
 6.7 Closure at 130 MHz
 ----------------------
@@ -1360,8 +1368,8 @@ group's centre, down from 130.0 um, and every placed logic cell lies within
 133.1 um of a spare of each type (nand2 the farthest), with 166 groups
 against run 9's 173 (Busia-ANC runs, Run 10: release 1.5). In run 10 the
 nearest spare of each type lies within 133.1 um on the placed design and
-135.3 um on the final one, and in run 11 within 138.7 um on both, nand2 the
-farthest in both runs.
+135.3 um on the final one, and in runs 11 and 12 within 138.7 um on both,
+nand2 the farthest in each run.
 
 10 Power grid and IR drop
 =========================
@@ -1450,6 +1458,7 @@ Release Run    Virus (mW)                      Steady-state step (mW)
 1.4     run 9  79.16                           47.03
 1.5     run 10 79.21                           46.86
 1.6     run 11 79.07                           46.77
+1.7     run 12 79.10                           46.75
 ======= ====== =============================== ===============================
 
 Release 1.4 stays 0.22 mW below release 1.0 in the virus and 0.76 mW in the
@@ -1490,7 +1499,8 @@ brought the virus to 79.210 mW, 0.17 mW below the limit.
 
 The fast grade has no power limit of its own. Its testbench runs at
 7.692 ns. Run 10 gives 89.54 mW for its virus and 52.93 mW for its
-steady-state step, and run 11 89.37 mW and 52.82 mW. The virus had been
+steady-state step, run 11 89.37 mW and 52.82 mW, and run 12 89.40 mW and
+52.81 mW. The virus had been
 estimated at about 89 mW before the layout was made.
 
 The rise of release 1.1 lies in the clock network that its flow built. A
