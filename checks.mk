@@ -396,3 +396,24 @@ clock-slew:
 # ------------------------------------------------------------------------------
 
 include scripts/grade_paths.mk
+
+# ------------------------------------------------------------------------------
+# TopMetal2 space beside wide lines
+# ------------------------------------------------------------------------------
+
+# Sign-off runs signoff/rules/topmetal2.drc on the die's GDS. Here it runs on
+# planted pairs of TopMetal2 lines on each side of the rule's space, width and
+# run, and must mark each bad pair and no good one.
+TOPMETAL2_FAULTS := build/checks/topmetal2
+
+.PHONY: topmetal2-rule-fault
+
+topmetal2-rule-fault:
+	rm -rf $(TOPMETAL2_FAULTS)
+	mkdir -p $(TOPMETAL2_FAULTS)
+	klayout -b -r scripts/topmetal2_planted.py -rd out=$(TOPMETAL2_FAULTS)/planted.gds \
+	    -rd list=$(TOPMETAL2_FAULTS)/planted.txt
+	klayout -b -r signoff/rules/topmetal2.drc -rd input=$(abspath $(TOPMETAL2_FAULTS))/planted.gds -rd top_cell=$(DESIGN) \
+	    -rd report=$(abspath $(TOPMETAL2_FAULTS))/planted.lyrdb > $(TOPMETAL2_FAULTS)/planted.log 2>&1 || \
+	    { tail -5 $(TOPMETAL2_FAULTS)/planted.log; exit 1; }
+	python3 scripts/drc_markers.py $(TOPMETAL2_FAULTS)/planted.lyrdb TM2.bR $(TOPMETAL2_FAULTS)/planted.txt

@@ -14,6 +14,16 @@ def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# Beside the kit's decks, TopMetal2's space beside wide lines as the kit's
+# layout rules word it (section 5.25, rule TM2.bR): the kit's deck never
+# measures two wide lines against each other. Items own/topmetal2/TM2.bR.
+[decks]
+own = ["signoff/rules/topmetal2.drc"]
+
+# ------------------------------------------------------------------------------
 # Corners and pads
 # ------------------------------------------------------------------------------
 
