@@ -457,7 +457,7 @@ OWN_CHECKS := scan-shift scan-shift-fault reset-check reset-check-fault \
               reset-check-final reset-check-final-fault \
               check-floorplan check-floorplan-final check-floorplan-fault route-overflow-fault \
               ir-maps ir-maps-fault check-views check-outline check-outline-fault \
-              clock-report clock-power hold-buffers shift-power clock-slew-fault topmetal2-rule-fault
+              clock-report clock-power hold-buffers shift-power clock-slew-fault wide-space-fault
 GRADE_RUNS := IR_RUN=$(SIGNOFF_RUN) IR_RUN_130=$(SIGNOFF_RUN_130) \
               IR_STEADY_RUN=build/ir_steady IR_STEADY_RUN_130=build/ir_steady_130
 # Sign-off's figure of one slack item as its report rounds it, which is what

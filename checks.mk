@@ -398,22 +398,26 @@ clock-slew:
 include scripts/grade_paths.mk
 
 # ------------------------------------------------------------------------------
-# TopMetal2 space beside wide lines
+# Space beside wide lines
 # ------------------------------------------------------------------------------
 
-# Sign-off runs signoff/rules/topmetal2.drc on the die's GDS. Here it runs on
-# planted pairs of TopMetal2 lines on each side of the rule's space, width and
-# run, and must mark each bad pair and no good one.
-TOPMETAL2_FAULTS := build/checks/topmetal2
+# Sign-off runs signoff/rules/topmetal2.drc and metals.drc on the die's GDS.
+# Here they run on planted pairs of lines on each side of each rule's space,
+# width and run, and must mark each bad pair and no good one.
+WIDE_SPACE_FAULTS := build/checks/wide_space
+WIDE_SPACE_DECKS  := topmetal2 metals
 
-.PHONY: topmetal2-rule-fault
+.PHONY: wide-space-fault
 
-topmetal2-rule-fault:
-	rm -rf $(TOPMETAL2_FAULTS)
-	mkdir -p $(TOPMETAL2_FAULTS)
-	klayout -b -r scripts/topmetal2_planted.py -rd out=$(TOPMETAL2_FAULTS)/planted.gds \
-	    -rd list=$(TOPMETAL2_FAULTS)/planted.txt
-	klayout -b -r signoff/rules/topmetal2.drc -rd input=$(abspath $(TOPMETAL2_FAULTS))/planted.gds -rd top_cell=$(DESIGN) \
-	    -rd report=$(abspath $(TOPMETAL2_FAULTS))/planted.lyrdb > $(TOPMETAL2_FAULTS)/planted.log 2>&1 || \
-	    { tail -5 $(TOPMETAL2_FAULTS)/planted.log; exit 1; }
-	python3 scripts/drc_markers.py $(TOPMETAL2_FAULTS)/planted.lyrdb TM2.bR $(TOPMETAL2_FAULTS)/planted.txt
+wide-space-fault:
+	rm -rf $(WIDE_SPACE_FAULTS)
+	mkdir -p $(WIDE_SPACE_FAULTS)
+	klayout -b -r scripts/wide_space_planted.py -rd out=$(WIDE_SPACE_FAULTS)/planted.gds \
+	    -rd list=$(WIDE_SPACE_FAULTS)/planted.txt
+	for deck in $(WIDE_SPACE_DECKS); do \
+	    klayout -b -r signoff/rules/$$deck.drc -rd input=$(abspath $(WIDE_SPACE_FAULTS))/planted.gds \
+	        -rd top_cell=$(DESIGN) -rd report=$(abspath $(WIDE_SPACE_FAULTS))/$$deck.lyrdb \
+	        > $(WIDE_SPACE_FAULTS)/$$deck.log 2>&1 || { tail -5 $(WIDE_SPACE_FAULTS)/$$deck.log; exit 1; }; \
+	done
+	python3 scripts/drc_markers.py $(WIDE_SPACE_FAULTS)/planted.txt \
+	    $(foreach deck,$(WIDE_SPACE_DECKS),$(WIDE_SPACE_FAULTS)/$(deck).lyrdb)

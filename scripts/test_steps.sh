@@ -41,7 +41,7 @@ step bench-fault make bench-fault
 step memory-mutants make memory-mutants
 step memory-mutants-fault make memory-mutants-fault
 step route-overflow-fault make route-overflow-fault
-step topmetal2-rule-fault make topmetal2-rule-fault
+step wide-space-fault make wide-space-fault
 
 placed=0
 step place make place && placed=1

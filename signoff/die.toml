@@ -17,11 +17,13 @@ gds   = "$layout/6_final.gds"
 # Decks
 # ------------------------------------------------------------------------------
 
-# Beside the kit's decks, TopMetal2's space beside wide lines as the kit's
-# layout rules word it (section 5.25, rule TM2.bR): the kit's deck never
-# measures two wide lines against each other. Items own/topmetal2/TM2.bR.
+# Beside the kit's decks, the space beside wide lines as the kit's layout
+# rules word it, on TopMetal2 (section 5.25, TM2.bR) and on Metal1 to Metal5
+# (sections 5.16 and 5.17, M1.e, M1.f, Mn.e and Mn.f): the kit's deck never
+# measures two wide lines against each other. Items own/topmetal2/TM2.bR and
+# own/metals/M1.e to own/metals/M5.f.
 [decks]
-own = ["signoff/rules/topmetal2.drc"]
+own = ["signoff/rules/topmetal2.drc", "signoff/rules/metals.drc"]
 
 # ------------------------------------------------------------------------------
 # Corners and pads
