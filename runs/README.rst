@@ -11,7 +11,7 @@ last stage, at the slow corner for setup and the fast corner for hold, with
 5% OCV. Overflow gives the gcells of global routing over the adjusted
 capacity and the gcell edges over the physical tracks, which the global-route
 stage fails on from run 4. DRC is the count of markers of the kit's deck at
-sign-off. Area is the standard-cell area placed.
+sign-off, and from run 12r of the project's decks as well. Area is the standard-cell area placed.
 
 ===== ========= ============== ========= ======== ========= ========== ======= ============
 Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC     Area (um2)
@@ -33,10 +33,18 @@ Run   Commit    Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC     A
 11f   18a47cc   sign-off       +0.595    0        +0.059    13 / 0     0       884,183
 12    fc4da4f   sign-off       +1.581    0        +0.044    10 / 0     0       883,979
 12f   fc4da4f   sign-off       +0.578    0        +0.044    10 / 0     0       883,979
+12r   19f3877   sign-off (b)   n/a       n/a      n/a       10 / 0     2 (b)   n/a
+13    acb327d   sign-off       +1.545    0        +0.071    11 / 0     0       880,715
+13f   acb327d   sign-off       +0.542    0        +0.071    11 / 0     0       880,715
 ===== ========= ============== ========= ======== ========= ========== ======= ============
 
 (a) Main and density rules. The kit's extra rules find fill shapes below the
 minimum width (run 3, section 2).
+
+(b) Release 1.7 rebuilt from commit 19f3877 at 4 threads, judged by
+sign-off's drc alone with the TopMetal2 deck of commit 5a11819, which
+marks the core ring's two gaps (TM2.bR). The kit's deck gives no marker
+(run 13, section 2.1).
 
 Run 1 had LANES = 8 and ideal clocks. Run 2 has LANES = 6, and its layout
 was built from the working tree of that commit with the clock-tree, routing
@@ -115,6 +123,11 @@ released, came before it (run 12, section 3.2).
   run 11's, the mend and its trials, the first start that was not
   released, the clock report's new limit and port groups, and the power of
   both grades by component.
+* Run 13: release 1.8. The release run with the core ring's rings 5 um
+  apart and the project's wide-line decks in sign-off's drc, with SIGNOFF
+  PASS on both grades, its figures beside run 12's, release 1.7's GDS
+  rebuilt and failing TM2.bR (run 12r), the gap in the kit's deck, and the
+  grid of release 1.0 missed.
 
 The figures of the last whole run are in ``signoff.csv``, written by the
 sign-off command's --record option. It holds the rows of busia_anc and
