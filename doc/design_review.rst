@@ -1451,3 +1451,60 @@ Run 12: release 1.7).
      - Open. No limit applies to the ring clock, and the ring ports keep
        +19.372 and +0.624 ns of setup and hold.
      - The clock report's ring groups.
+
+16 Findings of release 1.8
+==========================
+
+Release 1.8 moves the core ring's outer ring to clear a rule of the kit that
+release 1.7's GDS broke, and adds the decks that measure that rule and four
+others of its kind as the kit's layout rules word them. CL-43 is the broken
+rule, CL-44 the gap in the kit's deck that hid it, and CL-45 the project
+target that the mend gives up. Run 13 is the release run of release 1.8
+(Busia-ANC runs, Run 13: release 1.8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-43
+     - The core ring's VDD and VSS rings, each 10 um wide, ran 4.0 um apart
+       on TopMetal2 along the south and north edges of the core, where the
+       kit's rule TM2.bR (layout rules, section 5.25) asks for 5.0 um beside
+       a line wider than 5.0 um over a run of more than 50.0 um. Release
+       1.7's GDS (run 12's flow, rebuilt) breaks it twice, at
+       (1360.80, 346.88) and (1360.80, 2374.72) um, the two gaps of about
+       2,024 um each.
+     - major
+     - The rings stand 5.0 um apart. The inner ring stays in place and the
+       outer one, VDD, moves 1 um outward into the gap between core and pad
+       ring (commit 05e1f2c).
+     - own/topmetal2/TM2.bR in sign-off's drc, clean in run 13.
+   * - CL-44
+     - Sign-off's drc passed release 1.7 with the kit's recommended rules
+       on, since the kit's deck measures each line against the wide parts
+       of its layer, where a wide neighbour stands behind its own copy. Two
+       wide lines are thus never measured against each other. The same
+       holds for M1.e, M1.f, Mn.e and Mn.f (sections 5.16 and 5.17).
+     - major
+     - Two decks of the project measure the five rules as worded, wide line
+       against wide line and any line against a wide one, and sign-off runs
+       them as own decks beside the kit's (commits 5a11819 and acb327d).
+       Metal1 to Metal5 of run 13 give no marker.
+     - ``make wide-space-fault`` with 77 planted pairs, in ``make test``.
+       The kit's decks leave the 11 wide-beside-wide pairs unmarked.
+   * - CL-45
+     - The grid of release 1.0, which ``make check-outline`` holds every
+       release to, has the 4.0 um ring gap of CL-43, so no layout can keep
+       it and meet TM2.bR.
+     - minor
+     - Open. 101 of the listing's 832 lines differ in run 13, all of them
+       VDD: the outer ring, the straps that end on it, the vias onto it
+       and the Metal5 fill patches of the grid.
+       The die, pads, bond pads, pin shapes, macros and the VSS grid equal
+       release 1.0's.
+     - ``make check-outline``, which fails in run 13 and stays as it is.

@@ -43,7 +43,15 @@ fc4da4f) keeps release 1.6's RTL, grades, die and register map, and gives
 the sample output registers a clock of their own beside the sample clock
 pad. Figures marked run 12 come from its release run (Busia-ANC runs, Run
 12: release 1.7), which ended in SIGNOFF PASS on both grades with every
-target met, so release 1.7 is signed off.
+target met, so release 1.7 is signed off. Its GDS breaks the kit's rule
+TM2.bR at the core ring, which sign-off's drc did not measure then.
+Release 1.8 (commit acb327d) keeps release 1.7's RTL, grades, die, pads and
+register map and moves the core ring's VDD ring 1 um outward, so that the
+two rings stand 5 um apart, and its layout is placed anew. Figures marked
+run 13 come from its release run (Busia-ANC runs, Run 13: release 1.8),
+which ended in SIGNOFF PASS on both grades with the project's wide-line
+decks in sign-off's drc. It misses one target of the project, the grid of
+release 1.0, which the ring's move changes.
 
 1 Pads
 ======
@@ -326,15 +334,15 @@ in the virus and 46.52 mW in the steady-state step (run 8), and release 1.4
 network takes 6.094 mW of the steady-state step in run 4 (12.8%, ``make
 clock-power``), 7.337 mW in run 6 (15.1%) and 7.008 mW in run 9 (15.0%).
 
-The power of each grade of release 1.7 at the typical corner is given below,
-from run 12. The fast grade's figures are measured with the testbench's
+The power of each grade of release 1.8 at the typical corner is given below,
+from run 13. The fast grade's figures are measured with the testbench's
 clock at 7.692 ns.
 
 ========= ======= ============================ ============================
 Grade     clk     Virus                        Steady-state step
 ========= ======= ============================ ============================
-standard  115 MHz 79.10 mW                     46.75 mW
-fast      130 MHz 89.40 mW                     52.81 mW
+standard  115 MHz 79.28 mW                     46.81 mW
+fast      130 MHz 89.61 mW                     52.88 mW
 ========= ======= ============================ ============================
 
 The standard grade must stay within release 1.0's 79.38 mW and 47.79 mW.
@@ -432,12 +440,12 @@ host shifts 32 bits for each part while ring_sel_n is low. ring_irq is high
 while any FLAGS bit whose IRQ_EN bit is set is set.
 
 Software tells the revisions apart by the ID register. Releases 1.0 and 1.1
-read 24'hA4C001, and releases 1.2 to 1.7 read 24'hA4C002, which adds FLAGS[4]
+read 24'hA4C001, and releases 1.2 to 1.8 read 24'hA4C002, which adds FLAGS[4]
 GAIN_LIMIT and its enable IRQ_EN[4] (Busia-ANC interface, section 4.3). A
 driver for both IDs should enable bit 4 of IRQ_EN only after it has read
 24'hA4C002, although a write of that bit is ignored by 1.0 and 1.1.
 
-Releases 1.2 to 1.7 read the same ID because they have the same register map
+Releases 1.2 to 1.8 read the same ID because they have the same register map
 and interface. Release 1.2 makes the function with spare cells on the layout of
 1.1, and releases 1.3 and 1.4 have it in all layers. Release 1.4 also ends the
 statistics update 4 core cycles later than release 1.3, 221 cycles after the
@@ -452,9 +460,9 @@ Release 1.6 also mends two outcomes at a step start: a step whose frame is
 being read when a sample reset starts runs on that frame's words, and a step
 takes CTRL whole (Busia-ANC interface, sections 3 and 5). Software that writes
 CTRL while frames run need not wait for a step's end from release 1.6 on.
-Release 1.7 changes only the layout. Both grades of a release are one die and
-read the same ID, so software cannot tell them apart by it, nor releases 1.5,
-1.6 and 1.7 from one another.
+Releases 1.7 and 1.8 change only the layout. Both grades of a release are one
+die and read the same ID, so software cannot tell them apart by it, nor
+releases 1.5 to 1.8 from one another.
 
 7 Test
 ======
@@ -670,8 +678,9 @@ The items below are open for integration.
   release 1.4 draws 79.16 mW (run 9), 0.22 mW below the limit, about the
   0.25 mW by which layouts of one netlist have differed.
   The standard grade draws 79.21 mW in release 1.5 (run 10), 79.07 mW
-  in release 1.6 (run 11) and 79.10 mW in release 1.7 (run 12), on layouts
-  closed at 7.692 ns.
+  in release 1.6 (run 11), 79.10 mW in release 1.7 (run 12) and 79.28 mW
+  in release 1.8 (run 13), 0.10 mW below the limit, on layouts closed at
+  7.692 ns.
 * Release 1.3 is not signed off, on clock slew (168.43 ps against 150 ps at
   8 of the 7,506 register clock pins, Busia-ANC runs, Run 8: release 1.3,
   section 7). Release 1.4 is, with 89.651 ps at the worst of 7,574 register
@@ -687,5 +696,5 @@ The items below are open for integration.
   the next step (Busia-ANC road-noise controller, section 3.8). At LANES = 6
   a step takes 3,636 cycles.
 * The figures of section 2.2 are those of run 4 and have not been measured
-  on the layouts of releases 1.1 to 1.7. The port budgets are the same at
+  on the layouts of releases 1.1 to 1.8. The port budgets are the same at
   both grades.

@@ -178,19 +178,19 @@ until then.
 All registers are 24 bits wide. Unused bits read as zero and ignore writes. A
 read of an undefined address, or a write to a read-only one, answers ERR.
 Revision 1.2 adds FLAGS[4] and IRQ_EN[4] and its own ID value, and revisions
-1.3 to 1.7 have the same function in all layers. Every other bit and address
-is the same in revisions 1.0 to 1.7. Revisions 1.0 and 1.1 read bit 4 of FLAGS
+1.3 to 1.8 have the same function in all layers. Every other bit and address
+is the same in revisions 1.0 to 1.8. Revisions 1.0 and 1.1 read bit 4 of FLAGS
 and IRQ_EN as zero and ignore writes to it. Release 1.4 changes only the time
 at which the statistics update ends (section 4.4). Release 1.6 keeps the
 register map and changes only the outcomes of a sample reset and of a CTRL
-write at a step start (sections 3 and 5). Release 1.7 changes only the
-layout.
+write at a step start (sections 3 and 5). Releases 1.7 and 1.8 change only
+the layout.
 
 ======= ============ ======= ============================================================
 Address Name         Access  Contents
 ======= ============ ======= ============================================================
 0x00    ID           R       24'hA4C001 in revisions 1.0 and 1.1, 24'hA4C002 in revisions
-                             1.2 to 1.7
+                             1.2 to 1.8
 0x01    CTRL         RW      [0] ADAPT_W, [1] ADAPT_C, [2] ADAPT_S, [3] PROBE_EN
 0x02    STATUS       R       [0] core ready, [1] clearing, [2] BIST running, [3] step running
 0x03    FLAGS        R/W1C   [0] UNDERRUN, [1] OVERRUN, [2] FRAME_ERR, [3] BIST_DONE,

@@ -577,24 +577,27 @@ with the spare flops and the lock-up latches named out. The figures are
 those of the release runs of release 1.0 (run 4), release 1.1 (run 6),
 release 1.3 (run 8), release 1.4 (run 9, 6,964 registers), release 1.5
 (run 10, 6,964 registers, the same at both grades), release 1.6 (run 11,
-6,965 registers) and release 1.7 (run 12, 6,965 registers).
+6,965 registers), release 1.7 (run 12, 6,965 registers) and release 1.8
+(run 13, 6,965 registers).
 
-=========== ========== ========== ========== ========== ========== =========== =========== ===========
-Corner      Limit (ns) Run 4 (ns) Run 6 (ns) Run 8 (ns) Run 9 (ns) Run 10 (ns) Run 11 (ns) Run 12 (ns)
-=========== ========== ========== ========== ========== ========== =========== =========== ===========
-slow        0.30       0.456      0.240      0.265      0.274      0.254       0.257       0.259
-fast        0.20       0.300      0.172      0.158      0.175      0.136       0.149       0.138
-=========== ========== ========== ========== ========== ========== =========== =========== ===========
+=========== ========== ========== ========== ========== ========== =========== =========== =========== ===========
+Corner      Limit (ns) Run 4 (ns) Run 6 (ns) Run 8 (ns) Run 9 (ns) Run 10 (ns) Run 11 (ns) Run 12 (ns) Run 13 (ns)
+=========== ========== ========== ========== ========== ========== =========== =========== =========== ===========
+slow        0.30       0.456      0.240      0.265      0.274      0.254       0.257       0.259       0.252
+fast        0.20       0.300      0.172      0.158      0.175      0.136       0.149       0.138       0.147
+=========== ========== ========== ========== ========== ========== =========== =========== =========== ===========
 
 In run 6 the ten SRAM clocks lead their launching registers by 0.303 ns (FX2)
 to 0.512 ns (PM) at the fast corner, in run 8 by 0.371 ns (FX0) at least, in
 run 9 by 0.317 ns (FX2), in run 10 by 0.364 ns (FX0) and in run 11 by 0.367 ns
-(PM) at least, and in run 12 by 0.327 ns (FX2) at least. The sample clock
+(PM) at least, in run 12 by 0.327 ns (FX2) at least and in run 13 by
+0.346 ns (CF1) at least. The sample clock
 must reach the 17 sample output registers within 2.075 ns at the slow
 corner, release 1.2's figure, so that no later release lengthens the sample
 output path, and the clock report fails above it. The release runs gave
 1.849 to 1.975 ns (run 8), 1.666 to 1.976 ns (run 9), 2.045 to 2.157 ns
-(run 10), 2.228 to 2.260 ns (run 11) and 1.559 to 1.607 ns (run 12). The
+(run 10), 2.228 to 2.260 ns (run 11), 1.559 to 1.607 ns (run 12) and
+1.742 to 1.751 ns (run 13). The
 table below gives each tree's insertion delay at its registers in run 6, in func.
 
 =========== ====================== ====================== ======================
@@ -777,8 +780,8 @@ added 168 and routed 5,955 nets again, in 171 s. In run 9 it made 2,447
 cells weaker and 7 stronger or faster, added 243 and routed 4,065 nets again,
 in 191 s. In run 10 it made 2,047 cells weaker and 65 stronger or faster,
 added 209 and routed 3,327 nets again, in 429 s, in run 11 2,439, 161,
-219 and 3,771, in 213 s, and in run 12 2,479, 121, 194 and 3,950, in
-223 s.
+219 and 3,771, in 213 s, in run 12 2,479, 121, 194 and 3,950, in
+223 s, and in run 13 1,797, 112, 216 and 2,998, in 247 s.
 
 Step 7 and the repair of early launches in step 6 were added for release
 1.5, whose layout is closed at 7.692 ns (section 6.7). There the tree left
@@ -941,17 +944,18 @@ derate), so hold allows a lead of about 2.1 ns. The BIST compare reads the
 wrapper's read register, so it is a path between registers that the lead
 does not shorten. The budget at 7.692 ns is given below, at the slow corner
 with the 5% derate, with the figures of run 10 (Busia-ANC runs, Run 10:
-release 1.5), run 11 (Busia-ANC runs, Run 11: release 1.6) and run 12
-(Busia-ANC runs, Run 12: release 1.7).
+release 1.5), run 11 (Busia-ANC runs, Run 11: release 1.6), run 12
+(Busia-ANC runs, Run 12: release 1.7) and run 13 (Busia-ANC runs, Run 13:
+release 1.8).
 
-================================= ================== ================== ============================= ============================= =============================
-Path                              Setup or hold time Need               Run 10                        Run 11                        Run 12
-================================= ================== ================== ============================= ============================= =============================
-512x64 A_DOUT to read register    up to 0.39 ns      lead of 0.39 ns    0.923 ns (CF0)                0.878 ns (PM)                 0.919 ns (FX2)
-Sequencer to A_MEN, A_WEN, A_REN  up to +0.97 ns     slack of 0.50 ns   +3.119 ns (A_MEN of FX3)      +3.102 ns (A_MEN of FX0)      +3.180 ns (A_WEN of CF1)
-BIST engine to the BIST enables   up to +0.97 ns     slack of 0.50 ns   +0.954 ns (A_BIST_MEN of FX2) +2.253 ns (A_BIST_WEN of CF0) +1.228 ns (A_BIST_REN of FX0)
+================================= ================== ================== ============================= ============================= ============================= =============================
+Path                              Setup or hold time Need               Run 10                        Run 11                        Run 12                        Run 13
+================================= ================== ================== ============================= ============================= ============================= =============================
+512x64 A_DOUT to read register    up to 0.39 ns      lead of 0.39 ns    0.923 ns (CF0)                0.878 ns (PM)                 0.919 ns (FX2)                0.872 ns (CF1)
+Sequencer to A_MEN, A_WEN, A_REN  up to +0.97 ns     slack of 0.50 ns   +3.119 ns (A_MEN of FX3)      +3.102 ns (A_MEN of FX0)      +3.180 ns (A_WEN of CF1)      +3.436 ns (A_WEN of FX3)
+BIST engine to the BIST enables   up to +0.97 ns     slack of 0.50 ns   +0.954 ns (A_BIST_MEN of FX2) +2.253 ns (A_BIST_WEN of CF0) +1.228 ns (A_BIST_REN of FX0) +2.652 ns (A_BIST_MEN of REF)
 A_DOUT to read register, hold     about 0 ns         lead below 2.1 ns
-================================= ================== ================== ============================= ============================= =============================
+================================= ================== ================== ============================= ============================= ============================= =============================
 
 6.7 Closure at 130 MHz
 ----------------------
@@ -1381,7 +1385,12 @@ belongs to it. Each grade is held to these limits at its own virus power,
 which sign-off measures at the grade's core clock.
 
 Core VDD and VSS each enter through six pads, three on the east edge and three
-on the south. A core ring on TopMetal1 and TopMetal2 joins them. The ring
+on the south. A core ring on TopMetal1 and TopMetal2 joins them. It holds two
+rings 10 um wide, VSS inside and VDD outside, 5 um apart, because TopMetal2
+needs 5 um beside a line wider than 5 um over a run of more than 50 um (the
+kit's rule TM2.bR). The kit's deck does not measure that rule, nor the
+wide-line rules of Metal1 to Metal5, between two wide lines, so sign-off's drc
+runs them as worded from the project's decks in ``signoff/rules/``. The ring
 reaches the pad ring of the east edge by stubs every 135 um, and each south
 core supply pad by a stub of its own (VDD on TopMetal2 from the pad's port,
 VSS on TopMetal1 from the pad ring's rail with a via onto its ring). TopMetal1
@@ -1397,10 +1406,13 @@ The power virus is the heavier of two testbench runs: the functional workload
 every frame) and the BIST march on all ten macros at once. Every grid change is
 recorded in section 11.5 with the hot spot or fault that it cleared.
 
-Releases 1.1 to 1.5 keep the die, the pads and their pin shapes, the grid and
+Releases 1.1 to 1.7 keep the die, the pads and their pin shapes, the grid and
 the macro places of release 1.0. ``make check-outline`` lists them from the
 final DEF and the abstract and compares the listing with that of release 1.0's
-final database, line by line.
+final database, line by line. Release 1.8 moves the outer ring 1 um outward
+(section 11.5), so the VDD ring, the VDD straps that end on it, the vias
+onto it and the grid's VDD patches on Metal5 differ from release 1.0's, and
+the comparison fails on them (101 of 832 lines in run 13).
 
 11 Power integrity
 ==================
@@ -1459,6 +1471,7 @@ Release Run    Virus (mW)                      Steady-state step (mW)
 1.5     run 10 79.21                           46.86
 1.6     run 11 79.07                           46.77
 1.7     run 12 79.10                           46.75
+1.8     run 13 79.28                           46.81
 ======= ====== =============================== ===============================
 
 Release 1.4 stays 0.22 mW below release 1.0 in the virus and 0.76 mW in the
@@ -1499,8 +1512,8 @@ brought the virus to 79.210 mW, 0.17 mW below the limit.
 
 The fast grade has no power limit of its own. Its testbench runs at
 7.692 ns. Run 10 gives 89.54 mW for its virus and 52.93 mW for its
-steady-state step, run 11 89.37 mW and 52.82 mW, and run 12 89.40 mW and
-52.81 mW. The virus had been
+steady-state step, run 11 89.37 mW and 52.82 mW, run 12 89.40 mW and
+52.81 mW, and run 13 89.61 mW and 52.88 mW. The virus had been
 estimated at about 89 mW before the layout was made.
 
 The rise of release 1.1 lies in the clock network that its flow built. A
@@ -1742,6 +1755,16 @@ showed it.
        Worst drop 7.07 to 5.98 mV (VDD) and 5.75 to 5.05 mV (VSS).
      - Pad currents of run 3, cleared in run 4 (Busia-ANC design review,
        CL-3).
+   * - The VDD ring, the outer one, stands 5 um from the VSS ring instead
+       of 4 um, 1 um farther out, with the VDD straps and rails that end on
+       it.
+     - The kit's rule TM2.bR: 5 um of space beside a TopMetal2 line wider
+       than 5 um over a run of more than 50 um, broken at the south and
+       north gaps of the rings.
+     - Worst drop 5.88 to 5.91 mV (VDD) and 4.96 to 5.01 mV (VSS) at
+       115 MHz, on a layout placed anew, with 79.10 and 79.28 mW.
+     - Release 1.7's GDS rebuilt, cleared in run 13 (Busia-ANC design
+       review, CL-43).
 
 The current of each core supply pad at the virus power before and after the
 change is given below, in mA.
@@ -1773,7 +1796,8 @@ The virus drew 0.6 mW more in run 4 than in run 3, from the logic, whose layout
 changed with the timing fixes of that run, and the drop still fell by 15% on
 VDD and 12% on VSS.
 
-The plan's grid otherwise held. The straps keep their pitch of 100 um, and no
+The plan's grid otherwise held. The ring's move changes no strap pitch and
+no pad connection. The straps keep their pitch of 100 um, and no
 Metal5 strap was added outside the macros. The hot spot of the virus stays in
 the northwest, over FX0 and CF0 and in the north band above FX0, which is the
 part of the core farthest from the supply pads. There run 4 drops 5.98 mV on
