@@ -93,11 +93,9 @@ set corridor_channel_um 40.0
 # Power grid
 # ------------------------------------------------------------------------------
 
-# The ring's two nets run side by side round the core, horizontal on
-# TopMetal2. A TopMetal2 line wider than 5 um keeps 5 um to its neighbour
-# over a parallel run of more than 50 um (the kit's TopMetal2 rule TM2.bR, one
-# of its recommended rules, which sign-off's deck leaves out), so the rings
-# stand 5 um apart.
+# The rings run along the south and north edges on TopMetal2, where a line
+# wider than 5 um keeps 5 um to its neighbour over a run of more than 50 um
+# (the kit's rule TM2.bR), so they stand 5 um apart.
 set ring_width_um     10.0
 set ring_spacing_um   5.0
 set ring_offset_um    4.0

@@ -424,8 +424,9 @@ integration script) passed 18 of 18 steps in 1,044 s from a fresh clone of
 acb327d with an empty home folder, at a lowered priority beside run 13,
 within its aim of 20 minutes. Its new step, ``wide-space-fault``, took
 9 s. The tree of acb327d differs from the landing commit only in this
-record, the README, the runs table, the documents and the recorded
-figures and pictures.
+record, the README, the runs table, the documents, the recorded figures
+and pictures, and the comment above the ring settings in
+``flow/settings.tcl``.
 
 ``make signoff`` does not draw the layout picture, so the README's picture
 was drawn after the run from run 13's final DEF by ``make picture`` in the
