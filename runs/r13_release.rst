@@ -95,12 +95,12 @@ farther out, and its vias move with it. Sign-off's drc runs both decks on
 the die's GDS beside the kit's, at both grades (commits 5a11819 and
 acb327d), and on run 13's GDS none of the 11 rules gives a marker.
 
-Timing-driven global placement reads the changed grid, and its first
-timing repair came out 23.6 um2 larger than on the rebuilt release 1.7
-(43,418.594 against 43,395.007 um2), which ran at 4 threads, a count that
-gave the same layouts as 8 threads in run 12's trials. From there every stage gave other
-cells, so the whole layout is new and every figure of section 3 was made
-again.
+The grid change reaches the placement. Global placement's log equals that
+of the rebuilt release 1.7 up to its first timing repair, which came out
+23.6 um2 larger (43,418.594 against 43,395.007 um2). The rebuild ran at 4
+threads, a count that gave the same layouts as 8 threads in run 12's
+trials. From there every stage gave other cells, so the whole layout is new
+and every figure of section 3 was made again.
 
 3 Figures
 =========
@@ -351,7 +351,10 @@ The flow's stage summaries of run 13 are given below.
                  wire, 0 DRC markers, 0 antenna violations
 
 The layout of commit 05e1f2c built in the main checkout before the run
-(trial layout, same settings) gave the same ECO summary line for line.
+(trial layout, same settings) gave the same ECO summary line for line, and
+so did the layout of commit 4c1b99a, whose grid settings differ from
+acb327d's in a comment only, with the same cells in the same places after
+the ECO stage.
 
 ``make check-outline`` lists 101 lines of run 13 that differ from release
 1.0's listing, each once on either side, all on VDD: the two TopMetal2 and
